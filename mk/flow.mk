@@ -30,14 +30,19 @@ pack: $(SYN_DIR)/combiner_top.json $(LPF)
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --pack-only --log $(SYN_DIR)/pack.log
 	grep -q "Program finished normally" $(SYN_DIR)/pack.log
 
-# Full placement and routing on one seed
+# Full placement and routing on one seed. A seed still routing after PNR_TIME_LIMIT is stopped and reported as
+# failing, with the router's last progress line. Router1 names no congested wire, so the report gives the
+# iteration and the arcs left to route, not where they are.
+PNR_TIME_LIMIT ?= 150m
+
 pnr: $(SYN_DIR)/seed$(SEED)/combiner_top.bit
 
 $(SYN_DIR)/seed%/combiner_top.bit: $(SYN_DIR)/combiner_top.json $(LPF)
 	mkdir -p $(dir $@)
-	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --seed $* --placer static \
+	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --seed $* --placer static \
 		--report $(dir $@)report.json --detailed-timing-report --write $(dir $@)routed.json \
-		--textcfg $(dir $@)combiner_top.config --log $(dir $@)pnr.log || true
+		--textcfg $(dir $@)combiner_top.config --log $(dir $@)pnr.log; echo $$? > $(dir $@)pnr.status
+	test -f $(dir $@)routed.json
 	python3 scripts/placement_png.py $(dir $@)routed.json $(dir $@)placement.png > $(dir $@)placement_legend.txt
 	python3 scripts/timing_check.py --log $(dir $@)pnr.log --report $(dir $@)report.json \
 		--clocks dp_clk out_clk cpu_clk --summary $(dir $@)timing.txt || true
@@ -45,9 +50,10 @@ $(SYN_DIR)/seed%/combiner_top.bit: $(SYN_DIR)/combiner_top.json $(LPF)
 		--out $(dir $@)crossings.txt > $(dir $@)crossing_check.txt || true
 	ecppack --compress --bootaddr 0 $(dir $@)combiner_top.config $@
 
+# Every seed is reported, one that failed or timed out too.
 pnr-seeds:
-	$(MAKE) -j4 $(foreach seed,$(SEEDS),$(SYN_DIR)/seed$(seed)/combiner_top.bit)
-	python3 scripts/run_summary.py $(foreach seed,$(SEEDS),$(SYN_DIR)/seed$(seed))
+	$(MAKE) -k -j4 $(foreach seed,$(SEEDS),$(SYN_DIR)/seed$(seed)/combiner_top.bit) || true
+	python3 scripts/run_summary.py --limit $(PNR_TIME_LIMIT) $(foreach seed,$(SEEDS),$(SYN_DIR)/seed$(seed))
 
 # Whole-device runs from an export of the committed tree, so that uncommitted work never enters a record
 EXPORT = $(abspath $(BUILD))/export/$(shell git rev-parse --short HEAD)

@@ -76,3 +76,39 @@ def test_timing_fails_on_a_slow_clock_a_hold_violation_or_a_cut_log(tmp_path):
     assert timing(tmp_path, dp=110.0).returncode == 1
     assert timing(tmp_path, hold="Info: Hold/min time violation for path 'a' -> 'b'").returncode == 1
     assert timing(tmp_path, finished=False).returncode == 1
+
+
+def summary(tmp_path, seeds):
+    folders = []
+    for name, status, timing, log in seeds:
+        folder = tmp_path / name
+        folder.mkdir()
+        if status is not None:
+            (folder / "pnr.status").write_text(f"{status}\n")
+        if timing is not None:
+            (folder / "timing.txt").write_text(timing)
+        if log is not None:
+            (folder / "pnr.log").write_text(log)
+        folders.append(folder)
+    return subprocess.run([sys.executable, ROOT / "scripts/run_summary.py", "--limit", "150m", *folders],
+                          capture_output=True, text=True)
+
+
+PASSING = "clock dp_clk: 137.06 MHz against 120.00 MHz PASS\ntiming: PASS\n"
+ROUTING = ("Info:     319000 |    68992     239660 |  453   537 |       258|     436.26    3500.03|\n")
+
+
+def test_summary_passes_only_when_every_seed_meets_timing(tmp_path):
+    result = summary(tmp_path, [("seed1", 0, PASSING, None), ("seed2", 0, PASSING, None)])
+    assert result.returncode == 0 and result.stdout.count(" PASS ") == 2
+
+
+def test_summary_reports_a_seed_stopped_at_the_limit(tmp_path):
+    result = summary(tmp_path, [("seed1", 0, PASSING, None), ("seed4", 124, None, ROUTING)])
+    assert result.returncode == 1
+    assert "seed4 FAIL stopped at the time limit 150m while routing, iteration 319000, 258 arcs" in result.stdout
+
+
+def test_summary_fails_a_seed_without_timing(tmp_path):
+    result = summary(tmp_path, [("seed1", 0, PASSING, None), ("seed2", 1, None, None)])
+    assert result.returncode == 1 and "seed2 FAIL no timing summary" in result.stdout
