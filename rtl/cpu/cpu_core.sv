@@ -7,6 +7,7 @@ module cpu_core #(
   input  logic                     rst,
 
   // FETCH PORT
+  output logic                     fetch_enable,
   output logic [ADDRESS_WIDTH-1:0] fetch_address,
   input  logic [31:0]              fetch_data,
 
@@ -78,6 +79,7 @@ module cpu_core #(
   logic [31:0] execute_pc;
   logic [31:0] execute_instruction;
   logic [4:0]  execute_rd;
+  logic [4:0]  execute_late_rd;                  // destination of a load or product, else 0
   logic [31:0] execute_a, execute_b;             // arithmetic operands
   logic [31:0] execute_rs1_value, execute_rs2_value;
   logic [31:0] execute_immediate;
@@ -203,38 +205,39 @@ module cpu_core #(
   assign rs1_value = forward(rs1, registers[rs1]);
   assign rs2_value = forward(rs2, registers[rs2]);
 
-  assign decode_stall = decode_valid && execute_valid && (execute_load || execute_multiply) &&
-                        execute_rd != 5'd0 &&
-                        ((uses_rs1 && rs1 == execute_rd) || (uses_rs2 && rs2 == execute_rd));
+  // Opcode bits alone tell which sources an instruction reads. An illegal encoding may stall for nothing,
+  // which is harmless because it faults.
+  logic reads_rs1, reads_rs2;
+
+  assign reads_rs1 = !(instruction[2] && (instruction[4] || instruction[3]));
+  assign reads_rs2 = instruction[5] && !instruction[2] && !(instruction[6] && instruction[4]);
+  assign decode_stall = decode_valid && execute_valid && execute_late_rd != 5'd0 &&
+                        ((reads_rs1 && rs1 == execute_late_rd) || (reads_rs2 && rs2 == execute_late_rd));
 
   // FETCH
-  // A taken JAL and a backward branch fetch their target from decode, so neither leaves a bubble.
-  logic [31:0] sequential_pc, jump_pc, branch_pc, predicted_pc, next_pc;
-  logic        predict_taken;
+  // A JAL and a backward branch fetch their target from decode, so neither leaves a bubble. The prediction
+  // looks at opcode bits 6, 4, 3 and 2 only, which single out JAL and the branches among legal encodings.
+  // A stall holds the fetch port's output instead of fetching again.
+  logic [31:0] sequential_pc, jump_pc, branch_pc, next_pc;
+  logic        predict_jump, predict_taken;
 
   assign sequential_pc = decode_pc + 32'd4;
   assign jump_pc = decode_pc + immediate_j;
   assign branch_pc = decode_pc + immediate_b;
-  assign predict_taken = is_branch && instruction[31];
-
-  always_comb
-    if (!decode_valid)
-      predicted_pc = sequential_pc;
-    else if (is_jal)
-      predicted_pc = jump_pc;
-    else if (predict_taken)
-      predicted_pc = branch_pc;
-    else
-      predicted_pc = sequential_pc;
+  assign predict_jump = decode_valid && instruction[6] && instruction[3];
+  assign predict_taken = decode_valid && instruction[6] && !instruction[4] && !instruction[2] && instruction[31];
 
   always_comb
     if (redirect)
       next_pc = redirect_pc;
-    else if (halted || !execute_advance || decode_stall)
-      next_pc = decode_pc;
+    else if (predict_jump)
+      next_pc = jump_pc;
+    else if (predict_taken)
+      next_pc = branch_pc;
     else
-      next_pc = predicted_pc;
+      next_pc = sequential_pc;
 
+  assign fetch_enable = redirect || !(halted || !execute_advance || decode_stall);
   assign fetch_address = next_pc[ADDRESS_WIDTH+1:2];
 
   always_ff @(posedge clk or posedge rst)
@@ -243,7 +246,8 @@ module cpu_core #(
       decode_pc    <= 32'hFFFF_FFFC;
     end else begin
       decode_valid <= !(halted || fault_now);
-      decode_pc    <= next_pc;
+      if (fetch_enable)
+        decode_pc <= next_pc;
     end
 
   // DECODE TO EXECUTE
@@ -258,6 +262,7 @@ module cpu_core #(
       execute_pc          <= decode_pc;
       execute_instruction <= instruction;
       execute_rd          <= writes_rd && decode_fault == 4'd0 ? rd : 5'd0;
+      execute_late_rd     <= writes_rd && (is_load || is_multiply) ? rd : 5'd0;
       execute_rs1_value   <= rs1_value;
       execute_rs2_value   <= rs2_value;
       execute_immediate   <= is_store ? immediate_s : immediate_i;
@@ -273,9 +278,9 @@ module cpu_core #(
       execute_fence_i     <= is_fence_i;
       execute_multiply    <= is_multiply;
       execute_divide      <= is_divide;
-      execute_predicted   <= predict_taken;
+      execute_predicted   <= predict_taken && is_branch;
       execute_target_odd  <= immediate_b[1];
-      execute_alternate_pc <= (is_branch && !predict_taken) ? branch_pc : sequential_pc;
+      execute_alternate_pc <= (is_branch && !instruction[31]) ? branch_pc : sequential_pc;
       execute_decode_fault <= decode_fault;
     end
 

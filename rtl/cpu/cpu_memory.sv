@@ -8,6 +8,7 @@ module cpu_memory #(
   input  logic                     clk,
 
   // FETCH PORT
+  input  logic                     fetch_enable,   // low holds the last word
   input  logic [ADDRESS_WIDTH-1:0] fetch_address,
   output logic [31:0]              fetch_data,
 
@@ -18,6 +19,9 @@ module cpu_memory #(
   output logic [31:0]              data_read_data
 );
 
+  // A fetch of the word being stored is never used, so collisions are left undefined. Without this, yosys
+  // doubles the block RAM to give the fetch port the old word.
+  (* no_rw_check *)
   logic [31:0] storage [WORDS];
 
   initial
@@ -25,7 +29,8 @@ module cpu_memory #(
       $readmemh(MEMORY_INIT, storage);
 
   always_ff @(posedge clk)
-    fetch_data <= storage[fetch_address];
+    if (fetch_enable)
+      fetch_data <= storage[fetch_address];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++)

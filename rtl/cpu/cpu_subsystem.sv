@@ -29,6 +29,7 @@ module cpu_subsystem #(
 
   localparam int ADDRESS_WIDTH = $clog2(MEMORY_BYTES / 4);
 
+  logic                     fetch_enable;
   logic [ADDRESS_WIDTH-1:0] fetch_address, data_address;
   logic [31:0]              fetch_data, data_write_data, data_read_data;
   logic [3:0]               data_write;
@@ -42,7 +43,7 @@ module cpu_subsystem #(
     .MEMORY_BYTES(MEMORY_BYTES)
   ) core (
     .clk, .rst,
-    .fetch_address, .fetch_data,
+    .fetch_enable, .fetch_address, .fetch_data,
     .data_address, .data_write, .data_write_data, .data_read_data,
     .io_start, .io_write, .io_address, .io_write_data, .io_done, .io_read_data,
     .fault, .fault_code, .fault_pc, .halted,
@@ -55,7 +56,7 @@ module cpu_subsystem #(
     .MEMORY_INIT(MEMORY_INIT)
   ) memory (
     .clk,
-    .fetch_address, .fetch_data,
+    .fetch_enable, .fetch_address, .fetch_data,
     .data_address, .data_write, .data_write_data, .data_read_data
   );
 
