@@ -253,7 +253,7 @@ module eth_mac (
   logic [5:0] tx_pad_left;
   logic [3:0] tx_step;
   logic [1:0] tx_lane;
-  logic [31:0] tx_crc, tx_word, tx_fetch;
+  logic [31:0] tx_crc, tx_word, tx_fetch, tx_fetched;
   logic [7:0] tx_byte, tx_payload;
   logic tx_enable;
 
@@ -290,12 +290,12 @@ module eth_mac (
           if (tx_ready != tx_start) tx_state <= TX_HEADER;
         end
 
-        // The length word leaves the EBR two clocks after its address.
+        // The length word is in tx_fetched three clocks after its address.
         TX_HEADER: begin
           tx_step <= tx_step + 1'b1;
-          if (tx_step == 4'd2) begin
-            tx_data_left <= tx_fetch[10:0];
-            tx_words     <= frame_words(tx_fetch[10:0]);
+          if (tx_step == 4'd3) begin
+            tx_data_left <= tx_fetched[10:0];
+            tx_words     <= frame_words(tx_fetched[10:0]);
             tx_read      <= tx_start + 1'b1;
             tx_step      <= '0;
             tx_state     <= TX_WAIT;
@@ -313,7 +313,7 @@ module eth_mac (
           tx_pad_left <= 6'd60;
           tx_lane     <= '0;
           if (tx_step == 4'd7) begin
-            tx_word  <= tx_fetch;
+            tx_word  <= tx_fetched;
             tx_read  <= tx_read + 1'b1;
             tx_state <= TX_DATA;
           end
@@ -325,7 +325,7 @@ module eth_mac (
           tx_crc  <= crc_byte(tx_crc, tx_payload);
           tx_lane <= tx_lane + 1'b1;
           if (tx_lane == 2'd3) begin
-            tx_word <= tx_fetch;
+            tx_word <= tx_fetched;
             tx_read <= tx_read + 1'b1;
           end else begin
             tx_word <= tx_word >> 8;
@@ -392,8 +392,11 @@ module eth_mac (
   always_ff @(posedge cpu_clk)
     if (tx_ram_write) tx_buffer_ebr[tx_ram_address] <= tx_ram_data;
 
-  always_ff @(posedge eth_tx_clk)
-    tx_fetch <= tx_buffer_ebr[tx_read[9:0]];
+  // The EBR's clock to output takes half the period, so its word is registered once more.
+  always_ff @(posedge eth_tx_clk) begin
+    tx_fetch   <= tx_buffer_ebr[tx_read[9:0]];
+    tx_fetched <= tx_fetch;
+  end
 
   // ==========================================================================================================
   // REGISTER BUS, cpu_clk

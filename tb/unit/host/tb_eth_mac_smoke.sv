@@ -310,11 +310,11 @@ module tb_eth_mac_smoke;
     check(value[31] == 1'b1, "MDIO busy");
     wait (dut.mdio_busy === 1'b0);
     check(phy_registers[4] == 16'hBEEF, "MDIO write reached the PHY");
-    phy_registers[2] = 16'h1234;
+    phy_registers[2] = 16'hA5C3;
     write_register(18'h027, {5'b0, 1'b0, 5'd3, 5'd2, 16'h0});
     wait (dut.mdio_busy === 1'b0);
     read_register(18'h027, value);
-    check(value == 32'h1234, $sformatf("MDIO read %08h", value));
+    check(value == 32'hA5C3, $sformatf("MDIO read %08h", value));
 
     // cpu_rst WITH A QUEUED FRAME
     send(with_fcs(make_frame(STATION, 200, 30)));
