@@ -472,7 +472,7 @@ module eth_mac (
 
   // RESYNCHRONIZATION
   // A cpu_clk reset discards queued frames by stepping the release pointer up to the published one. The
-  // published pointer rests only at a frame end, so the release waits until it has stood still for 32 clocks,
+  // published pointer rests only at a frame end, so the release waits until it has stood still for 31 clocks,
   // which covers an eth_rx_clk down to 2 MHz.
   always_ff @(posedge cpu_clk or posedge rx_buffer_rst)
     if (rx_buffer_rst) begin
@@ -529,7 +529,6 @@ module eth_mac (
   pointer_t tx_commit, tx_published, tx_sent;
   pointer_t tx_free;
   pointer_t tx_commit_words;
-  logic tx_room;
   logic tx_window_write, tx_commit_write, tx_commit_taken;
   logic [10:0] tx_commit_length;
 
@@ -551,18 +550,17 @@ module eth_mac (
                             tx_commit_words <= tx_free;
 
   // Published frames are kept through cpu_rst and still sent. A bus access changes tx_free a clock later,
-  // before the next access can start.
+  // before the next access can start. Both pointers leave reset at zero, so the whole buffer is free in the
+  // first clock after the release.
   always_ff @(posedge cpu_clk or posedge tx_buffer_rst)
     if (tx_buffer_rst) begin
       tx_commit      <= '0;
-      tx_free        <= '0;
-      tx_room        <= 1'b0;
+      tx_free        <= pointer_t'(BUFFER_WORDS);
       tx_ram_write   <= 1'b0;
       tx_ram_address <= '0;
       tx_ram_data    <= '0;
     end else begin
       tx_free      <= pointer_t'(BUFFER_WORDS) - pointer_t'(tx_commit - tx_sent);
-      tx_room      <= tx_free >= frame_words(11'd1514);
       tx_ram_write <= tx_window_write || tx_commit_taken;
       if (tx_commit_taken) begin
         tx_ram_address <= tx_commit[9:0];
@@ -599,7 +597,7 @@ module eth_mac (
         4'h0: register_data = {16'b0, station_mac[47:32]};
         4'h1: register_data = station_mac[31:0];
         4'h2: register_data = {5'b0, rx_waiting ? rx_length : 11'd0, 15'b0, rx_waiting};
-        4'h4: register_data = {31'b0, tx_room};
+        4'h4: register_data = {31'b0, !tx_buffer_rst && tx_free >= frame_words(11'd1514)};
         4'h6: register_data = {rx_fault_count, tx_cut_count, rx_fcs_count, rx_drop_count};
         4'h7: register_data = {mdio_busy, 15'b0, mdio_read_data};
         4'h8: register_data = {23'b0, poll_enable, 3'b0, poll_address};

@@ -72,10 +72,11 @@ module tb_eth_mac_smoke;
   endfunction
 
   // REGISTER BUS
+  // With now set, the request is raised in the current cpu_clk cycle instead of the next one.
   task automatic access(input bit write, input logic [17:0] address, input logic [31:0] data,
-                        output logic [31:0] read_data);
+                        output logic [31:0] read_data, input bit now = 1'b0);
     int cycles = 0;
-    @(posedge cpu_clk);
+    if (!now) @(posedge cpu_clk);
     #1;
     bus_request    = 1'b1;
     bus_write      = write;
@@ -91,9 +92,9 @@ module tb_eth_mac_smoke;
     bus_request = 1'b0;
   endtask
 
-  task automatic write_register(input logic [17:0] address, input logic [31:0] data);
+  task automatic write_register(input logic [17:0] address, input logic [31:0] data, input bit now = 1'b0);
     logic [31:0] ignored;
-    access(1'b1, address, data, ignored);
+    access(1'b1, address, data, ignored, now);
   endtask
 
   task automatic read_register(input logic [17:0] address, output logic [31:0] data);
@@ -360,14 +361,20 @@ module tb_eth_mac_smoke;
     check(value == 0, "TX_STATUS zero during eth_tx_rst");
     write_register(18'h025, 100);
     @(posedge eth_tx_clk) #1 eth_tx_rst = 1'b0;
-    repeat (40) @(posedge cpu_clk);
-    read_register(18'h026, value);
-    check(value[23:16] == counts[23:16] + 8'd1, "cut frame counted");
     check(tx_frames == sent + 1 && tx_bad == 1, "cut frame fails its FCS");
     tx_bad = 0;
+
+    // The commit in the first clock after the release carries whatever the buffer holds, so only its FCS is
+    // checked.
+    @(negedge dut.tx_buffer_rst);
+    write_register(18'h025, 60, 1'b1);
+    for (int i = 0; i < 2000 && tx_frames == sent + 1; i++) @(posedge eth_tx_clk);
+    check(tx_frames == sent + 2 && tx_bad == 0 && tx_last.size() == 60, "commit as the release is seen");
+    read_register(18'h026, value);
+    check(value[23:16] == counts[23:16] + 8'd1, "cut frame counted");
     frame = make_frame(48'h02_AA_BB_CC_DD_EE, 61, 51);
     transmit(frame);
-    expect_sent(frame, sent + 1, "frame after eth_tx_rst");
+    expect_sent(frame, sent + 2, "frame after eth_tx_rst");
 
     if (failures == 0) $display("PASS tb_eth_mac_smoke (%0d checks)", checks);
     else               $display("FAIL tb_eth_mac_smoke (%0d of %0d checks failed)", failures, checks);
