@@ -20,7 +20,7 @@ module mdio_master #(
 
   localparam int TICK_WIDTH     = $clog2(2 * HALF_PERIOD);
   localparam int ADDRESS_BITS   = 46;            // preamble, start, opcode, PHY and register addresses
-  localparam int DATA_FIRST_BIT = 48;
+  localparam int TURNAROUND_BIT = 47;           // driven low by the PHY on a read
 
   logic mdio_meta, mdio_sync;
   logic [26:0] pending_command;
@@ -29,7 +29,7 @@ module mdio_master #(
   logic [63:0] frame;
   logic [5:0] bit_index;
   logic [TICK_WIDTH-1:0] tick;
-  logic [15:0] capture;
+  logic [16:0] capture;                          // turnaround bit and data
   logic [POLL_WIDTH-1:0] poll_timer;
   logic poll_due;
 
@@ -42,7 +42,8 @@ module mdio_master #(
   assign mdio_out = frame[63];
 
   // The PHY samples MDIO on the rising MDC edge, and read data is taken on the same edge, a bit period after
-  // the PHY changed it.
+  // the PHY changed it. With no PHY at the address the pull-up leaves the turnaround bit high, and the poll
+  // then reports the link down instead of taking bit 2 of an all-ones word.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       pending_command <= '0;
@@ -96,7 +97,7 @@ module mdio_master #(
         // RISING MDC
         if (tick == TICK_WIDTH'(HALF_PERIOD - 1)) begin
           mdc <= 1'b1;
-          if (running_read && bit_index >= 6'(DATA_FIRST_BIT)) capture <= {capture[14:0], mdio_sync};
+          if (running_read && bit_index >= 6'(TURNAROUND_BIT)) capture <= {capture[15:0], mdio_sync};
         end
 
         // FALLING MDC, NEXT BIT
@@ -109,8 +110,8 @@ module mdio_master #(
           if (bit_index == 6'd63) begin
             running     <= 1'b0;
             mdio_enable <= 1'b0;
-            if (running_poll)      link_up   <= capture[2];
-            else if (running_read) read_data <= capture;
+            if (running_poll)      link_up   <= !capture[16] && capture[2];
+            else if (running_read) read_data <= capture[15:0];
           end
         end
       end

@@ -153,6 +153,7 @@ module tb_eth_mac_smoke;
   // a frame is the first rising edge after the master starts to drive.
   logic [15:0] phy_registers [32];
   logic phy_drive = 1'b0;
+  bit phy_absent = 1'b0;
   logic phy_value = 1'b1;
   int mdio_bit = -1;
   logic [63:0] mdio_bits;
@@ -170,7 +171,7 @@ module tb_eth_mac_smoke;
         phy_opcode   = mdio_bits[11:10];
         phy_register = mdio_bits[4:0];
       end
-      if (phy_opcode == 2'b10 && mdio_bit >= 46 && mdio_bit <= 62) begin
+      if (phy_opcode == 2'b10 && !phy_absent && mdio_bit >= 46 && mdio_bit <= 62) begin
         phy_drive <= #100 1'b1;
         phy_value <= #100 mdio_bit == 46 ? 1'b0 : phy_registers[phy_register][62 - mdio_bit];
       end
@@ -375,6 +376,21 @@ module tb_eth_mac_smoke;
     frame = make_frame(48'h02_AA_BB_CC_DD_EE, 61, 51);
     transmit(frame);
     expect_sent(frame, sent + 2, "frame after eth_tx_rst");
+
+    // A PHY that does not answer the poll
+    phy_registers[1] = 16'h7804;
+    phy_absent = 1'b1;
+    @(posedge cpu_clk) #1 cpu_rst = 1'b1;
+    repeat (5) @(posedge cpu_clk);
+    #1 cpu_rst = 1'b0;
+    repeat (2000) @(posedge cpu_clk);
+    check(phy_link_up == 1'b0, "link down with no PHY answering");
+    phy_absent = 1'b0;
+    @(posedge cpu_clk) #1 cpu_rst = 1'b1;
+    repeat (5) @(posedge cpu_clk);
+    #1 cpu_rst = 1'b0;
+    repeat (2000) @(posedge cpu_clk);
+    check(phy_link_up == 1'b1, "link up once the PHY answers");
 
     if (failures == 0) $display("PASS tb_eth_mac_smoke (%0d checks)", checks);
     else               $display("FAIL tb_eth_mac_smoke (%0d of %0d checks failed)", failures, checks);
