@@ -331,6 +331,12 @@ module tb_flash;
     read_status(status);
     check(status == 8'h00, $sformatf("status 0x%02h, an ignored write enable took effect", status));
 
+    // BACK-TO-BACK COMMANDS
+    // Writes without polling, so that one lands in the first clock after each release
+    for (int i = 0; i < 60; i++) bus_write_word(FLASH_DATA, 32'h0000_0105);
+    wait_idle();
+    check_model_errors("back-to-back status commands");
+
     // LATCH AND RESET COMMANDS
     write_enable();
     send_byte(8'h04, 1'b1);
@@ -407,6 +413,7 @@ module tb_flash;
     send_byte(8'h20, 1'b0);
     send_byte(8'h00, 1'b1);
     executed = flash.executed_count;
+    $display("a model error on command 0x03 is expected next");
     read(1'b0, 24'h000000, 4, data);
     expected_model_errors++;
     check_model_errors("read while BUSY");
