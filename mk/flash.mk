@@ -52,3 +52,14 @@ $(FLASH_OOC)/seed%.log: $(FLASH_OOC)/flash_controller.json $(FLASH_OOC)/clocks.p
 flash-ooc: $(foreach seed,$(FLASH_SEEDS),$(FLASH_OOC)/seed$(seed).log)
 	cat $(foreach seed,$(FLASH_SEEDS),$(FLASH_OOC)/summary_seed$(seed).txt)
 	! grep -l FAIL $(foreach seed,$(FLASH_SEEDS),$(FLASH_OOC)/summary_seed$(seed).txt)
+
+# FACTORY IMAGE
+# The default bitstream is the committed seed's from the whole-device run, made by the pnr target first.
+FLASH_BITSTREAM ?= $(SYN_DIR)/seed$(SEED)/combiner_top.bit
+FLASH_IMAGE_DIR = $(FLASH_BUILD)/image
+
+flash-image:
+	$(MAKE) --no-print-directory $(FLASH_BITSTREAM)
+	mkdir -p $(FLASH_IMAGE_DIR)
+	$(PYTHON) scripts/flash_image.py build --bitstream $(FLASH_BITSTREAM) --output $(FLASH_IMAGE_DIR)/factory.bin \
+	  --work $(FLASH_IMAGE_DIR)/work

@@ -1,0 +1,103 @@
+import os
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+SCRIPT = ROOT / "scripts/flash_image.py"
+TRIVIAL_DESIGN = "module trivial (input logic a, output logic y);\n  assign y = !a;\nendmodule\n"
+
+
+def run(*command, cwd=None):
+    return subprocess.run([str(part) for part in command], capture_output=True, text=True, cwd=cwd)
+
+
+@pytest.fixture(scope="module")
+def work():
+    build = pathlib.Path(os.environ.get("BUILD", ROOT / "build"))
+    if not build.is_absolute():
+        build = ROOT / build
+    folder = build / "flash" / "image-test"
+    folder.mkdir(parents=True, exist_ok=True)
+    return folder
+
+
+@pytest.fixture(scope="module")
+def bitstream(work):
+    # A trivial design packed as the whole-device run packs its own
+    (work / "trivial.sv").write_text(TRIVIAL_DESIGN)
+    steps = [
+        ["yosys", "-q", "-p", "read_slang trivial.sv --top trivial; synth_ecp5 -top trivial -json trivial.json"],
+        ["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--json", "trivial.json",
+         "--textcfg", "trivial.config", "--quiet", "--log", "trivial_pnr.log"],
+        ["ecppack", "--compress", "--bootaddr", "0", "trivial.config", "trivial.bit"],
+    ]
+    for step in steps:
+        result = run(*step, cwd=work)
+        assert result.returncode == 0, result.stdout + result.stderr
+    return work / "trivial.bit"
+
+
+@pytest.fixture(scope="module")
+def factory(work, bitstream):
+    output = work / "factory.bin"
+    result = run(sys.executable, SCRIPT, "build", "--bitstream", bitstream, "--output", output,
+                 "--work", work / "good")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "power-up copy: boot address 0x400000" in result.stdout
+    assert "jump command: target 0x200000" in result.stdout
+    return output.read_bytes()
+
+
+def check(work, name, image):
+    path = work / f"{name}.bin"
+    path.write_bytes(image)
+    return run(sys.executable, SCRIPT, "check", path, "--work", work / name)
+
+
+def test_factory_image_layout(factory):
+    assert len(factory) == 16 * 1024 * 1024
+    assert factory[0:0x200000] == factory[0x200000:0x400000]
+    assert factory[0x400000:0xFFFF00] == b"\xff" * (0xFFFF00 - 0x400000)
+
+
+def test_damaged_image_fails(work, factory):
+    image = bytearray(factory)
+    image[0x400010] = 0x00
+    jump = image.index(b"\x7e\x00\x00\x00\x03", 0xFFFF00)
+    image[jump + 5:jump + 8] = b"\x00\x00\x00"
+    result = check(work, "damaged", bytes(image) + b"\xff" * 256)
+    assert result.returncode == 1
+    assert "size 16,777,472 bytes" in result.stdout
+    assert "primary slot not blank, first written byte at 0x400010" in result.stdout
+    assert "jump target 0x000000" in result.stdout
+
+
+def test_wrong_boot_address_fails(work, bitstream, factory):
+    other = work / "boot_800000.bin"
+    result = run("ecpmulti", "--flashsize", "128", "--input", bitstream, "--input", bitstream,
+                 "--address", "0x800000", "--output", other)
+    assert result.returncode == 0, result.stdout + result.stderr
+    copy = other.read_bytes()[:0x200000]
+    image = copy + copy + factory[0x400000:]
+    result = check(work, "boot_800000", image)
+    assert result.returncode == 1
+    assert "power-up copy boots 0x800000" in result.stdout
+
+
+def test_unreadable_bitstream_fails(work, factory):
+    # A flipped frame byte in both copies keeps them equal, so only ecpunpack's CRC check sees it
+    image = bytearray(factory)
+    for base in (0, 0x200000):
+        image[base + 0x10000] ^= 0x01
+    result = check(work, "flipped", bytes(image))
+    assert result.returncode == 1
+    assert "boot address of the power-up copy not read" in result.stdout
+
+
+def test_missing_bitstream_fails(work):
+    result = run(sys.executable, SCRIPT, "build", "--bitstream", work / "absent.bit", "--output", work / "absent.bin")
+    assert result.returncode == 1
+    assert "FAIL bitstream" in result.stdout
