@@ -83,10 +83,13 @@ the defaults of ``host_protocol.rst`` are used.
 Building the flash image
 ------------------------
 
-The installed ``ecpmulti`` (Project Trellis 1.4-12) sets each image's boot address to the next image, and writes
-the jump command only with ``--golden``, which it places after the first image and before the second. One run
-therefore cannot give both a power-up image that boots the primary and a jump back to this image. The factory
-image is assembled from two runs.
+``make flash-image`` writes the factory image to ``build/flash/image/factory.bin``. Its input is the bitstream
+in ``FLASH_BITSTREAM``, by default the packed bitstream of the committed seed of the whole-device run
+(``build/syn/<flow hash>/seed1/combiner_top.bit``), which the target builds first with ``make pnr``.
+``scripts/flash_image.py`` runs ``ecpmulti`` twice and takes the regions it needs from each run, because the
+installed ``ecpmulti`` (Project Trellis 1.4-12) sets each image's boot address to the next image and writes the
+jump command only with ``--golden``, which it places after the first image and before the second. One run
+therefore cannot give both a power-up image that boots the primary and a jump back to this image.
 
 - ``ecpmulti --flashsize 128 --input fallback.bit --input fallback.bit --address 0x400000 --output plain.bin`` gives
   the power-up copy at 0x000000 with boot address 0x400000.
@@ -96,9 +99,28 @@ image is assembled from two runs.
 - The factory image takes 0x000000 to 0x1FFFFF from ``plain.bin``, 0x200000 to 0x3FFFFF and the last 256 bytes
   from ``golden.bin``, and 0xFF everywhere else, so the primary slot ships blank.
 
-We tried this assembly by hand on a trivial 85k design and read back the boot addresses with ``ecpunpack``
-(0x400000 in both copies) and the jump target (0x200000). It is not yet a make target, and it has not been tried
-on hardware.
+``ecpmulti`` sets the boot address in the ``BOOTADDR`` word of the ``EFB1_PICB1`` tile, bits 23:16 of the
+address, whatever ``--bootaddr`` the input was packed with. Each image is preceded by 256 bytes of 0xFF. The
+jump command is a short bitstream whose ``0x7E`` command carries a SPI read (0x03) of the golden address.
+
+The script writes the image only if every check passes, and a check that cannot run fails:
+
+- the image is exactly 16,777,216 bytes,
+- each copy starts with 256 bytes of 0xFF and a bitstream header, ends before its region does and carries the
+  IDCODE of the LFE5U-85F (0x41113043),
+- the two copies are identical,
+- the boot address read back with ``ecpunpack`` from the power-up copy is 0x400000 (the golden copy is the same
+  bytes, so one run covers both),
+- everything from 0x400000 to 0xFFFEFF is 0xFF, the primary slot and the record sectors included,
+- the jump command parses to a jump to 0x200000.
+
+``tests/scripts/test_flash_image.py`` (in ``make test``) packs a trivial design for the LFE5U-85F in
+``build/flash/image-test`` as the whole-device run packs its bitstream (``ecppack --compress --bootaddr 0``),
+builds its factory image and reads the boot address 0x400000 and the jump target 0x200000 back. It then checks
+that the script fails on an image 256 bytes too long with a byte written in the primary slot and a jump to 0,
+on copies that boot 0x800000, on copies with one flipped frame bit, which ``ecpunpack`` refuses, and on a
+missing bitstream. It takes about 80 s. A copy of the script whose blank check started at 0x800000 failed the
+damaged-image test. The image has not been tried on hardware.
 
 Writing a new primary image
 ---------------------------
