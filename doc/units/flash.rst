@@ -210,9 +210,10 @@ it writes, keeps an expected copy of them and runs:
 - a read wrapping from 0xFFFFFF to 0,
 - ``cpu_rst`` in mid-byte of a write enable, a write in the first clock after it, and ``cpu_rst`` with chip
   select held after a read command, each followed by working commands,
-- a dump of the 128 KB loaded into a second model and both compared with the expected copy.
+- a dump of the 128 KB loaded into a second model and both compared with the expected copy, and a 256-byte
+  binary file loaded into the second model at 0x100000.
 
-At commit 16d6f89 it passed 119,541 checks in about 10 s. Copies of the controller with one fault each were run
+It passed 119,542 checks in about 10 s. Copies of the controller with one fault each were run
 against it and all failed:
 
 .. list-table::

@@ -473,6 +473,18 @@ module tb_flash;
       check(wrong == 0, $sformatf("%0d bytes differ between the parts and the expected picture", wrong));
     end
 
+    // BINARY LOAD
+    handle = $fopen({work, "/pattern.bin"}, "wb");
+    for (int i = 0; i < 256; i++) $fwrite(handle, "%c", 8'(255 - i));
+    $fclose(handle);
+    spare.load_binary({work, "/pattern.bin"}, 'h100000);
+    begin
+      int wrong;
+      wrong = 0;
+      for (int i = 0; i < 256; i++) if (spare.read_byte('h100000 + i) !== 8'(255 - i)) wrong++;
+      check(wrong == 0 && spare.read_byte('h100100) == 8'hFF, $sformatf("binary load: %0d bytes wrong", wrong));
+    end
+
     check_model_errors("end of test");
     if (failures == 0) $display("tb_flash: PASS, %0d checks", checks);
     else $display("tb_flash: FAIL, %0d of %0d checks", failures, checks);
