@@ -11,6 +11,10 @@
 #define POLL_CYCLES 60000u                  // empty-beam poll, 1 ms
 #define PENDING_WAIT_CYCLES 120000u
 #define KEPT_MAGIC 0x4B464B50u
+#ifndef MIN_INTEGRATION_FRAMES
+#define MIN_INTEGRATION_FRAMES 8192u        // the host's shortest, lowered only in the host build for short tests
+#endif
+#define MAX_INTEGRATION_FRAMES 208334u
 #define WEIGHT_UNITY 0x10000u               // {w_re = 128, w_im = 0}
 
 #ifdef FW_HOST
@@ -352,13 +356,13 @@ void beam_init(int warm)
   fit_default_config(&config);
   fit_init(&state, &config);
   uint32_t length = bus_read(REG_INTEGRATION_LENGTH) & 0x3FFFFu;
-  integration_frames = length >= 8192u && length <= 208334u ? length : 8192u;
+  integration_frames = length >= MIN_INTEGRATION_FRAMES && length <= MAX_INTEGRATION_FRAMES ? length : 8192u;
   integration_written = length;
   last_poll = timer_low();
 
   if (warm && kept.magic == KEPT_MAGIC && kept.check == kept_check(&kept)) {
     mode_register = kept.mode <= MODE_HOLD ? kept.mode : MODE_TRACK;
-    if (kept.integration_frames >= 8192u && kept.integration_frames <= 208334u)
+    if (kept.integration_frames >= MIN_INTEGRATION_FRAMES && kept.integration_frames <= MAX_INTEGRATION_FRAMES)
       integration_frames = kept.integration_frames;
     refresh_config();
     restore_from_hardware(kept.saved_mask);
@@ -366,7 +370,8 @@ void beam_init(int warm)
       start_acquisition();
   } else if (flash_load_beam(&record)) {
     beam_sequence = record.sequence;
-    if (record.integration_frames >= 8192u && record.integration_frames <= 208334u)
+    if (record.integration_frames >= MIN_INTEGRATION_FRAMES &&
+        record.integration_frames <= MAX_INTEGRATION_FRAMES)
       integration_frames = record.integration_frames;
     mode_register = MODE_TRACK;
     restore_from_record(&record);
@@ -418,8 +423,10 @@ int beam_set_mode(uint32_t mode)
 {
   if (mode > MODE_HOLD)
     return 0;
-  if (mode == mode_register)
+  if (mode == mode_register && mode != MODE_ACQUIRE)
     return 1;
+
+  // a write of acquisition always starts it again from the first step
   if (mode == MODE_ACQUIRE) {
     mode_register = MODE_ACQUIRE;
     state.mode = FIT_IDLE;
@@ -446,7 +453,7 @@ uint32_t beam_integration_frames(void)
 
 int beam_set_integration_frames(uint32_t frames)
 {
-  if (frames < 8192u || frames > 208334u)
+  if (frames < MIN_INTEGRATION_FRAMES || frames > MAX_INTEGRATION_FRAMES)
     return 0;
   integration_frames = frames;
   if (mode_register == MODE_HOLD) {

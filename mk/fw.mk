@@ -32,7 +32,8 @@ firmware: $(FW_SOURCES) $(FW_HEADERS) fw/crt0.S fw/firmware.ld fw/size_check.py
 fw-host: $(FW_SOURCES) $(FW_HEADERS) tests/fw/fake_bus.c tests/fw/fake_bus.h
 	mkdir -p $(FW_BUILD)/host
 	gcc $(FW_CFLAGS) -DFW_HOST -fPIC -shared -o $(FW_BUILD)/host/libfake.so tests/fw/fake_bus.c
-	gcc $(FW_CFLAGS) -DFW_HOST -fPIC -shared -o $(FW_BUILD)/host/libfirmware.so $(FW_SOURCES) \
+	gcc $(FW_CFLAGS) -DFW_HOST -DMIN_INTEGRATION_FRAMES=1024u -fPIC -shared -o $(FW_BUILD)/host/libfirmware.so \
+		$(FW_SOURCES) \
 		-Wl,--unresolved-symbols=ignore-all
 
 fw-test: firmware fw-host fit-lib

@@ -81,14 +81,14 @@ class Device:
         self.folder = folder
         self.firmware = None
 
-    def boot(self, warm=False):
-        kept = None
-        if warm and self.firmware is not None:
+    def boot(self, warm=False, kept=None):
+        if warm and kept is None and self.firmware is not None:
             kept = ctypes.string_at(self.firmware.beam_kept(), KEPT_BYTES)
         copy = self.folder / f"libfirmware{next(_copies)}.so"
         shutil.copy(HOST / "libfirmware.so", copy)
         self.firmware = ctypes.CDLL(str(copy))
         self.firmware.beam_kept.restype = ctypes.c_void_p
+        self.firmware.beam_state.restype = ctypes.c_void_p
         if kept is not None:
             ctypes.memmove(self.firmware.beam_kept(), kept, KEPT_BYTES)
         self.firmware.firmware_init()
