@@ -6,7 +6,7 @@
 #define EPOCH_FRAMES 625000u
 #define SAMPLES_PER_SECOND 40000000u
 #define FRAME_SAMPLES 192u
-#define COMMIT_LEAD 320u                    // frames from fit_update to the commit, 1.54 ms
+#define COMMIT_LEAD 288u                    // frames from fit_update to the commit, 1.38 ms
 #define COMMIT_LATEST 144u                  // last sample of the frame before the apply frame at which COMMIT is written
 #define POLL_CYCLES 60000u                  // empty-beam poll, 1 ms
 #define PENDING_WAIT_CYCLES 120000u
@@ -480,6 +480,11 @@ int beam_owns(uint32_t address)
   return address >= WEIGHT_BASE && address < WEIGHT_END;
 }
 
+uint32_t beam_commit_misses(void)
+{
+  return commit_misses;
+}
+
 #ifdef FW_HOST
 struct fit_state *beam_state(void)
 {
@@ -491,8 +496,4 @@ void *beam_kept(void)
   return &kept;
 }
 
-uint32_t beam_commit_misses(void)
-{
-  return commit_misses;
-}
 #endif

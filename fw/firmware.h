@@ -93,6 +93,7 @@ uint32_t beam_integration_frames(void);
 int beam_set_integration_frames(uint32_t frames);
 int beam_owns(uint32_t address);
 extern uint32_t fit_cycles;
+uint32_t beam_commit_misses(void);
 
 // FAULT AND WATCHDOG
 extern uint32_t last_fault_cause, last_fault_pc;

@@ -175,6 +175,8 @@ static uint32_t firmware_read(uint32_t address)
     return last_fault_cause;
   case FW_FAULT_PC:
     return last_fault_pc;
+  case FW_COMMIT_MISSES:
+    return beam_commit_misses();
   default:
     return 0;
   }
@@ -192,6 +194,7 @@ static uint32_t firmware_write(uint32_t address, uint32_t value)
   case FW_FIT_CYCLES:
   case FW_FAULT:
   case FW_FAULT_PC:
+  case FW_COMMIT_MISSES:
     return REFUSED;
   default:
     return DONE;

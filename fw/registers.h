@@ -86,5 +86,6 @@
 #define FW_FIT_CYCLES 0x3F004u
 #define FW_FAULT 0x3F005u
 #define FW_FAULT_PC 0x3F006u
+#define FW_COMMIT_MISSES 0x3F007u
 
 #endif

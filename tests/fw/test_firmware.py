@@ -388,3 +388,48 @@ def test_settings_with_bad_crc_ignored(device):
     device.boot()
     assert device.fake.fake_get(0x020) == 0x024B
     assert len(device.exchange(request(READ, 1, 1, struct.pack(">I", 0)))) == 1
+
+
+# BEAM STATE
+
+def test_beam_state_survives_a_reload(device):
+    device.boot()
+    for a in range(6):
+        device.fake.fake_set(0x102 + 16 * a, 5 << 16)
+        device.fake.fake_set(0x104 + 16 * a, ((100 + a) << 16) + 0x4000)
+        device.fake.fake_set(0x105 + 16 * a, 0x1000 * a)
+    assert write(device, 1, 0x3F002, 16384)[0]["status"] == 0
+    run_until_idle(device)
+    record = struct.unpack("<4I6i6I6i6II", device.flash(0xFF3000, 116))
+    assert record[0] == 0x4B464253 and record[3] == 16384
+    assert record[4:10] == (5 << 16,) * 6 and record[16:22] == tuple(((100 + a) << 16) + 0x4000 for a in range(6))
+    assert record[-1] == zlib.crc32(device.flash(0xFF3000, 112))
+
+    # a reload resets the kept registers and the RAM, and the record brings them back
+    for a in range(6):
+        for offset in range(6):
+            device.fake.fake_set(0x100 + 16 * a + offset, 0)
+    device.fake.fake_set(0x013, 208334)
+    commits = device.fake.fake_commit_count()
+    device.boot()
+    assert struct.unpack(">II", read(device, 2, 0x3F002)[0]["body"])[1] == 16384
+    assert [device.fake.fake_get(0x104 + 16 * a) for a in range(6)] == [((100 + a) << 16) + 0x4000 for a in range(6)]
+    assert [device.fake.fake_get(0x105 + 16 * a) for a in range(6)] == [0x1000 * a for a in range(6)]
+    commit = device.commits()[commits]
+    assert list(commit.delay) == [105 + a for a in range(6)]
+    assert (commit.admit_set, commit.admit_clear, commit.length) == (0, 0x3F, 16384)
+    assert struct.unpack(">II", read(device, 3, MODE)[0]["body"])[1] == 0
+
+    # the next save goes to the other sector with the next sequence number
+    assert write(device, 4, 0x3F002, 8192)[0]["status"] == 0
+    run_until_idle(device)
+    second = struct.unpack("<4I", device.flash(0xFF4000, 16))
+    assert second[0] == 0x4B464253 and second[1] == record[1] + 1 and second[3] == 8192
+
+
+def test_cpu_reset_keeps_mode_and_integration(device):
+    device.boot()
+    write(device, 1, MODE, HOLD)
+    write(device, 2, 0x3F002, 12000)
+    device.boot(warm=True)
+    assert struct.unpack(">III", read(device, 3, MODE, 2)[0]["body"])[1:] == (HOLD, 12000)

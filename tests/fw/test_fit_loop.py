@@ -6,7 +6,7 @@ import pytest
 
 from model import closedloop as cl
 
-COMMIT_LEAD = 320
+COMMIT_LEAD = 288
 KEPT_MAGIC = 0x4B464B50
 DUMP_STAMP = 0x210
 ADMIT = 0x017
@@ -148,6 +148,7 @@ def test_firmware_fit_calls_match_the_model(device, monkeypatch, case):
     result = cl.run_rejoin(case, 2048, 349, 68, after=3.0)
     assert result["admitted_mask"] == (1 << cl.A) - 1
     print(log)
+    assert device.firmware.beam_commit_misses() == 0
     assert log["restore"] == 1 and log["update"] >= 5 and log["poll"] >= 1 and log["weights"] >= 6, log
 
 
