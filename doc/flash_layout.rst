@@ -42,6 +42,11 @@ A larger flash keeps the same layout in its lowest 16 MB except for the jump com
      - network settings: MAC address, IPv4 address, netmask
      - 
      - firmware on the host's request
+   * - 0xFF3000 to 0xFF4FFF
+     - beam state, two sectors written in turn: saved offsets, nominal delays and phases, integration length
+       (``firmware.rst``)
+     - 
+     - firmware
    * - 0xFFFF00 to 0xFFFFFF
      - jump command to 0x200000
      - 
@@ -55,7 +60,14 @@ counts.
 Firmware refuses to erase or write below 0x400000 and in the last 4 KB sector, and the lower 4 MB are also
 protected by the flash's block-protect bits where the part supports a bottom quarter (assumed).
 
-The settings sector holds one record, read by firmware at start. A record with a bad magic or CRC is ignored and
+The primary record is four little-endian words: magic 0x4B465350, length, CRC-32 and image version. A record
+with another magic, or a length of zero or over 4 MB, is not valid. The boot record holds 2,048 attempt marks
+at offsets 0 to 2,047 and a success mark for each at 2,048 more. A mark is set when its byte is zero. The
+fallback programs the first free attempt mark, and the primary programs the success mark of the last attempt
+mark. An attempt whose success mark is clear counts as failed. When every attempt mark is used the fallback
+erases the sector before the next attempt.
+
+The settings sector holds one record, read by firmware at start. Its fields are big-endian, as the host writes them. A record with a bad magic or CRC is ignored and
 the defaults of ``host_protocol.rst`` are used.
 
 .. list-table::

@@ -156,9 +156,37 @@ These words are served by firmware, not by the register bus.
      - ``BOOT_STATE``
      - RO
      - 0 fallback image by choice, 1 fallback after a failed primary, 2 running primary; 15:8 attempts left
+   * - 0x3F004
+     - ``FIT_CYCLES``
+     - RO
+     - ``cpu_clk`` cycles of the last dump and fit, from the ``DUMP`` hold to the last shadow write before
+       ``COMMIT``
+   * - 0x3F005
+     - ``FAULT``
+     - RO
+     - 3:0 ``FAULT_CAUSE`` read at the last start, 0 none
+   * - 0x3F006
+     - ``FAULT_PC``
+     - RO
+     - ``FAULT_PC`` read at the last start
+   * - 0x3F007
+     - ``COMMIT_MISSES``
+     - RO
+     - commits written too late for the frame that the fit assumed, since the last start
 
 Host writes to a register while the flash is being erased or written are served between the firmware's flash
 steps. A second flash command and ``BOOT_PRIMARY`` are answered busy (status 4) until the first is done.
+Writes to read-only firmware registers are refused with status 5, and a write of any other value than 0, 1 or 2
+to ``MODE`` with status 2. A write of 1 to ``MODE`` starts acquisition again even while it runs.
+
+``FLASH_ERASE`` and ``FLASH_WRITE`` are answered when they start, so the host learns that they have ended when a
+later flash command is no longer answered busy. A busy command is sent again with a new sequence number every
+10 ms, for up to 3 s after an erase. ``FLASH_READ``, ``FLASH_CHECK`` and ``SAVE_PRIMARY`` are answered when they
+end, and a repeat of their sequence number is ignored until then. Their CRC pass reads the flash at up to
+2 MB/s, slowed by the fitting loop's share of the CPU, so the host waits 1 s plus 1.5 s per megabyte of the
+range for the reply before it sends the request again.
+
+Replies and cross-spectrum packets carry a UDP checksum of zero, and the checksum of a request is not checked.
 
 Cross-spectrum packets
 ----------------------
