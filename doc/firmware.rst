@@ -201,6 +201,14 @@ the core.
      -
      - 5.9 and 7.0 ms
 
+``test_rv32_image.py`` runs the image itself in the instruction-set simulator of ``tests/fit`` and counts
+its instructions (``build/fw/paths.txt``). For the budget's spectra the dump loop took 16,950 instructions,
+``fit_measure`` and its callees 162,000, ``fit_update`` 1,254 and ``fit_weights`` 52,614. The dump's 6,144
+bus reads add at most 55,300 clocks of waiting, which gives the 73,700 of the table. An ARP reply took 431
+instructions from the loop's receive check, and a 256-word ``READ`` of accumulator registers 21,552
+instructions and 768 bus accesses. The simulator takes one clock per instruction and the fake answers at once,
+so these are not clock counts of the core.
+
 The lead allows up to 1.25 clocks per instruction in the weight computation. The boundary-to-commit time
 exceeds the specification's D + F of 6.0 ms in the slowest case, by the lead's margin and the loop pass, and
 the closed-loop model's 6.7 ms by 0.3 ms. With the specification's R of 1.3 ms a returning antenna is still
@@ -254,12 +262,17 @@ the ``.noinit`` block across.
        fit call repeated on the firmware through the fake bus. After each call the firmware's fit state must
        equal the model's byte for byte, and each commit must give the model's delays, admit changes, anchor
        and all 1,536 weights, written in the frame before the model's apply frame
+   * - ``test_rv32_image.py``
+     - ``build/fw/firmware.elf`` in the instruction-set simulator with the fake bus mapped at 0x1000_0000 and
+       the timer at 0x2000_0000: a start from a beam-state record, a dump and fit of six antennas, an ARP
+       request and a 256-word ``READ``. Its commits, every weight row and the frames it sends must equal the
+       host build's on the same inputs
 
 A fault was planted to see the comparison fail. Passing ``ADMIT`` 21:16 (members) instead of 13:8 (valid) to
 ``fit_update`` fails ``test_firmware_fit_calls_match_the_model`` at the first update. A 52 KB memory fails the
 size check and a 48 KB memory fails the link.
 
-Not tested: the image on the RTL core or any simulator of it, the loop's cycle counts, the real MAC and flash
+Not tested: the image on the RTL core, the loop's cycle counts on it, the real MAC and flash
 controller (the fake answers every access at once and never shows a transfer in progress), a ``cpu_rst`` in
 the middle of a dump or a flash job, frames with a UDP checksum, the cross-spectrum packets finding no room,
 the restart from the beam-state record through a closed-loop run, and the ``FLASH_CHECK`` duration.

@@ -153,3 +153,7 @@ def device(tmp_path):
     fake = fake_library()
     fake.fake_reset()
     return Device(fake, tmp_path)
+
+
+def pytest_configure(config):
+    config.addinivalue_line("markers", "wideband: marker of the fit tests whose helpers test_rv32_image.py imports")
