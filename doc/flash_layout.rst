@@ -42,6 +42,11 @@ A larger flash keeps the same layout in its lowest 16 MB except for the jump com
      - network settings: MAC address, IPv4 address, netmask
      - 
      - firmware on the host's request
+   * - 0xFF3000 to 0xFF4FFF
+     - beam state, two sectors written in turn: saved offsets, nominal delays and phases, integration length
+       (``firmware.rst``)
+     - 
+     - firmware
    * - 0xFFFF00 to 0xFFFFFF
      - jump command to 0x200000
      - 
@@ -55,7 +60,14 @@ counts.
 Firmware refuses to erase or write below 0x400000 and in the last 4 KB sector, and the lower 4 MB are also
 protected by the flash's block-protect bits where the part supports a bottom quarter (assumed).
 
-The settings sector holds one record, read by firmware at start. A record with a bad magic or CRC is ignored and
+The primary record is four little-endian words: magic 0x4B465350, length, CRC-32 and image version. A record
+with another magic, or a length of zero or over 4 MB, is not valid. The boot record holds 2,048 attempt marks
+at offsets 0 to 2,047 and a success mark for each at 2,048 more. A mark is set when its byte is zero. The
+fallback programs the first free attempt mark, and the primary programs the success mark of the last attempt
+mark. An attempt whose success mark is clear counts as failed. When every attempt mark is used the fallback
+erases the sector before the next attempt.
+
+The settings sector holds one record, read by firmware at start. Its fields are big-endian, as the host writes them. A record with a bad magic or CRC is ignored and
 the defaults of ``host_protocol.rst`` are used.
 
 .. list-table::
@@ -83,10 +95,13 @@ the defaults of ``host_protocol.rst`` are used.
 Building the flash image
 ------------------------
 
-The installed ``ecpmulti`` (Project Trellis 1.4-12) sets each image's boot address to the next image, and writes
-the jump command only with ``--golden``, which it places after the first image and before the second. One run
-therefore cannot give both a power-up image that boots the primary and a jump back to this image. The factory
-image is assembled from two runs.
+``make flash-image`` writes the factory image to ``build/flash/image/factory.bin``. Its input is the bitstream
+in ``FLASH_BITSTREAM``, by default the packed bitstream of the committed seed of the whole-device run
+(``build/syn/<flow hash>/seed1/combiner_top.bit``), which the target builds first with ``make pnr``.
+``scripts/flash_image.py`` runs ``ecpmulti`` twice and takes the regions it needs from each run, because the
+installed ``ecpmulti`` (Project Trellis 1.4-12) sets each image's boot address to the next image and writes the
+jump command only with ``--golden``, which it places after the first image and before the second. One run
+therefore cannot give both a power-up image that boots the primary and a jump back to this image.
 
 - ``ecpmulti --flashsize 128 --input fallback.bit --input fallback.bit --address 0x400000 --output plain.bin`` gives
   the power-up copy at 0x000000 with boot address 0x400000.
@@ -96,9 +111,28 @@ image is assembled from two runs.
 - The factory image takes 0x000000 to 0x1FFFFF from ``plain.bin``, 0x200000 to 0x3FFFFF and the last 256 bytes
   from ``golden.bin``, and 0xFF everywhere else, so the primary slot ships blank.
 
-We tried this assembly by hand on a trivial 85k design and read back the boot addresses with ``ecpunpack``
-(0x400000 in both copies) and the jump target (0x200000). It is not yet a make target, and it has not been tried
-on hardware.
+``ecpmulti`` sets the boot address in the ``BOOTADDR`` word of the ``EFB1_PICB1`` tile, bits 23:16 of the
+address, whatever ``--bootaddr`` the input was packed with. Each image is preceded by 256 bytes of 0xFF. The
+jump command is a short bitstream whose ``0x7E`` command carries a SPI read (0x03) of the golden address.
+
+The script writes the image only if every check passes, and a check that cannot run fails:
+
+- the image is exactly 16,777,216 bytes,
+- each copy starts with 256 bytes of 0xFF and a bitstream header, ends before its region does and carries the
+  IDCODE of the LFE5U-85F (0x41113043),
+- the two copies are identical,
+- the boot address read back with ``ecpunpack`` from the power-up copy is 0x400000 (the golden copy is the same
+  bytes, so one run covers both),
+- everything from 0x400000 to 0xFFFEFF is 0xFF, the primary slot and the record sectors included,
+- the jump command parses to a jump to 0x200000.
+
+``tests/scripts/test_flash_image.py`` (in ``make test``) packs a trivial design for the LFE5U-85F in
+``build/flash/image-test`` as the whole-device run packs its bitstream (``ecppack --compress --bootaddr 0``),
+builds its factory image and reads the boot address 0x400000 and the jump target 0x200000 back. It then checks
+that the script fails on an image 256 bytes too long with a byte written in the primary slot and a jump to 0,
+on copies that boot 0x800000, on copies with one flipped frame bit, which ``ecpunpack`` refuses, and on a
+missing bitstream. It takes about 80 s. A copy of the script whose blank check started at 0x800000 failed the
+damaged-image test. The image has not been tried on hardware.
 
 Writing a new primary image
 ---------------------------
