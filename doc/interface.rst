@@ -393,9 +393,9 @@ acknowledge.
    * - 0x20000 to 0x25FFF
      - idle accumulator bank, antenna a channel k at 0x20000 + 1024 a + 4 k, words re[31:0], re[35:32],
        im[31:0], im[35:32] (upper words sign-extended)
-   * - 0x30000 to 0x303FF
+   * - 0x30000 to 0x305FF
      - waiting receive frame of the host port
-   * - 0x31000 to 0x313FF
+   * - 0x31000 to 0x315FF
      - transmit frame of the host port
    * - 0x3F000 to 0x3F0FF
      - not decoded on the bus, served by firmware to the host (``host_protocol.rst``)
@@ -465,15 +465,15 @@ Contention
      - return the last fetched entry
    * - ``RELEASE`` with no hold, or ``HOLD`` while held
      - no effect
-   * - ``FLASH_DATA`` write during a byte transfer
-     - refused, ``ERROR.flash_refused``
+   * - ``FLASH_DATA`` or ``FLASH_WORD`` write during a transfer
+     - ignored, firmware waits for ``FLASH_STATUS`` bit 0 to clear
    * - ``BOOT`` during a byte transfer or with chip select held low
      - refused, ``ERROR.flash_refused``
    * - Host register access during a flash erase or program
      - served between the firmware's flash steps. Another flash command or a reboot is answered busy
        (``host_protocol.rst``)
-   * - ``TX_COMMIT`` without room or during ``eth_tx_rst``
-     - refused, ``ERROR.tx_refused``
+   * - ``TX_COMMIT`` without room, with a length outside 14 to 1,514, or during ``eth_tx_rst``
+     - ignored, firmware checks ``TX_STATUS`` first
    * - ``RX_RELEASE`` with no frame waiting or during ``eth_rx_rst``
      - no effect
 
@@ -599,11 +599,11 @@ top-level testbench drives directly with its own clocks.
    * - ``shell_status``
      - 6
      - to the core, asynchronous levels: 0 PLL 0 locked, 1 PLL 1 locked, 2 ``eth_rx_rst``, 3 ``eth_tx_rst``,
-       4 PHY link up (zero until firmware polls the PHY), 5 flash busy (a byte transfer in progress or chip
+       4 PHY link up (bit 2 of the PHY's BMSR from the MAC's poll), 5 flash busy (a byte transfer in progress or chip
        select held low)
 
-The host-port and flash blocks (0x020 to 0x04F) and the frame windows (0x30000 to 0x31FFF) are answered in
-``combiner_top`` and never reach the core. Every domain reset is held for 1,024 of its own clock cycles after its
+The host-port block (0x020 to 0x02F) and the frame windows (0x30000 to 0x31FFF) are answered by the MAC, and
+the flash block (0x040 to 0x04F) by the flash controller, in ``combiner_top``. They never reach the core. Every domain reset is held for 1,024 of its own clock cycles after its
 last source clears. ``out_rst`` is also held while ``dp_rst`` is asserted, so the core sees a ``dp_clk`` reset
 with the output framers in reset. A link's reset and ``eth_rx_rst`` are also held while their clock is absent,
 which is judged in ``dp_clk`` (``cpu_clk`` for ``eth_rx_clk``) from a toggle at the clock divided by 32: no edge

@@ -46,7 +46,7 @@ Global registers
      - ``ERROR``
      - W1C kept
      - 0
-     - 0 ``dp_access``, 1 ``weight_refused``, 2 ``commit_refused``, 3 ``value_refused``, 4 ``tx_refused``,
+     - 0 ``dp_access``, 1 ``weight_refused``, 2 ``commit_refused``, 3 ``value_refused``, 4 not used,
        5 ``flash_refused``, 6 ``pll0_lost``, 7 ``watchdog``
    * - 0x004
      - ``RESET_CONTROL``
@@ -298,33 +298,54 @@ Host port
      - ``TX_STATUS``
      - RO
      - 0
-     - 0 room for a 1,518-byte frame
+     - 0 room for a 1,514-byte frame
    * - 0x025
      - ``TX_COMMIT``
      - W
      - 
-     - 10:0 length in bytes, 60 to 1,514 (the hardware appends the FCS), publishes the frame in the transmit window
+     - 10:0 length in bytes, 14 to 1,514 (the MAC pads to 60 and appends the FCS), publishes the frame in the
+       transmit window; other lengths are ignored
    * - 0x026
      - ``MAC_COUNTS``
      - RO
      - 0
-     - 7:0 receive frames dropped (buffer full), 15:8 bad FCS, 23:16 transmit frames cut by a reset, wrapping
+     - 7:0 receive frames dropped (buffer full), 15:8 bad FCS, 23:16 transmit frames cut by ``eth_tx_rst``,
+       31:24 frames dropped as runts, over 1,518 bytes or with RX_ER, each wrapping; cleared by ``cpu_rst``
+   * - 0x027
+     - ``MDIO_COMMAND``
+     - RW
+     - 0
+     - write: 15:0 data, 20:16 register, 25:21 PHY address, 26 write (1) or read (0), starts a clause 22
+       transaction, ignored while one runs; read: 15:0 data of the last read, 31 busy
+   * - 0x028
+     - ``MDIO_POLL``
+     - RW kept
+     - 0x100
+     - 4:0 PHY address, 8 polling enabled. The MAC reads BMSR about every 2^20 cycles when no command waits,
+       and its bit 2 gives ``STATUS`` bit 7. A PHY that does not answer reads as link down
    * - 0x040
      - ``FLASH_DATA``
      - RW
      - 
-     - write: 7:0 byte to send, 8 release chip select after it; read: 7:0 last byte received
+     - write: 7:0 byte to send, 8 release chip select after it, ignored while a transfer runs; read: 7:0 last
+       byte received
    * - 0x041
      - ``FLASH_STATUS``
      - RO
      - 0
-     - 0 byte transfer in progress
+     - 0 transfer in progress, 1 chip select held
    * - 0x042
      - ``FLASH_DIVIDER``
      - RW
      - 1
      - 3:0 d, CCLK is 60 MHz / (2 (d + 1)). A written 0 is stored and read back as 1, because the 30 MHz CCLK
        of d = 0 misses the MISO read (``io_timing.rst``), so CCLK never exceeds 15 MHz
+   * - 0x043
+     - ``FLASH_WORD``
+     - RW
+     - 
+     - write: four bytes, 7:0 first, chip select held after them, ignored while a transfer runs; read: the last
+       four bytes received, the first in 7:0
 
 Windows
 -------
@@ -341,9 +362,10 @@ Windows
    * - 0x20000 + 1,024 a + 4 k + j
      - idle accumulator bank, antenna a, channel k, word j (0 re 31:0, 1 re 35:32, 2 im 31:0, 3 im 35:32)
      - RO bridge for j = 0, RO from the holding register for j = 1 to 3
-   * - 0x30000 to 0x303FF
-     - waiting receive frame, byte 4 w to 4 w + 3 in word w, first byte in bits 7:0
+   * - 0x30000 to 0x305FF
+     - waiting receive frame, byte 4 w to 4 w + 3 in word w, first byte in bits 7:0; bytes past its length are
+       undefined and words from 0x3017B read zero
      - RO
-   * - 0x31000 to 0x313FF
+   * - 0x31000 to 0x315FF
      - frame being written for transmit, same byte order
      - W

@@ -35,6 +35,11 @@ rtl/top/gray_receiver.sv
 rtl/top/clock_monitor.sv
 rtl/top/reset_generator.sv
 rtl/top/register_block.sv
-rtl/top/host_bridge.sv
 rtl/top/combiner_core.sv
+rtl/cpu/cpu_core.sv
+rtl/cpu/cpu_memory.sv
+rtl/cpu/cpu_subsystem.sv
+rtl/host/mdio_master.sv
+rtl/host/eth_mac.sv
+rtl/host/flash_controller.sv
 rtl/top/combiner_top.sv

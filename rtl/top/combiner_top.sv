@@ -1,5 +1,7 @@
-// Device shell of the combiner: I/O cells, PLLs, domain resets and the interim host bridge.
-module combiner_top (
+// Device shell of the combiner: I/O cells, PLLs, domain resets, the CPU and the host port.
+module combiner_top #(
+  parameter FIRMWARE = ""                // $readmemh image of the CPU memory, untyped for Icarus
+) (
   // STATION REFERENCE AND TIMING
   input  logic        ref_clk_p,          // 100 MHz, LVDS
   input  logic        pps,
@@ -204,7 +206,7 @@ module combiner_top (
 
   USRMCLK flash_clock (.USRMCLKI(flash_clk), .USRMCLKTS(1'b0));
 
-  // REGISTER BUS
+  // CPU
   logic        bus_request;
   logic        bus_write;
   logic [17:0] bus_address;
@@ -212,22 +214,51 @@ module combiner_top (
   logic        bus_acknowledge;
   logic [31:0] bus_read_data;
 
-  host_bridge bridge (
+  cpu_subsystem #(.MEMORY_INIT(FIRMWARE)) cpu (
+    .clk(cpu_clk), .rst(cpu_rst),
+    .bus_request, .bus_write, .bus_address, .bus_write_data, .bus_acknowledge, .bus_read_data,
+    .retire_valid(), .retire_pc(), .retire_instruction(), .retire_rd(), .retire_rd_data(), .retire_store(),
+    .retire_memory_address(), .retire_store_data(), .halted(), .fault_cause()
+  );
+
+  // REGISTER BUS DECODE
+  // The host-port block and frame windows go to the MAC, the flash block to the flash controller and every
+  // other address to the core. The master holds the address until the acknowledge, so the read data select
+  // can follow it directly.
+  logic mac_select, flash_select, core_select;
+  logic mac_acknowledge, flash_acknowledge, core_acknowledge;
+  logic [31:0] mac_read_data, flash_read_data, core_read_data;
+
+  assign mac_select   = bus_address[17:4] == 14'h0002 || bus_address[17:13] == 5'b11000;
+  assign flash_select = bus_address[17:4] == 14'h0004;
+  assign core_select  = !mac_select && !flash_select;
+
+  assign bus_acknowledge = mac_acknowledge | flash_acknowledge | core_acknowledge;
+  assign bus_read_data   = mac_select ? mac_read_data : flash_select ? flash_read_data : core_read_data;
+
+  // HOST PORT
+  logic phy_link_up;
+
+  eth_mac mac (
     .cpu_clk, .cpu_rst,
+    .bus_request(bus_request && mac_select), .bus_write, .bus_address, .bus_write_data,
+    .bus_acknowledge(mac_acknowledge), .bus_read_data(mac_read_data),
     .eth_rx_clk, .eth_rx_rst, .rx_rise, .rx_fall,
     .eth_tx_clk, .eth_tx_rst, .tx_rise, .tx_fall,
-    .bus_request, .bus_write, .bus_address, .bus_write_data, .bus_acknowledge, .bus_read_data,
-    .mdc(eth_mdc), .mdio_out, .mdio_enable, .mdio_in(eth_mdio),
+    .mdc(eth_mdc), .mdio_out, .mdio_enable, .mdio_in(eth_mdio), .phy_link_up
+  );
+
+  flash_controller flash (
+    .clk(cpu_clk), .rst(cpu_rst),
+    .bus_request(bus_request && flash_select), .bus_write, .bus_address, .bus_write_data,
+    .bus_acknowledge(flash_acknowledge), .bus_read_data(flash_read_data),
     .flash_clk, .flash_csn, .flash_mosi, .flash_miso, .flash_busy
   );
 
   // CORE
-  // PHY link status has no pin, so its STATUS bit reads zero until firmware polls the PHY over MDIO.
   logic [5:0] shell_status;
 
-  // The flash counts as busy from a byte's start until its chip select is released, so BOOT is refused
-  // in the middle of a command.
-  assign shell_status = {flash_busy | ~flash_csn, 1'b0, eth_tx_rst, eth_rx_rst, pll1_lock, pll0_lock};
+  assign shell_status = {flash_busy, phy_link_up, eth_tx_rst, eth_rx_rst, pll1_lock, pll0_lock};
 
   combiner_core core (
     .dp_clk, .dp_rst, .cpu_clk, .cpu_rst, .out_clk, .out_rst,
@@ -235,7 +266,8 @@ module combiner_top (
     .delay_loadn, .delay_move, .delay_direction, .delay_cflag,
     .beam_q, .aux_q,
     .pps,
-    .bus_request, .bus_write, .bus_address, .bus_write_data, .bus_acknowledge, .bus_read_data,
+    .bus_request(bus_request && core_select), .bus_write, .bus_address, .bus_write_data,
+    .bus_acknowledge(core_acknowledge), .bus_read_data(core_read_data),
     .reset_control, .cpu_reset_request, .boot_request, .shell_status
   );
 

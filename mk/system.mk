@@ -1,0 +1,43 @@
+# System testbench: combiner_top with the shipping firmware, the host port, the flash and the digitizer links.
+SYSTEM_SOURCES := tb/top/tb_link_pkg.sv tb/top/tb_register_pkg.sv tb/top/link_source.sv tb/system/tb_net_pkg.sv \
+  tb/sim_models/spi_flash.sv tb/system/tb_system.sv
+SYSTEM_C := tb/system/fit_check.c fw/fit/fit.c fw/fit/fit.h
+FW_HEX ?= $(BUILD)/fw/firmware.hex
+SYSTEM_DESIGN = $(shell sed -e 's/#.*//' rtl/combiner.f 2>/dev/null)
+SYSTEM_FILES = $(SYSTEM_DESIGN) $(SIM_MODELS) $(SYSTEM_SOURCES)
+SYSTEM_HASH = $(eval SYSTEM_HASH := $(shell scripts/content_hash.sh $(SYSTEM_FILES) $(SYSTEM_C) $(FW_HEX) mk/system.mk | cut -c1-12))$(SYSTEM_HASH)
+SYSTEM_BUILD = $(BUILD)/system/$(SYSTEM_HASH)
+SYSTEM_RUNS ?= short--tb_smoke
+SYSTEM_TIMEOUT ?= 1500
+
+.PHONY: system-sim system-build
+test: system-sim
+
+system-build: tb-vectors firmware
+	$(MAKE) --no-print-directory $(SYSTEM_BUILD)/tb_system
+
+$(SYSTEM_BUILD)/tb_system:
+	mkdir -p $(SYSTEM_BUILD)/obj
+	$(RISCV_PREFIX)nm $(FW_BUILD)/firmware.elf | awk '$$3 ~ /^fit_(measure|update|weights|acquire|poll|restore|restore_done)$$/ \
+	  { printf "+%s=%s\n", $$3, $$1 }' > $(SYSTEM_BUILD)/fit_calls.args
+	test $$(wc -l < $(SYSTEM_BUILD)/fit_calls.args) = 7
+	gcc -std=c99 -O2 -Wall -Wextra -Werror -ffp-contract=off -Ifw/fit -c -o $(SYSTEM_BUILD)/fit_check.o tb/system/fit_check.c
+	gcc -std=c99 -O2 -Wall -Wextra -Werror -ffp-contract=off -c -o $(SYSTEM_BUILD)/fit.o fw/fit/fit.c
+	ar rcs $(SYSTEM_BUILD)/fit_check.a $(SYSTEM_BUILD)/fit_check.o $(SYSTEM_BUILD)/fit.o
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs --top-module tb_system \
+	  -DFIRMWARE_HEX='"$(abspath $(FW_HEX))"' --Mdir $(SYSTEM_BUILD)/obj -o ../tb_system \
+	  $(SYSTEM_FILES) $(abspath $(SYSTEM_BUILD)/fit_check.a) \
+	  > $(SYSTEM_BUILD)/build.log 2>&1 || { tail -40 $(SYSTEM_BUILD)/build.log; exit 1; }
+
+# Every run's log ends in its pass and fail counts; a run that stops early, or gives no count, fails.
+system-sim: system-build
+	@status=0; for run in $(SYSTEM_RUNS); do \
+	  log=$(SYSTEM_BUILD)/$$run.log; \
+	  timeout $(SYSTEM_TIMEOUT) $(SYSTEM_BUILD)/tb_system +case=$${run%%--*} +vectors=$(TB_BUILD)/vectors/$${run##*--} \
+	    $$(cat $(SYSTEM_BUILD)/fit_calls.args) \
+	    > $$log 2>&1; rc=$$?; \
+	  grep "FAIL" $$log | head -20; \
+	  grep "passed, .* failed" $$log; \
+	  if [ $$rc -ne 0 ] || ! grep -q "^[0-9]* passed, 0 failed$$" $$log; then echo "system-sim: $$run FAIL (exit $$rc)"; status=1; \
+	  else echo "system-sim: $$run PASS"; fi; \
+	done; exit $$status
