@@ -41,7 +41,7 @@ ISA_SIM_DIR = $(eval ISA_SIM_DIR := $(ISA_BUILD)/sim-$(call isa_hash,$(ISA_TB_SO
 ISA_RUNS = $(ISA_SIM_DIR)/runs-seed$(ISA_SEED)
 
 .PHONY: cpu-iss cpu-isa isa-check-inputs isa-images isa-iss-runs isa-sim isa-runs
-test: cpu-iss
+test: cpu-iss cpu-isa
 
 # INPUTS
 # A check that cannot run fails here, before anything is built.
@@ -104,7 +104,7 @@ isa-sim: isa-check-inputs
 $(ISA_SIM_DIR)/tb_cpu_isa: $(ISA_TB_SOURCES) $(ISA_RTL)
 	rm -rf $(@D)/obj
 	mkdir -p $(@D)/obj
-	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_cpu_isa \
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module tb_cpu_isa \
 	  -GMEMORY_BYTES=$(ISA_MEMORY_BYTES) -CFLAGS "-I$(CURDIR)/tb/cpu" --Mdir $(@D)/obj -o ../tb_cpu_isa \
 	  $(ISA_RTL) tb/cpu/cpu_lockstep.sv tb/cpu/tb_cpu_isa.sv $(CURDIR)/tb/cpu/cpu_lockstep.c \
 	  $(CURDIR)/tb/cpu/rv32_iss.c > $(@D)/verilator.txt 2>&1 || { tail -40 $(@D)/verilator.txt; exit 1; }

@@ -114,15 +114,18 @@ int main(int argc, char **argv)
       fprintf(stderr, "rv32_run: cannot write %s\n", option.signature);
       return 1;
     }
+    uint32_t missing = 0;
     for (uint32_t index = 0; index < option.signature_words; index++) {
       uint32_t word = SIGNATURE_BUS_WORD + index;
-      if (!bus.written[word]) {
-        printf("rv32_run: FAIL signature word %u was not written to the bus\n", index);
-        failed = 1;
-      }
+      missing += !bus.written[word];
       fprintf(file, "%08x\n", bus.words[word]);
     }
     fclose(file);
+    if (missing) {
+      printf("rv32_run: FAIL %u of %u signature words were not written to the bus\n", missing,
+             option.signature_words);
+      failed = 1;
+    }
   }
 
   printf("rv32_run: %s %s, %" PRIu64 " instructions\n", failed ? "FAIL" : "PASS", option.image, machine.retired);
