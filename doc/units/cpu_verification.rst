@@ -1,0 +1,196 @@
+CPU verification
+================
+
+``cpu_subsystem`` is checked instruction by instruction against an instruction-set simulator of the same
+machine. Every test image runs twice, once on the simulator alone and once on the core in lock-step with the
+simulator. The tests are written from "The RISC-V Instruction Set Manual, Volume I: Unprivileged ISA" (chapter
+"RV32I Base Integer Instruction Set" and chapter "M Extension for Integer Multiplication and Division") and from
+the memory map, fault rules and retire trace of ``cpu_subsystem`` in ``interface.rst``. They were written
+without the core's RTL.
+
+Instruction-set simulator
+-------------------------
+
+``tb/cpu/rv32_iss.c`` is a C library with no state outside its ``rv32_machine`` structure, so it builds both
+into the Verilator testbench through DPI and into the host program ``rv32_run``. It executes RV32IM with the
+map below and stops at the first fault with the cause and PC recorded. Registers, RAM and the fault record
+survive ``rv32_reset``, as RAM and FAULT_CAUSE survive ``cpu_rst`` in the device.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Simulator
+   * - RAM, 0 to ``MEMORY_BYTES`` - 1
+     - own memory, loaded from the ``$readmemh`` image
+   * - register bus, 0x1000_0000 to 0x100F_FFFF, LW and SW
+     - ``load_external`` and ``store_external`` callbacks
+   * - TIMER_LOW, TIMER_HIGH
+     - ``load_external``
+   * - FAULT_CAUSE, FAULT_PC
+     - own record of the last fault
+   * - FENCE, FENCE.I
+     - no-ops (fetch always reads the current RAM), with their unused fields ignored as the base ISA asks
+
+A fault is checked in this order: illegal encoding, then jump target, then the access. Alignment is checked
+before the region, so a halfword load from an odd bus address gives cause 3. The interface does not fix this
+order, and the tests avoid every case in which two causes apply. A fetch outside RAM is taken as cause 4 at the
+fetched address, which the interface also leaves open, and no test reaches it.
+
+The host program gives register-bus loads the same data as the testbench's slave: a written word reads back
+its last value, and an unwritten word ``w`` reads ``(w x 0x9E3779B1) xor 0xC0DE0000``. Its timer returns the
+retired count, so a test may only check that the timer rises.
+
+Test images
+-----------
+
+Each test is an assembly file in ``tests/cpu`` linked with ``crt0.S`` and ``link.ld`` by
+``riscv64-unknown-elf-gcc -march=rv32im -mabi=ilp32 -nostdlib``. FENCE.I is written by its encoding because the
+assembler needs Zifencei for the mnemonic.
+
+- At the first start ``crt0`` finds FAULT_CAUSE at 0, clears every register and runs the test body.
+- The body ends with a fault at ``fault_here``, either its ECALL or the fault under test, with the cause in the
+  absolute symbol ``expected_cause``.
+- The testbench then resets the core. ``crt0`` finds FAULT_CAUSE set, checks FAULT_CAUSE and FAULT_PC
+  against ``expected_cause`` and ``fault_here``, runs the test's own ``test_check`` and copies the 1,024-word
+  signature to register-bus words 0x20000 to 0x203FF. It ends with ECALL at ``test_end``.
+- A failed check jumps to ``test_fail`` (EBREAK) with the check's number in ``gp``.
+
+Every check stores the result to the signature and compares it with a value typed into the test, so the
+hand-written values and the simulator check each other on the host, and the signature read back over the bus
+compares the core's RAM with the simulator's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Contents
+   * - ``alu``
+     - ADD to AND and ADDI to SRAI at sign and overflow edges, shifts by 0 and 31 and by register values with
+       bits 31:5 set, SLT/SLTU and SLTI/SLTIU edges, LUI, AUIPC, rd equal to a source, x0 as destination
+   * - ``muldiv``
+     - MUL, MULH, MULHSU and MULHU over every sign pair, DIV/DIVU/REM/REMU by zero and -2^31 / -1
+   * - ``loadstore``
+     - LB/LH/LBU/LHU extension at every offset, SB and SH byte lanes, narrow stores into a word and loads of
+       overlapping bytes, negative offsets
+   * - ``branch``
+     - the six branches taken and not taken, forward and backward, JAL/JALR links, JALR bit 0 cleared, a
+       not-taken branch with a misaligned target, faulting words in the shadow of taken jumps
+   * - ``hazard``
+     - dependent ALU chains, load-use at distances 1 to 3 on either source, a load as address and as store
+       data, multiply and divide results at distances 1 to 3, divides followed by branches and jumps, links used
+       at once, jump targets just computed or loaded, stores followed by loads of the same and overlapping bytes
+   * - ``fence``
+     - FENCE with set fields, store then fetch through FENCE.I of the next instruction, a loop that rewrites its
+       own body
+   * - ``bus``
+     - register-bus loads and stores, back to back, a bus load used at once, as a base and by a branch, LW to x0
+   * - ``timer``
+     - TIMER_LOW rises, TIMER_HIGH reads 0, FAULT_CAUSE reads 0 at the first start
+   * - ``fault_*`` (67)
+     - built from ``fault.S`` with one ``CASE_`` each: 24 illegal encodings (CSR forms, all zeros, all ones,
+       compressed, MRET, WFI, reserved funct3 and funct7, RV64, A and F encodings), 8 misaligned jump and
+       branch targets, 11 misaligned accesses, 22 accesses outside the map or of the wrong width or direction,
+       ECALL and EBREAK
+   * - ``random_1`` to ``random_8``
+     - seeded programs of about 1,500 instructions from ``random_program.py`` with no fault, drawn mostly from
+       six registers so that results are used at short distances, with forward branches, short loops, JAL and
+       JALR to odd targets, RAM and bus accesses and fences
+
+In a fault test the instructions after ``fault_here`` store to RAM and the bus, and ``test_check`` reads those
+words back after the reset, so any access by or after the faulting instruction shows.
+
+Lock-step testbench
+-------------------
+
+``tb_cpu_isa`` runs one image on ``cpu_subsystem`` (``MEMORY_INIT`` is ``image.hex`` in the run folder).
+``cpu_lockstep`` takes the retire trace, the halt, the register bus and an image, and can be placed in any
+testbench that has the core. Its DPI side (``tb/cpu/cpu_lockstep.c``) steps the simulator once per
+``retire_valid`` and compares the items below. It stops at the first difference and prints the core's retire
+record, the simulator's and the simulator's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - When
+   * - PC, instruction, ``retire_rd`` and its value (``rd`` 0 when x0 or no register is written)
+     - every retire
+   * - ``retire_store``, ``retire_memory_address`` and ``retire_store_data`` masked to the size
+     - loads and stores
+   * - one completed bus transfer of the same direction, word and data, and the loaded value equal to the
+       acknowledged read data
+     - every retired bus access, in order
+   * - the simulator's next instruction faults with ``fault_cause``, and no bus transfer is outstanding
+     - the rise of ``halted``
+   * - no retire and no bus request
+     - while halted
+
+Bus and timer loads take their value from ``retire_rd_data``. FAULT_CAUSE and FAULT_PC loads are compared with
+the simulator's record. The testbench's bus slave acknowledges after 1 to 6 clocks, chosen by a xorshift
+generator seeded from ``+seed``, drives random read data outside the acknowledge and flags a request that
+drops or changes before its acknowledge. A run passes when both phases halt where expected, the lock-step saw
+no difference and the 1,024 signature words on the bus equal the simulator's.
+
+Running
+-------
+
+``make cpu-iss`` builds every image and runs it on the simulator, and ``make cpu-isa`` adds the lock-step runs.
+Both are part of ``make test``. Build folders are named by a hash of their inputs under ``build/isa``
+(``tests-<hash>-<bytes>`` and ``sim-<hash>-<bytes>``). A test counts as failed when its log is missing or has no
+PASS line, and ``cpu-isa`` exits nonzero on any failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``ISA_RTL_DIR``
+     - ``rtl/cpu``
+     - folder of the core's ``.sv`` files
+   * - ``ISA_MEMORY_BYTES``
+     - 65536
+     - ``MEMORY_BYTES`` of the core, the simulator and the linker script
+   * - ``ISA_SEED``
+     - 1
+     - bus latency seed
+   * - ``ISA_RANDOM_SEEDS``
+     - 1 to 8
+     - random programs
+
+Results
+-------
+
+These runs used the core RTL as it stood when the suite was written, copied into the build folder and given
+through ``ISA_RTL_DIR``. The planted faults were each made in a further copy and removed after the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make cpu-iss``
+     - 83 of 83 pass
+   * - ``make cpu-isa``, seeds 1 and 2, 65,536 bytes
+     - 83 of 83 pass, about 34 s with the Verilator build
+   * - ``make cpu-isa``, seed 1, 32,768 bytes
+     - 83 of 83 pass
+   * - core copy with SRA computed as SRL
+     - 9 fail (``alu`` and every random program)
+   * - core copy without the load-use stall
+     - 83 fail, the first at ``crt0``'s branch on FAULT_CAUSE
+   * - core copy without the multiply and divide stall
+     - 7 fail (``hazard`` and 6 random programs)
+   * - simulator copy with SRA computed as SRL
+     - ``alu`` fails at check 39 on the host
+
+Not covered
+-----------
+
+- Fault-order cases where two causes apply, and fetch from outside RAM, which the interface leaves open.
+- ECALL and EBREAK encodings with nonzero rd or rs1, and FENCE encodings with reserved ``fm`` values.
+- TIMER_HIGH latching and counting across 2^32 clocks, and the timer's exact count since reset.
+- ``cpu_rst`` in the middle of a bus transfer or a divide, and the watchdog.
+- Clocks per instruction. The testbench prints the clocks of each phase but has no bound.
+- A random program with timer loads, since the timer value would differ between core and host.
