@@ -25,7 +25,10 @@ ISA_FAULT_CASES := illegal_csr_read illegal_csr_write illegal_csr_immediate ille
   access_sw_fault_cause access_lb_timer access_lh_timer access_sb_timer \
   system_ecall system_ebreak
 ISA_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
+ISA_RESET_SEEDS ?= 1 2 3 4
 ISA_ALL := $(ISA_TESTS) $(addprefix fault_,$(ISA_FAULT_CASES)) $(addprefix random_,$(ISA_RANDOM_SEEDS))
+ISA_IMAGES := $(ISA_ALL) $(addprefix random_,$(ISA_RESET_SEEDS))
+ISA_RUN_NAMES := $(ISA_ALL) $(addprefix reset_random_,$(ISA_RESET_SEEDS))
 
 isa_hash = $(shell scripts/content_hash.sh $(1) | cut -c1-12)
 ISA_TEST_SOURCES := $(sort $(wildcard tests/cpu/*.S tests/cpu/*.h tests/cpu/*.ld tests/cpu/*.py tests/cpu/*.sh))
@@ -90,10 +93,10 @@ $(ISA_TESTS_DIR)/%.sig: $(ISA_TESTS_DIR)/%.hex $(ISA_TESTS_DIR)/rv32_run
 
 isa-images: isa-check-inputs
 	$(MAKE) --no-print-directory -j$(ISA_JOBS) ISA_TESTS_DIR=$(ISA_TESTS_DIR) \
-	  $(addprefix $(ISA_TESTS_DIR)/,$(addsuffix .sig,$(ISA_ALL)))
+	  $(addprefix $(ISA_TESTS_DIR)/,$(addsuffix .sig,$(ISA_IMAGES)))
 
 cpu-iss: isa-images
-	@echo "cpu-iss: $(words $(ISA_ALL)) tests pass on the instruction-set simulator ($(ISA_TESTS_DIR))"
+	@echo "cpu-iss: $(words $(sort $(ISA_IMAGES))) tests pass on the instruction-set simulator ($(ISA_TESTS_DIR))"
 
 # LOCK-STEP SIMULATION
 isa-sim: isa-check-inputs
@@ -119,7 +122,17 @@ $(ISA_RUNS)/%.log: $(ISA_TESTS_DIR)/%.sig $(ISA_SIM_DIR)/tb_cpu_isa
 	  > $(CURDIR)/$@.new 2>&1 || true
 	mv $@.new $@
 
-isa-runs: $(addprefix $(ISA_RUNS)/,$(addsuffix .log,$(ISA_ALL)))
+# A random program again, with cpu_rst pulsed part way through its body, for odd seeds during a bus transfer
+$(ISA_RUNS)/reset_random_%.log: $(ISA_TESTS_DIR)/random_%.sig $(ISA_SIM_DIR)/tb_cpu_isa
+	rm -rf $(ISA_RUNS)/reset_random_$*
+	mkdir -p $(ISA_RUNS)/reset_random_$*
+	cp $(ISA_TESTS_DIR)/random_$*.hex $(ISA_RUNS)/reset_random_$*/image.hex
+	cd $(ISA_RUNS)/reset_random_$* && timeout $(ISA_TIMEOUT) $(CURDIR)/$(ISA_SIM_DIR)/tb_cpu_isa +seed=$(ISA_SEED) \
+	  $$(sed 's/\([a-z_]*=\)/+\1/g' $(CURDIR)/$(ISA_TESTS_DIR)/random_$*.args) +signature=$(CURDIR)/$< \
+	  +reset_at=$$((1500 + $* * 731 % 3000)) +reset_on_bus=$$(($* % 2)) > $(CURDIR)/$@.new 2>&1 || true
+	mv $@.new $@
+
+isa-runs: $(addprefix $(ISA_RUNS)/,$(addsuffix .log,$(ISA_RUN_NAMES)))
 
 # A test whose log is missing or lacks its PASS line counts as failed.
 cpu-isa: isa-images isa-sim
@@ -127,12 +140,12 @@ cpu-isa: isa-images isa-sim
 	$(MAKE) --no-print-directory -j$(ISA_JOBS) -k isa-runs ISA_TESTS_DIR=$(ISA_TESTS_DIR) \
 	  ISA_SIM_DIR=$(ISA_SIM_DIR) || true
 	@passed=0; failed=0; \
-	for name in $(ISA_ALL); do \
+	for name in $(ISA_RUN_NAMES); do \
 	  if grep -q "^PASS tb_cpu_isa" $(ISA_RUNS)/$$name.log 2> /dev/null; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "cpu-isa: FAIL $$name ($(ISA_RUNS)/$$name.log)"; \
 	    grep -m 12 -h "MISMATCH\|FAIL\|ERROR\|core \|iss \|bus " $(ISA_RUNS)/$$name.log 2> /dev/null | sed 's/^/    /'; fi; \
 	done; \
-	echo "cpu-isa: $$passed passed, $$failed failed of $(words $(ISA_ALL)) tests, seed $(ISA_SEED)"; \
+	echo "cpu-isa: $$passed passed, $$failed failed of $(words $(ISA_RUN_NAMES)) runs, seed $(ISA_SEED)"; \
 	test $$failed -eq 0
 
 .PRECIOUS: $(ISA_TESTS_DIR)/%.o $(ISA_TESTS_DIR)/%.elf $(ISA_TESTS_DIR)/%.hex $(ISA_TESTS_DIR)/random_%.S

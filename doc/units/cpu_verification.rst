@@ -97,6 +97,9 @@ compares the core's RAM with the simulator's.
        six registers so that results are used at short distances, with forward branches, short loops, JAL and
        JALR to odd targets, RAM and bus accesses and fences
 
+The random programs first copy their RAM data from an initial table and write their 32 bus words, so a run
+restarted by ``cpu_rst`` part way gives the same signature as one that was not.
+
 In a fault test the instructions after ``fault_here`` store to RAM and the bus, and ``test_check`` reads those
 words back after the reset, so any access by or after the faulting instruction shows.
 
@@ -129,7 +132,10 @@ record, the simulator's and the simulator's registers.
 Bus and timer loads take their value from ``retire_rd_data``. FAULT_CAUSE and FAULT_PC loads are compared with
 the simulator's record. The testbench's bus slave acknowledges after 1 to 6 clocks, chosen by a xorshift
 generator seeded from ``+seed``, drives random read data outside the acknowledge and flags a request that
-drops or changes before its acknowledge. A run passes when both phases halt where expected, the lock-step saw
+drops or changes before its acknowledge. The runs ``reset_random_1`` to ``reset_random_4`` repeat four random programs with an extra ``cpu_rst``
+pulse in the body (``+reset_at``), for odd seeds on a clock with a bus request waiting for its acknowledge
+(``+reset_on_bus``). The simulator is reset with the core and both start again from address 0, and the pulse
+must come before the body halts or the run fails. A run passes when both phases halt where expected, the lock-step saw
 no difference and the 1,024 signature words on the bus equal the simulator's.
 
 Running
@@ -158,6 +164,9 @@ PASS line, and ``cpu-isa`` exits nonzero on any failure.
    * - ``ISA_RANDOM_SEEDS``
      - 1 to 8
      - random programs
+   * - ``ISA_RESET_SEEDS``
+     - 1 to 4
+     - random programs run again with a ``cpu_rst`` pulse
 
 Results
 -------
@@ -172,10 +181,12 @@ through ``ISA_RTL_DIR``. The planted faults were each made in a further copy and
      - Result
    * - ``make cpu-iss``
      - 83 of 83 pass
-   * - ``make cpu-isa``, seeds 1 and 2, 65,536 bytes
-     - 83 of 83 pass, about 34 s with the Verilator build
+   * - ``make cpu-isa``, seed 1, 65,536 bytes
+     - 87 of 87 runs pass, about 35 s with the Verilator build
+   * - ``make cpu-isa``, seed 2, 65,536 bytes
+     - 87 of 87 runs pass
    * - ``make cpu-isa``, seed 1, 32,768 bytes
-     - 83 of 83 pass
+     - 87 of 87 runs pass
    * - core copy with SRA computed as SRL
      - 9 fail (``alu`` and every random program)
    * - core copy without the load-use stall
@@ -191,6 +202,7 @@ Not covered
 - Fault-order cases where two causes apply, and fetch from outside RAM, which the interface leaves open.
 - ECALL and EBREAK encodings with nonzero rd or rs1, and FENCE encodings with reserved ``fm`` values.
 - TIMER_HIGH latching and counting across 2^32 clocks, and the timer's exact count since reset.
-- ``cpu_rst`` in the middle of a bus transfer or a divide, and the watchdog.
+- ``cpu_rst`` aimed at a divide in progress, and the watchdog. Apart from the bus case, a reset pulse falls
+  wherever the program happens to be.
 - Clocks per instruction. The testbench prints the clocks of each phase but has no bound.
 - A random program with timer loads, since the timer value would differ between core and host.

@@ -14,6 +14,8 @@ module tb_cpu_isa #(
   int unsigned signature_words = 0;
   string       signature_file = "";
   int unsigned timeout = 2_000_000;                      // clocks per phase
+  int unsigned reset_at = 0;                             // body clock of an extra cpu_rst pulse, 0 for none
+  int unsigned reset_on_bus = 0;                         // 1: the pulse waits for a bus request in flight
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -146,7 +148,7 @@ module tb_cpu_isa #(
   endtask
 
   task automatic reset_core();
-    rst = 1'b1;
+    #1 rst = 1'b1;
     repeat (4) @(posedge clk);
     #1 rst = 1'b0;
   endtask
@@ -180,6 +182,7 @@ module tb_cpu_isa #(
   endtask
 
   logic [31:0] signature [SIGNATURE_MAX];
+  logic        body_done = 1'b0;
 
   initial begin
     logic done;
@@ -190,6 +193,8 @@ module tb_cpu_isa #(
     void'($value$plusargs("signature_words=%d", signature_words));
     void'($value$plusargs("signature=%s", signature_file));
     void'($value$plusargs("timeout=%d", timeout));
+    void'($value$plusargs("reset_at=%d", reset_at));
+    void'($value$plusargs("reset_on_bus=%d", reset_on_bus));
     random_state = seed * 32'h9E3779B9 + 1;
     if (end_pc == 0 || signature_words > SIGNATURE_MAX) begin
       fail("+end_pc is missing or +signature_words too large");
@@ -199,7 +204,26 @@ module tb_cpu_isa #(
     // TEST BODY
     repeat (3) @(posedge clk);
     reset_core();
+    // The body starts again from address 0 after this reset, in the simulator too.
+    if (reset_at > 0) begin
+      fork
+        begin
+          repeat (reset_at) @(posedge clk);
+          if (reset_on_bus != 0)
+            for (int wait_clocks = 0; wait_clocks < 2000 && !(bus_request && !bus_acknowledge); wait_clocks++)
+              @(posedge clk);
+          if (halt_seen || body_done) begin
+            fail($sformatf("body: halted before the reset at clock %0d", reset_at));
+          end else begin
+            $display("tb_cpu_isa: cpu_rst pulsed after clock %0d of the body, %0d instructions retired%s", reset_at,
+                     retired, bus_request ? ", bus request in flight" : "");
+            reset_core();
+          end
+        end
+      join_none
+    end
     run_phase("body", expected_cause, expected_pc, done);
+    body_done = 1'b1;
 
     // CHECK AFTER RESET
     // The image reads FAULT_CAUSE and FAULT_PC after the reset, checks them and sends its signature to the bus.

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Turns a test ELF into the $readmemh image and the arguments of the simulator and testbench runs.
 set -euo pipefail
 elf=$1
 memory_bytes=$2

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes a seeded random RV32IM test body that never faults, for lock-step runs against the simulator."""
 import argparse
 import random
 
@@ -17,6 +16,29 @@ STORES = [("sb", 1), ("sh", 2), ("sw", 4)]
 
 DATA_BYTES = 256
 BUS_WORDS = 32
+
+
+# The body sets its RAM and bus words first, so that a run restarted by cpu_rst part way gives the same signature.
+PROLOGUE = """  la t0, random_initial
+  mv t1, s0
+  li t2, {data_words}
+1:
+  lw t3, 0(t0)
+  sw t3, 0(t1)
+  addi t0, t0, 4
+  addi t1, t1, 4
+  addi t2, t2, -1
+  bnez t2, 1b
+  li t0, 0x13579bdf
+  mv t1, s1
+  li t2, {bus_words}
+2:
+  sw t0, 0(t1)
+  addi t0, t0, 0x2a5
+  addi t1, t1, 4
+  addi t2, t2, -1
+  bnez t2, 2b
+"""
 
 
 class Generator:
@@ -129,7 +151,7 @@ class Generator:
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="seeded random RV32IM test body that never faults")
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--instructions", type=int, default=1500)
     parser.add_argument("--out", required=True)
@@ -140,11 +162,13 @@ def main():
     data = random.Random(arguments.seed + 1000)
     with open(arguments.out, "w") as out:
         out.write(f"/* written by tests/cpu/random_program.py --seed {arguments.seed} */\n")
-        out.write('#include "test_macros.h"\n\n  .data\n  .align 4\nrandom_data:\n')
+        out.write('#include "test_macros.h"\n\n  .data\n  .align 4\nrandom_initial:\n')
         for _ in range(DATA_BYTES // 4):
             out.write(f"  .word {data.getrandbits(32):#010x}\n")
+        out.write(f"random_data:\n  .space {DATA_BYTES}\n")
         out.write("\n  .text\n  .globl test_body\ntest_body:\n")
         out.write("  la s0, random_data\n  li s1, BUS_BASE + 0x1000\n")
+        out.write(PROLOGUE.format(data_words=DATA_BYTES // 4, bus_words=BUS_WORDS))
         out.write("\n".join(generator.lines) + "\n")
         out.write("  BODY_PASSES\n")
 
