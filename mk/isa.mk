@@ -23,7 +23,8 @@ ISA_FAULT_CASES := illegal_csr_read illegal_csr_write illegal_csr_immediate ille
   access_lw_bus_end access_sw_bus_end access_lw_below_timer access_lw_timer_end access_lw_top access_sw_top \
   access_lb_bus access_lbu_bus access_lh_bus access_lhu_bus access_sb_bus access_sh_bus access_sw_timer \
   access_sw_fault_cause access_lb_timer access_lh_timer access_sb_timer \
-  system_ecall system_ebreak
+  system_ecall system_ebreak after_divide after_multiply after_bus_load after_bus_store after_load_use \
+  at_branch_target after_divide_dependent
 ISA_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
 ISA_RESET_SEEDS ?= 1 2 3 4
 ISA_ALL := $(ISA_TESTS) $(addprefix fault_,$(ISA_FAULT_CASES)) $(addprefix random_,$(ISA_RANDOM_SEEDS))

@@ -75,9 +75,10 @@ compares the core's RAM with the simulator's.
        overlapping bytes, negative offsets
    * - ``branch``
      - the six branches taken and not taken, forward and backward, JAL/JALR links, JALR bit 0 cleared, a
-       not-taken branch with a misaligned target, faulting words in the shadow of taken jumps
+       not-taken branch with a misaligned target, faulting words and bus accesses in the shadow of taken jumps
    * - ``hazard``
-     - dependent ALU chains, load-use at distances 1 to 3 on either source, a load as address and as store
+     - the newest of back-to-back writes to one register (after loads, multiplies and divides), ALU results as
+       store data, bases and branch operands, dependent ALU chains, load-use at distances 1 to 3 on either source, a load as address and as store
        data, multiply and divide results at distances 1 to 3, divides followed by branches and jumps, links used
        at once, jump targets just computed or loaded, stores followed by loads of the same and overlapping bytes
    * - ``fence``
@@ -87,11 +88,12 @@ compares the core's RAM with the simulator's.
      - register-bus loads and stores, back to back, a bus load used at once, as a base and by a branch, LW to x0
    * - ``timer``
      - TIMER_LOW rises, TIMER_HIGH reads 0, FAULT_CAUSE reads 0 at the first start
-   * - ``fault_*`` (67)
+   * - ``fault_*`` (74)
      - built from ``fault.S`` with one ``CASE_`` each: 24 illegal encodings (CSR forms, all zeros, all ones,
        compressed, MRET, WFI, reserved funct3 and funct7, RV64, A and F encodings), 8 misaligned jump and
        branch targets, 11 misaligned accesses, 22 accesses outside the map or of the wrong width or direction,
-       ECALL and EBREAK
+       ECALL and EBREAK, and 7 faults right after a divide, a multiply, a bus load, a bus store or a load-use
+       stall, or at a branch target
    * - ``random_1`` to ``random_8``
      - seeded programs of about 1,500 instructions from ``random_program.py`` with no fault, drawn mostly from
        six registers so that results are used at short distances, with forward branches, short loops, JAL and

@@ -115,6 +115,24 @@ test_body:
   li a0, 0x66
   EXPECT a0, 0x66
 
+  /* register-bus accesses in the shadow of taken jumps and branches never reach the bus */
+  li t0, BUS_BASE
+  li a0, 0x11
+  beq x0, x0, 4f
+  lw a0, 0(t0)
+  sw t0, 4(t0)
+4:
+  jal ra, 5f
+  sw t0, 8(t0)
+  lw a0, 12(t0)
+5:
+  la t1, 6f
+  jalr x0, 0(t1)
+  lw a0, 16(t0)
+  sw t0, 20(t0)
+6:
+  EXPECT a0, 0x11
+
   /* backward loop */
   li a1, 10
   li a0, 0

@@ -305,6 +305,51 @@ fault_here:
   EXPECT_FAULT 6
 fault_here:
   ebreak
+
+  /* FAULTS RIGHT AFTER LONG OR STALLED INSTRUCTIONS */
+  /* The instruction before the fault must still retire. */
+#elif defined(CASE_after_divide)
+  EXPECT_FAULT 5
+  li a3, 1000
+  div a0, a3, a2
+fault_here:
+  ecall
+#elif defined(CASE_after_multiply)
+  EXPECT_FAULT 1
+  mulhu a0, a1, a1
+fault_here:
+  .word 0x00000000
+#elif defined(CASE_after_bus_load)
+  EXPECT_FAULT 3
+  lw a0, 0(s1)
+fault_here:
+  lw a0, 1(s0)
+#elif defined(CASE_after_bus_store)
+  EXPECT_FAULT 4
+  sw a1, 12(s1)
+fault_here:
+  sb a1, 12(s1)
+#elif defined(CASE_after_load_use)
+  EXPECT_FAULT 2
+  lw t1, 4(s0)
+  addi t1, t1, 2
+fault_here:
+  .word 0x006000ef                      /* jal ra, .+6 */
+#elif defined(CASE_at_branch_target)
+  EXPECT_FAULT 6
+  li a3, 7
+  bne a3, x0, fault_here
+  j test_fail
+  .align 3
+fault_here:
+  ebreak
+#elif defined(CASE_after_divide_dependent)
+  EXPECT_FAULT 3
+  li a3, 1003
+  divu t1, a3, a2
+  add t1, t1, s0
+fault_here:
+  lw a0, 0(t1)
 #else
   .error "fault.S needs a CASE_ definition"
 #endif

@@ -48,6 +48,74 @@ test_body:
   add a0, x0, x0
   EXPECT a0, 0
 
+  /* the newest of several writes to one register wins */
+  li a1, 1
+  li a1, 2
+  add a0, a1, x0
+  EXPECT a0, 2
+  la t0, hazard_data
+  lw a1, 0(t0)
+  li a1, 5
+  add a0, x0, a1
+  EXPECT a0, 5
+  li a1, 9
+  lw a1, 4(t0)
+  add a0, a1, x0
+  EXPECT a0, 0xfedcba98
+  li a2, 3
+  mul a1, a2, a2
+  li a1, 4
+  add a0, a1, x0
+  EXPECT a0, 4
+  li a1, 1000
+  div a1, a1, a2
+  li a1, 7
+  nop
+  add a0, a1, x0
+  EXPECT a0, 7
+  divu a1, a2, a2
+  lw a1, 12(t0)
+  nop
+  nop
+  add a0, a1, x0
+  EXPECT a0, 5
+  rem a3, a2, a2
+  div a4, a2, a2
+  add a0, a3, a4
+  EXPECT a0, 1
+
+  /* ALU results as store data, store base, load base and branch operands */
+  li a1, 0x31
+  addi a1, a1, 1
+  sw a1, 16(t0)
+  lw a0, 16(t0)
+  EXPECT a0, 0x32
+  li a1, 0x41
+  addi a1, a1, 1
+  nop
+  sw a1, 16(t0)
+  lw a0, 16(t0)
+  EXPECT a0, 0x42
+  addi a3, t0, 16
+  sw a2, 0(a3)
+  lw a0, 16(t0)
+  EXPECT a0, 3
+  addi a3, t0, 12
+  lw a0, 0(a3)
+  EXPECT a0, 5
+  li a1, 6
+  addi a1, a1, -1
+  li a0, 0
+  bne a1, t1, 1f
+  li a0, 1
+1:
+  li t1, 5
+  addi a1, a1, 0
+  beq a1, t1, 2f
+  li a0, 2
+2:
+  EXPECT a0, 0
+
   /* LOAD-USE, distances 1 to 3, on either source */
   la t0, hazard_data
   lw a1, 0(t0)
