@@ -173,8 +173,8 @@ PASS line, and ``cpu-isa`` exits nonzero on any failure.
 Results
 -------
 
-These runs used the core RTL as it stood when the suite was written, copied into the build folder and given
-through ``ISA_RTL_DIR``. The planted faults were each made in a further copy and removed after the run.
+These runs used the core RTL of commit 6395852 (``rtl/cpu`` before its merge), copied into the build folder and
+given through ``ISA_RTL_DIR``. Each planted fault was made in a further copy, run once and removed.
 
 .. list-table::
    :header-rows: 1
@@ -182,19 +182,27 @@ through ``ISA_RTL_DIR``. The planted faults were each made in a further copy and
    * - Run
      - Result
    * - ``make cpu-iss``
-     - 83 of 83 pass
-   * - ``make cpu-isa``, seed 1, 65,536 bytes
-     - 87 of 87 runs pass, about 35 s with the Verilator build
-   * - ``make cpu-isa``, seed 2, 65,536 bytes
-     - 87 of 87 runs pass
-   * - ``make cpu-isa``, seed 1, 32,768 bytes
-     - 87 of 87 runs pass
-   * - core copy with SRA computed as SRL
-     - 9 fail (``alu`` and every random program)
-   * - core copy without the load-use stall
-     - 83 fail, the first at ``crt0``'s branch on FAULT_CAUSE
-   * - core copy without the multiply and divide stall
-     - 7 fail (``hazard`` and 6 random programs)
+     - 90 of 90 images pass on the simulator
+   * - ``make cpu-isa``, seeds 1, 2 and 3, 65,536 bytes
+     - 94 of 94 runs pass each time, about 31 s with the Verilator build
+   * - ``make cpu-isa``, seed 1, 32,768 and 49,152 bytes
+     - 94 of 94 runs pass
+   * - SRA computed as SRL
+     - 13 fail (``alu``, every random and reset run)
+   * - no load-use stall
+     - 94 fail, the first at the branch of ``crt0`` on FAULT_CAUSE
+   * - no stall after a multiply or divide
+     - 9 fail (``hazard`` and 8 random and reset runs)
+   * - no access fault
+     - 23 fail (every ``fault_access_*`` and ``fault_after_bus_store``), the core retiring the access
+   * - misaligned access reported as cause 4
+     - 13 fail at the halt check
+   * - bus read data with bit 8 inverted
+     - 87 fail, ``bus`` first, at the bus read data check
+   * - a signature word changed in the simulator's file
+     - ``alu`` fails at the signature check
+   * - time-out of 1 ms for every run
+     - 94 fail, no log has a PASS line
    * - simulator copy with SRA computed as SRL
      - ``alu`` fails at check 39 on the host
 
