@@ -140,13 +140,20 @@ pulse in the body (``+reset_at``), for odd seeds on a clock with a bus request w
 must come before the body halts or the run fails. A run passes when both phases halt where expected, the lock-step saw
 no difference and the 1,024 signature words on the bus equal the simulator's.
 
+To use the lock-step in another testbench, compile ``tb/cpu/cpu_lockstep.sv`` with ``tb/cpu/cpu_lockstep.c``
+and ``tb/cpu/rv32_iss.c`` (``-CFLAGS -I<repository>/tb/cpu`` under Verilator), connect the retire trace,
+``halted``, ``fault_cause`` and the register bus, and give ``IMAGE`` the ``$readmemh`` file of the core's
+``MEMORY_INIT``. The testbench must stop on ``mismatch``. One instance serves one core, and the file
+``tb/cpu/cpu_lockstep.c`` keeps its state per instance.
+
 Running
 -------
 
 ``make cpu-iss`` builds every image and runs it on the simulator, and ``make cpu-isa`` adds the lock-step runs.
 Both are part of ``make test``. Build folders are named by a hash of their inputs under ``build/isa``
 (``tests-<hash>-<bytes>`` and ``sim-<hash>-<bytes>``). A test counts as failed when its log is missing or has no
-PASS line, and ``cpu-isa`` exits nonzero on any failure.
+PASS line, and ``cpu-isa`` exits nonzero on any failure. Without ``rtl/cpu/*.sv`` and a ``cpu_subsystem``
+in them, ``cpu-isa`` fails before it builds anything.
 
 .. list-table::
    :header-rows: 1

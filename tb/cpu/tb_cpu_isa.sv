@@ -123,8 +123,8 @@ module tb_cpu_isa #(
       bus_held_address <= bus_address;
       bus_held_data <= bus_write_data;
       bus_read_data <= next_random();
-    end else if (!bus_acknowledge) begin
-      bus_read_data <= next_random();
+    end else begin
+      bus_read_data <= next_random();                    // valid only with the acknowledge
     end
   end
 
