@@ -28,7 +28,7 @@ ISA_FAULT_CASES := illegal_csr_read illegal_csr_write illegal_csr_immediate ille
 ISA_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
 ISA_RESET_SEEDS ?= 1 2 3 4
 ISA_ALL := $(ISA_TESTS) $(addprefix fault_,$(ISA_FAULT_CASES)) $(addprefix random_,$(ISA_RANDOM_SEEDS))
-ISA_IMAGES := $(ISA_ALL) $(addprefix random_,$(ISA_RESET_SEEDS))
+ISA_IMAGES := $(sort $(ISA_ALL) $(addprefix random_,$(ISA_RESET_SEEDS)))
 ISA_RUN_NAMES := $(ISA_ALL) $(addprefix reset_random_,$(ISA_RESET_SEEDS))
 
 isa_hash = $(shell scripts/content_hash.sh $(1) | cut -c1-12)
@@ -97,7 +97,7 @@ isa-images: isa-check-inputs
 	  $(addprefix $(ISA_TESTS_DIR)/,$(addsuffix .sig,$(ISA_IMAGES)))
 
 cpu-iss: isa-images
-	@echo "cpu-iss: $(words $(sort $(ISA_IMAGES))) tests pass on the instruction-set simulator ($(ISA_TESTS_DIR))"
+	@echo "cpu-iss: $(words $(ISA_IMAGES)) tests pass on the instruction-set simulator ($(ISA_TESTS_DIR))"
 
 # LOCK-STEP SIMULATION
 isa-sim: isa-check-inputs

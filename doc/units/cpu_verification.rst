@@ -39,7 +39,7 @@ fetched address, which the interface also leaves open, and no test reaches it.
 
 The host program gives register-bus loads the same data as the testbench's slave: a written word reads back
 its last value, and an unwritten word ``w`` reads ``(w x 0x9E3779B1) xor 0xC0DE0000``. Its timer returns the
-retired count, so a test may only check that the timer rises.
+count retired since the last reset, so a test may only check bounds on the timer.
 
 Test images
 -----------
@@ -87,7 +87,8 @@ compares the core's RAM with the simulator's.
    * - ``bus``
      - register-bus loads and stores, back to back, a bus load used at once, as a base and by a branch, LW to x0
    * - ``timer``
-     - TIMER_LOW rises, TIMER_HIGH reads 0, FAULT_CAUSE reads 0 at the first start
+     - TIMER_LOW rises and counts at least one per instruction, TIMER_HIGH reads 0, FAULT_CAUSE reads 0 at
+       the first start, TIMER_LOW starts again from 0 at ``cpu_rst``
    * - ``fault_*`` (74)
      - built from ``fault.S`` with one ``CASE_`` each: 24 illegal encodings (CSR forms, all zeros, all ones,
        compressed, MRET, WFI, reserved funct3 and funct7, RV64, A and F encodings), 8 misaligned jump and
@@ -143,8 +144,8 @@ no difference and the 1,024 signature words on the bus equal the simulator's.
 To use the lock-step in another testbench, compile ``tb/cpu/cpu_lockstep.sv`` with ``tb/cpu/cpu_lockstep.c``
 and ``tb/cpu/rv32_iss.c`` (``-CFLAGS -I<repository>/tb/cpu`` under Verilator), connect the retire trace,
 ``halted``, ``fault_cause`` and the register bus, and give ``IMAGE`` the ``$readmemh`` file of the core's
-``MEMORY_INIT``. The testbench must stop on ``mismatch``. One instance serves one core, and the file
-``tb/cpu/cpu_lockstep.c`` keeps its state per instance.
+``MEMORY_INIT``. The testbench must stop on ``mismatch``. Each instance keeps its own simulator, so two
+cores can be compared in one testbench.
 
 Running
 -------
@@ -219,6 +220,8 @@ Not covered
 - Fault-order cases where two causes apply, and fetch from outside RAM, which the interface leaves open.
 - ECALL and EBREAK encodings with nonzero rd or rs1, and FENCE encodings with reserved ``fm`` values.
 - TIMER_HIGH latching and counting across 2^32 clocks, and the timer's exact count since reset.
+- A register written by a faulting instruction. The registers are not on the trace and the check after the
+  fault starts from a reset, so only memory, bus and retire side effects are checked.
 - ``cpu_rst`` aimed at a divide in progress, and the watchdog. Apart from the bus case, a reset pulse falls
   wherever the program happens to be.
 - Clocks per instruction. The testbench prints the clocks of each phase but has no bound.

@@ -380,7 +380,7 @@ void rv32_bus_model_free(rv32_bus_model *bus)
   free(bus->written);
 }
 
-// The host program sets the timer to the retired count, as if every instruction took one clock.
+// The host program sets the timer to the count retired since the reset, as if every instruction took one clock.
 uint32_t rv32_bus_model_load(void *context, uint32_t address)
 {
   rv32_bus_model *bus = (rv32_bus_model *)context;

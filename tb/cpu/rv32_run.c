@@ -54,8 +54,9 @@ static int parse(options *option, int argc, char **argv)
 static int run_until_halt(rv32_machine *machine, const options *option, const char *phase)
 {
   rv32_retire retire;
+  uint64_t start = machine->retired;
   for (uint64_t count = 0; count < option->limit; count++) {
-    ((rv32_bus_model *)machine->context)->timer = machine->retired;
+    ((rv32_bus_model *)machine->context)->timer = machine->retired - start;
     uint32_t cause = rv32_step(machine, &retire);
     if (option->trace && !cause)
       printf("%s %08x %08x rd x%-2u %08x%s %08x %08x\n", phase, retire.pc, retire.instruction, retire.rd,

@@ -8,6 +8,12 @@ test_body:
 
   /* TIMER_LOW rises, TIMER_HIGH stays zero this soon after the reset */
   lw a1, 0(t0)
+  sltiu a0, a1, 30
+  EXPECT a0, 0
+  li t1, 10000
+  sltu a0, a1, t1
+  EXPECT a0, 1
+  lw a1, 0(t0)
   lw a2, 0(t0)
   lw a3, 4(t0)
   sub a4, a2, a1
@@ -32,4 +38,23 @@ test_body:
   lw a0, 8(t0)
   EXPECT a0, 0
 
+  /* a long wait, so that a timer not cleared by cpu_rst shows after the reset */
+  li a2, 3000
+2:
+  addi a2, a2, -1
+  bnez a2, 2b
+  lw a1, 0(t0)
+  li t1, 6000
+  sltu a0, a1, t1
+  EXPECT a0, 0
+
   BODY_PASSES
+
+  /* CHECK AFTER RESET */
+  .globl test_check
+test_check:
+  li t0, TIMER_LOW_ADDRESS
+  lw a1, 0(t0)
+  sltiu a0, a1, 1000
+  EXPECT a0, 1
+  ret
