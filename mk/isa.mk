@@ -92,6 +92,8 @@ $(ISA_TESTS_DIR)/%.sig: $(ISA_TESTS_DIR)/%.hex $(ISA_TESTS_DIR)/rv32_run
 	  signature=$@.new > $(ISA_TESTS_DIR)/$*.iss.txt || { cat $(ISA_TESTS_DIR)/$*.iss.txt; exit 1; }
 	mv $@.new $@
 
+.PRECIOUS: $(ISA_TESTS_DIR)/%.o $(ISA_TESTS_DIR)/%.elf $(ISA_TESTS_DIR)/%.hex $(ISA_TESTS_DIR)/random_%.S
+
 isa-images: isa-check-inputs
 	$(MAKE) --no-print-directory -j$(ISA_JOBS) ISA_TESTS_DIR=$(ISA_TESTS_DIR) \
 	  $(addprefix $(ISA_TESTS_DIR)/,$(addsuffix .sig,$(ISA_IMAGES)))
@@ -144,9 +146,9 @@ cpu-isa: isa-images isa-sim
 	for name in $(ISA_RUN_NAMES); do \
 	  if grep -q "^PASS tb_cpu_isa" $(ISA_RUNS)/$$name.log 2> /dev/null; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "cpu-isa: FAIL $$name ($(ISA_RUNS)/$$name.log)"; \
-	    grep -m 12 -h "MISMATCH\|FAIL\|ERROR\|core \|iss \|bus " $(ISA_RUNS)/$$name.log 2> /dev/null | sed 's/^/    /'; fi; \
+	    grep -m 12 -h "MISMATCH\|FAIL\|ERROR\|core \|iss \|bus " $(ISA_RUNS)/$$name.log 2> /dev/null \
+	      | sed 's/^/    /'; \
+	  fi; \
 	done; \
 	echo "cpu-isa: $$passed passed, $$failed failed of $(words $(ISA_RUN_NAMES)) runs, seed $(ISA_SEED)"; \
 	test $$failed -eq 0
-
-.PRECIOUS: $(ISA_TESTS_DIR)/%.o $(ISA_TESTS_DIR)/%.elf $(ISA_TESTS_DIR)/%.hex $(ISA_TESTS_DIR)/random_%.S

@@ -78,9 +78,10 @@ compares the core's RAM with the simulator's.
        not-taken branch with a misaligned target, faulting words and bus accesses in the shadow of taken jumps
    * - ``hazard``
      - the newest of back-to-back writes to one register (after loads, multiplies and divides), ALU results as
-       store data, bases and branch operands, dependent ALU chains, load-use at distances 1 to 3 on either source, a load as address and as store
-       data, multiply and divide results at distances 1 to 3, divides followed by branches and jumps, links used
-       at once, jump targets just computed or loaded, stores followed by loads of the same and overlapping bytes
+       store data, bases and branch operands, dependent ALU chains, load-use at distances 1 to 3 on either
+       source, a load as address and as store data, multiply and divide results at distances 1 to 3, divides
+       followed by branches and jumps, links used at once, jump targets just computed or loaded, stores
+       followed by loads of the same and overlapping bytes
    * - ``fence``
      - FENCE with set fields, store then fetch through FENCE.I of the next instruction, a loop that rewrites its
        own body
@@ -135,11 +136,13 @@ record, the simulator's and the simulator's registers.
 Bus and timer loads take their value from ``retire_rd_data``. FAULT_CAUSE and FAULT_PC loads are compared with
 the simulator's record. The testbench's bus slave acknowledges after 1 to 6 clocks, chosen by a xorshift
 generator seeded from ``+seed``, drives random read data outside the acknowledge and flags a request that
-drops or changes before its acknowledge. The runs ``reset_random_1`` to ``reset_random_4`` repeat four random programs with an extra ``cpu_rst``
-pulse in the body (``+reset_at``), for odd seeds on a clock with a bus request waiting for its acknowledge
-(``+reset_on_bus``). The simulator is reset with the core and both start again from address 0, and the pulse
-must come before the body halts or the run fails. A run passes when both phases halt where expected, the lock-step saw
-no difference and the 1,024 signature words on the bus equal the simulator's.
+drops or changes before its acknowledge. A run passes when both phases halt where expected, the lock-step
+saw no difference and the 1,024 signature words on the bus equal the simulator's.
+
+The runs ``reset_random_1`` to ``reset_random_4`` repeat four random programs with an extra ``cpu_rst`` pulse
+in the body (``+reset_at``), for odd seeds on a clock with a bus request waiting for its acknowledge
+(``+reset_on_bus``). The simulator is reset with the core and both start again from address 0. The pulse must
+come before the body halts, or the run fails.
 
 To use the lock-step in another testbench, compile ``tb/cpu/cpu_lockstep.sv`` with ``tb/cpu/cpu_lockstep.c``
 and ``tb/cpu/rv32_iss.c`` (``-CFLAGS -I<repository>/tb/cpu`` under Verilator), connect the retire trace,
@@ -192,15 +195,15 @@ given through ``ISA_RTL_DIR``. Each planted fault was made in a further copy, ru
    * - ``make cpu-iss``
      - 90 of 90 images pass on the simulator
    * - ``make cpu-isa``, seeds 1, 2 and 3, 65,536 bytes
-     - 94 of 94 runs pass each time, about 31 s with the Verilator build
+     - 94 of 94 runs pass each time, about 35 s from an empty build folder
    * - ``make cpu-isa``, seed 1, 32,768 and 49,152 bytes
      - 94 of 94 runs pass
    * - SRA computed as SRL
      - 13 fail (``alu``, every random and reset run)
    * - no load-use stall
-     - 94 fail, the first at the branch of ``crt0`` on FAULT_CAUSE
+     - 94 fail, since ``crt0`` branches on FAULT_CAUSE right after loading it
    * - no stall after a multiply or divide
-     - 9 fail (``hazard`` and 8 random and reset runs)
+     - 9 fail (``hazard``, 6 random and 2 reset runs)
    * - no access fault
      - 23 fail (every ``fault_access_*`` and ``fault_after_bus_store``), the core retiring the access
    * - misaligned access reported as cause 4
