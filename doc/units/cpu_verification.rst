@@ -48,6 +48,8 @@ Each test is an assembly file in ``tests/cpu`` linked with ``crt0.S`` and ``link
 ``riscv64-unknown-elf-gcc -march=rv32im -mabi=ilp32 -nostdlib``. FENCE.I is written by its encoding because the
 assembler needs Zifencei for the mnemonic.
 
+- After every reset ``crt0`` first stores 0 to register-bus word 0x1FF and loads it back, so each run has a
+  bus transfer in its first clocks.
 - At the first start ``crt0`` finds FAULT_CAUSE at 0, clears every register and runs the test body.
 - The body ends with a fault at ``fault_here``, either its ECALL or the fault under test, with the cause in the
   absolute symbol ``expected_cause``.

@@ -3,6 +3,12 @@
   .section .text.start, "ax"
   .globl _start
 _start:
+  /* a register-bus store and load in the first clocks after every reset */
+  lui t0, %hi(BUS_BASE)
+  sw x0, 0x7fc(t0)
+  lw t1, 0x7fc(t0)
+  bnez t1, test_fail
+
   .irp reg, 1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16,17,18,19,20,21,22,23,24,25,26,27,28,29,30,31
   mv x\reg, x0
   .endr
