@@ -186,8 +186,9 @@ in them, ``cpu-isa`` fails before it builds anything.
 Results
 -------
 
-These runs used the core RTL of commit 6395852 (``rtl/cpu`` before its merge), copied into the build folder and
-given through ``ISA_RTL_DIR``. Each planted fault was made in a further copy, run once and removed.
+These runs used the core RTL of commit 41031ba (``rtl/cpu`` before its merge), copied into the build folder and
+given through ``ISA_RTL_DIR``. The planted faults were made in copies of the core of commit 6395852, on which
+the unchanged suite also passed, each run once and removed.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +201,8 @@ given through ``ISA_RTL_DIR``. Each planted fault was made in a further copy, ru
      - 94 of 94 runs pass each time, about 35 s from an empty build folder
    * - ``make cpu-isa``, seed 1, 32,768 and 49,152 bytes
      - 94 of 94 runs pass
+   * - ``make cpu-isa``, seed 4, ``ISA_RANDOM_SEEDS`` 1 to 60, ``ISA_RESET_SEEDS`` 1 to 20
+     - 162 of 162 runs pass, 53 s
    * - SRA computed as SRL
      - 13 fail (``alu``, every random and reset run)
    * - no load-use stall
