@@ -187,8 +187,8 @@ Results
 -------
 
 These runs used the core RTL of commit 41031ba (``rtl/cpu`` before its merge), copied into the build folder and
-given through ``ISA_RTL_DIR``. The planted faults were made in copies of the core of commit 6395852, on which
-the unchanged suite also passed, each run once and removed.
+given through ``ISA_RTL_DIR``. Each planted fault was made in a further copy of that core, run once with
+``make cpu-isa`` and removed.
 
 .. list-table::
    :header-rows: 1
@@ -205,16 +205,18 @@ the unchanged suite also passed, each run once and removed.
      - 162 of 162 runs pass, 53 s
    * - SRA computed as SRL
      - 13 fail (``alu``, every random and reset run)
-   * - no load-use stall
-     - 94 fail, since ``crt0`` branches on FAULT_CAUSE right after loading it
-   * - no stall after a multiply or divide
+   * - no stall for a load result at distance 1
+     - 94 fail, since ``crt0`` branches on a loaded value at once
+   * - no stall for a product or quotient at distance 1
      - 9 fail (``hazard``, 6 random and 2 reset runs)
+   * - no stall for a part-word load or a MULH result at distance 2
+     - 15 fail (``muldiv``, ``loadstore``, ``hazard``, every random and reset run)
    * - no access fault
      - 23 fail (every ``fault_access_*`` and ``fault_after_bus_store``), the core retiring the access
    * - misaligned access reported as cause 4
-     - 13 fail at the halt check
+     - 13 fail at the halt check (every ``fault_misaligned_*`` and the two faults after a bus load or divide)
    * - bus read data with bit 8 inverted
-     - 87 fail, ``bus`` first, at the bus read data check
+     - 94 fail at the bus read data check, on the load in ``crt0``
    * - a signature word changed in the simulator's file
      - ``alu`` fails at the signature check
    * - time-out of 1 ms for every run
