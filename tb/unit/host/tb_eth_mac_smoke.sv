@@ -45,9 +45,12 @@ module tb_eth_mac_smoke;
   // CRC
   function automatic logic [31:0] crc_of(input bytes_t data);
     logic [31:0] crc = '1;
-    foreach (data[i])
+    logic [7:0] value;
+    foreach (data[i]) begin
+      value = data[i];
       for (int b = 0; b < 8; b++)
-        crc = (crc >> 1) ^ ((crc[0] ^ data[i][b]) ? 32'hEDB8_8320 : 32'h0);
+        crc = (crc >> 1) ^ ((crc[0] ^ value[b]) ? 32'hEDB8_8320 : 32'h0);
+    end
     return ~crc;
   endfunction
 
@@ -109,10 +112,11 @@ module tb_eth_mac_smoke;
     line.push_back(8'hD5);
     foreach (frame[i]) line.push_back(frame[i]);
     foreach (line[i]) begin
+      logic [7:0] value = line[i];
       @(posedge eth_rx_clk);
       #1;
-      rx_rise = {1'b1, line[i][3:0]};
-      rx_fall = {1'b1 ^ (i - 8 == error_at), line[i][7:4]};
+      rx_rise = {1'b1, value[3:0]};
+      rx_fall = {1'b1 ^ (i - 8 == error_at), value[7:4]};
     end
     @(posedge eth_rx_clk);
     #1;
@@ -131,13 +135,14 @@ module tb_eth_mac_smoke;
       tx_line.push_back({tx_fall[3:0], tx_rise[3:0]});
     end else if (tx_line.size() != 0) begin
       bytes_t body;
+      logic [7:0] dropped;
       bit good;
       body.delete();
       good = tx_line.size() >= 8 + 64;
       for (int i = 0; i < 8 && i < tx_line.size(); i++)
         if (tx_line[i] != (i == 7 ? 8'hD5 : 8'h55)) good = 1'b0;
       for (int i = 8; i < tx_line.size() - 4; i++) body.push_back(tx_line[i]);
-      tx_line = tx_line[8:$];
+      for (int i = 0; i < 8 && tx_line.size() != 0; i++) dropped = tx_line.pop_front();
       if (good && !same(with_fcs(body), tx_line)) good = 1'b0;
       if (!good) begin
         tx_bad++;
