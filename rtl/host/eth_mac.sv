@@ -473,7 +473,8 @@ module eth_mac (
   // RESYNCHRONIZATION
   // A cpu_clk reset discards queued frames by stepping the release pointer up to the published one. The
   // published pointer rests only at a frame end, so the release waits until it has stood still for 31 clocks,
-  // which covers an eth_rx_clk down to 2 MHz.
+  // which covers an eth_rx_clk down to 2 MHz. Frames are read from the release target, so the release pointer
+  // need not have caught up.
   always_ff @(posedge cpu_clk or posedge rx_buffer_rst)
     if (rx_buffer_rst) begin
       rx_release_target <= '0;
@@ -500,8 +501,7 @@ module eth_mac (
         else if (rx_still_count != '1)                   rx_still_count <= rx_still_count + 1'b1;
         if (cpu_rst)
           rx_resync <= 1'b1;
-        else if (rx_still_count == '1 && rx_release_target == rx_available &&
-                 rx_release_pointer == rx_release_target)
+        else if (rx_still_count == '1 && rx_release_target == rx_available)
           rx_resync <= 1'b0;
       end else begin
         // LENGTH WORD

@@ -220,12 +220,16 @@ module tb_eth_mac_smoke;
     check(status == 0 || !last, {name, ": released"});
   endtask
 
-  task automatic transmit(input bytes_t data);
+  task automatic write_window(input bytes_t data);
     for (int w = 0; w < (data.size() + 3) / 4; w++) begin
       logic [31:0] word = '0;
       for (int b = 0; b < 4 && 4 * w + b < data.size(); b++) word[8*b +: 8] = data[4*w + b];
       write_register(18'h31000 + 18'(w), word);
     end
+  endtask
+
+  task automatic transmit(input bytes_t data);
+    write_window(data);
     write_register(18'h025, 32'(data.size()));
   endtask
 
@@ -339,6 +343,42 @@ module tb_eth_mac_smoke;
     expect_received(frame, "frame after cpu_rst");
     repeat (2000) @(posedge cpu_clk);
     check(phy_link_up == 1'b0, "link down after the poll that follows cpu_rst");
+
+    // cpu_rst WHILE A RECEIVED FRAME IS BEING PUBLISHED, WITH A FRAME TO SEND
+    // The reset comes while the published pointer steps over the received frame's 380 words, and right
+    // after the commit of a frame to send.
+    sent = tx_frames;
+    frame = make_frame(48'h02_AA_BB_CC_DD_EE, 300, 32);
+    write_window(frame);
+    send(with_fcs(make_frame(STATION, 1514, 33)));
+    write_register(18'h025, 300);
+    @(posedge cpu_clk) #1 cpu_rst = 1'b1;
+    check(dut.rx_available != dut.rx_commit, "cpu_rst while the receive pointer is published");
+    repeat (3) @(posedge cpu_clk);
+    #1 cpu_rst = 1'b0;
+    expect_sent(frame, sent, "frame committed just before cpu_rst");
+    read_register(18'h022, value);
+    check(value == 0, "frame being published at cpu_rst discarded");
+    frame = make_frame(STATION, 66, 34);
+    send(with_fcs(frame));
+    expect_received(frame, "frame after cpu_rst during publication");
+
+    // eth_rx_rst IN THE MIDDLE OF A FRAME
+    fork
+      send(with_fcs(make_frame(STATION, 500, 35)));
+      begin
+        repeat (200) @(posedge eth_rx_clk);
+        #1 eth_rx_rst = 1'b1;
+        repeat (20) @(posedge eth_rx_clk);
+        #1 eth_rx_rst = 1'b0;
+      end
+    join
+    repeat (20) @(posedge cpu_clk);
+    read_register(18'h022, value);
+    check(value == 0, "frame cut by eth_rx_rst not taken");
+    frame = make_frame(STATION, 100, 36);
+    send(with_fcs(frame));
+    expect_received(frame, "frame after eth_rx_rst in a frame");
 
     // eth_rx_rst WITH A QUEUED FRAME
     send(with_fcs(make_frame(STATION, 90, 40)));
