@@ -203,11 +203,13 @@ Resets
      - The bus slave, the counts and the MDIO master are reset, and MDC stops low. The release pointer follows
        the published pointer, discarding queued receive frames. Published transmit frames are kept and sent
      - Every register accepts an access. The receive side waits until the published pointer has stood
-       still for 31 clocks and the release pointer has caught up, then takes frames again. A poll starts
+       still for 31 clocks, then takes frames again, and frames published before that are discarded too. A
+       poll starts
 
 The published pointer rests only at a frame end, which is why the receive side waits for it to stand still.
 At 125 MHz it steps every 8 ns while it moves, and 31 ``cpu_clk`` cycles cover an ``eth_rx_clk`` down to
-2 MHz. ``MAC_HIGH``, ``MAC_LOW`` and ``MDIO_POLL`` are reset only by configuration.
+2 MHz. Frames are read from the release target, so the release pointer may still be stepping over the
+discarded frames when the first new one is read. ``MAC_HIGH``, ``MAC_LOW`` and ``MDIO_POLL`` are reset only by configuration.
 
 A frame counts as cut when ``tx_rise[4]`` was high in any of the three clocks before ``eth_tx_rst`` is seen
 through a two-flop synchronizer on ``eth_tx_clk`` (the registers of this detector are outside the reset). A
@@ -289,27 +291,33 @@ What was run
 ------------
 
 - ``make mac-smoke`` lints ``eth_mac`` with Verilator ``-Wall``, failing on the classes that fail the design's
-  lint. None is found. It prints three ``UNUSEDSIGNAL`` for binary pointers that a side does not read, three
+  lint. None is found. It prints four ``UNUSEDSIGNAL`` for binary pointers that a side does not read, three
   ``SYNCASYNCNET`` for resets also read as data and seven ``PROCASSINIT`` for registers with a configuration
   value. A copy with a 9-bit value written into the 6-bit ``MDIO_POLL`` fields failed the lint
   (``WIDTHTRUNC``). The target then runs ``tb/unit/host/tb_eth_mac_smoke.sv`` in Verilator. The test sends
   frames for the station, for broadcast and for another station, the longest frame, a bad FCS, a runt, RX_ER,
   a 1,519-byte frame and three longest frames without a release. It sends frames of 100, 14 (padded) and
   1,514 bytes and a refused commit of 13 bytes, writes and reads a PHY register over MDIO, and checks the
-  link poll with the link up, down and with no PHY answering. It resets each domain once: ``cpu_rst`` with a
-  frame queued, ``eth_rx_rst`` with a frame queued and an ``RX_RELEASE`` right after it, and ``eth_tx_rst``
+  link poll with the link up, down and with no PHY answering. It resets ``cpu_rst`` with a frame queued, and
+  again while a received 1,514-byte frame is being published and a frame to send has just been committed (the
+  frame is sent, the received one discarded and the next one read). It resets ``eth_rx_rst`` in the middle of
+  a frame and with a frame queued, followed by an ``RX_RELEASE`` right after the release, and ``eth_tx_rst``
   in the middle of a 1,000-byte frame, followed by a ``TX_COMMIT`` in the first cycle that sees the release.
-  It passes with 2,038 checks.
+  It passes with 2,181 checks.
 - ``make mac-ooc`` synthesizes ``eth_mac`` (``synth_ecp5 -nowidelut``), checks that yosys maps the buffers
   to four DP16KD and routes it out of context on two seeds with ``eth_rx_clk`` and ``eth_tx_clk`` at
   160 MHz and ``cpu_clk`` at 80 MHz. Figures are in ``runs/2026-12-21-mac-ooc.md``.
 - Faults planted in copies of the RTL, each run through the smoke test, all failed it: the transmit FCS left
   uninverted, the receive room bound raised by 200 words, the ``cpu_rst`` resynchronization removed, the
   broadcast match forced, the MDIO data captured from one bit late, the cut detector blind to the line, the
-  transmit free count reset to zero, and a poll that ignores the turnaround bit.
+  transmit free count reset to zero, and a poll that ignores the turnaround bit. Two faults passed. Data
+  captured from one bit early is equivalent, because the extra bit leaves the 16-bit register (the capture now
+  keeps the turnaround bit, so it no longer is). Without the 31-clock stand-still count the resynchronization
+  still waits one clock of stillness, which is enough while ``eth_rx_clk`` is faster than ``cpu_clk``, as in the
+  test.
 
 Not run: the full unit tests written from the specification, a four-state run (Icarus 13 compiles the smoke
-test but prints nothing in 300 s, apparently because of its queue arguments), the MAC inside
+test, with warnings about its queue arguments, and vvp then ends in a segmentation fault), the MAC inside
 ``combiner_top``, RX_ER carried as carrier extension, a reset in the first clock of a frame, a receive
 buffer reset while a window read is in flight, and any frame against a real PHY.
 

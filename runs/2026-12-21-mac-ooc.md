@@ -7,33 +7,34 @@ its own target, a third above its device frequency as for every unit: `eth_rx_cl
 at 160 MHz and `cpu_clk` (60 MHz) at 80 MHz. `scripts/timing_check.py` checks every clock and hold, and
 `scripts/crossing_check.py` bounds every routed crossing at the device periods (8.0 ns and 16.667 ns).
 
-## Final figures, RTL of commit fc37804
+## Final figures, RTL of commit e97794c
 
 | Seed | eth_rx_clk (MHz) | eth_tx_clk (MHz) | cpu_clk (MHz) | Hold violations | Crossings |
 |---|---|---|---|---|---|
-| 1 | 182.65 | 193.91 | 163.99 | 0 | 96, all within bound |
-| 2 | 183.45 | 191.90 | 160.15 | 0 | 96, all within bound |
+| 1 | 184.43 | 195.77 | 160.08 | 0 | 96, all within bound |
+| 2 | 184.88 | 189.83 | 159.90 | 0 | 96, all within bound |
 
 | Resource | Count |
 |---|---|
-| TRELLIS_COMB (nextpnr) | 1,818 |
+| TRELLIS_COMB (nextpnr) | 1,824 |
 | TRELLIS_FF | 1,228 |
 | DP16KD | 4 (two per buffer) |
 | MULT18X18D | 0 |
-| LUT4 / CCU2C (yosys) | 1,136 / 246 |
+| LUT4 / CCU2C (yosys) | 1,142 / 246 |
 
 ```
-seed 1: Max frequency for clock 'eth_rx_clk': 182.65 MHz (PASS at 160.00 MHz)
-seed 1: Max frequency for clock 'eth_tx_clk': 193.91 MHz (PASS at 160.00 MHz)
-seed 2: Max frequency for clock    'cpu_clk': 160.15 MHz (PASS at 80.00 MHz)
-seed 1: eth_tx_clk -> cpu_clk gray tx_sent_gray[2] -> tx_sent_sync.pointer_gray_meta_TRELLIS_FF_Q_9.M 0.764 ns bound 8.000 ns ok
+seed 2: Max frequency for clock 'eth_rx_clk': 184.88 MHz (PASS at 160.00 MHz)
+seed 1: Max frequency for clock 'eth_tx_clk': 195.77 MHz (PASS at 160.00 MHz)
+seed 2: Max frequency for clock    'cpu_clk': 159.90 MHz (PASS at 80.00 MHz)
+seed 1: eth_tx_clk -> cpu_clk gray tx_sent_gray[6] -> tx_sent_sync.pointer_gray_meta_TRELLIS_FF_Q_9.M 1.018 ns bound 8.000 ns ok
 ```
 
 The 96 crossings are the four 11-bit Gray pointers (44), the 48 bits of the station address into
 `station_mac_meta`, and four event toggles into `event_meta`. The longest routed crossing is 1.40 ns. The slowest
-`eth_rx_clk` path is the end-of-frame commit, `rx_count` through the length and the word count into
-`rx_commit` (5.48 ns, 2.56 ns logic and 2.92 ns routing). On `cpu_clk` and `eth_tx_clk` the slowest paths start
-at an EBR read port, whose clock to output is 4.26 ns.
+`eth_rx_clk` paths are the station address's agreement compare into the enables of `station_address` (seed 1,
+5.42 ns, 4.13 ns of it routing) and the end-of-frame commit, `rx_count` through the length and the word count
+into the published pointer (seed 2, 5.41 ns). On `cpu_clk` and `eth_tx_clk` the slowest paths start at an EBR
+read port, whose clock to output is 4.26 ns.
 
 ## The transmit EBR read
 
@@ -55,8 +56,10 @@ fourth clock.
 before seed 2: tx_buffer_ebr.0.0.DOB2 (4.26 ns clk-to-q) -> frame_words carry chain -> tx_words, FAIL at 160 MHz
 ```
 
-The "after" columns are commit 2f608e3. The final figures above are two commits later, after the transmit
-buffer was made free at the end of `eth_tx_rst` and the poll learned to see a missing PHY.
+The "after" columns are commit 2f608e3. The final figures above are three commits later, after the transmit
+buffer was made free at the end of `eth_tx_rst`, the poll learned to see a missing PHY and the receive side
+stopped waiting for the release pointer after `cpu_rst`. Commit fc37804 gave 182.65 and 183.45 MHz on
+`eth_rx_clk`, 193.91 and 191.90 MHz on `eth_tx_clk` and 163.99 and 160.15 MHz on `cpu_clk`.
 
 ## Checks of the checks
 
