@@ -80,6 +80,7 @@ module cpu_core #(
   logic [31:0] execute_instruction;
   logic [4:0]  execute_rd;
   logic [4:0]  execute_late_rd;                  // destination of a load or product, else 0
+  logic [4:0]  execute_later_rd;                 // destination of a part-word load or MULH, else 0
   logic [31:0] execute_a, execute_b;             // arithmetic operands
   logic [31:0] execute_rs1_value, execute_rs2_value;
   logic [31:0] execute_immediate;
@@ -96,12 +97,16 @@ module cpu_core #(
   logic [31:0] memory_pc;
   logic [31:0] memory_instruction;
   logic [4:0]  memory_rd;
+  logic [4:0]  memory_later_rd;
+  logic        memory_word_load;                 // a word from the data port
   logic [31:0] memory_alu;
   logic        memory_load, memory_store, memory_multiply, memory_io, memory_io_waiting;
   logic [2:0]  memory_function;
   logic [31:0] memory_address;
   logic [31:0] memory_store_data;
-  logic [31:0] memory_result;
+  logic [31:0] memory_result;                   // written to the register file
+  logic [31:0] memory_forward;                  // forwarded, without part words and MULH
+  logic [31:0] memory_other;
 
   logic        writeback_valid;
   logic [31:0] writeback_pc;
@@ -137,7 +142,7 @@ module cpu_core #(
 
   logic is_lui, is_auipc, is_jal, is_jalr, is_branch, is_load, is_store, is_immediate, is_register;
   logic is_fence, is_fence_i, is_ecall, is_ebreak, is_multiply, is_divide;
-  logic legal, uses_rs1, uses_rs2, writes_rd;
+  logic legal;
 
   assign is_lui       = opcode == OP_LUI;
   assign is_auipc     = opcode == OP_AUIPC;
@@ -159,9 +164,15 @@ module cpu_core #(
 
   assign legal = is_lui || is_auipc || is_jal || is_jalr || is_branch || is_load || is_store || is_immediate ||
                  is_register || is_fence || is_fence_i;
-  assign uses_rs1 = is_jalr || is_branch || is_load || is_store || is_immediate || is_register;
-  assign uses_rs2 = is_branch || is_store || is_register;
-  assign writes_rd = is_lui || is_auipc || is_jal || is_jalr || is_load || is_immediate || is_register;
+
+  // Destination from opcode bits, to keep the legality checks off the stall and forwarding paths. An
+  // illegal encoding taken for a writer faults before it writes.
+  logic writes_fast, loads_fast, multiplies_fast;
+
+  assign writes_fast = instruction[5:2] != 4'b1000 && instruction[6:2] != 5'b00011 &&
+                       instruction[6:2] != 5'b11100;
+  assign loads_fast = instruction[6:2] == 5'b00000;
+  assign multiplies_fast = instruction[6:2] == 5'b01100 && funct7 == 7'd1 && !funct3[2];
 
   logic [3:0] decode_fault;
 
@@ -180,24 +191,26 @@ module cpu_core #(
       decode_fault = 4'd0;
 
   // REGISTER FILE AND FORWARDING
-  // Later stages take priority, and a load or product still in execute stalls decode instead.
+  // The file is written as an instruction leaves memory, so only execute and memory are forwarded.
+  // Register 0 is never written and reads its initial zero. A load or product still in execute stalls
+  // decode instead.
   logic [31:0] registers [32];
   logic [31:0] execute_result;
   logic [31:0] rs1_value, rs2_value;
 
+  initial
+    for (int i = 0; i < 32; i++)
+      registers[i] = '0;
+
   always_ff @(posedge clk)
-    if (writeback_valid && writeback_rd != 5'd0)
-      registers[writeback_rd] <= writeback_result;
+    if (memory_valid && !freeze && memory_rd != 5'd0)
+      registers[memory_rd] <= memory_result;
 
   function automatic logic [31:0] forward(input logic [4:0] source, input logic [31:0] stored);
-    if (source == 5'd0)
-      return 32'd0;
-    else if (execute_valid && execute_rd == source)
+    if (execute_valid && execute_rd == source && execute_rd != 5'd0)
       return execute_result;
-    else if (memory_valid && memory_rd == source)
-      return memory_result;
-    else if (writeback_valid && writeback_rd == source)
-      return writeback_result;
+    else if (memory_valid && memory_rd == source && memory_rd != 5'd0)
+      return memory_forward;
     else
       return stored;
   endfunction
@@ -206,36 +219,33 @@ module cpu_core #(
   assign rs2_value = forward(rs2, registers[rs2]);
 
   // Opcode bits alone tell which sources an instruction reads. An illegal encoding may stall for nothing,
-  // which is harmless because it faults.
-  logic reads_rs1, reads_rs2;
+  // which is harmless because it faults. Part-word loads and MULH are not forwarded from memory, to keep
+  // the alignment and the 64-bit sum off the forwarding path, so their users wait for the register file.
+  logic reads_rs1, reads_rs2, waits_execute, waits_memory;
+  logic execute_late, memory_later;              // the destinations below are live
 
   assign reads_rs1 = !(instruction[2] && (instruction[4] || instruction[3]));
   assign reads_rs2 = instruction[5] && !instruction[2] && !(instruction[6] && instruction[4]);
-  assign decode_stall = decode_valid && execute_valid && execute_late_rd != 5'd0 &&
-                        ((reads_rs1 && rs1 == execute_late_rd) || (reads_rs2 && rs2 == execute_late_rd));
+  assign waits_execute = execute_late &&
+                         ((reads_rs1 && rs1 == execute_late_rd) || (reads_rs2 && rs2 == execute_late_rd));
+  assign waits_memory = memory_later &&
+                        ((reads_rs1 && rs1 == memory_later_rd) || (reads_rs2 && rs2 == memory_later_rd));
+  assign decode_stall = waits_execute || waits_memory;
 
   // FETCH
   // A JAL and a backward branch fetch their target from decode, so neither leaves a bubble. The prediction
   // looks at opcode bits 6, 4, 3 and 2 only, which single out JAL and the branches among legal encodings.
   // A stall holds the fetch port's output instead of fetching again.
-  logic [31:0] sequential_pc, jump_pc, branch_pc, next_pc;
-  logic        predict_jump, predict_taken;
+  logic [31:0] sequential_pc, branch_pc, target_pc, unpredicted_pc, next_pc;
+  logic        predict_taken, predict_target;
 
   assign sequential_pc = decode_pc + 32'd4;
-  assign jump_pc = decode_pc + immediate_j;
   assign branch_pc = decode_pc + immediate_b;
-  assign predict_jump = decode_valid && instruction[6] && instruction[3];
-  assign predict_taken = decode_valid && instruction[6] && !instruction[4] && !instruction[2] && instruction[31];
-
-  always_comb
-    if (redirect)
-      next_pc = redirect_pc;
-    else if (predict_jump)
-      next_pc = jump_pc;
-    else if (predict_taken)
-      next_pc = branch_pc;
-    else
-      next_pc = sequential_pc;
+  assign target_pc = decode_pc + (instruction[3] ? immediate_j : immediate_b);
+  assign predict_taken = instruction[6] && !instruction[4] && !instruction[2] && instruction[31];
+  assign predict_target = decode_valid && instruction[6] && (instruction[3] || predict_taken) && !redirect;
+  assign unpredicted_pc = redirect ? redirect_pc : sequential_pc;
+  assign next_pc = predict_target ? target_pc : unpredicted_pc;
 
   assign fetch_enable = redirect || !(halted || !execute_advance || decode_stall);
   assign fetch_address = next_pc[ADDRESS_WIDTH+1:2];
@@ -252,23 +262,28 @@ module cpu_core #(
 
   // DECODE TO EXECUTE
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
       execute_valid <= 1'b0;
-    else if (execute_advance)
+      execute_late  <= 1'b0;
+    end else if (execute_advance) begin
       execute_valid <= decode_valid && !decode_stall && !redirect && !fault_now && !halted;
+      execute_late  <= decode_valid && !decode_stall && !redirect && !fault_now && !halted &&
+                       (loads_fast || multiplies_fast) && rd != 5'd0;
+    end
 
   always_ff @(posedge clk)
     if (execute_advance) begin
       execute_pc          <= decode_pc;
       execute_instruction <= instruction;
-      execute_rd          <= writes_rd && decode_fault == 4'd0 ? rd : 5'd0;
-      execute_late_rd     <= writes_rd && (is_load || is_multiply) ? rd : 5'd0;
+      execute_rd          <= writes_fast ? rd : 5'd0;
+      execute_late_rd     <= rd;
+      execute_later_rd    <= (loads_fast && funct3 != 3'd2) || (multiplies_fast && funct3 != 3'd0) ? rd : 5'd0;
       execute_rs1_value   <= rs1_value;
       execute_rs2_value   <= rs2_value;
       execute_immediate   <= is_store ? immediate_s : immediate_i;
-      execute_a           <= is_lui ? 32'd0 : (is_auipc || is_jal || is_jalr) ? decode_pc : rs1_value;
-      execute_b           <= is_register ? rs2_value : (is_lui || is_auipc) ? immediate_u :
-                             (is_jal || is_jalr) ? 32'd4 : immediate_i;
+      execute_a           <= (is_lui || is_auipc || is_jal || is_jalr) ? 32'd0 : rs1_value;
+      execute_b           <= is_register ? rs2_value : is_lui ? immediate_u : is_auipc ? decode_pc + immediate_u :
+                             (is_jal || is_jalr) ? sequential_pc : immediate_i;
       execute_function    <= (is_immediate || is_register) ? funct3 : 3'd0;
       execute_alternate_function <= (is_register && funct7[5]) || (is_immediate && funct3 == 3'd5 && funct7[5]);
       execute_load        <= is_load;
@@ -384,12 +399,14 @@ module cpu_core #(
       product_high_high <= a_high * b_high;
     end
 
-  logic [35:0] product_middle;
+  logic [31:0] product_low;
   logic [63:0] product;
 
-  assign product_middle = product_low_high + product_high_low;
+  assign product_low = {product_low_low[31:16] + product_low_high[15:0] + product_high_low[15:0],
+                        product_low_low[15:0]};
   assign product = {product_high_high[31:0], product_low_low[31:0]} +
-                   {{12{product_middle[35]}}, product_middle, 16'd0};
+                   {{12{product_low_high[35]}}, product_low_high, 16'd0} +
+                   {{12{product_high_low[35]}}, product_high_low, 16'd0};
 
   // LOAD AND STORE CHECKS
   logic [31:0] address;
@@ -440,7 +457,9 @@ module cpu_core #(
       execute_fault = 4'd0;
 
   assign fault_now = execute_valid && execute_advance && execute_fault != 4'd0;
-  assign redirect = execute_valid && execute_advance && execute_fault == 4'd0 &&
+  // A redirect does not wait for the fault checks, to keep the address compares off the fetch path. A
+  // faulting jump halts the core, so where it fetched from does not matter.
+  assign redirect = execute_valid && execute_advance &&
                     (execute_jalr || execute_fence_i || (execute_branch && taken != execute_predicted));
   assign redirect_pc = execute_jalr ? {address[31:1], 1'b0} : execute_alternate_pc;
 
@@ -488,10 +507,13 @@ module cpu_core #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       memory_valid      <= 1'b0;
+      memory_later      <= 1'b0;
       memory_io_waiting <= 1'b0;
     end else begin
-      if (!freeze)
+      if (!freeze) begin
         memory_valid <= execute_valid && execute_advance && execute_fault == 4'd0;
+        memory_later <= execute_valid && execute_advance && execute_later_rd != 5'd0;
+      end
       if (io_now)
         memory_io_waiting <= 1'b1;
       else if (io_done)
@@ -505,6 +527,8 @@ module cpu_core #(
       memory_pc          <= execute_pc;
       memory_instruction <= execute_instruction;
       memory_rd          <= execute_rd;
+      memory_later_rd    <= execute_later_rd;
+      memory_word_load   <= execute_load && in_memory && access_size == 2'd2;
       memory_alu         <= execute_result;
       memory_load        <= execute_load;
       memory_store       <= execute_store;
@@ -538,9 +562,21 @@ module cpu_core #(
     if (memory_load)
       memory_result = load_value;
     else if (memory_multiply)
-      memory_result = memory_function == 3'd0 ? product[31:0] : product[63:32];
+      memory_result = memory_function == 3'd0 ? product_low : product[63:32];
     else
       memory_result = memory_alu;
+
+  // FORWARDING FROM MEMORY
+  // A word from the data port passes one multiplexer on its way to decode.
+  always_comb
+    if (memory_load)
+      memory_other = io_read_data;
+    else if (memory_multiply)
+      memory_other = product_low;
+    else
+      memory_other = memory_alu;
+
+  assign memory_forward = memory_word_load ? data_read_data : memory_other;
 
   // MEMORY TO WRITEBACK
   always_ff @(posedge clk or posedge rst)
