@@ -30,17 +30,24 @@ $(CPU_BUILD)/harness.ld: tests/fit/harness.ld
 	grep -q "LENGTH = 64K" $@
 
 # SMOKE PROGRAM
+# Run on the 64 KB memory and on the 48 KB one, which is built from block RAMs of two depths.
+CPU_PROGRAM_SIZES := 65536 49152
+
 cpu-program: $(CPU_BUILD)/harness.ld
 	$(CPU_GCC) -march=rv32im_zifencei -nostdlib -T $(CPU_BUILD)/harness.ld -o $(CPU_BUILD)/smoke.elf \
 		tests/cases/cpu/smoke.S
-	$(PYTHON) tb/cpu/cpu_image.py program --elf $(CPU_BUILD)/smoke.elf --out $(CPU_BUILD)/smoke.hex
 	mkdir -p $(CPU_BUILD)/sim-$(CPU_SIM_HASH)
-	test -x $(CPU_BUILD)/sim-$(CPU_SIM_HASH)/program/Vtb_cpu_smoke || $(CPU_VERILATOR) \
-		-GIMAGE='"$(abspath $(CPU_BUILD))/smoke.hex"' -Mdir $(CPU_BUILD)/sim-$(CPU_SIM_HASH)/program \
-		$(CPU_RTL) $(CPU_TB) > $(CPU_BUILD)/sim-$(CPU_SIM_HASH)/program.log 2>&1
-	$(CPU_BUILD)/sim-$(CPU_SIM_HASH)/program/Vtb_cpu_smoke +mode=smoke +trace=$(CPU_BUILD)/smoke_trace.txt \
-		| tee $(CPU_BUILD)/smoke.log
-	grep -q "^PASS tb_cpu_smoke" $(CPU_BUILD)/smoke.log
+	set -e; for size in $(CPU_PROGRAM_SIZES); do \
+	  $(PYTHON) tb/cpu/cpu_image.py program --elf $(CPU_BUILD)/smoke.elf --memory-bytes $$size \
+	    --out $(CPU_BUILD)/smoke-$$size.hex; \
+	  test -x $(CPU_BUILD)/sim-$(CPU_SIM_HASH)/program-$$size/Vtb_cpu_smoke || $(CPU_VERILATOR) \
+	    -GIMAGE='"$(abspath $(CPU_BUILD))/smoke-'$$size'.hex"' -GMEMORY_BYTES=$$size \
+	    -Mdir $(CPU_BUILD)/sim-$(CPU_SIM_HASH)/program-$$size $(CPU_RTL) $(CPU_TB) \
+	    > $(CPU_BUILD)/sim-$(CPU_SIM_HASH)/program-$$size.log 2>&1; \
+	  $(CPU_BUILD)/sim-$(CPU_SIM_HASH)/program-$$size/Vtb_cpu_smoke +mode=smoke \
+	    +trace=$(CPU_BUILD)/smoke_trace-$$size.txt | tee $(CPU_BUILD)/smoke-$$size.log; \
+	  grep -q "^PASS tb_cpu_smoke" $(CPU_BUILD)/smoke-$$size.log; \
+	done
 
 # FIT UPDATE
 # The harness memory with the case's inputs placed, run to its EBREAK, then its results, retired
@@ -61,15 +68,18 @@ cpu-fit: $(CPU_BUILD)/harness.ld
 	grep -q "^PASS tb_cpu_smoke" $(CPU_BUILD)/fit/run.log
 
 # OUT OF CONTEXT
-# Synthesis of the 64 KB subsystem and placement at 80 MHz, seeds side by side, outside CI.
+# Synthesis of the subsystem (64 KB unless CPU_MEMORY_BYTES says otherwise) and placement at 80 MHz,
+# seeds side by side, outside CI.
 CPU_SEEDS ?= 1 2 3
+CPU_MEMORY_BYTES ?= 65536
 CPU_OOC_FREQUENCY := 80
 CPU_OOC_FLAGS := --85k --package CABGA756 --speed 8 --out-of-context --freq $(CPU_OOC_FREQUENCY) --placer static
-CPU_OOC = $(CPU_BUILD)/ooc-$(call cpu_hash,$(CPU_RTL))
+CPU_OOC = $(CPU_BUILD)/ooc-$(CPU_MEMORY_BYTES)-$(call cpu_hash,$(CPU_RTL))
 
 cpu-ooc:
 	mkdir -p $(CPU_OOC)
-	test -f $(CPU_OOC)/cpu.json || yosys -l $(CPU_OOC)/synth.log -p "read_slang $(CPU_RTL) --top cpu_subsystem; \
+	test -f $(CPU_OOC)/cpu.json || yosys -l $(CPU_OOC)/synth.log -p "read_slang $(CPU_RTL) --top cpu_subsystem \
+		-G MEMORY_BYTES=$(CPU_MEMORY_BYTES); \
 		synth_ecp5 -nowidelut -top cpu_subsystem -json $(CPU_OOC)/cpu.json.tmp; stat -width" > /dev/null
 	test -f $(CPU_OOC)/cpu.json || mv $(CPU_OOC)/cpu.json.tmp $(CPU_OOC)/cpu.json
 	for seed in $(CPU_SEEDS); do \

@@ -70,7 +70,7 @@ module tb_cpu_smoke;
 
   // RETIRE LOG AND STALL CAUSES
   int unsigned cycles, instructions;
-  int unsigned load_stalls, multiply_stalls, mispredictions, jumps, fences, divide_clocks, io_clocks;
+  int unsigned load_stalls, multiply_stalls, late_stalls, mispredictions, jumps, fences, divide_clocks, io_clocks;
   logic [31:0] last_retired;
   int          trace_file = 0;
 
@@ -78,7 +78,7 @@ module tb_cpu_smoke;
     if (rst) begin
       cycles = 0;
       instructions = 0;
-      {load_stalls, multiply_stalls, mispredictions, jumps, fences, divide_clocks, io_clocks} = '0;
+      {load_stalls, multiply_stalls, late_stalls, mispredictions, jumps, fences, divide_clocks, io_clocks} = '0;
     end else begin
       if (!halted)
         cycles++;
@@ -88,10 +88,14 @@ module tb_cpu_smoke;
         if (trace_file != 0)
           $fdisplay(trace_file, "%h", retire_pc);
       end
-      if (dut.core.decode_stall && dut.core.execute_load)
-        load_stalls++;
-      if (dut.core.decode_stall && dut.core.execute_multiply)
-        multiply_stalls++;
+      if (dut.core.execute_advance && dut.core.decode_valid && !halted) begin
+        if (dut.core.waits_execute && dut.core.execute_load)
+          load_stalls++;
+        else if (dut.core.waits_execute)
+          multiply_stalls++;
+        else if (dut.core.waits_memory)
+          late_stalls++;
+      end
       if (dut.core.redirect && dut.core.execute_branch)
         mispredictions++;
       if (dut.core.redirect && dut.core.execute_jalr)
@@ -131,6 +135,7 @@ module tb_cpu_smoke;
     $display("RESULT instructions %0d", instructions);
     $display("RESULT load_stalls %0d", load_stalls);
     $display("RESULT multiply_stalls %0d", multiply_stalls);
+    $display("RESULT part_word_or_mulh_stalls %0d", late_stalls);
     $display("RESULT mispredicted_branches %0d", mispredictions);
     $display("RESULT register_jumps %0d", jumps);
     $display("RESULT divide_clocks %0d", divide_clocks);
