@@ -206,17 +206,21 @@ module cpu_core #(
     if (memory_valid && !freeze && memory_rd != 5'd0)
       registers[memory_rd] <= memory_result;
 
-  function automatic logic [31:0] forward(input logic [4:0] source, input logic [31:0] stored);
-    if (execute_valid && execute_rd == source && execute_rd != 5'd0)
-      return execute_result;
-    else if (memory_valid && memory_rd == source && memory_rd != 5'd0)
-      return memory_forward;
+  always_comb
+    if (execute_valid && execute_rd == rs1 && execute_rd != 5'd0)
+      rs1_value = execute_result;
+    else if (memory_valid && memory_rd == rs1 && memory_rd != 5'd0)
+      rs1_value = memory_forward;
     else
-      return stored;
-  endfunction
+      rs1_value = registers[rs1];
 
-  assign rs1_value = forward(rs1, registers[rs1]);
-  assign rs2_value = forward(rs2, registers[rs2]);
+  always_comb
+    if (execute_valid && execute_rd == rs2 && execute_rd != 5'd0)
+      rs2_value = execute_result;
+    else if (memory_valid && memory_rd == rs2 && memory_rd != 5'd0)
+      rs2_value = memory_forward;
+    else
+      rs2_value = registers[rs2];
 
   // Opcode bits alone tell which sources an instruction reads. An illegal encoding may stall for nothing,
   // which is harmless because it faults. Part-word loads and MULH are not forwarded from memory, to keep

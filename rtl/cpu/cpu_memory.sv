@@ -1,7 +1,7 @@
 // Code, data and stack of the CPU in one true dual-port block RAM with byte writes.
 module cpu_memory #(
   parameter int    MEMORY_BYTES = 65536,
-  parameter string MEMORY_INIT = "",
+  parameter        MEMORY_INIT = "",   // untyped, see cpu_subsystem
   localparam int   WORDS = MEMORY_BYTES / 4,
   localparam int   ADDRESS_WIDTH = $clog2(WORDS)
 ) (

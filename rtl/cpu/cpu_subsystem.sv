@@ -29,6 +29,10 @@ module cpu_subsystem #(
 
   localparam int ADDRESS_WIDTH = $clog2(MEMORY_BYTES / 4);
 
+  // Icarus 13 cannot pass a string-typed parameter on to an instance, so the file name goes through an
+  // untyped copy.
+  localparam MEMORY_FILE = MEMORY_INIT;
+
   logic                     fetch_enable;
   logic [ADDRESS_WIDTH-1:0] fetch_address, data_address;
   logic [31:0]              fetch_data, data_write_data, data_read_data;
@@ -53,7 +57,7 @@ module cpu_subsystem #(
 
   cpu_memory #(
     .MEMORY_BYTES(MEMORY_BYTES),
-    .MEMORY_INIT(MEMORY_INIT)
+    .MEMORY_INIT(MEMORY_FILE)
   ) memory (
     .clk,
     .fetch_enable, .fetch_address, .fetch_data,
