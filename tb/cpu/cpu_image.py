@@ -45,9 +45,11 @@ def write_hex(path, image):
 
 def read_hex(path):
     image = bytearray()
-    for line in path.read_text().split():
-        if not line.startswith("//"):
-            image += int(line, 16).to_bytes(4, "little")
+    # Icarus puts an address comment before every block of words
+    for line in path.read_text().splitlines():
+        word = line.split("//")[0].strip()
+        if word:
+            image += int(word, 16).to_bytes(4, "little")
     return image
 
 

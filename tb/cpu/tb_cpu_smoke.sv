@@ -127,6 +127,8 @@ module tb_cpu_smoke;
   // FIT UPDATE
   task automatic fit_run();
     string dump;
+    foreach (words[i])
+      words[i] = '0;
     release_reset();
     run_to_halt(2_000_000);
     if (fault_cause != 4'd6)
