@@ -45,9 +45,12 @@ module tb_eth_mac_smoke;
   // CRC
   function automatic logic [31:0] crc_of(input bytes_t data);
     logic [31:0] crc = '1;
-    foreach (data[i])
+    logic [7:0] value;
+    foreach (data[i]) begin
+      value = data[i];
       for (int b = 0; b < 8; b++)
-        crc = (crc >> 1) ^ ((crc[0] ^ data[i][b]) ? 32'hEDB8_8320 : 32'h0);
+        crc = (crc >> 1) ^ ((crc[0] ^ value[b]) ? 32'hEDB8_8320 : 32'h0);
+    end
     return ~crc;
   endfunction
 
@@ -109,10 +112,11 @@ module tb_eth_mac_smoke;
     line.push_back(8'hD5);
     foreach (frame[i]) line.push_back(frame[i]);
     foreach (line[i]) begin
+      logic [7:0] value = line[i];
       @(posedge eth_rx_clk);
       #1;
-      rx_rise = {1'b1, line[i][3:0]};
-      rx_fall = {1'b1 ^ (i - 8 == error_at), line[i][7:4]};
+      rx_rise = {1'b1, value[3:0]};
+      rx_fall = {1'b1 ^ (i - 8 == error_at), value[7:4]};
     end
     @(posedge eth_rx_clk);
     #1;
@@ -131,13 +135,14 @@ module tb_eth_mac_smoke;
       tx_line.push_back({tx_fall[3:0], tx_rise[3:0]});
     end else if (tx_line.size() != 0) begin
       bytes_t body;
+      logic [7:0] dropped;
       bit good;
       body.delete();
       good = tx_line.size() >= 8 + 64;
       for (int i = 0; i < 8 && i < tx_line.size(); i++)
         if (tx_line[i] != (i == 7 ? 8'hD5 : 8'h55)) good = 1'b0;
       for (int i = 8; i < tx_line.size() - 4; i++) body.push_back(tx_line[i]);
-      tx_line = tx_line[8:$];
+      for (int i = 0; i < 8 && tx_line.size() != 0; i++) dropped = tx_line.pop_front();
       if (good && !same(with_fcs(body), tx_line)) good = 1'b0;
       if (!good) begin
         tx_bad++;
@@ -215,12 +220,16 @@ module tb_eth_mac_smoke;
     check(status == 0 || !last, {name, ": released"});
   endtask
 
-  task automatic transmit(input bytes_t data);
+  task automatic write_window(input bytes_t data);
     for (int w = 0; w < (data.size() + 3) / 4; w++) begin
       logic [31:0] word = '0;
       for (int b = 0; b < 4 && 4 * w + b < data.size(); b++) word[8*b +: 8] = data[4*w + b];
       write_register(18'h31000 + 18'(w), word);
     end
+  endtask
+
+  task automatic transmit(input bytes_t data);
+    write_window(data);
     write_register(18'h025, 32'(data.size()));
   endtask
 
@@ -334,6 +343,42 @@ module tb_eth_mac_smoke;
     expect_received(frame, "frame after cpu_rst");
     repeat (2000) @(posedge cpu_clk);
     check(phy_link_up == 1'b0, "link down after the poll that follows cpu_rst");
+
+    // cpu_rst WHILE A RECEIVED FRAME IS BEING PUBLISHED, WITH A FRAME TO SEND
+    // The reset comes while the published pointer steps over the received frame's 380 words, and right
+    // after the commit of a frame to send.
+    sent = tx_frames;
+    frame = make_frame(48'h02_AA_BB_CC_DD_EE, 300, 32);
+    write_window(frame);
+    send(with_fcs(make_frame(STATION, 1514, 33)));
+    write_register(18'h025, 300);
+    @(posedge cpu_clk) #1 cpu_rst = 1'b1;
+    check(dut.rx_available != dut.rx_commit, "cpu_rst while the receive pointer is published");
+    repeat (3) @(posedge cpu_clk);
+    #1 cpu_rst = 1'b0;
+    expect_sent(frame, sent, "frame committed just before cpu_rst");
+    read_register(18'h022, value);
+    check(value == 0, "frame being published at cpu_rst discarded");
+    frame = make_frame(STATION, 66, 34);
+    send(with_fcs(frame));
+    expect_received(frame, "frame after cpu_rst during publication");
+
+    // eth_rx_rst IN THE MIDDLE OF A FRAME
+    fork
+      send(with_fcs(make_frame(STATION, 500, 35)));
+      begin
+        repeat (200) @(posedge eth_rx_clk);
+        #1 eth_rx_rst = 1'b1;
+        repeat (20) @(posedge eth_rx_clk);
+        #1 eth_rx_rst = 1'b0;
+      end
+    join
+    repeat (20) @(posedge cpu_clk);
+    read_register(18'h022, value);
+    check(value == 0, "frame cut by eth_rx_rst not taken");
+    frame = make_frame(STATION, 100, 36);
+    send(with_fcs(frame));
+    expect_received(frame, "frame after eth_rx_rst in a frame");
 
     // eth_rx_rst WITH A QUEUED FRAME
     send(with_fcs(make_frame(STATION, 90, 40)));
