@@ -1,7 +1,7 @@
 # System testbench: combiner_top with the shipping firmware, the host port, the flash and the digitizer links.
-SYSTEM_SOURCES := tb/top/tb_link_pkg.sv tb/top/tb_register_pkg.sv tb/top/link_source.sv tb/system/tb_net_pkg.sv \
+SYSTEM_SOURCES := tb/cpu/cpu_lockstep.sv tb/top/tb_link_pkg.sv tb/top/tb_register_pkg.sv tb/top/link_source.sv tb/system/tb_net_pkg.sv \
   tb/sim_models/spi_flash.sv tb/system/tb_system.sv
-SYSTEM_C := tb/system/fit_check.c fw/fit/fit.c fw/fit/fit.h
+SYSTEM_C := tb/system/fit_check.c fw/fit/fit.c fw/fit/fit.h tb/cpu/cpu_lockstep.c tb/cpu/rv32_iss.c tb/cpu/rv32_iss.h
 FW_HEX ?= $(BUILD)/fw/firmware.hex
 SYSTEM_DESIGN = $(shell sed -e 's/#.*//' rtl/combiner.f 2>/dev/null)
 SYSTEM_FILES = $(SYSTEM_DESIGN) $(SIM_MODELS) $(SYSTEM_SOURCES)
@@ -25,8 +25,8 @@ $(SYSTEM_BUILD)/tb_system:
 	gcc -std=c99 -O2 -Wall -Wextra -Werror -ffp-contract=off -c -o $(SYSTEM_BUILD)/fit.o fw/fit/fit.c
 	ar rcs $(SYSTEM_BUILD)/fit_check.a $(SYSTEM_BUILD)/fit_check.o $(SYSTEM_BUILD)/fit.o
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs --top-module tb_system \
-	  -DFIRMWARE_HEX='"$(abspath $(FW_HEX))"' --Mdir $(SYSTEM_BUILD)/obj -o ../tb_system \
-	  $(SYSTEM_FILES) $(abspath $(SYSTEM_BUILD)/fit_check.a) \
+	  -DFIRMWARE_HEX='"$(abspath $(FW_HEX))"' -CFLAGS -I$(abspath tb/cpu) --Mdir $(SYSTEM_BUILD)/obj -o ../tb_system \
+	  $(SYSTEM_FILES) tb/cpu/cpu_lockstep.c tb/cpu/rv32_iss.c $(abspath $(SYSTEM_BUILD)/fit_check.a) \
 	  > $(SYSTEM_BUILD)/build.log 2>&1 || { tail -40 $(SYSTEM_BUILD)/build.log; exit 1; }
 
 # Every run's log ends in its pass and fail counts; a run that stops early, or gives no count, fails.

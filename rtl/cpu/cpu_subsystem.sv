@@ -1,7 +1,7 @@
 // The CPU with its memory, timer, fault registers and register-bus master.
 module cpu_subsystem #(
   parameter int    MEMORY_BYTES = 65536,
-  parameter string MEMORY_INIT = ""
+  parameter MEMORY_INIT = ""
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -34,7 +34,7 @@ module tb_fourstate_top;
   always #5.0 ref_clk_p = ~ref_clk_p;
 
   // DIGITIZER LINKS
-  // The link models' bits go back on the pins a quarter of a clock after each edge.
+  // The link models' bits go back on the pins, each change half a clock from the edge that samples it.
   real pps_time = 0.5e9;
   int  first_count = 0;
   logic [5:0] source_q [ANTENNAS];
@@ -58,12 +58,16 @@ module tb_fourstate_top;
 
     assign link_clk_p[a] = link_clk[a];
 
-    for (genvar lane = 0; lane < 3; lane++) begin : g_lane
-      always @(posedge link_clk[a]) begin
-        link_data_p[3 * a + lane] <= #(0.75 * LINK_PERIOD_NS) source_q[a][2 * lane];
-        link_data_p[3 * a + lane] <= #(1.25 * LINK_PERIOD_NS) source_q[a][2 * lane + 1];
-      end
+    // A word is taken on the falling edge, its first bits go out there and its second bits on the rising edge.
+    logic [5:0] word;
+
+    always @(negedge link_clk[a]) begin
+      word = source_q[a];
+      for (int lane = 0; lane < 3; lane++) link_data_p[3 * a + lane] <= word[2 * lane];
     end
+
+    always @(posedge link_clk[a])
+      for (int lane = 0; lane < 3; lane++) link_data_p[3 * a + lane] <= word[2 * lane + 1];
   end
 
   // RGMII RECEIVE

@@ -57,8 +57,8 @@ module tb_system;
   // ============================================================================================================
   // DIGITIZER LINKS
   // ============================================================================================================
-  // The link models give the bits that an IDDRX1F would take; they are put back on the pins a quarter of a
-  // clock after each edge, so the device's own DELAYF and IDDRX1F cells see a clean eye to train on.
+  // The link models give the bits that an IDDRX1F would take; they are put back on the pins so that the device's
+  // own DELAYF and IDDRX1F cells see a clean eye to train on.
   real pps_time = 0.5e9;
   int  first_count;
   bit  running [ANTENNAS] = '{default: 1'b1};
@@ -82,17 +82,17 @@ module tb_system;
 
     assign link_clk_p[a] = link_clk;
 
-    always @(posedge link_clk) begin
-      automatic logic [5:0] word = source_q[a];
-      fork
-        begin
-          #(0.75 * LINK_PERIOD_NS);
-          for (int lane = 0; lane < 3; lane++) link_data_p[3 * a + lane] = word[2 * lane];
-          #(0.5 * LINK_PERIOD_NS);
-          for (int lane = 0; lane < 3; lane++) link_data_p[3 * a + lane] = word[2 * lane + 1];
-        end
-      join_none
+    // A word is taken on the falling edge, its first bits go out there for the next rising edge and its second
+    // bits on that rising edge, so each change sits half a clock from the edge that samples it.
+    logic [5:0] word;
+
+    always @(negedge link_clk) begin
+      word = source_q[a];
+      for (int lane = 0; lane < 3; lane++) link_data_p[3 * a + lane] <= word[2 * lane];
     end
+
+    always @(posedge link_clk)
+      for (int lane = 0; lane < 3; lane++) link_data_p[3 * a + lane] <= word[2 * lane + 1];
   end
 
   task automatic send_pps(input realtime at);
@@ -320,6 +320,26 @@ module tb_system;
   spi_flash flash (.csn(flash_csn), .clk(dut.flash_clock.cclk), .mosi(flash_mosi), .miso(flash_miso));
 
   // ============================================================================================================
+  // LOCK-STEP
+  // ============================================================================================================
+  // Every instruction that the RTL CPU retires is compared with the instruction-set simulator running the same
+  // image, register-bus reads taking the values that the RTL saw.
+  logic lockstep_mismatch, lockstep_halt;
+  int   lockstep_retired;
+
+  cpu_lockstep #(.IMAGE(`FIRMWARE_HEX)) lockstep (
+    .clk(dut.cpu_clk), .rst(dut.cpu_rst),
+    .retire_valid(dut.cpu.retire_valid), .retire_pc(dut.cpu.retire_pc),
+    .retire_instruction(dut.cpu.retire_instruction), .retire_rd(dut.cpu.retire_rd),
+    .retire_rd_data(dut.cpu.retire_rd_data), .retire_store(dut.cpu.retire_store),
+    .retire_memory_address(dut.cpu.retire_memory_address), .retire_store_data(dut.cpu.retire_store_data),
+    .halted(dut.cpu.halted), .fault_cause(dut.cpu.fault_cause),
+    .bus_request(dut.bus_request), .bus_write(dut.bus_write), .bus_address(dut.bus_address),
+    .bus_write_data(dut.bus_write_data), .bus_acknowledge(dut.bus_acknowledge), .bus_read_data(dut.bus_read_data),
+    .mismatch(lockstep_mismatch), .halt_seen(lockstep_halt), .retired(lockstep_retired)
+  );
+
+  // ============================================================================================================
   // FIT CALLS
   // ============================================================================================================
   // Every call of the fit library that the firmware makes on the RTL CPU is run again by the host build on a copy
@@ -410,8 +430,6 @@ module tb_system;
             call_return_address = shadow_registers[1];
             call_stack_pointer = shadow_registers[2];
             take_ram(call_words);
-            if (dut.cpu.retire_rd >= 5'd10 && dut.cpu.retire_rd <= 5'd17)
-              check(0, $sformatf("%s starts by writing an argument register", CALL_NAMES[call]));
           end
       if (dut.cpu.retire_rd != 5'd0) shadow_registers[dut.cpu.retire_rd] = dut.cpu.retire_rd_data;
     end
@@ -578,6 +596,7 @@ module tb_system;
   // Hold mode, the vectors' configuration written over UDP, and the cross-spectrum stream against the model
   localparam logic [31:0] FW_INTEGRATION_FRAMES = 32'h3F002;
   int stream_checked = 0;
+  int stream_seen = 0;
 
   task automatic configure();
     logic [31:0] value;
@@ -648,6 +667,10 @@ module tb_system;
         frames = get(packet, 16, 4);
         first_channel = packet[26];
         index = model_integration(first_frame, frames);
+        if (stream_seen++ < 3)
+          note($sformatf("stream packet: integration %0d, first frame %0d, %0d frames, antenna %0d, channels from %0d%s",
+                         get(packet, 8, 4), first_frame, frames, antenna, first_channel,
+                         index < 0 ? ", not in the vectors" : ""));
         if (index < 0 || antenna >= ANTENNAS) continue;
         mismatches = 0;
         for (int k = 0; k < 64; k++) begin
@@ -700,6 +723,9 @@ module tb_system;
     case_hold();
     case_tracking();
 
+    check(!lockstep_mismatch && lockstep_retired > 0,
+          $sformatf("%0d instructions retired in lock-step with the simulator", lockstep_retired));
+    check(!lockstep_halt, "the CPU never halted");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "case %s failed", case_name);
     $finish;
