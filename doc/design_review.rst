@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it and recomputing its
 budgets. Each row below is a fault shown with its failing case, and the plan and the specification were changed
 for each. DR-18 came later, from the synthesis bank's unit work against the DR-3 sizing, and was reviewed the same
-way. The last column names the make target or testbench case that covers the row, with its commit and result,
-and says plainly what has not been run.
+way. DR-19 to DR-30 came from a review of the CPU, the host port, the flash and the firmware at 303e1ae and
+are still open, so their fix column says what the fix must be. The last column names the make target or
+testbench case that covers the row, with its commit and result, and says plainly what has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +183,131 @@ and says plainly what has not been run.
        plan's 21.
      - ``tb_synthesis_vectors``, ``make channel-test`` at 02163ef: 8,411 IFFT points and 4,608 beam samples bit
        for bit across the epoch wrap at four values of ``beam_shift``, pass
+   * - DR-19 Beam-state record shadowed after ``cpu_rst``
+     - The sectors hold sequence 1 (16,384 frames) and 2 (12,000 frames). A ``cpu_rst`` clears
+       ``beam_sequence`` (``.bss``), which only the reload path sets from flash, so the next save is numbered 1
+       and goes to sector 0, as every save does unless sector 0 holds the number before it. After a reload
+       ``flash_load_beam`` takes sector 1
+       (sequence 2) and restores 12,000 frames with the older nominal delays and offsets, which moves the
+       common mode and so the beam's latency.
+     - serious
+     - open. Set ``beam_sequence`` from the newest valid record at every start (or keep it in ``.noinit``) and
+       choose the sector to overwrite by comparing both records.
+     - A case against the fake bus of ``make fw-test`` at 303e1ae, run outside the repository: 12,000 frames
+       read back after the reload against 8,192 saved, fail (the same steps without the ``cpu_rst`` give
+       8,192). Needs a case in ``test_firmware.py``
+   * - DR-20 ``BOOT`` written by the host during an erase
+     - ``FLASH_ERASE`` is answered when it starts, and between the firmware's flash steps chip select is high,
+       so ``STATUS`` bit 17 is clear. A host ``WRITE`` of the key to ``BOOT`` (0x007) is not owned by firmware and
+       is taken, so PROGRAMN falls while the W25Q128JV is still erasing (tBE2 up to 2 s, and tSE up to 400 ms
+       for the beam-state sectors that firmware erases by itself). The part ignores every read while BUSY, so
+       neither the primary, the jump command nor the golden copy can be read and the device stays unconfigured
+       until PROGRAMN or power is cycled (assumed from the multiboot rules). The hardware refusal covers only a
+       byte transfer, not the part's own BUSY.
+     - serious
+     - open. Firmware refuses host writes to ``BOOT`` with status 5, so the only reload is ``BOOT_PRIMARY``,
+       which is already answered busy until the job has polled BUSY clear.
+     - A case against the fake bus at 303e1ae, run outside the repository: with the erase job running the
+       ``WRITE`` returned status 0 and reached ``BOOT``, fail. Not run: the system testbench with the flash
+       model's BUSY
+   * - DR-21 Restart reads a busy flash
+     - A watchdog expiry, a fault or ``CPU_RESET`` during a 64 KB block erase (150 ms typical). ``flash_init``
+       only sets the divider and ``flash_load_settings`` then sends 0x03, which the busy part ignores. MISO
+       reads the pin's pull, the magic fails and the device takes 192.168.10.2 and 02-4B-46-53-43-00, so the
+       host loses it until the next restart. The primary image's boot-record read finds no attempt and never
+       sets its success mark. The erase job is lost too, so a ``FLASH_WRITE`` sent next is ignored by the busy
+       part and its page stays blank until ``FLASH_CHECK`` finds it. The flash note says firmware polls BUSY
+       after a restart, and the code does not.
+     - serious
+     - open. ``flash_init`` polls status register 1 until BUSY is clear, writing ``WATCHDOG`` meanwhile, before
+       any other command.
+     - Not run. The fake flash answers 0x03 while busy, so a case needs it to ignore commands while busy as
+       ``spi_flash.sv`` does
+   * - DR-22 Request copied across ``eth_rx_rst``
+     - Firmware copies a 256-word ``WRITE`` request (1,082 bytes) in 271 window reads, about 27 us. On a link drop
+       many PHYs stop RXC or slow it to 2.5 MHz, the clock monitor raises ``eth_rx_rst`` within about 1 us, and every
+       later window read returns zero. ``net_poll`` reads ``RX_STATUS`` once and requests carry no checked
+       checksum, so the ``WRITE`` is executed with the remaining words (or its address) zero and its reply is
+       kept. The host's retry after the link returns gets status 0. If the reset ends before the copy, the
+       ``RX_RELEASE`` drops the first frame after it unread.
+     - serious
+     - open. The MAC keeps a bit in ``RX_STATUS`` set from an ``eth_rx_rst`` until the next ``RX_RELEASE``, and
+       firmware reads ``RX_STATUS`` again after the copy and drops the frame unless it is unchanged with that bit
+       clear. A nonzero UDP checksum is checked.
+     - Not run. Needs a ``make mac-smoke`` case with ``eth_rx_rst`` during window reads and a firmware case
+   * - DR-23 Host holds its own port in reset
+     - A ``WRITE`` of 0x4 to ``RESET_CONTROL`` holds ``eth_rx_rst``. Firmware keeps writing ``WATCHDOG``, so no
+       ``cpu_rst`` clears the register, and no request is received again until power is cycled or PLL 0
+       unlocks. A ``WRITE`` to
+       ``MAC_HIGH`` or ``MAC_LOW`` changes the receive filter while firmware answers ARP with the old address,
+       so unicast requests are dropped from then on.
+     - moderate
+     - open. Firmware refuses host writes that set ``RESET_CONTROL`` bit 2 or 3, or releases them itself after
+       a few milliseconds, and refuses writes to ``MAC_HIGH`` and ``MAC_LOW``.
+     - Not run. Needs ``test_firmware.py`` cases expecting status 5
+   * - DR-24 Retries across ``cpu_rst``
+     - A ``WRITE`` of the key to ``CPU_RESET`` raises ``cpu_rst`` 16 clocks after its acknowledge, long before
+       the reply is committed, and the restarted firmware has cleared the kept reply. The host never gets an
+       answer and each of its four retries resets the CPU again. Any request in flight at a watchdog or fault
+       reset is likewise executed again on its retry, so a retried ``COMMIT`` can act twice. With two hosts,
+       a retry from the one whose reply is not the kept one is executed again as well.
+     - moderate
+     - open. ``CPU_RESET`` from the host is answered first and written after the reply has drained, as
+       ``BOOT_PRIMARY`` does, and the last sequence number, source and reply header are kept in ``.noinit``.
+     - A case against the fake bus at 303e1ae, run outside the repository: a ``COMMIT`` in hold mode retried
+       with its sequence number after a warm start gave two commits, fail (one without the restart)
+   * - DR-25 CPU halt that nothing recovers
+     - ``cpu_rst`` disarms the watchdog and does not reload the RAM. A stray store into ``.text`` that makes
+       crt0 or ``firmware_init`` fault before the first ``WATCHDOG`` write leaves the core halted for good, and
+       one that faults later gives a watchdog reset every second without end. The fit stops and the fringe
+       moves 37 degrees a second on a 50 m baseline at 8.4 GHz (DR-2).
+     - moderate
+     - open. Once armed, the watchdog stays armed through ``cpu_rst``, a second expiry without a ``WATCHDOG``
+       write between them pulls PROGRAMN, and firmware checks a CRC of ``.text`` and ``.rodata`` at start.
+     - Not run
+   * - DR-26 CPU and host port RAMs
+     - The specification runs the CPU from 32 KB and plans 20 RAMs for the CPU and host port. The firmware
+       needs 55,168 bytes, so ``MEMORY_BYTES`` is 65,536 (32 DP16KD) and the MAC buffers take 4 more, 36 in
+       all, which raises the plan from 136 to 152 of 208. 65,536 is the largest ``MEMORY_BYTES``, so the second
+       beam's firmware must fit the 10,368 bytes left, because the next memory size adds 8 EBRs, a growth of
+       22%.
+     - moderate
+     - open. The specification's CPU paragraph and size table carry 64 KB, 36 RAMs and the 10,368-byte limit
+       for the upgrade's firmware.
+     - ``make firmware`` at 303e1ae: 55,168 of 65,536 bytes, pass. Not run: synthesis of the top with the CPU
+   * - DR-27 MAC crossings not listed
+     - The station address (48 bits, ``cpu_clk`` to ``eth_rx_clk``, taken when two samples agree) and the four
+       event toggles of ``MAC_COUNTS`` (``eth_rx_clk`` and ``eth_tx_clk`` to ``cpu_clk``) are missing from the
+       specification's crossing table, which a release needs complete.
+     - minor
+     - open. Rows with their bounds, 8 ns for the address and 16.667 ns for the toggles.
+     - Not run: the crossing check of ``make pnr-seeds`` with the MAC placed
+   * - DR-28 Boot attempts
+     - With two tries, a primary that configures and hangs is loaded once more at the next power-up, and only
+       the power-up after that stays in the fallback. ``BOOT_PRIMARY`` programs no attempt mark, so after it the
+       primary is loaded at two more power-ups. ``BOOT`` from the
+       primary loads 0x000000, whose firmware finds a valid record with a success mark and boots the primary
+       again, so the flash note's return to this image does not happen.
+     - minor
+     - open. ``BOOT_PRIMARY`` programs an attempt mark, and the flash note states the power-ups needed and how
+       the host returns to the fallback (erasing the primary record).
+     - ``make fw-test`` at 303e1ae covers the one- and two-failure rules, pass. Not run: the sequences above
+   * - DR-29 ``BOOT_PRIMARY`` drain during ``eth_tx_rst``
+     - The drain loop waits for ``TX_STATUS`` bit 0, which reads 0 during ``eth_tx_rst`` (``RESET_CONTROL``
+       bit 3 or PLL 1 unlocked). It never ends and never writes ``WATCHDOG``, so the CPU is reset after 1 s, the
+       fit stops for that second and the reload is not made.
+     - minor
+     - open. The drain is bounded like ``transmit_frame`` and ``BOOT`` is written at its end.
+     - Not run
+   * - DR-30 Boundary to commit
+     - The specification's R + D + F of 7.4 ms leaves out the 288-frame commit lead and the loop pass before
+       the dump. At the measured 1.0815 clocks per instruction the firmware takes 36,000 + 75,100 + 248,100 +
+       82,944 = 442,100 clocks (7.37 ms) from the boundary to ``COMMIT``, so R + D + F is 8.7 ms, 9.7 ms when
+       all antennas were lost. Half the shortest integration is 19.7 ms, so the rejoin holds.
+     - minor
+     - open. The specification's table takes the firmware's steps.
+     - ``make cpu-smoke`` at 303e1ae: 283,797 instructions in 306,916 clocks (5.12 ms against 5.4 ms), pass.
+       Not run: the firmware's loop on the core (``FIT_CYCLES``)
 
 The table is kept with the design. Any later change of the architecture, and the second beam's upgrade, is
 reviewed in the same way, and each new finding adds a row. A row is never removed. When a covering test runs,
