@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it and recomputing its
 budgets. Each row below is a fault shown with its failing case, and the plan and the specification were changed
 for each. DR-18 came later, from the synthesis bank's unit work against the DR-3 sizing, and was reviewed the same
-way. DR-19 to DR-30 came from a review of the CPU, the host port, the flash and the firmware at 303e1ae and
+way. DR-19 to DR-31 came from a review of the CPU, the host port, the flash and the firmware at 303e1ae and
 are still open, so their fix column says what the fix must be. The last column names the make target or
 testbench case that covers the row, with its commit and result, and says plainly what has not been run.
 
@@ -308,6 +308,15 @@ testbench case that covers the row, with its commit and result, and says plainly
      - open. The specification's table takes the firmware's steps.
      - ``make cpu-smoke`` at 303e1ae: 283,797 instructions in 306,916 clocks (5.12 ms against 5.4 ms), pass.
        Not run: the firmware's loop on the core (``FIT_CYCLES``)
+   * - DR-31 PHY address
+     - ``MDIO_POLL`` comes out of configuration polling PHY address 0, firmware writes it back with only the
+       enable bit added, and neither the settings sector nor any document gives the board's PHY address. With
+       the PHY strapped to any other address, ``STATUS`` bit 7 stays clear, so the primary image never sets its
+       success mark and the fallback gives up on a good primary after two power-ups.
+     - moderate
+     - open. The pin plan states the PHY address, and the settings sector carries it (firmware writes it to
+       ``MDIO_POLL`` at start), or firmware finds the PHY by reading its identifier registers at start.
+     - Not run
 
 The table is kept with the design. Any later change of the architecture, and the second beam's upgrade, is
 reviewed in the same way, and each new finding adds a row. A row is never removed. When a covering test runs,
