@@ -228,7 +228,7 @@ request with status 5. A bit that was already set hides a refusal, so the host s
 reading it.
 
 Flash commands run as jobs. Each loop pass moves at most 64 words or starts one command or polls the status
-register once, so the fit and the watchdog keep running during a 4 MB check. ``FLASH_ERASE`` and
+register once, and an erase or program that has not ended after 4 s is given up, so the fit and the watchdog keep running during a 4 MB check. ``FLASH_ERASE`` and
 ``FLASH_WRITE`` are answered when they start, and the next flash command is answered busy until they end.
 ``FLASH_READ``, ``FLASH_CHECK`` and ``SAVE_PRIMARY`` are answered when they end. A repeat of the running
 command's sequence number is ignored until then.
@@ -239,7 +239,8 @@ Tests
 ``make fw-test`` (part of ``make test``) builds the firmware for the host against ``tests/fw/fake_bus.c``, a
 model of the register bus with the accumulator bank and stamps, the weight banks and commits, ``TIME``, the
 MAC frame buffers and a 16 MB SPI NOR flash answering the commands used (``0x03``, ``0x02``, ``0x06``,
-``0x05``, ``0x20``, ``0xD8``). The host build lowers the shortest integration to 1,024 frames so the
+``0x05``, ``0x20``, ``0xD8``). Each flash transfer shows in progress to the first status poll after it, and a
+write during it is dropped and counted, as the controller does. The host build lowers the shortest integration to 1,024 frames so the
 closed-loop comparison runs in seconds. Each boot loads a fresh copy of the library, and a ``cpu_rst`` copies
 the ``.noinit`` block across.
 
@@ -268,11 +269,26 @@ the ``.noinit`` block across.
        request and a 256-word ``READ``. Its commits, every weight row and the frames it sends must equal the
        host build's on the same inputs
 
-A fault was planted to see the comparison fail. Passing ``ADMIT`` 21:16 (members) instead of 13:8 (valid) to
-``fit_update`` fails ``test_firmware_fit_calls_match_the_model`` at the first update. A 52 KB memory fails the
-size check and a 48 KB memory fails the link.
+Faults were planted one at a time in the sources, run and removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Result
+   * - ``ADMIT`` 21:16 (members) passed to ``fit_update`` instead of 13:8 (valid)
+     - ``test_firmware_fit_calls_match_the_model`` fails at the first update
+   * - the kept reply never used
+     - ``test_read_write_and_retry`` fails (the retried ``COMMIT`` acts twice)
+   * - the low word of each sum sent first in the stream
+     - ``test_stream_packets_equal_dumped_sums`` fails
+   * - no wait for the transfer before a ``FLASH_DATA`` write
+     - four flash and boot tests fail and ``test_primary_marks_success`` hung on a status register that never
+       cleared, which led to the 4 s bound on every wait for the flash
+   * - ``MEMORY_BYTES`` of 53,248 and 49,152
+     - the size check fails, and at 49,152 the link already fails
 
 Not tested: the image on the RTL core, the loop's cycle counts on it, the real MAC and flash
-controller (the fake answers every access at once and never shows a transfer in progress), a ``cpu_rst`` in
-the middle of a dump or a flash job, frames with a UDP checksum, the cross-spectrum packets finding no room,
+controller (the fake answers every access at once), a ``cpu_rst`` in
+the middle of a dump or a flash job, frames with a UDP checksum,
 the restart from the beam-state record through a closed-loop run, and the ``FLASH_CHECK`` duration.

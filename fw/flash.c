@@ -13,6 +13,7 @@
 #define PRIMARY_MAGIC 0x4B465350u
 #define BOOT_MARKS 2048u                    // attempt marks, then as many success marks
 #define BOOT_TRIES 2u
+#define READY_CYCLES 240000000u             // 4 s, twice the slowest block erase of common parts
 
 enum op_kind { OP_NONE = 0, OP_ERASE_SECTOR, OP_ERASE_BLOCK, OP_PROGRAM, OP_READ, OP_CRC };
 
@@ -24,7 +25,7 @@ struct op {
 };
 
 static struct op ops[4];
-static uint32_t op_count, op_index, op_phase, op_done;
+static uint32_t op_count, op_index, op_phase, op_done, op_started;
 static int job;
 static uint32_t crc;
 static uint32_t expected_crc, save_length, save_version;
@@ -128,9 +129,12 @@ void flash_read(uint32_t address, uint8_t *data, uint32_t length)
     data[n] = (uint8_t)receive_byte(n + 1 == length);
 }
 
+// A part that never clears WIP would otherwise hold the loop for ever with the watchdog served
 static void wait_ready(void)
 {
-  while (write_in_progress())
+  uint32_t start = timer_low();
+
+  while (write_in_progress() && timer_low() - start < READY_CYCLES)
     watchdog_service();
 }
 
@@ -262,7 +266,8 @@ int flash_step(void)
     if (op_phase == 0) {
       start_erase(op->kind == OP_ERASE_SECTOR ? SPI_SECTOR_ERASE : SPI_BLOCK_ERASE, op->address);
       op_phase = 1;
-    } else if (!write_in_progress()) {
+      op_started = timer_low();
+    } else if (!write_in_progress() || timer_low() - op_started > READY_CYCLES) {
       op_index++;
       op_phase = 0;
     }
@@ -271,7 +276,8 @@ int flash_step(void)
     if (op_phase == 0) {
       program_page(op->address, op->data, op->length);
       op_phase = 1;
-    } else if (!write_in_progress()) {
+      op_started = timer_low();
+    } else if (!write_in_progress() || timer_low() - op_started > READY_CYCLES) {
       op_index++;
       op_phase = 0;
     }

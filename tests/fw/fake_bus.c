@@ -27,6 +27,7 @@ static uint8_t *flash;
 static uint8_t spi[2048];
 static uint32_t spi_count, flash_enabled, flash_busy_polls, flash_busy_setting = 3, last_byte, last_word;
 static uint32_t erases[64], erase_count, programs[4096], program_count;
+static uint32_t transfer_running, writes_ignored;
 
 // EVENTS
 static struct fake_commit commits[FAKE_COMMITS];
@@ -52,6 +53,7 @@ void fake_reset(void)
   spi_count = flash_enabled = flash_busy_polls = 0;
   flash_busy_setting = 3;
   erase_count = program_count = 0;
+  transfer_running = writes_ignored = 0;
   commit_count = boot_writes = boot_after = watchdog_writes = 0;
   registers[REG_INTEGRATION_LENGTH] = 208334;
   registers[REG_MDIO_POLL] = 0x100;
@@ -153,6 +155,11 @@ uint32_t bus_read(uint32_t address)
   case REG_TX_STATUS:
     return tx_room;
   case REG_FLASH_STATUS:
+    // each transfer shows in progress to the first poll after it, as the controller would
+    if (transfer_running) {
+      transfer_running = 0;
+      return 1;
+    }
     return 0;
   case REG_FLASH_DATA:
     return last_byte;
@@ -235,11 +242,21 @@ void bus_write(uint32_t address, uint32_t value)
     tx_total++;
     return;
   case REG_FLASH_DATA:
+    if (transfer_running) {
+      writes_ignored++;
+      return;
+    }
+    transfer_running = 1;
     last_byte = spi_byte((uint8_t)value);
     if (value & 0x100u)
       spi_release();
     return;
   case REG_FLASH_WORD:
+    if (transfer_running) {
+      writes_ignored++;
+      return;
+    }
+    transfer_running = 1;
     last_word = 0;
     for (int n = 0; n < 4; n++)
       last_word |= (uint32_t)spi_byte((uint8_t)(value >> (8 * n))) << (8 * n);
@@ -426,4 +443,9 @@ void fake_change_stamp_after(uint32_t reads, uint32_t value)
   bank_reads = 0;
   stamp_change_at = reads;
   stamp_change_value = value;
+}
+
+uint32_t fake_flash_writes_ignored(void)
+{
+  return writes_ignored;
 }

@@ -241,6 +241,22 @@ def test_stream_skipped_when_stamp_changes(device):
     assert [struct.unpack(">I", p[4:8])[0] for p in packets] == [4, 5, 6, 7]
 
 
+def test_stream_skipped_without_room(device):
+    device.boot()
+    write(device, 1, MODE, HOLD)
+    device.exchange(request(STREAM, 2, 0, HOST_IP + struct.pack(">HBB", 6000, 2, 0)))
+    load_integration(device, np.random.default_rng(6))
+    device.fake.fake_set_tx_room(0)
+    first = device.fake.fake_tx_total()
+    device.step()
+    assert device.fake.fake_tx_total() == first and device.fake.fake_held() == 0
+    device.fake.fake_set_tx_room(1)
+    load_integration(device, np.random.default_rng(7), integration=8)
+    device.step()
+    packets = [p for p in (udp_payload(f, 7001) for f in device.sent(first)) if p is not None]
+    assert [struct.unpack(">I", p[4:8])[0] for p in packets] == [4, 5, 6, 7]
+
+
 # FLASH
 
 def test_flash_erase_write_read_check(device):
@@ -268,6 +284,7 @@ def test_flash_erase_write_read_check(device):
     reply = flash_command(device, 5, FLASH_CHECK, struct.pack(">II", 0x400000, 70000))
     assert reply["status"] == 0
     assert struct.unpack(">I", reply["body"])[0] == zlib.crc32(device.flash(0x400000, 70000))
+    assert device.fake.fake_flash_writes_ignored() == 0
     del erases
 
 
