@@ -49,8 +49,8 @@ We take ``MEMORY_BYTES`` = 65,536, because the firmware does not fit 48 KB. The 
      - 592
    * - Initialized data (``.data``)
      - 0
-   * - Zeroed data (``.bss``): fit tables 6,152, spectrum 4,096, fit state 744, weight rows 1,024, frame buffers 3,032, kept reply
-       1,040, flash buffers 1,280, CRC table 1,024
+   * - Zeroed data (``.bss``): fit tables 6,152, spectrum 4,096, fit state 744, weight rows 1,024, frame
+       buffers 3,032, kept reply 1,040, flash buffers 1,280, CRC table 1,024
      - 18,908
    * - Kept through ``cpu_rst`` (``.noinit``)
      - 20
@@ -185,8 +185,8 @@ the core.
      - Time
    * - One loop pass before the dump: a 256-word ``READ`` of bridge registers with its ``ERROR`` reads, and a
        flash step of 64 words at 15 MHz CCLK
-     - 36,000
-     - 0.6 ms
+     - 40,000
+     - 0.67 ms
    * - Dump, 1,536 entries at 48 cycles
      - 73,700
      - 1.23 ms
@@ -199,7 +199,7 @@ the core.
      - 1.38 ms
    * - Boundary to commit, budget's case and slowest case
      -
-     - 5.9 and 7.0 ms
+     - 6.0 and 7.1 ms
 
 ``test_rv32_image.py`` runs the image itself in the instruction-set simulator of ``tests/fit`` and counts
 its instructions (``build/fw/paths.txt``). For the budget's spectra the dump loop took 16,950 instructions,
@@ -211,8 +211,8 @@ so these are not clock counts of the core.
 
 The lead allows up to 1.25 clocks per instruction in the weight computation. The boundary-to-commit time
 exceeds the specification's D + F of 6.0 ms in the slowest case, by the lead's margin and the loop pass, and
-the closed-loop model's 6.7 ms by 0.3 ms. With the specification's R of 1.3 ms a returning antenna is still
-fitted and committed 8.3 ms after its return, inside the 19.7 ms of half the shortest integration.
+the closed-loop model's 6.7 ms by 0.4 ms. With the specification's R of 1.3 ms a returning antenna is still
+fitted and committed 8.4 ms after its return, inside the 19.7 ms of half the shortest integration.
 
 Three host actions do more work at once and are not bounded by the above: a write of ``MODE`` (rebuilding
 the model reads the 1,536 active weights and commits, about 3 ms), ``BOOT_PRIMARY`` (100 us of drain) and
@@ -254,7 +254,7 @@ the ``.noinit`` block across.
        ``WRITE`` with a retried ``COMMIT`` acting once, bad magic dropped, bad version, short datagrams (status
        2), map and ownership (3, 5), a refused weight write (5), stream packets equal to the dumped sums, a
        stream skipped when the stamp moves during the dump, ``FLASH_ERASE``, ``WRITE``, ``READ`` and ``CHECK``
-       on the fake flash with the busy answer, the address rules, ``SAVE_PRIMARY`` with a wrong and a right
+       on the fake flash with the busy answer, the address rules, a stream without transmit room, ``SAVE_PRIMARY`` with a wrong and a right
        CRC, ``BOOT_PRIMARY`` with ``BOOT`` written after its reply and refused during a flash job, the boot
        record rules, the primary's success mark, the settings sector and its bad CRC, the beam-state record
        over a reload and ``MODE`` over a ``cpu_rst``
