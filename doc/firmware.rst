@@ -44,22 +44,22 @@ We take ``MEMORY_BYTES`` = 65,536, because the firmware does not fit 48 KB. The 
    * - Part
      - Bytes
    * - Code (``.text``), of which the fit 14,940
-     - 32,320
+     - 32,268
    * - Constants (``.rodata``)
      - 592
    * - Initialized data (``.data``)
      - 0
    * - Zeroed data (``.bss``): fit tables 6,152, spectrum 4,096, fit state 744, weight rows 1,024, frame
        buffers 3,032, kept reply 1,040, flash buffers 1,280, CRC table 1,024
-     - 18,908
+     - 18,912
    * - Kept through ``cpu_rst`` (``.noinit``)
      - 20
    * - Deepest stack, ``main`` to ``beam_step`` to ``fit_measure`` and its callees
      - 3,328
    * - Total
-     - 55,168
+     - 55,120
    * - Spare of 65,536
-     - 10,368
+     - 10,416
 
 The stack figure is the longest chain of the call graph that gcc writes with ``-fcallgraph-info=su``, each
 function counted at its ``-fstack-usage`` frame. Helpers outside the graph (``__divdi3``, ``memcpy``,
@@ -286,7 +286,7 @@ Faults were planted one at a time in the sources, run and removed.
      - four flash and boot tests fail and ``test_primary_marks_success`` hung on a status register that never
        cleared, which led to the 4 s bound on every wait for the flash
    * - ``MEMORY_BYTES`` of 53,248 and 49,152
-     - the size check fails, and at 49,152 the link already fails
+     - the size check fails (55,168 bytes needed at the time), and at 49,152 the link already fails
 
 Not tested: the image on the RTL core, the loop's cycle counts on it, the real MAC and flash
 controller (the fake answers every access at once), a ``cpu_rst`` in
