@@ -127,6 +127,8 @@ waits 50 ms for a reply and retries up to four times.
 Firmware owns the registers of the fitting loop. In tracking or acquisition the host's writes to ``COMMIT``,
 ``DUMP``, ``ADMIT_SET``, ``ADMIT_CLEAR``, ``DELAY``, ``INTEGRATION_LENGTH``, ``INTEGRATION_ANCHOR`` and the weight
 window are refused with status 5. In hold mode the host writes weights and commits them, and firmware only dumps.
+``DUMP``, ``RX_STATUS`` to ``TX_COMMIT``, the flash registers and both frame windows belong to firmware in every
+mode, and writes to them are refused with status 5.
 
 Firmware registers
 ~~~~~~~~~~~~~~~~~~
