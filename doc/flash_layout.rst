@@ -105,6 +105,8 @@ jump command is a short bitstream whose ``0x7E`` command carries a SPI read (0x0
 
 The script writes the image only if every check passes, and a check that cannot run fails:
 
+- the first image that ``ecpmulti`` writes fits its 2 MB region, measured in a trial run before the two runs
+  above,
 - the image is exactly 16,777,216 bytes,
 - each copy starts with 256 bytes of 0xFF and a bitstream header, ends before its region does and carries the
   IDCODE of the LFE5U-85F (0x41113043),
@@ -120,7 +122,26 @@ builds its factory image and reads the boot address 0x400000 and the jump target
 that the script fails on an image 256 bytes too long with a byte written in the primary slot and a jump to 0,
 on copies that boot 0x800000, on copies with one flipped frame bit, which ``ecpunpack`` refuses, and on a
 missing bitstream. It takes about 80 s. A copy of the script whose blank check started at 0x800000 failed the
-damaged-image test. The image has not been tried on hardware.
+damaged-image test, and one that allowed twice the region failed the size test. The image has not been tried on
+hardware.
+
+Whole device
+~~~~~~~~~~~~
+
+The whole-device bitstream does not fit the layout. ``make flash-image`` on the packed bitstream of the committed
+seed (flow build ``362b5ecc811b99c0``, the RTL of the ninth whole-device run) fails:
+
+.. code-block:: text
+
+   FAIL build/syn/362b5ecc811b99c0/seed1/combiner_top.bit takes 2,199,183 bytes uncompressed with its
+   256-byte pad, 102,031 more than its 2,097,152-byte region
+
+The 1,927,725 bytes above were measured on a design without block RAM. ``ecpmulti`` writes the contents of every
+initialised EBR as well, 271,202 bytes for the 117 DP16KD of this run, about 2,318 bytes each. With all 208
+EBRs initialised an image would take about 2.41 MB, so each copy needs a region of at least 2.5 MB, and the
+primary slot's 4 MB still holds the upgrade. The layout, the boot address of this image, the firmware's
+protected range and the host's flash commands must change together, so no factory image is built until the
+layout is revised. The compressed bitstream is 1,352,485 bytes, but ``ecpmulti`` cannot keep it compressed.
 
 Writing a new primary image
 ---------------------------

@@ -192,4 +192,8 @@ Flash and multiboot
   image" in one run, so the flash image is spliced from two runs (``flash_layout.rst``). The fallback relies on
   the configuration engine reading the jump command after a bad primary, which has not been tried on hardware.
   A primary image that configures and then hangs needs a power cycle.
-- No make target builds the flash image yet.
+- ``make flash-image`` fails on the whole-device bitstream. Uncompressed and with its EBR contents, as
+  ``ecpmulti`` writes it, the image takes 2,199,183 bytes, 102,031 more than its 2 MB region in
+  ``flash_layout.rst``. The regions must grow to at least 2.5 MB each, with the boot address, the firmware's
+  protected range and the host's flash commands, before a factory image can be built. The target itself is
+  tested on a trivial bitstream.

@@ -37,6 +37,18 @@ def run(command):
 # ASSEMBLY
 def build(bitstream, work):
     work.mkdir(parents=True, exist_ok=True)
+
+    # ecpmulti writes every image uncompressed and with its EBR contents. It takes two images at least, so the
+    # size is measured on the first of two placed 8 MB apart, up to its last byte that is not 0xFF.
+    trial = work / "size.bin"
+    run(["ecpmulti", "--flashsize", "128", "--input", bitstream, "--input", bitstream, "--address", "0x800000",
+         "--output", trial])
+    size = bitstream_end(trial.read_bytes()[:0x800000])
+    if size > REGION_BYTES:
+        raise RuntimeError(f"{bitstream} takes {size:,} bytes uncompressed with its {IMAGE_PAD}-byte pad, "
+                           f"{size - REGION_BYTES:,} more than its {REGION_BYTES:,}-byte region")
+    print(f"image: {size:,} bytes uncompressed, {REGION_BYTES - size:,} bytes to spare in its region")
+
     plain = work / "plain.bin"
     golden = work / "golden.bin"
     run(["ecpmulti", "--flashsize", "128", "--input", bitstream, "--input", bitstream,
@@ -191,6 +203,7 @@ def main():
         work = args.work or pathlib.Path(temporary)
         try:
             if args.command == "build":
+                args.output.unlink(missing_ok=True)
                 if not args.bitstream.is_file():
                     print(f"FAIL bitstream {args.bitstream} not found")
                     return 1

@@ -266,3 +266,4 @@ Known limits
 - A request held during ``cpu_rst`` is acknowledged only after the reset ends. The CPU is in the same reset, so
   this has not been tested.
 - The controller has not been run with ``USRMCLK`` and the other units in ``combiner_top``.
+- The section titles cited from the data sheet were taken from its contents and not checked against the page.

@@ -1,3 +1,4 @@
+import importlib.util
 import os
 import pathlib
 import subprocess
@@ -101,3 +102,22 @@ def test_missing_bitstream_fails(work):
     result = run(sys.executable, SCRIPT, "build", "--bitstream", work / "absent.bit", "--output", work / "absent.bin")
     assert result.returncode == 1
     assert "FAIL bitstream" in result.stdout
+
+
+def test_oversized_bitstream_fails(tmp_path, monkeypatch):
+    # ecpmulti stands in with an image one byte over the 2 MB region
+    specification = importlib.util.spec_from_file_location("flash_image", SCRIPT)
+    flash_image = importlib.util.module_from_spec(specification)
+    specification.loader.exec_module(flash_image)
+    commands = []
+
+    def ecpmulti(command):
+        commands.append(command)
+        image = b"\x00" * (0x200000 + 1)
+        pathlib.Path(command[command.index("--output") + 1]).write_bytes(image + b"\xff" * (0x800000 - len(image)))
+        return ""
+
+    monkeypatch.setattr(flash_image, "run", ecpmulti)
+    with pytest.raises(RuntimeError, match="1 more than its 2,097,152-byte region"):
+        flash_image.build(tmp_path / "large.bit", tmp_path)
+    assert len(commands) == 1
