@@ -142,6 +142,8 @@ EBRs initialised an image would take about 2.41 MB, so each copy needs a region 
 primary slot's 4 MB still holds the upgrade. The layout, the boot address of this image, the firmware's
 protected range and the host's flash commands must change together, so no factory image is built until the
 layout is revised. The compressed bitstream is 1,352,485 bytes, but ``ecpmulti`` cannot keep it compressed.
+The read-back works on this bitstream: the first image of the trial run gives its boot address (0x800000 there)
+and the IDCODE 0x41113043, with ``ecpunpack`` taking 16 s.
 
 Writing a new primary image
 ---------------------------

@@ -260,10 +260,10 @@ yosys maps it to 128 LUT4, 3 CCU2C and 123 flip-flops. Neither run has a hold vi
 Known limits
 ------------
 
-- The times in the model were entered from the data sheet's tables and have not been compared with a part.
+- The times and section titles in the model were written down from the data sheet and have not been checked
+  against it again or compared with a part.
 - The testbench runs only under Icarus. Under Verilator the same testbench fails the power-down check, because
   the pull-up on MISO reads as 0 there.
 - A request held during ``cpu_rst`` is acknowledged only after the reset ends. The CPU is in the same reset, so
   this has not been tested.
 - The controller has not been run with ``USRMCLK`` and the other units in ``combiner_top``.
-- The section titles cited from the data sheet were taken from its contents and not checked against the page.
