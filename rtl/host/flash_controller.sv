@@ -20,8 +20,8 @@ module flash_controller (
   localparam logic [3:0] FLASH_DIVIDER = 4'h2;
   localparam logic [3:0] FLASH_WORD    = 4'h3;
 
-  // Chip select stays high for this many clocks after a release (66.7 ns against the flash's 50 ns deselect
-  // time after a program or erase command). The transfer bit stays set meanwhile, so a write is ignored.
+  // The transfer bit stays set for this many clocks after a release, so writes are ignored and chip select
+  // stays high for at least five clocks (83 ns) against the flash's 50 ns deselect time after a program or erase.
   localparam int DESELECT_CLOCKS = 4;
 
   logic [3:0]  divider;
