@@ -213,7 +213,7 @@ it writes, keeps an expected copy of them and runs:
 - a dump of the 128 KB loaded into a second model and both compared with the expected copy, and a 256-byte
   binary file loaded into the second model at 0x100000.
 
-It passed 119,542 checks in about 10 s. Copies of the controller with one fault each were run
+At 032cc7d it passed 119,542 checks in about 10 s. Copies of the controller with one fault each were run
 against it and all failed:
 
 .. list-table::
@@ -234,7 +234,7 @@ Out of context
 --------------
 
 ``make flash-ooc`` places and routes the controller alone with nextpnr-ecp5 ``--out-of-context`` at 80 MHz on
-seeds 1 and 2.
+seeds 1 and 2, here at 032cc7d.
 
 .. list-table::
    :header-rows: 1
