@@ -44,22 +44,22 @@ We take ``MEMORY_BYTES`` = 65,536, because the firmware does not fit 48 KB. The 
    * - Part
      - Bytes
    * - Code (``.text``), of which the fit 14,940
-     - 32,320
+     - 32,268
    * - Constants (``.rodata``)
      - 592
    * - Initialized data (``.data``)
      - 0
-   * - Zeroed data (``.bss``): fit tables 6,152, spectrum 4,096, fit state 744, weight rows 1,024, frame buffers 3,032, kept reply
-       1,040, flash buffers 1,280, CRC table 1,024
-     - 18,908
+   * - Zeroed data (``.bss``): fit tables 6,152, spectrum 4,096, fit state 744, weight rows 1,024, frame
+       buffers 3,032, kept reply 1,040, flash buffers 1,280, CRC table 1,024
+     - 18,912
    * - Kept through ``cpu_rst`` (``.noinit``)
      - 20
    * - Deepest stack, ``main`` to ``beam_step`` to ``fit_measure`` and its callees
      - 3,328
    * - Total
-     - 55,168
+     - 55,120
    * - Spare of 65,536
-     - 10,368
+     - 10,416
 
 The stack figure is the longest chain of the call graph that gcc writes with ``-fcallgraph-info=su``, each
 function counted at its ``-fstack-usage`` frame. Helpers outside the graph (``__divdi3``, ``memcpy``,
@@ -185,8 +185,8 @@ the core.
      - Time
    * - One loop pass before the dump: a 256-word ``READ`` of bridge registers with its ``ERROR`` reads, and a
        flash step of 64 words at 15 MHz CCLK
-     - 36,000
-     - 0.6 ms
+     - 40,000
+     - 0.67 ms
    * - Dump, 1,536 entries at 48 cycles
      - 73,700
      - 1.23 ms
@@ -199,7 +199,7 @@ the core.
      - 1.38 ms
    * - Boundary to commit, budget's case and slowest case
      -
-     - 5.9 and 7.0 ms
+     - 6.0 and 7.1 ms
 
 ``test_rv32_image.py`` runs the image itself in the instruction-set simulator of ``tests/fit`` and counts
 its instructions (``build/fw/paths.txt``). For the budget's spectra the dump loop took 16,950 instructions,
@@ -211,8 +211,8 @@ so these are not clock counts of the core.
 
 The lead allows up to 1.25 clocks per instruction in the weight computation. The boundary-to-commit time
 exceeds the specification's D + F of 6.0 ms in the slowest case, by the lead's margin and the loop pass, and
-the closed-loop model's 6.7 ms by 0.3 ms. With the specification's R of 1.3 ms a returning antenna is still
-fitted and committed 8.3 ms after its return, inside the 19.7 ms of half the shortest integration.
+the closed-loop model's 6.7 ms by 0.4 ms. With the specification's R of 1.3 ms a returning antenna is still
+fitted and committed 8.4 ms after its return, inside the 19.7 ms of half the shortest integration.
 
 Three host actions do more work at once and are not bounded by the above: a write of ``MODE`` (rebuilding
 the model reads the 1,536 active weights and commits, about 3 ms), ``BOOT_PRIMARY`` (100 us of drain) and
@@ -228,7 +228,7 @@ request with status 5. A bit that was already set hides a refusal, so the host s
 reading it.
 
 Flash commands run as jobs. Each loop pass moves at most 64 words or starts one command or polls the status
-register once, so the fit and the watchdog keep running during a 4 MB check. ``FLASH_ERASE`` and
+register once, and an erase or program that has not ended after 4 s is given up, so the fit and the watchdog keep running during a 4 MB check. ``FLASH_ERASE`` and
 ``FLASH_WRITE`` are answered when they start, and the next flash command is answered busy until they end.
 ``FLASH_READ``, ``FLASH_CHECK`` and ``SAVE_PRIMARY`` are answered when they end. A repeat of the running
 command's sequence number is ignored until then.
@@ -239,7 +239,8 @@ Tests
 ``make fw-test`` (part of ``make test``) builds the firmware for the host against ``tests/fw/fake_bus.c``, a
 model of the register bus with the accumulator bank and stamps, the weight banks and commits, ``TIME``, the
 MAC frame buffers and a 16 MB SPI NOR flash answering the commands used (``0x03``, ``0x02``, ``0x06``,
-``0x05``, ``0x20``, ``0xD8``). The host build lowers the shortest integration to 1,024 frames so the
+``0x05``, ``0x20``, ``0xD8``). Each flash transfer shows in progress to the first status poll after it, and a
+write during it is dropped and counted, as the controller does. The host build lowers the shortest integration to 1,024 frames so the
 closed-loop comparison runs in seconds. Each boot loads a fresh copy of the library, and a ``cpu_rst`` copies
 the ``.noinit`` block across.
 
@@ -253,7 +254,7 @@ the ``.noinit`` block across.
        ``WRITE`` with a retried ``COMMIT`` acting once, bad magic dropped, bad version, short datagrams (status
        2), map and ownership (3, 5), a refused weight write (5), stream packets equal to the dumped sums, a
        stream skipped when the stamp moves during the dump, ``FLASH_ERASE``, ``WRITE``, ``READ`` and ``CHECK``
-       on the fake flash with the busy answer, the address rules, ``SAVE_PRIMARY`` with a wrong and a right
+       on the fake flash with the busy answer, the address rules, a stream without transmit room, ``SAVE_PRIMARY`` with a wrong and a right
        CRC, ``BOOT_PRIMARY`` with ``BOOT`` written after its reply and refused during a flash job, the boot
        record rules, the primary's success mark, the settings sector and its bad CRC, the beam-state record
        over a reload and ``MODE`` over a ``cpu_rst``
@@ -268,11 +269,26 @@ the ``.noinit`` block across.
        request and a 256-word ``READ``. Its commits, every weight row and the frames it sends must equal the
        host build's on the same inputs
 
-A fault was planted to see the comparison fail. Passing ``ADMIT`` 21:16 (members) instead of 13:8 (valid) to
-``fit_update`` fails ``test_firmware_fit_calls_match_the_model`` at the first update. A 52 KB memory fails the
-size check and a 48 KB memory fails the link.
+Faults were planted one at a time in the sources, run and removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Result
+   * - ``ADMIT`` 21:16 (members) passed to ``fit_update`` instead of 13:8 (valid)
+     - ``test_firmware_fit_calls_match_the_model`` fails at the first update
+   * - the kept reply never used
+     - ``test_read_write_and_retry`` fails (the retried ``COMMIT`` acts twice)
+   * - the low word of each sum sent first in the stream
+     - ``test_stream_packets_equal_dumped_sums`` fails
+   * - no wait for the transfer before a ``FLASH_DATA`` write
+     - four flash and boot tests fail and ``test_primary_marks_success`` hung on a status register that never
+       cleared, which led to the 4 s bound on every wait for the flash
+   * - ``MEMORY_BYTES`` of 53,248 and 49,152
+     - the size check fails (55,168 bytes needed at the time), and at 49,152 the link already fails
 
 Not tested: the image on the RTL core, the loop's cycle counts on it, the real MAC and flash
-controller (the fake answers every access at once and never shows a transfer in progress), a ``cpu_rst`` in
-the middle of a dump or a flash job, frames with a UDP checksum, the cross-spectrum packets finding no room,
+controller (the fake answers every access at once), a ``cpu_rst`` in
+the middle of a dump or a flash job, frames with a UDP checksum,
 the restart from the beam-state record through a closed-loop run, and the ``FLASH_CHECK`` duration.
