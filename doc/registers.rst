@@ -288,7 +288,8 @@ Host port
      - ``RX_STATUS``
      - RO
      - 0
-     - 0 a frame is waiting, 26:16 its length in bytes (FCS removed)
+     - 0 a frame is waiting, 1 a receive reset happened since the last ``RX_RELEASE`` (set after
+       configuration too), 26:16 its length in bytes (FCS removed)
    * - 0x023
      - ``RX_RELEASE``
      - W

@@ -464,6 +464,14 @@ module eth_mac (
 
   assign rx_release_write = access_start && bus_write && in_registers && bus_address[3:0] == 4'h3 && !cpu_rst;
 
+  // A receive reset sets this bit and RX_RELEASE clears it, so firmware can tell that a frame it was copying was
+  // cut off by the reset and reads of its window gave zeros.
+  logic rx_reset_seen;
+
+  always_ff @(posedge cpu_clk or posedge rx_buffer_rst)
+    if (rx_buffer_rst)         rx_reset_seen <= 1'b1;
+    else if (rx_release_write) rx_reset_seen <= 1'b0;
+
   // The length word is fetched while no frame is held, and window reads come only while one is, so the two
   // never share the read port in a clock that matters.
   always_comb
@@ -596,7 +604,7 @@ module eth_mac (
       case (access_register)
         4'h0: register_data = {16'b0, station_mac[47:32]};
         4'h1: register_data = station_mac[31:0];
-        4'h2: register_data = {5'b0, rx_waiting ? rx_length : 11'd0, 15'b0, rx_waiting};
+        4'h2: register_data = {5'b0, rx_waiting ? rx_length : 11'd0, 14'b0, rx_reset_seen && !rx_buffer_rst, rx_waiting};
         4'h4: register_data = {31'b0, !tx_buffer_rst && tx_free >= frame_words(11'd1514)};
         4'h6: register_data = {rx_fault_count, tx_cut_count, rx_fcs_count, rx_drop_count};
         4'h7: register_data = {mdio_busy, 15'b0, mdio_read_data};

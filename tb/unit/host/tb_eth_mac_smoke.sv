@@ -375,7 +375,7 @@ module tb_eth_mac_smoke;
     join
     repeat (20) @(posedge cpu_clk);
     read_register(18'h022, value);
-    check(value == 0, "frame cut by eth_rx_rst not taken");
+    check(value == 32'h2, "frame cut by eth_rx_rst not taken, the reset reported in RX_STATUS bit 1");
     frame = make_frame(STATION, 100, 36);
     send(with_fcs(frame));
     expect_received(frame, "frame after eth_rx_rst in a frame");
