@@ -27,6 +27,10 @@ GROUPS = [
     (r"^rtl/link/(link_rx|link_align|timebase|link_framer|output_link)\.sv$", "link-test"),
     (r"^constraints/combiner_top\.lpf$", "pins-check"),
     (r"^model/(fixed|fft17|bank|combiner)\.py$", "model-test"),
+    (r"^rtl/cpu/cpu_(core|subsystem)\.sv$", "cpu-isa"),
+    (r"^rtl/host/(eth_mac|mdio_master)\.sv$", "mac-test"),
+    (r"^rtl/host/flash_controller\.sv$", "flash-test"),
+    (r"^fw/(beam|net|flash|main)\.c$", "fw-test"),
 ]
 
 
