@@ -99,8 +99,12 @@ Link receiver and output link
   reset copies were placed in the lower middle of the die on seed 1, not beside their framers' pins.
 - The timebase was simulated with scaled seconds (9,600 and 48,128 samples), never with 40,000,000. The link
   frequency-offset tests run at 2%, not 2 ppm; the overflow and underflow mechanism is the same.
-- Verilator 5.046 at its default optimisation loses the counters in ``tb_code8b10b`` (it passes at ``-O0``), so
-  that test runs under Icarus.
+- Verilator 5.046 at its default optimization keeps the value that a variable had before a nested loop with a
+  delay in it, when the variable is read just after the loop. ``tb_verilator_loop`` shows it in 15 lines, and
+  ``make link-verilator-fault`` passes while the fault is there (the case passes at ``-O0``, fails at the default
+  and prints a count of 0). ``tb_code8b10b`` lost its counts this way. Its loops are now flat, and it runs under
+  Verilator with the project's settings as well as under Icarus. Other testbenches were not searched for the
+  pattern.
 
 Accumulators
 ------------

@@ -312,8 +312,8 @@ every reset, so a reset of either side never shows a word or an event that was n
 Verification
 ------------
 
-``make link-test`` runs the unit testbenches. The 8b/10b check runs under Icarus, the others under Verilator with
-``--timing``. The receiver and output testbenches use a scaled second of 48,128 samples, a multiple of 256 as the
+``make link-test`` runs the unit testbenches under Verilator with ``--timing``, and the 8b/10b check under Icarus
+as well. The receiver and output testbenches use a scaled second of 48,128 samples, a multiple of 256 as the
 read window needs, so that the second wraps every 1.2 ms of simulated time, and the timebase testbench one of
 9,600.
 

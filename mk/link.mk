@@ -47,8 +47,10 @@ LINK_OUT_SOURCES := $(LINK_PKG) $(LINK_TIMEBASE_RTL) $(LINK_RX_RTL) $(LINK_OUT_R
   tb/unit/link/tb_output_link.sv
 LINK_OUT_SIM := $(LINK_BUILD)/sim-out-$(call link_hash,$(LINK_OUT_SOURCES))
 
-# Icarus runs the exhaustive 8b/10b check, because Verilator 5.046 at its default optimization loses the
-# counters of this testbench's initial block (it passes at -O0).
+$(LINK_CODE_SIM)/tb:
+	mkdir -p $(@D)
+	$(VERILATOR_LINK) --top-module tb_code8b10b -Mdir $(@D) -o tb $(LINK_CODE_RTL) tb/unit/link/tb_code8b10b.sv
+
 $(LINK_CODE_SIM)/tb.vvp:
 	mkdir -p $(@D)
 	iverilog -g2012 -o $@ $(LINK_CODE_RTL) tb/unit/link/tb_code8b10b.sv
@@ -66,13 +68,32 @@ $(LINK_OUT_SIM)/tb:
 	$(VERILATOR_LINK) --top-module tb_output_link -Mdir $(@D) -o tb $(LINK_OUT_SOURCES)
 
 # Lane skews at both ends of the -5 to +4 bit range, then random ones
-link-test: link-lint link-tables $(LINK_CODE_SIM)/tb.vvp $(LINK_TIMEBASE_SIM)/tb $(LINK_RX_SIM)/tb $(LINK_OUT_SIM)/tb
+link-test: link-lint link-tables $(LINK_CODE_SIM)/tb $(LINK_CODE_SIM)/tb.vvp $(LINK_TIMEBASE_SIM)/tb $(LINK_RX_SIM)/tb \
+  $(LINK_OUT_SIM)/tb
+	$(LINK_CODE_SIM)/tb +reference=$(LINK_TABLES)/code8b10b_reference.hex
 	vvp -n $(LINK_CODE_SIM)/tb.vvp +reference=$(LINK_TABLES)/code8b10b_reference.hex
 	$(LINK_TIMEBASE_SIM)/tb
 	$(LINK_RX_SIM)/tb +verilator+seed+1 +skew1=-5 +skew2=4
 	$(LINK_RX_SIM)/tb +verilator+seed+2 +skew1=4 +skew2=-5
 	$(LINK_RX_SIM)/tb +verilator+seed+3
 	$(LINK_OUT_SIM)/tb
+
+# VERILATOR FAULT
+# The loop case must pass at -O0 and fail at the default optimization. The target fails once a Verilator
+# release no longer shows the fault, so that the record of it is looked at again.
+LINK_LOOP_SIM := $(LINK_BUILD)/sim-loop-$(call link_hash,tb/unit/link/tb_verilator_loop.sv)
+
+$(LINK_LOOP_SIM)/default/tb $(LINK_LOOP_SIM)/o0/tb: $(LINK_LOOP_SIM)/%/tb:
+	mkdir -p $(@D)
+	$(VERILATOR_LINK) $(if $(filter o0,$*),-O0) --top-module tb_verilator_loop -Mdir $(@D) -o tb \
+	  tb/unit/link/tb_verilator_loop.sv
+
+.PHONY: link-verilator-fault
+link-verilator-fault: $(LINK_LOOP_SIM)/default/tb $(LINK_LOOP_SIM)/o0/tb
+	$(LINK_LOOP_SIM)/o0/tb
+	$(LINK_LOOP_SIM)/default/tb > $(LINK_LOOP_SIM)/default/run.log || true
+	grep -q "count 0, expected 8" $(LINK_LOOP_SIM)/default/run.log
+	@echo "link-verilator-fault: Verilator $$(verilator --version | cut -d' ' -f2) still loses the count"
 
 # OUT-OF-CONTEXT TIMING
 # nextpnr takes each clock's target from the pre-pack script. A unit is left about a third faster than its clock

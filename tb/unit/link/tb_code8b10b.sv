@@ -16,9 +16,6 @@ module tb_code8b10b;
   int          errors;
   int          accepted;
   int          encoded_count;
-  int          rd;
-  int          code;
-  int          value;
 
   decoder_8b10b decoder (
     .symbol, .disparity_in(disparity), .data, .control, .code_error, .disparity_out
@@ -44,44 +41,42 @@ module tb_code8b10b;
     encoded_count = 0;
 
     // DECODER, EVERY SYMBOL AT BOTH DISPARITIES
-    for (rd = 0; rd < 2; rd++) begin
-      for (code = 0; code < 1024; code++) begin
-        disparity = rd[0];
-        symbol = code[9:0];
-        encode_data = '0;
-        encode_control = 1'b0;
-        #1;
-        expected = reference[rd * 1024 + code];
-        if (expected[10]) begin
-          accepted = accepted + 1;
-          if (code_error || data !== expected[7:0] || control !== expected[9] || disparity_out !== expected[8]) begin
-            errors = errors + 1;
-            if (errors < 10) $display("decode %b rd %0d: got %h %b err %b rd %b, expected %h", symbol, rd, data,
-                                      control, code_error, disparity_out, expected);
-          end
-        end else if (!code_error) begin
+    // Each half is one flat loop. Verilator 5.046 keeps the zero of a count set before a nested loop that
+    // waits, and reads it after the loop (tb_verilator_loop).
+    for (int index = 0; index < 2048; index++) begin
+      disparity = index[10];
+      symbol = index[9:0];
+      encode_data = '0;
+      encode_control = 1'b0;
+      #1;
+      expected = reference[index];
+      if (expected[10]) begin
+        accepted = accepted + 1;
+        if (code_error || data !== expected[7:0] || control !== expected[9] || disparity_out !== expected[8]) begin
           errors = errors + 1;
-          if (errors < 10) $display("decode %b rd %0d: invalid symbol accepted", symbol, rd);
+          if (errors < 10) $display("decode %b rd %b: got %h %b err %b rd %b, expected %h", symbol, disparity,
+                                    data, control, code_error, disparity_out, expected);
         end
+      end else if (!code_error) begin
+        errors = errors + 1;
+        if (errors < 10) $display("decode %b rd %b: invalid symbol accepted", symbol, disparity);
       end
     end
 
     // ENCODER, EVERY DATA AND CONTROL CODE AT BOTH DISPARITIES
-    for (rd = 0; rd < 2; rd++) begin
-      for (value = 0; value < 512; value++) begin
-        encode_data = value[7:0];
-        encode_control = value[8];
-        if (!encode_control || control_code(encode_data)) begin
-          disparity = rd[0];
-          #1;
-          encoded_count = encoded_count + 1;
-          expected = reference[rd * 1024 + encoded];
-          if (!expected[10] || expected[7:0] !== encode_data || expected[9] !== encode_control
-              || expected[8] !== encoded_disparity) begin
-            errors = errors + 1;
-            if (errors < 10) $display("encode %h k %b rd %0d: got %b rd %b", encode_data, encode_control, rd,
-                                      encoded, encoded_disparity);
-          end
+    for (int index = 0; index < 1024; index++) begin
+      encode_data = index[7:0];
+      encode_control = index[8];
+      if (!encode_control || control_code(encode_data)) begin
+        disparity = index[9];
+        #1;
+        encoded_count = encoded_count + 1;
+        expected = reference[{disparity, encoded}];
+        if (!expected[10] || expected[7:0] !== encode_data || expected[9] !== encode_control
+            || expected[8] !== encoded_disparity) begin
+          errors = errors + 1;
+          if (errors < 10) $display("encode %h k %b rd %b: got %b rd %b", encode_data, encode_control, disparity,
+                                    encoded, encoded_disparity);
         end
       end
     end
