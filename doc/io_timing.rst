@@ -70,28 +70,14 @@ The eye left at the IDDR is what the training can find.
      - sum
 
 The sweep covers 128 x 25 = 3,200 ps, which is 0.96 of a unit interval. When the whole eye lies inside the sweep,
-training centres it and leaves half the eye on each side. In the worst case the sweep starts inside an eye, so it
-sees a part of that eye at tap 0 and a part of the next one at tap 127, with the closed part of the period
-between them. When the two parts are of equal length the receiver centres on one of them, a quarter of the
-open taps from the nearer true edge. Training also sees a slightly wider eye than the one that counts, because
-48 columns (480 bits per lane) detect errors at a ratio near 2e-3, not 1e-12. With 10 ps rms of random jitter
-(assumed) each edge appears 4.15 sigma, about 42 ps, too far out.
-
-.. list-table:: Input link training, worst case
-   :header-rows: 1
-
-   * - Figure
-     - ps
-     - Source
-   * - DELAYF range, 128 taps
-     - +3,200
-     - step assumed
-   * - Closed part of the period as training sees it, 3,333 - 2,033 - 2 x 42
-     - -1,216
-     - eye above
-   * - Open taps in the sweep, split at both ends
-     - 1,984
-     - sum
+training centres it and leaves half the eye on each side. When the eye is cut at tap 0, the receiver slips the
+lane a bit, joins the part of the eye at tap 127 to the part at tap 0 and takes the centre of the joined run
+modulo 128 (``link.rst``). The join takes the sweep for exactly a bit, so the sample can sit about half of the
+133 ps that the sweep misses, plus half a tap, from the centre. ``tb_link_eye`` measured at most 86 ps over 90
+eye positions across two bits. Training also sees a slightly wider eye than the one that counts, because 48
+columns (480 bits per lane) detect errors at a ratio near 2e-3, not 1e-12. With 10 ps rms of random jitter
+(assumed) each edge appears 4.15 sigma, about 42 ps, too far out. Both edges move out alike, so the centre does
+not move.
 
 .. list-table:: Input link margin after training, worst case
    :header-rows: 1
@@ -99,25 +85,22 @@ open taps from the nearer true edge. Training also sees a slightly wider eye tha
    * - Figure
      - ps
      - Source
-   * - Sampling point from the nearer edge, a quarter of 1,984
-     - +496
-     - training rule
-   * - Edge seen at an error ratio of 2e-3 instead of 1e-12
-     - -42
-     - assumed
-   * - Tap quantization, one step
-     - -25
-     - step assumed
+   * - Half the eye, 2,033 / 2
+     - +1,016
+     - eye above
+   * - Sampling point from the eye centre, tap quantization included
+     - -86
+     - ``tb_link_eye``, 25 ps taps
    * - Drift of the clock insertion against the data path after training
      - -150
      - assumed
    * - Margin
-     - 279
+     - 780
      - sum
 
-With the whole eye inside the sweep the margin is 2,033 / 2 - 25 - 150 = 841 ps. The worst case stays positive
-down to a tap step of about 16 ps. Because the sweep nearly spans a bit, a receiver that joined a run ending at
-tap 127 with one starting at tap 0 (one bit apart) would see all but 133 ps of the eye in every case.
+The placement error grows as the tap step departs from 25 ps, because the step is not measured.
+``tb_link_eye`` gave 269 ps with taps of 22 ps and 148 ps with taps of 28 ps. By the estimate above the margin
+stays positive for steps from about 13 ps to 39 ps.
 
 Output links
 ------------

@@ -29,8 +29,8 @@ Units against their targets
   the image keeps 23. The 17 FIR multipliers are one per history slot, sized for both beams.
 - The analysis bank uses 27 multipliers against the requirements' 25 (24 for the FIR and 3 for the W256
   rotation), and leaves only 21 LUTs under its 6,500.
-- The link receiver meets its 1,100 LUTs with 33 to spare (1,067 TRELLIS_COMB out of context at fadf0c0,
-  ``runs/2026-12-20-ooc-link.md``). Its count inside the whole device has not been read per instance.
+- The link receiver meets its 1,100 LUTs with 5 to spare (1,095 TRELLIS_COMB out of context with the eye scan's
+  join, ``runs/2026-12-21-link-eye.md``). Its count inside the whole device has not been read per instance.
 - The synthesis history has 17 slots, not the 16 of the plan, because a frame's first read comes one sample slot
   after the last read of the frame sixteen older.
 
@@ -88,8 +88,10 @@ Link receiver and output link
 
 - A bit error can turn one valid 8b/10b symbol into another, and the sample bytes carry no check, so a rare wrong
   sample can pass as valid.
-- The eye scan finds the eye only for the bit alignment that it started in, and with 128 taps of an assumed
-  25 ps the sweep covers 0.96 of a bit, so the worst case centres on half an eye.
+- The eye scan joins an eye cut at tap 0 across a bit slip and takes the 128 taps for exactly one bit, because
+  the tap step is not measured. ``tb_link_eye`` places every lane within 86 ps of the eye centre with taps of
+  25 ps, but 148 ps away with taps of 28 ps and 269 ps with taps of 22 ps. The step of the part is assumed, and
+  the eye model has hard edges and no jitter.
 - After ``out_rst``, or when the PPS moves, one idle output superframe is cut short and the downstream receiver
   relocks. The output link's data-valid bit means "written since the last ``dp_rst``", not the synthesis bank's
   ``beam_valid``.

@@ -51,12 +51,29 @@ The receiver locks in these steps.
 3. Lanes 1 and 2 slip one bit on every code error until each has decoded 72 columns without one.
 4. On the first lock after ``link_rst`` each lane in turn is trained. Its delay is stepped over the 128 taps
    (or until CFLAG), code errors are counted over 48 columns at each tap after six columns of settling, and the
-   delay is loaded again and stepped to the centre of the longest error-free run. The receiver then repeats
-   steps 2 and 3 at the trained taps.
+   delay is loaded again and stepped to the centre of the longest error-free run, which may be joined across a
+   bit slip (below). The receiver then repeats steps 2 and 3 at the trained taps.
 5. Frame lock follows the commas. K28.5 starts a superframe, K28.1 marks frames 1 to 3.
 
 When every tap is good the centre is tap 64. When no tap of a lane is good, or a step does not finish, the
 receiver starts again with every delay a quarter of the range further on.
+
+The 128 taps of about 25 ps cover 0.96 of a bit, so the eye that holds tap 0 is often cut there and goes on past
+tap 127 as the eye of the next bit. A lane decodes that eye only one bit later, because a longer delay shows the
+stream a bit later. The scan therefore works as follows.
+
+- When the run of good taps from tap 0 ends, the lane is slipped one bit later and the sweep goes on.
+- A run that reaches the last tap is joined to the run from tap 0. Its length is the sum of the two, and its
+  centre is taken modulo 128, so it falls in whichever part holds the middle of the joined eye.
+- A lane that locked at a later start tap after a restart can see the bit before at tap 0. A bad tap 0 is
+  therefore measured once more with the lane one bit earlier, and the lane is put back if that fails as well.
+
+A slip steps the window one bit older at a time, once for a bit earlier and nine times for a bit later, during
+the settling columns of the next tap. The join takes the sweep for exactly one bit, so the placement error is
+about half the difference between a bit and 128 taps, plus half a tap. With taps of 25 ps we measured at
+most 86 ps from the eye centre (``tb_link_eye``), 269 ps with taps of 22 ps and 148 ps with taps of 28 ps.
+Before the join the scan placed the sample up to 943 ps from the centre of a 2,033 ps eye, because it saw only
+the part of the eye in the bit alignment that it started in.
 
 A sequencer drives the DELAYF controls for every step. A load holds ``delay_loadn`` low for four clocks and
 waits twelve more, and each tap is a two-clock ``delay_move`` pulse every eight clocks. The sequencer starts two
@@ -336,6 +353,11 @@ read window needs, so that the second wraps every 1.2 ms of simulated time, and 
        (underflow), a lost clock and its return, ``link_rst`` alone mid-traffic (outputs in its second cycle,
        DELAYF load, status zero) and ``dp_rst`` alone, and on every link clock outside ``link_rst`` that the
        published pointer is not past the write position
+   * - ``tb_link_eye``
+     - DELAYF models with an eye of 2,033 ps (the input link budget) that moves the sampling point through the
+       bits, the eye at 90 positions 75 ps apart over two bits, three lanes a training: every lane's tap within
+       100 ps of the eye centre (``+step=`` and ``+tolerance=`` change the 25 ps tap and the bound),
+       ``trained_tap`` equal to the DELAYF tap, and frame lock held 100 us at the trained taps
    * - ``tb_output_link``
      - beam link and reserved link looped into two ``link_rx``, every valid sample against the beam sample
        released ``LINK_LATENCY`` slots earlier (so the time tags are exact), the reserved link locked with no
@@ -346,7 +368,9 @@ In every receiver test a valid sample must equal the digitizer's sample of ``sec
 invalid one must be zero. Planted faults were caught: a wrong flip flag in the 6b table (8 errors), a start delay
 of five cycles and a narrowed PPS window in the timebase, an alignment one slot off in ``link_align``, a time
 tag one slot off in ``output_link``, ``link_due`` one slot off in the timebase (137,659 errors) and a cut never
-detected in ``output_link``. The published pointer check fails on the receiver of 4046166, whose published
+detected in ``output_link``. ``tb_link_eye`` caught a scan without the join (49 lanes off, up to 550 ps), a slip
+one bit earlier instead of later (61 lanes, 943 ps) and no second try of tap 0 (2 lanes, 132 ps), and the
+8b/10b check under Verilator caught a wrong 6b table entry (9 errors). The published pointer check fails on the receiver of 4046166, whose published
 pointer ran on past the write position after a ``link_rst``. Its read side dropped the words so shown, because
 it is never locked that soon after a reset.
 
@@ -358,10 +382,10 @@ Resources and timing
 
 ``make link-ooc`` places and routes each unit out of context on two seeds. ``link_clk`` and ``out_clk`` are set
 to 200 MHz, a third above their 150 MHz, because the full device takes that back, and ``dp_clk`` to the 160 MHz
-of every unit's out-of-context run. The figures below are from ``runs/2026-12-20-ooc-link.md``, with ``link_rx``
-at fadf0c0 and the other units at 86172f9. At those commits every unit meets its clocks on both seeds with no
-hold violation, and every routed crossing is within its bound. The whole device has not been routed with this
-``link_rx``.
+of every unit's out-of-context run. The figures for ``link_rx`` are from ``runs/2026-12-21-link-eye.md``, with
+the eye scan's join, and those of the other units from ``runs/2026-12-20-ooc-link.md`` at 86172f9. Every unit
+meets its clocks on both seeds with no hold violation, and every routed crossing is within its bound. The whole
+device has not been routed with this ``link_rx``.
 
 .. list-table::
    :header-rows: 1
@@ -372,10 +396,10 @@ hold violation, and every routed crossing is within its bound. The whole device 
      - Target LUTs, EBR
      - Slowest seed, MHz
    * - ``link_rx``
-     - 1,067
+     - 1,095
      - 1
      - 1,100, 1
-     - ``link_clk`` 216.3, ``dp_clk`` 190.8
+     - ``link_clk`` 209.7, ``dp_clk`` 175.3
    * - ``output_link``
      - 963
      - 2
@@ -387,5 +411,6 @@ hold violation, and every routed crossing is within its bound. The whole device 
      - none of its own
      - ``dp_clk`` 198.9
 
-``link_rx`` is 33 LUTs under its target. The run record gives what was cut and how the carry chains are counted.
+``link_rx`` is 5 LUTs under its target. The join took 29 LUTs (1,066 before), and the first record gives what was
+cut earlier and how the carry chains are counted.
 

@@ -43,6 +43,8 @@ LINK_CODE_SIM := $(LINK_BUILD)/sim-code-$(call link_hash,$(LINK_CODE_RTL) tb/uni
 LINK_TIMEBASE_SIM := $(LINK_BUILD)/sim-timebase-$(call link_hash,$(LINK_PKG) $(LINK_TIMEBASE_RTL) tb/unit/link/tb_timebase.sv)
 LINK_RX_SOURCES := $(LINK_PKG) $(LINK_TIMEBASE_RTL) $(LINK_RX_RTL) $(LINK_MODEL_TB) tb/unit/link/tb_link_rx.sv
 LINK_RX_SIM := $(LINK_BUILD)/sim-rx-$(call link_hash,$(LINK_RX_SOURCES))
+LINK_EYE_SOURCES := $(LINK_PKG) $(LINK_RX_RTL) $(LINK_MODEL_TB) tb/unit/link/tb_link_eye.sv
+LINK_EYE_SIM := $(LINK_BUILD)/sim-eye-$(call link_hash,$(LINK_EYE_SOURCES))
 LINK_OUT_SOURCES := $(LINK_PKG) $(LINK_TIMEBASE_RTL) $(LINK_RX_RTL) $(LINK_OUT_RTL) tb/unit/link/delay_model.sv \
   tb/unit/link/tb_output_link.sv
 LINK_OUT_SIM := $(LINK_BUILD)/sim-out-$(call link_hash,$(LINK_OUT_SOURCES))
@@ -63,19 +65,24 @@ $(LINK_RX_SIM)/tb:
 	mkdir -p $(@D)
 	$(VERILATOR_LINK) --top-module tb_link_rx -Mdir $(@D) -o tb $(LINK_RX_SOURCES)
 
+$(LINK_EYE_SIM)/tb:
+	mkdir -p $(@D)
+	$(VERILATOR_LINK) --top-module tb_link_eye -Mdir $(@D) -o tb $(LINK_EYE_SOURCES)
+
 $(LINK_OUT_SIM)/tb:
 	mkdir -p $(@D)
 	$(VERILATOR_LINK) --top-module tb_output_link -Mdir $(@D) -o tb $(LINK_OUT_SOURCES)
 
 # Lane skews at both ends of the -5 to +4 bit range, then random ones
 link-test: link-lint link-tables $(LINK_CODE_SIM)/tb $(LINK_CODE_SIM)/tb.vvp $(LINK_TIMEBASE_SIM)/tb $(LINK_RX_SIM)/tb \
-  $(LINK_OUT_SIM)/tb
+  $(LINK_EYE_SIM)/tb $(LINK_OUT_SIM)/tb
 	$(LINK_CODE_SIM)/tb +reference=$(LINK_TABLES)/code8b10b_reference.hex
 	vvp -n $(LINK_CODE_SIM)/tb.vvp +reference=$(LINK_TABLES)/code8b10b_reference.hex
 	$(LINK_TIMEBASE_SIM)/tb
 	$(LINK_RX_SIM)/tb +verilator+seed+1 +skew1=-5 +skew2=4
 	$(LINK_RX_SIM)/tb +verilator+seed+2 +skew1=4 +skew2=-5
 	$(LINK_RX_SIM)/tb +verilator+seed+3
+	$(LINK_EYE_SIM)/tb +verilator+seed+1
 	$(LINK_OUT_SIM)/tb
 
 # VERILATOR FAULT

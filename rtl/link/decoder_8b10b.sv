@@ -32,8 +32,9 @@ module decoder_8b10b_lookup
   logic [12:0] entry6;
   logic        k28;
 
+  // The K28 test is made on the symbol itself, which keeps it off the 6b table and off the path to the 4b half.
   assign entry6 = decode_6b(symbol[9:4]);
-  assign k28 = entry6[5];
+  assign k28 = symbol[9:4] == K28_6B || symbol[9:4] == ~K28_6B;
   assign lookup = {entry6, k28 ? decode_k28_4b(symbol[3:0]) : decode_4b(symbol[3:0])};
 
 endmodule

@@ -256,11 +256,19 @@ module link_rx
   logic [7:0]  run_start;
   logic [7:0]  run_length;
   logic        run_empty;                                // run_length is 0
-  logic        run_beats_best;                           // run_length is at least best_length
+  logic [7:0]  run_total;                                // run_length with this tap, and the head at the last
+  logic        run_beats_best;                           // run_total is above best_length
+  logic        head_done;                                // a bad tap has ended the run from tap 0
+  logic [7:0]  head_total;                               // that run's length and one
+  logic [7:0]  run_addend;                               // 1, or head_total at the last tap
+  logic        scan_slip;                                // slip the scanned lane a bit later
+  logic        scan_tried;                               // tap 0 was measured again a bit earlier
+  logic        scan_retry;                               // a bad tap now is tap 0 at its first try
+  logic        scan_forward;                             // slip the scanned lane a bit earlier
   logic [7:0]  best_start;
   logic [7:0]  best_length;
   logic        eye_closed;                               // best_length is 0
-  logic [7:0]  centre;
+  logic [6:0]  centre;
   logic [6:0]  trained_tap [LANES];
   logic        lanes_good;
   logic        delay_request;
@@ -277,9 +285,11 @@ module link_rx
   // SCAN DECISIONS
   // Each of these changes at most once a tap, long before it is used, so it is registered from its inputs.
   always_ff @(posedge link_clk) begin
-    centre <= best_start + {1'b0, best_length[7:1]};
+    centre <= 7'(best_start + {1'b0, best_length[7:1]});
     eye_closed <= best_length == '0;
-    run_beats_best <= run_length >= best_length;
+    run_total <= run_length + run_addend;
+    run_beats_best <= run_total > best_length;
+    scan_retry <= !head_done && run_empty && !scan_tried;
     scan_end <= tap == 7'(TAPS - 1) || delay_cflag[scan_lane];
     last_lane <= scan_lane == 2'd2;
   end
@@ -321,7 +331,7 @@ module link_rx
           DELAY_ALL: steps_left <= {1'b0, start_quarter, 5'd0};
           DELAY_LANE: steps_left <= '0;
           DELAY_STEP: steps_left <= 8'd1;
-          default: steps_left <= centre;
+          default: steps_left <= {1'b0, centre};
         endcase
       end
     end else if (delay_loading) begin
@@ -552,6 +562,8 @@ module link_rx
 
   always_ff @(posedge link_clk) begin
     delay_request <= 1'b0;
+    scan_slip <= 1'b0;
+    scan_forward <= 1'b0;
 
     // DELAYS TO THE START TAP, THEN THE LANE 0 COMMA SEARCH
     // Each flag here is raised only in the state that it belongs to.
@@ -569,6 +581,10 @@ module link_rx
 
     case (state)
       // EYE SCAN: CODE ERRORS AT EVERY TAP, THEN THE CENTRE OF THE LONGEST ERROR-FREE RUN
+      // The sweep spans 0.96 of a bit, so an eye cut at tap 0 goes on past tap 127 one bit later. The lane is
+      // slipped a bit later when the run from tap 0 ends, and a run that reaches the last tap is joined to that
+      // run modulo 128. A bad tap 0 is measured once more a bit earlier, because a lane locked at a later start
+      // tap can see the bit before there.
       SCAN: begin
         case (scan_step)
           SCAN_LOAD: begin
@@ -577,6 +593,10 @@ module link_rx
             run_empty <= 1'b1;
             best_length <= '0;
             best_start <= '0;
+            head_done <= 1'b0;
+            head_total <= 8'd1;
+            run_addend <= 8'd1;
+            scan_tried <= 1'b0;
             if (load_done) begin
               scan_step <= SCAN_SETTLE;
               columns_left <= lfsr_before(5);
@@ -595,19 +615,31 @@ module link_rx
             end
           end
           SCAN_COUNT: if (column_ready) begin
+            if (scan_end) run_addend <= head_total;
             columns_left <= lfsr_next(columns_left);
             columns_last <= columns_left == lfsr_before(1);
             if (scan_bad) scan_error <= 1'b1;
-            if (columns_last) begin
+            if (columns_last && (scan_error || scan_bad) && scan_retry) begin
+              scan_tried <= 1'b1;
+              scan_forward <= 1'b1;
+              scan_step <= SCAN_SETTLE;
+              columns_left <= lfsr_before(5);
+              columns_last <= 1'b0;
+            end else if (columns_last) begin
               if (scan_error || scan_bad) begin
                 run_length <= '0;
                 run_empty <= 1'b1;
+                if (!head_done) begin
+                  head_done <= 1'b1;
+                  head_total <= run_total;
+                  scan_slip <= !run_empty || scan_tried;
+                end
               end else begin
-                run_length <= run_length + 8'd1;
+                run_length <= run_total;
                 run_empty <= 1'b0;
                 if (run_empty) run_start <= {1'b0, tap};
                 if (run_beats_best) begin
-                  best_length <= run_length + 8'd1;
+                  best_length <= run_total;
                   best_start <= run_empty ? {1'b0, tap} : run_start;
                 end
               end
@@ -634,11 +666,11 @@ module link_rx
               delay_request <= 1'b1;
               delay_kind <= DELAY_ALL;
             end else if (last_lane) begin
-              trained_tap[2] <= centre[6:0];
+              trained_tap[2] <= centre;
               trained <= 1'b1;
               state <= COMMA;
             end else begin
-              trained_tap[scan_lane] <= centre[6:0];
+              trained_tap[scan_lane] <= centre;
               scan_lane <= scan_lane + 2'd1;
               scan_step <= SCAN_LOAD;
               delay_request <= 1'b1;
@@ -800,6 +832,17 @@ module link_rx
   // A lane search starts when lane 0 finds its commas and again when frame lock finds a lane on an alias.
   logic lanes_restart;
 
+  // The scan's slips step the window one bit older at a time, once for a bit earlier and nine times for a bit
+  // later, so the offsets need no second direction.
+  logic [8:0]  scan_steps = '0;
+  logic [2:0]  scan_bump = '0;
+
+  always_ff @(posedge link_clk) begin
+    if (scan_slip) scan_steps <= '1;
+    else scan_steps <= {1'b0, scan_steps[8:2], scan_steps[1] | scan_forward};
+    for (int l = 0; l < LANES; l++) scan_bump[l] <= scan_steps[0] && scan_lane == 2'(l);
+  end
+
   assign lanes_restart = comma_pair || realign;
 
   always_ff @(posedge link_clk) begin
@@ -830,6 +873,7 @@ module link_rx
         end
       end
     end
+    for (int l = 0; l < LANES; l++) if (scan_bump[l]) offset[l] <= offset[l] == 4'd9 ? 4'd0 : offset[l] + 4'd1;
     if (reset_local) for (int l = 0; l < LANES; l++) offset[l] <= '0;
   end
 
