@@ -83,6 +83,7 @@ link-test: link-lint link-tables $(LINK_CODE_SIM)/tb $(LINK_CODE_SIM)/tb.vvp $(L
 	$(LINK_RX_SIM)/tb +verilator+seed+2 +skew1=4 +skew2=-5
 	$(LINK_RX_SIM)/tb +verilator+seed+3
 	$(LINK_EYE_SIM)/tb +verilator+seed+1
+	$(LINK_EYE_SIM)/tb +verilator+seed+2
 	$(LINK_OUT_SIM)/tb
 
 # VERILATOR FAULT

@@ -619,11 +619,13 @@ module link_rx
             columns_left <= lfsr_next(columns_left);
             columns_last <= columns_left == lfsr_before(1);
             if (scan_bad) scan_error <= 1'b1;
+            // A slipped lane can keep a wrong running disparity through several balanced symbols, so the
+            // second try of tap 0 settles for a whole count.
             if (columns_last && (scan_error || scan_bad) && scan_retry) begin
               scan_tried <= 1'b1;
               scan_forward <= 1'b1;
               scan_step <= SCAN_SETTLE;
-              columns_left <= lfsr_before(5);
+              columns_left <= lfsr_before(SCAN_COLUMNS - 1);
               columns_last <= 1'b0;
             end else if (columns_last) begin
               if (scan_error || scan_bad) begin
