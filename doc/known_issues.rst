@@ -29,7 +29,7 @@ Units against their targets
   the image keeps 23. The 17 FIR multipliers are one per history slot, sized for both beams.
 - The analysis bank uses 27 multipliers against the requirements' 25 (24 for the FIR and 3 for the W256
   rotation), and leaves only 21 LUTs under its 6,500.
-- The link receiver meets its 1,100 LUTs with 5 to spare (1,095 TRELLIS_COMB out of context with the eye scan's
+- The link receiver meets its 1,100 LUTs with 10 to spare (1,090 TRELLIS_COMB out of context with the eye scan's
   join, ``runs/2026-12-21-link-eye.md``). Its count inside the whole device has not been read per instance.
 - The synthesis history has 17 slots, not the 16 of the plan, because a frame's first read comes one sample slot
   after the last read of the frame sixteen older.

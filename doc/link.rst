@@ -67,6 +67,8 @@ stream a bit later. The scan therefore works as follows.
   centre is taken modulo 128, so it falls in whichever part holds the middle of the joined eye.
 - A lane that locked at a later start tap after a restart can see the bit before at tap 0. A bad tap 0 is
   therefore measured once more with the lane one bit earlier, and the lane is put back if that fails as well.
+  This second try settles for 48 columns instead of six, because a slipped lane can keep a wrong running
+  disparity through several balanced symbols.
 
 A slip steps the window one bit older at a time, once for a bit earlier and nine times for a bit later, during
 the settling columns of the next tap. The join takes the sweep for exactly one bit, so the placement error is
@@ -366,13 +368,14 @@ read window needs, so that the second wraps every 1.2 ms of simulated time, and 
 
 In every receiver test a valid sample must equal the digitizer's sample of ``sec_count - LINK_LATENCY`` and an
 invalid one must be zero. Planted faults were caught: a wrong flip flag in the 6b table (8 errors), a start delay
-of five cycles and a narrowed PPS window in the timebase, an alignment one slot off in ``link_align``, a time
-tag one slot off in ``output_link``, ``link_due`` one slot off in the timebase (137,659 errors) and a cut never
+of five cycles and a narrowed PPS window in the timebase, an alignment one slot off in ``link_align``, a time tag
+one slot off in ``output_link``, ``link_due`` one slot off in the timebase (137,659 errors) and a cut never
 detected in ``output_link``. ``tb_link_eye`` caught a scan without the join (49 lanes off, up to 550 ps), a slip
-one bit earlier instead of later (61 lanes, 943 ps) and no second try of tap 0 (2 lanes, 132 ps), and the
-8b/10b check under Verilator caught a wrong 6b table entry (9 errors). The published pointer check fails on the receiver of 4046166, whose published
-pointer ran on past the write position after a ``link_rst``. Its read side dropped the words so shown, because
-it is never locked that soon after a reset.
+one bit earlier instead of later (60 lanes, 943 ps), no second try of tap 0 (2 lanes, 132 ps) and a second try that
+settles for six columns (1 lane on seed 2, 114 ps), and the 8b/10b check under Verilator caught a wrong 6b table
+entry (9 errors). The published pointer check fails on the receiver of 4046166, whose published pointer ran on past
+the write position after a ``link_rst``. Its read side dropped the words so shown, because it is never locked that
+soon after a reset.
 
 Three line bit errors gave no wrong valid sample in the runs, but 8b/10b can turn one valid symbol into another,
 and the format has no check on sample bytes, so a rare wrong sample can pass as valid.
@@ -396,10 +399,10 @@ device has not been routed with this ``link_rx``.
      - Target LUTs, EBR
      - Slowest seed, MHz
    * - ``link_rx``
-     - 1,095
+     - 1,090
      - 1
      - 1,100, 1
-     - ``link_clk`` 209.7, ``dp_clk`` 175.3
+     - ``link_clk`` 213.1, ``dp_clk`` 194.3
    * - ``output_link``
      - 963
      - 2
@@ -411,6 +414,6 @@ device has not been routed with this ``link_rx``.
      - none of its own
      - ``dp_clk`` 198.9
 
-``link_rx`` is 5 LUTs under its target. The join took 29 LUTs (1,066 before), and the first record gives what was
-cut earlier and how the carry chains are counted.
+``link_rx`` is 10 LUTs under its target. The join took 24 LUTs (1,066 before), and the first record gives what
+was cut earlier and how the carry chains are counted.
 
