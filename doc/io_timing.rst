@@ -73,7 +73,7 @@ The sweep covers 128 x 25 = 3,200 ps, which is 0.96 of a unit interval. When the
 training centres it and leaves half the eye on each side. When the eye is cut at tap 0, the receiver slips the
 lane a bit, joins the part of the eye at tap 127 to the part at tap 0 and takes the centre of the joined run
 modulo 128 (``link.rst``). The join takes the sweep for exactly a bit, so the sample can sit about half of the
-133 ps that the sweep misses, plus half a tap, from the centre. ``tb_link_eye`` measured at most 86 ps over 90
+133 ps that the sweep misses, plus half a tap, from the centre. ``tb_link_eye`` measured at most 86 ps over 89
 eye positions across two bits. Training also sees a slightly wider eye than the one that counts, because 48
 columns (480 bits per lane) detect errors at a ratio near 2e-3, not 1e-12. With 10 ps rms of random jitter
 (assumed) each edge appears 4.15 sigma, about 42 ps, too far out. Both edges move out alike, so the centre does

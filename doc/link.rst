@@ -357,7 +357,7 @@ read window needs, so that the second wraps every 1.2 ms of simulated time, and 
        published pointer is not past the write position
    * - ``tb_link_eye``
      - DELAYF models with an eye of 2,033 ps (the input link budget) that moves the sampling point through the
-       bits, the eye at 90 positions 75 ps apart over two bits, three lanes a training: every lane's tap within
+       bits, the eye at 89 positions 75 ps apart over two bits, three lanes a training: every lane's tap within
        100 ps of the eye centre (``+step=`` and ``+tolerance=`` change the 25 ps tap and the bound),
        ``trained_tap`` equal to the DELAYF tap, and frame lock held 100 us at the trained taps
    * - ``tb_output_link``

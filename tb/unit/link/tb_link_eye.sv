@@ -1,4 +1,4 @@
-// Eye training of link_rx with the eye placed at every position across a bit, three lanes a training.
+// Eye training of link_rx with the eye placed at positions over two bits, three lanes a training.
 module tb_link_eye;
   import link_pkg::*;
 
