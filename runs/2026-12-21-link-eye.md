@@ -130,7 +130,8 @@ its bound. At 37022dd the slowest `link_clk` path is the decoder's table half ag
 `link_rx` is now 10 LUTs under its 1,100, 24 more than before. The `dp_clk` paths are in `link_align`, which did
 not change, and they moved between 157.5 and 195.9 MHz with placement over these runs. `make link-ooc` at
 fe906e8 also passed on `output_link` (963 TRELLIS_COMB, `out_clk` 209.56 and 232.56 MHz) and `timebase` (424,
-`dp_clk` 225.99 and 248.20 MHz), whose RTL did not change.
+`dp_clk` 225.99 and 248.20 MHz), whose RTL did not change. At 92a06ba `make link-ooc` passes on every unit
+and seed with the same figures, and `make link-test` passes in 53 s.
 
 ## Not run
 
