@@ -70,10 +70,10 @@ stream a bit later. The scan therefore works as follows.
   This second try settles for 48 columns instead of six, because a slipped lane can keep a wrong running
   disparity through several balanced symbols.
 
-A slip steps the window one bit older at a time, once for a bit earlier and nine times for a bit later, during
-the settling columns of the next tap. The join takes the sweep for exactly one bit, so the placement error is
-about half the difference between a bit and 128 taps, plus half a tap. With taps of 25 ps we measured at
-most 86 ps from the eye centre (``tb_link_eye``), 269 ps with taps of 22 ps and 148 ps with taps of 28 ps.
+A slip steps the window one bit older at a time, once for a bit earlier and nine times for a bit later, within
+the settling columns that follow it. The join takes the sweep for exactly one bit, so the placement error is
+about half the difference between a bit and 128 taps, plus half a tap. With taps of 25 ps ``tb_link_eye`` places
+every lane within 86 ps of the eye centre, and within 269 ps and 148 ps with taps of 22 ps and 28 ps.
 Before the join the scan placed the sample up to 943 ps from the centre of a 2,033 ps eye, because it saw only
 the part of the eye in the bit alignment that it started in.
 
