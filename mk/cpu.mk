@@ -1,6 +1,6 @@
 # CPU subsystem: lint, smoke test, clocks per instruction on the fit and out-of-context timing.
 CPU_BUILD := $(BUILD)/cpu
-CPU_RTL := rtl/cpu/cpu_memory.sv rtl/cpu/cpu_core.sv rtl/cpu/cpu_subsystem.sv
+CPU_RTL := rtl/cpu/cpu_memory.sv rtl/cpu/cpu_hazard.sv rtl/cpu/cpu_core.sv rtl/cpu/cpu_subsystem.sv
 CPU_TB := tb/cpu/tb_cpu_smoke.sv
 cpu_hash = $(shell cat $(1) | sha1sum | cut -c1-12)
 CPU_SIM_HASH = $(call cpu_hash,$(CPU_RTL) $(CPU_TB) mk/cpu.mk)
@@ -74,12 +74,12 @@ CPU_SEEDS ?= 1 2 3
 CPU_MEMORY_BYTES ?= 65536
 CPU_OOC_FREQUENCY := 80
 CPU_OOC_FLAGS := --85k --package CABGA756 --speed 8 --out-of-context --freq $(CPU_OOC_FREQUENCY) --placer static
-CPU_OOC = $(CPU_BUILD)/ooc-$(CPU_MEMORY_BYTES)-$(call cpu_hash,$(CPU_RTL))
+CPU_OOC = $(CPU_BUILD)/ooc-$(CPU_MEMORY_BYTES)-$(call cpu_hash,$(CPU_RTL) mk/cpu.mk)
 
 cpu-ooc:
 	mkdir -p $(CPU_OOC)
 	test -f $(CPU_OOC)/cpu.json || yosys -l $(CPU_OOC)/synth.log -p "read_slang $(CPU_RTL) --top cpu_subsystem \
-		-G MEMORY_BYTES=$(CPU_MEMORY_BYTES); \
+		-G MEMORY_BYTES=$(CPU_MEMORY_BYTES) --keep-hierarchy; setattr -mod -set keep_hierarchy 1 cpu_hazard*; \
 		synth_ecp5 -nowidelut -top cpu_subsystem -json $(CPU_OOC)/cpu.json.tmp; stat -width" > /dev/null
 	test -f $(CPU_OOC)/cpu.json || mv $(CPU_OOC)/cpu.json.tmp $(CPU_OOC)/cpu.json
 	for seed in $(CPU_SEEDS); do \

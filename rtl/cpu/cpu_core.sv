@@ -141,7 +141,7 @@ module cpu_core #(
   assign immediate_j = {{12{instruction[31]}}, instruction[19:12], instruction[20], instruction[30:21], 1'b0};
 
   logic is_lui, is_auipc, is_jal, is_jalr, is_branch, is_load, is_store, is_immediate, is_register;
-  logic is_fence, is_fence_i, is_ecall, is_ebreak, is_multiply, is_divide;
+  logic is_fence, is_fence_i, is_ecall, is_ebreak;
   logic legal;
 
   assign is_lui       = opcode == OP_LUI;
@@ -159,20 +159,25 @@ module cpu_core #(
   assign is_fence_i   = opcode == OP_FENCE && funct3 == 3'd1;
   assign is_ecall     = instruction == 32'h0000_0073;
   assign is_ebreak    = instruction == 32'h0010_0073;
-  assign is_multiply  = opcode == OP_REG && funct7 == 7'd1 && !funct3[2];
-  assign is_divide    = opcode == OP_REG && funct7 == 7'd1 && funct3[2];
 
   assign legal = is_lui || is_auipc || is_jal || is_jalr || is_branch || is_load || is_store || is_immediate ||
                  is_register || is_fence || is_fence_i;
 
-  // Destination from opcode bits, to keep the legality checks off the stall and forwarding paths. An
-  // illegal encoding taken for a writer faults before it writes.
-  logic writes_fast, loads_fast, multiplies_fast;
+  // Execute is steered by opcode bits alone, to keep the legality checks off the paths from the fetch
+  // port. An illegal encoding, whatever it is taken for, faults before it writes or accesses anything.
+  // Among legal opcodes bits 5 and 4 set with bits 6 and 2 clear mark OP alone, and bit 2 marks LUI, AUIPC,
+  // JAL, JALR and FENCE, none of which takes rs1 as an operand.
+  logic writes_fast, loads_fast, stores_fast, branches_fast, immediate_fast, registers_fast, multiplies_fast;
+  logic [31:0] constant_b;
 
   assign writes_fast = instruction[5:2] != 4'b1000 && instruction[6:2] != 5'b00011 &&
                        instruction[6:2] != 5'b11100;
   assign loads_fast = instruction[6:2] == 5'b00000;
-  assign multiplies_fast = instruction[6:2] == 5'b01100 && funct7 == 7'd1 && !funct3[2];
+  assign stores_fast = instruction[6:2] == 5'b01000;
+  assign branches_fast = instruction[6:2] == 5'b11000;
+  assign immediate_fast = instruction[6:2] == 5'b00100;
+  assign registers_fast = !instruction[6] && instruction[5] && instruction[4] && !instruction[2];
+  assign multiplies_fast = registers_fast && funct7[0] && !funct3[2];
 
   logic [3:0] decode_fault;
 
@@ -222,19 +227,19 @@ module cpu_core #(
     else
       rs2_value = registers[rs2];
 
-  // Opcode bits alone tell which sources an instruction reads. An illegal encoding may stall for nothing,
-  // which is harmless because it faults. Part-word loads and MULH are not forwarded from memory, to keep
-  // the alignment and the 64-bit sum off the forwarding path, so their users wait for the register file.
-  logic reads_rs1, reads_rs2, waits_execute, waits_memory;
+  // Part-word loads and MULH are not forwarded from memory, to keep the alignment and the 64-bit sum off
+  // the forwarding path, so their users wait for the register file.
+  logic waits_execute, waits_memory;
   logic execute_late, memory_later;              // the destinations below are live
 
-  assign reads_rs1 = !(instruction[2] && (instruction[4] || instruction[3]));
-  assign reads_rs2 = instruction[5] && !instruction[2] && !(instruction[6] && instruction[4]);
-  assign waits_execute = execute_late &&
-                         ((reads_rs1 && rs1 == execute_late_rd) || (reads_rs2 && rs2 == execute_late_rd));
-  assign waits_memory = memory_later &&
-                        ((reads_rs1 && rs1 == memory_later_rd) || (reads_rs2 && rs2 == memory_later_rd));
-  assign decode_stall = waits_execute || waits_memory;
+  cpu_hazard hazard (
+    .instruction,
+    .execute_late_rd, .execute_late,
+    .memory_later_rd, .memory_later,
+    .hold(halted || !execute_advance),
+    .redirect,
+    .waits_execute, .waits_memory, .decode_stall, .fetch_enable
+  );
 
   // FETCH
   // A JAL and a backward branch fetch their target from decode, so neither leaves a bubble. The prediction
@@ -251,7 +256,14 @@ module cpu_core #(
   assign unpredicted_pc = redirect ? redirect_pc : sequential_pc;
   assign next_pc = predict_target ? target_pc : unpredicted_pc;
 
-  assign fetch_enable = redirect || !(halted || !execute_advance || decode_stall);
+  always_comb
+    case (instruction[6:2])
+      5'b01101: constant_b = immediate_u;
+      5'b00101: constant_b = decode_pc + immediate_u;
+      5'b11011, 5'b11001: constant_b = sequential_pc;
+      default:  constant_b = immediate_i;
+    endcase
+
   assign fetch_address = next_pc[ADDRESS_WIDTH+1:2];
 
   always_ff @(posedge clk or posedge rst)
@@ -284,22 +296,21 @@ module cpu_core #(
       execute_later_rd    <= (loads_fast && funct3 != 3'd2) || (multiplies_fast && funct3 != 3'd0) ? rd : 5'd0;
       execute_rs1_value   <= rs1_value;
       execute_rs2_value   <= rs2_value;
-      execute_immediate   <= is_store ? immediate_s : immediate_i;
-      execute_a           <= (is_lui || is_auipc || is_jal || is_jalr) ? 32'd0 : rs1_value;
-      execute_b           <= is_register ? rs2_value : is_lui ? immediate_u : is_auipc ? decode_pc + immediate_u :
-                             (is_jal || is_jalr) ? sequential_pc : immediate_i;
-      execute_function    <= (is_immediate || is_register) ? funct3 : 3'd0;
-      execute_alternate_function <= (is_register && funct7[5]) || (is_immediate && funct3 == 3'd5 && funct7[5]);
-      execute_load        <= is_load;
-      execute_store       <= is_store;
-      execute_branch      <= is_branch;
-      execute_jalr        <= is_jalr;
-      execute_fence_i     <= is_fence_i;
-      execute_multiply    <= is_multiply;
-      execute_divide      <= is_divide;
-      execute_predicted   <= predict_taken && is_branch;
+      execute_immediate   <= stores_fast ? immediate_s : immediate_i;
+      execute_a           <= instruction[2] ? 32'd0 : rs1_value;
+      execute_b           <= registers_fast ? rs2_value : constant_b;
+      execute_function    <= immediate_fast || registers_fast ? funct3 : 3'd0;
+      execute_alternate_function <= (registers_fast || (immediate_fast && funct3 == 3'd5)) && funct7[5];
+      execute_load        <= loads_fast;
+      execute_store       <= stores_fast;
+      execute_branch      <= branches_fast;
+      execute_jalr        <= instruction[6:2] == 5'b11001;
+      execute_fence_i     <= instruction[6:2] == 5'b00011 && funct3[0];
+      execute_multiply    <= multiplies_fast;
+      execute_divide      <= registers_fast && funct7[0] && funct3[2];
+      execute_predicted   <= predict_taken;
       execute_target_odd  <= immediate_b[1];
-      execute_alternate_pc <= (is_branch && !instruction[31]) ? branch_pc : sequential_pc;
+      execute_alternate_pc <= branches_fast && !instruction[31] ? branch_pc : sequential_pc;
       execute_decode_fault <= decode_fault;
     end
 
