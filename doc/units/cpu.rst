@@ -32,6 +32,13 @@ without a bubble. Backward branches are predicted taken and forward branches not
 opcode bits 6, 4, 3 and 2 only, which single out JAL and the branches among legal encodings. A stall holds the
 fetch port through its clock enable instead of fetching again.
 
+Everything that decode passes to execute is steered by opcode bits alone, and the full legality check only
+feeds the fault carried to execute. An illegal encoding may thus start the divider or stall for nothing before
+it faults, but it never writes or accesses anything. The stall and the fetch-port enable sit in
+``cpu_hazard``, which the synthesis flow keeps as a block of its own (``read_slang --keep-hierarchy`` and the
+``keep_hierarchy`` attribute). Mapped together with the core, the path from the fetch port through the stall
+compare to the clock enable took eight LUTs, and on its own it takes four.
+
 Hazards and stalls
 ------------------
 
@@ -157,7 +164,7 @@ for anything but a store.
 Measured figures
 ----------------
 
-The figures below are for the RTL of 5646990.
+The figures below are for the RTL of a7d184e.
 
 Clocks per instruction were measured by ``make cpu-fit``, which runs ``tests/fit/harness.c`` on the RTL with a
 memory image holding the inputs of a ``count.py`` case and checks the results in memory, every retired address
@@ -184,8 +191,9 @@ instruction and 5.12 ms at 60 MHz, against the specification's 324,000 clocks.
      - 216
 
 Out of context (``make cpu-ooc``, yosys ``synth_ecp5 -nowidelut``, nextpnr-ecp5 ``--out-of-context --freq 80
---placer static``) the 64 KB subsystem reached 85.20, 83.65 and 81.36 MHz on seeds 1 to 3 with 2,821
-TRELLIS_COMB, 1,121 TRELLIS_FF, 32 DP16KD and 4 MULT18X18D. Every worst path starts at the fetch port's output
-and ends at the fetch port's address or clock enable, with about 8.5 ns of the period in the block RAM's
-clock-to-output and the routing to and from the 32 block RAMs. The 48 KB subsystem reached 73.94, 77.74 and
-73.06 MHz, short of 80 MHz because of the output multiplexer. Details are in the run records of 2026-12-21.
+--placer static``) the 64 KB subsystem reached 91.02, 87.96 and 85.68 MHz on seeds 1 to 3 with 1,985 LUT4
+(2,845 TRELLIS_COMB in nextpnr), 1,121 TRELLIS_FF, 32 DP16KD and 4 MULT18X18D. The worst paths start at a port of
+the memory and end at the register file's write data, the fetch address or the fetch-port enable. About 8.5 ns
+of each is the block RAM's clock-to-output and the routing to and from the 32 block RAMs. The 48 KB subsystem
+reached 77.44, 75.80 and 79.69 MHz, short of 80 MHz because of the two LUTs of its output multiplexer. Details
+are in the run records of 2026-12-21.

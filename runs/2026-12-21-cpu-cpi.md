@@ -8,7 +8,7 @@ writes that memory as the image. Verilator runs `tb_cpu_smoke` from reset to the
 `tb/cpu/cpu_image.py check` compares the harness's results in memory, every retired address and the count with
 the simulator, and the clocks with the limit. The count runs from the release of `cpu_rst` to `halted`.
 
-The core (RTL of 5646990) predicts backward branches taken and JAL in decode with no bubble, forwards from
+The core (RTL of 5646990, and a7d184e, which gave the same counts on every case) predicts backward branches taken and JAL in decode with no bubble, forwards from
 execute and memory, and has a 4-multiplier product ready two instructions on and a 34-clock divider.
 
 | Case | Instructions | Clocks | Clocks per instruction | At 60 MHz (ms) |
@@ -55,6 +55,9 @@ radix-4 divider would save about 3,000 clocks, but neither is needed for the lim
   33 instructions, and the check reported the memory, the address trace and the count as different.
 - `--limit 300000` on the passing run: the check failed on the cycle limit.
 - A log with the RESULT lines removed: the check failed with no RESULT lines.
+
+At 21fb0c7 the 64-channel case was also run under Icarus 13, with the image path given as a literal because
+Icarus cannot pass a string parameter on. It took the same 307,132 clocks and passed the same check.
 
 ## Not run
 
