@@ -52,10 +52,11 @@ cpu-program: $(CPU_BUILD)/harness.ld
 # FIT UPDATE
 # The harness memory with the case's inputs placed, run to its EBREAK, then its results, retired
 # addresses and cycles checked against the instruction-set simulator and the specification's limit.
-cpu-fit: $(CPU_BUILD)/harness.ld
-	$(MAKE) --no-print-directory -s fit-rv32
+# The fit is compiled here with the flags of fit.mk rather than through fit-rv32, which the fit tests run
+# at the same time in a parallel make.
+cpu-fit: $(CPU_BUILD)/harness.ld fit-lib
 	$(CPU_GCC) -march=rv32im $(FIT_CFLAGS) --specs=picolibc.specs -T $(CPU_BUILD)/harness.ld -I fw/fit \
-		-o $(CPU_BUILD)/harness.elf tests/fit/harness.c $(FIT_BUILD)/rv32/$(FIT_HASH)/libfit.a -lgcc
+		-o $(CPU_BUILD)/harness.elf tests/fit/harness.c fw/fit/fit.c -lgcc
 	$(PYTHON) tb/cpu/cpu_image.py make --elf $(CPU_BUILD)/harness.elf --case "$(CPU_FIT_CASE)" --out $(CPU_BUILD)/fit
 	mkdir -p $(CPU_BUILD)/sim-$(CPU_SIM_HASH)
 	test -x $(CPU_BUILD)/sim-$(CPU_SIM_HASH)/fit/Vtb_cpu_smoke || $(CPU_VERILATOR) \

@@ -64,7 +64,7 @@ module cpu_core #(
   logic freeze;                      // register bus or local register access waiting in memory
   logic execute_hold;                // divider busy
   logic execute_advance;
-  logic decode_stall;                // operand not ready in execute
+  logic decode_stall;                // an operand is not ready yet
   logic redirect;
   logic [31:0] redirect_pc;
   logic fault_now;
@@ -79,7 +79,7 @@ module cpu_core #(
   logic [31:0] execute_pc;
   logic [31:0] execute_instruction;
   logic [4:0]  execute_rd;
-  logic [4:0]  execute_late_rd;                  // destination of a load or product, else 0
+  logic [4:0]  execute_late_rd;                  // destination, live for a load or product
   logic [4:0]  execute_later_rd;                 // destination of a part-word load or MULH, else 0
   logic [31:0] execute_a, execute_b;             // arithmetic operands
   logic [31:0] execute_rs1_value, execute_rs2_value;

@@ -2,9 +2,9 @@
 
 The specification allows the weight fit's slowest update 324,000 `cpu_clk` clocks (5.4 ms at 60 MHz), which for
 its 283,798 instructions is 1.14 clocks per instruction. We measured it on the RTL with `make cpu-fit`. The
-target links `tests/fit/harness.c` with the rv32im library of `make fit-rv32` for a 64 KB memory, lets the
-instruction-set simulator of `tests/fit` build the tables and place the inputs of the `count.py` case, and
-writes that memory as the image. Verilator runs `tb_cpu_smoke` from reset to the harness's EBREAK, and
+target compiles `tests/fit/harness.c` and `fw/fit/fit.c` with the flags of `make fit-rv32` and links them for a
+64 KB memory (the same 16,688 bytes of code), lets the instruction-set simulator of `tests/fit` build the
+tables and place the inputs of the `count.py` case, and writes that memory as the image. Verilator runs `tb_cpu_smoke` from reset to the harness's EBREAK, and
 `tb/cpu/cpu_image.py check` compares the harness's results in memory, every retired address and the count with
 the simulator, and the clocks with the limit. The count runs from the release of `cpu_rst` to `halted`.
 
