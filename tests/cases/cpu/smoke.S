@@ -140,6 +140,15 @@ _start:
         add     a6, a4, a5
         expect  a6, 0xABFE246A
 
+# LAST WORD OF A 48 KB MEMORY
+        li      a0, 0xBFFC
+        li      a1, 0x5A5AA5A5
+        sw      a1, 0(a0)
+        lhu     a2, 2(a0)
+        lw      a3, 0(a0)
+        expect  a2, 0x5A5A
+        expect  a3, 0x5A5AA5A5
+
 # BRANCHES
         li      a0, 10
         li      a1, 0

@@ -5,7 +5,7 @@ program `tests/cases/cpu/smoke.S` on 64 KB and on 48 KB, and `cpu-fit` runs the 
 `2026-12-21-cpu-cpi.md`). The program checks its own results and ends in ECALL (fault 5) at `fail` on the first
 wrong one. It covers forwarding chains, every ALU operation, MUL, MULH, MULHSU and MULHU with the result used at
 once and one instruction later, division and remainder with a zero divisor and with the most negative number by
--1, byte and halfword loads and stores, every branch condition, calls, JALR with bit 0 set, an instruction
+-1, byte and halfword loads and stores, the last word of a 48 KB memory, every branch condition, calls, JALR with bit 0 set, an instruction
 patched in memory and run after FENCE.I, register-bus writes and reads with an acknowledge after 0 to 4 clocks,
 and the timer.
 
@@ -14,13 +14,13 @@ reset. Run 0 is reset while its first bus access waits, and `bus_request` must f
 ask the program for fault 1 to 6 in turn. Each must stop with that cause, `FAULT_PC` on the faulting
 instruction, which must not retire, and the next run must read the cause and address back after `cpu_rst`.
 
-At d1b1ba7 both sizes passed:
+Both sizes passed with the RTL of d1b1ba7:
 
 ```
-run 1: fault 1 at 00000408 after 282 instructions in 694 clocks
-run 2: fault 2 at 00000410 after 282 instructions in 688 clocks
+run 1: fault 1 at 00000438 after 295 instructions in 707 clocks
+run 2: fault 2 at 00000440 after 295 instructions in 701 clocks
 ...
-run 6: fault 6 at 00000430 after 282 instructions in 689 clocks
+run 6: fault 6 at 00000460 after 295 instructions in 702 clocks
 RESULT bus_accesses 66
 PASS tb_cpu_smoke smoke
 ```
@@ -36,7 +36,7 @@ Each fault was planted in a copy of the RTL and removed again.
 | Fault | Run | Outcome |
 |---|---|---|
 | remainder sign ignored in the divider | `cpu-program` | every run ends in ECALL at `fail`, no pass signature |
-| FENCE.I not redirecting fetch | `cpu-program` | run 1 ends in ECALL at `fail` after 251 instructions |
+| FENCE.I not redirecting fetch | `cpu-program` | run 1 ends in ECALL at `fail` after 251 instructions (program before the 48 KB word was added) |
 | forwarding from memory replaced by the register file | `cpu-fit` | fault 4 after 33 instructions, memory, trace and count differ |
 
 ## Weak spots
@@ -44,5 +44,5 @@ Each fault was planted in a copy of the RTL and removed again.
 - The memory is loaded once, so runs 2 to 6 start from the image that run 1 left. The FENCE.I check therefore
   bites in run 1 only, as the planted fault showed.
 - Nothing checks the timer beyond its being non-zero with a zero upper word.
-- The 48 KB run does not reach the addresses above 32 KB, and nothing accesses the first address past the
-  memory.
+- The program reaches the top bank of the 48 KB memory through one word at 0xBFFC, but nothing accesses the
+  first address past the memory.
