@@ -191,7 +191,7 @@ instruction and 5.12 ms at 60 MHz, against the specification's 324,000 clocks.
      - 216
 
 Out of context (``make cpu-ooc``, yosys ``synth_ecp5 -nowidelut``, nextpnr-ecp5 ``--out-of-context --freq 80
---placer static``) the 64 KB subsystem reached 91.02, 87.96 and 85.68 MHz on seeds 1 to 3 with 1,985 LUT4
+--placer static``) the 64 KB subsystem reached 91.02, 87.96, 85.68, 89.03, 88.91 and 89.47 MHz on seeds 1 to 6 with 1,985 LUT4
 (2,845 TRELLIS_COMB in nextpnr), 1,121 TRELLIS_FF, 32 DP16KD and 4 MULT18X18D. The worst paths start at a port of
 the memory and end at the register file's write data, the fetch address or the fetch-port enable. About 8.5 ns
 of each is the block RAM's clock-to-output and the routing to and from the 32 block RAMs. The 48 KB subsystem

@@ -22,7 +22,9 @@ Figures are yosys's LUT4 count and nextpnr's utilisation and final Fmax of `clk`
 | 11 | a7d184e | step 10 at 48 KB | 2,114 | 1,125 | 24 | 4 | 77.44 fail | 75.80 fail | 79.69 fail |
 
 Step 10 is build folder `build/cpu/ooc-65536-c59133417f8a` (nextpnr: TRELLIS_COMB 2,845, TRELLIS_FF 1,121,
-TRELLIS_RAMW 32, DP16KD 32, MULT18X18D 4).
+TRELLIS_RAMW 32, DP16KD 32, MULT18X18D 4). `make cpu-ooc` repeated at d1b1ba7, whose RTL differs only in
+comments, gave the same three figures (build folder `build/cpu/ooc-65536-ecc17e5f96af`), and
+`CPU_SEEDS="4 5 6"` on that netlist gave 89.03, 88.91 and 89.47 MHz.
 
 ## Block RAM
 
@@ -98,5 +100,5 @@ seed 3  clk-to-q 4.26  memory.storage.0.6.DOB0
   adds two LUTs to every path above (seed 2: 13.19 ns from the fetch port to the fetch address). A fix to try is
   to split the 48 KB into three explicit banks whose read registers are reset to zero when not addressed, so
   the multiplexer becomes one OR. 64 KB meets 80 MHz on all three seeds.
-- Seeds 4 and up and the other placers were not run. The whole-device placement will move the block RAMs and is
+- Seeds above 6 and the other placers were not run, and seeds 4 to 6 only at step 10. The whole-device placement will move the block RAMs and is
   not covered here.
