@@ -1,4 +1,4 @@
-# CPU subsystem: lint, smoke test, clocks per instruction on the fit and out-of-context timing.
+# Lint, smoke test, clocks per instruction on the fit and out-of-context timing of the CPU subsystem.
 CPU_BUILD := $(BUILD)/cpu
 CPU_RTL := rtl/cpu/cpu_memory.sv rtl/cpu/cpu_hazard.sv rtl/cpu/cpu_core.sv rtl/cpu/cpu_subsystem.sv
 CPU_TB := tb/cpu/tb_cpu_smoke.sv

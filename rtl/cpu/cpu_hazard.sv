@@ -1,6 +1,8 @@
 // Decode stall and fetch-port enable, kept as a block of its own.
+
 // The stall is formed from the fetch port's output, which arrives late in the clock. As its own block it is
-// mapped for depth alone, which takes the worst path from six LUTs to four.
+// mapped for depth alone, which takes the worst path from eight LUTs to four. The flow must also read the
+// sources with read_slang --keep-hierarchy, or the attribute is lost.
 (* keep_hierarchy *)
 module cpu_hazard (
   input  logic [31:0] instruction,

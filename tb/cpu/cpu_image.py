@@ -1,4 +1,3 @@
-"""Memory images for the CPU testbench, and the check of what the fit harness leaves in memory."""
 import argparse
 import json
 import pathlib

@@ -1,4 +1,4 @@
-// Smoke test of cpu_subsystem: the smoke program's faults and resets, or a fit update for clocks per instruction.
+// Smoke test of cpu_subsystem on the smoke program or on one fit update.
 `timescale 1ns / 1ps
 module tb_cpu_smoke;
 

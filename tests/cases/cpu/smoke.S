@@ -1,6 +1,6 @@
-# CPU smoke program. Register-bus words used with the testbench's slave:
+# REGISTER-BUS WORDS OF THE TESTBENCH'S SLAVE
 # 0 pass signature, 1 and 2 FAULT_CAUSE and FAULT_PC seen at start, 3 fault to raise (read),
-# 4 address of the faulting instruction, 5 and 6 scratch, 7 and 8 timer words.
+# 4 address of the faulting instruction, 5 and 6 scratch, 7 and 8 timer words
         .equ    BUS, 0x10000000
         .equ    LOCAL, 0x20000000
 
