@@ -20,7 +20,7 @@ Figures are yosys's LUT4 count and nextpnr's utilisation and final Fmax of `clk`
 | 9 | not committed | step 8 with `read_slang --keep-hierarchy`, so the block survives | 1,976 | 1,121 | 32 | 4 | 85.97 | 84.52 | 86.80 |
 | 10 | a7d184e | execute steered by opcode bits alone | 1,985 | 1,121 | 32 | 4 | 91.02 | 87.96 | 85.68 |
 | 11 | a7d184e | step 10 at 48 KB | 2,114 | 1,125 | 24 | 4 | 77.44 fail | 75.80 fail | 79.69 fail |
-| 12 | not committed | step 10 read without `--keep-hierarchy`, `keep` on the stall signals instead | | | 32 | 4 | 79.93 fail | 82.16 | 83.66 |
+| 12 | not committed | step 10 read without `--keep-hierarchy`, `keep` on the stall signals instead | 1,977 | 1,121 | 32 | 4 | 79.93 fail | 82.16 | 83.66 |
 
 Step 10 is build folder `build/cpu/ooc-65536-c59133417f8a` (nextpnr: TRELLIS_COMB 2,845, TRELLIS_FF 1,121,
 TRELLIS_RAMW 32, DP16KD 32, MULT18X18D 4). `make cpu-ooc` repeated at d1b1ba7, whose RTL differs only in
