@@ -1,6 +1,6 @@
-# CPU subsystem: lint, smoke test, clocks per instruction on the fit and out-of-context timing.
+# Lint, smoke test, clocks per instruction on the fit and out-of-context timing of the CPU subsystem.
 CPU_BUILD := $(BUILD)/cpu
-CPU_RTL := rtl/cpu/cpu_memory.sv rtl/cpu/cpu_core.sv rtl/cpu/cpu_subsystem.sv
+CPU_RTL := rtl/cpu/cpu_memory.sv rtl/cpu/cpu_hazard.sv rtl/cpu/cpu_core.sv rtl/cpu/cpu_subsystem.sv
 CPU_TB := tb/cpu/tb_cpu_smoke.sv
 cpu_hash = $(shell cat $(1) | sha1sum | cut -c1-12)
 CPU_SIM_HASH = $(call cpu_hash,$(CPU_RTL) $(CPU_TB) mk/cpu.mk)
@@ -52,10 +52,11 @@ cpu-program: $(CPU_BUILD)/harness.ld
 # FIT UPDATE
 # The harness memory with the case's inputs placed, run to its EBREAK, then its results, retired
 # addresses and cycles checked against the instruction-set simulator and the specification's limit.
-cpu-fit: $(CPU_BUILD)/harness.ld
-	$(MAKE) --no-print-directory -s fit-rv32
+# The fit is compiled here with the flags of fit.mk rather than through fit-rv32, which the fit tests run
+# at the same time in a parallel make.
+cpu-fit: $(CPU_BUILD)/harness.ld fit-lib
 	$(CPU_GCC) -march=rv32im $(FIT_CFLAGS) --specs=picolibc.specs -T $(CPU_BUILD)/harness.ld -I fw/fit \
-		-o $(CPU_BUILD)/harness.elf tests/fit/harness.c $(FIT_BUILD)/rv32/$(FIT_HASH)/libfit.a -lgcc
+		-o $(CPU_BUILD)/harness.elf tests/fit/harness.c fw/fit/fit.c -lgcc
 	$(PYTHON) tb/cpu/cpu_image.py make --elf $(CPU_BUILD)/harness.elf --case "$(CPU_FIT_CASE)" --out $(CPU_BUILD)/fit
 	mkdir -p $(CPU_BUILD)/sim-$(CPU_SIM_HASH)
 	test -x $(CPU_BUILD)/sim-$(CPU_SIM_HASH)/fit/Vtb_cpu_smoke || $(CPU_VERILATOR) \
@@ -74,12 +75,12 @@ CPU_SEEDS ?= 1 2 3
 CPU_MEMORY_BYTES ?= 65536
 CPU_OOC_FREQUENCY := 80
 CPU_OOC_FLAGS := --85k --package CABGA756 --speed 8 --out-of-context --freq $(CPU_OOC_FREQUENCY) --placer static
-CPU_OOC = $(CPU_BUILD)/ooc-$(CPU_MEMORY_BYTES)-$(call cpu_hash,$(CPU_RTL))
+CPU_OOC = $(CPU_BUILD)/ooc-$(CPU_MEMORY_BYTES)-$(call cpu_hash,$(CPU_RTL) mk/cpu.mk)
 
 cpu-ooc:
 	mkdir -p $(CPU_OOC)
 	test -f $(CPU_OOC)/cpu.json || yosys -l $(CPU_OOC)/synth.log -p "read_slang $(CPU_RTL) --top cpu_subsystem \
-		-G MEMORY_BYTES=$(CPU_MEMORY_BYTES); \
+		-G MEMORY_BYTES=$(CPU_MEMORY_BYTES) --keep-hierarchy; setattr -mod -set keep_hierarchy 1 cpu_hazard*; \
 		synth_ecp5 -nowidelut -top cpu_subsystem -json $(CPU_OOC)/cpu.json.tmp; stat -width" > /dev/null
 	test -f $(CPU_OOC)/cpu.json || mv $(CPU_OOC)/cpu.json.tmp $(CPU_OOC)/cpu.json
 	for seed in $(CPU_SEEDS); do \

@@ -1,6 +1,6 @@
-# CPU smoke program. Register-bus words used with the testbench's slave:
+# REGISTER-BUS WORDS OF THE TESTBENCH'S SLAVE
 # 0 pass signature, 1 and 2 FAULT_CAUSE and FAULT_PC seen at start, 3 fault to raise (read),
-# 4 address of the faulting instruction, 5 and 6 scratch, 7 and 8 timer words.
+# 4 address of the faulting instruction, 5 and 6 scratch, 7 and 8 timer words
         .equ    BUS, 0x10000000
         .equ    LOCAL, 0x20000000
 
@@ -139,6 +139,15 @@ _start:
         lw      a5, 4(a0)
         add     a6, a4, a5
         expect  a6, 0xABFE246A
+
+# LAST WORD OF A 48 KB MEMORY
+        li      a0, 0xBFFC
+        li      a1, 0x5A5AA5A5
+        sw      a1, 0(a0)
+        lhu     a2, 2(a0)
+        lw      a3, 0(a0)
+        expect  a2, 0x5A5A
+        expect  a3, 0x5A5AA5A5
 
 # BRANCHES
         li      a0, 10
