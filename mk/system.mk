@@ -10,11 +10,14 @@ SYSTEM_BUILD = $(BUILD)/system/$(SYSTEM_HASH)
 SYSTEM_RUNS ?= short--tb_smoke
 SYSTEM_TIMEOUT ?= 1500
 
-.PHONY: system-sim system-build
+.PHONY: system-sim system-build system-binary system-runs
 test: system-sim
 
+# The build folder is named after the firmware image too, so it is taken in a second make once the image exists.
 system-build: tb-vectors firmware
-	$(MAKE) --no-print-directory $(SYSTEM_BUILD)/tb_system
+	$(MAKE) --no-print-directory system-binary
+
+system-binary: $(SYSTEM_BUILD)/tb_system
 
 $(SYSTEM_BUILD)/tb_system:
 	mkdir -p $(SYSTEM_BUILD)/obj
@@ -31,6 +34,9 @@ $(SYSTEM_BUILD)/tb_system:
 
 # Every run's log ends in its pass and fail counts; a run that stops early, or gives no count, fails.
 system-sim: system-build
+	$(MAKE) --no-print-directory system-runs
+
+system-runs:
 	@status=0; for run in $(SYSTEM_RUNS); do \
 	  log=$(SYSTEM_BUILD)/$$run.log; \
 	  timeout $(SYSTEM_TIMEOUT) $(SYSTEM_BUILD)/tb_system +case=$${run%%--*} +vectors=$(TB_BUILD)/vectors/$${run##*--} \

@@ -36,6 +36,7 @@ rtl/top/clock_monitor.sv
 rtl/top/reset_generator.sv
 rtl/top/register_block.sv
 rtl/top/combiner_core.sv
+rtl/cpu/cpu_hazard.sv
 rtl/cpu/cpu_core.sv
 rtl/cpu/cpu_memory.sv
 rtl/cpu/cpu_subsystem.sv

@@ -655,6 +655,7 @@ module tb_system;
     bytes_t frame;
     while (stream_checked < 4 && $realtime < limit) begin
       wait_frame(1, STREAM_PORT, 20us, frame);
+      if (frame.size() != 0) stream_packets.push_back(udp_payload(frame));
       while (stream_packets.size() != 0) begin
         bytes_t packet = stream_packets.pop_front();
         int antenna, first_frame, frames, first_channel, index, mismatches;
@@ -712,16 +713,87 @@ module tb_system;
     note($sformatf("FIT_CYCLES %0d", value));
   endtask
 
+  // A page of the primary slot erased, programmed, read back and checked over UDP, against the flash model too
+  logic [31:0] primary_slot = 32'h80_0000;
+
+  task automatic flash_command(input byte unsigned command, input bytes_t body, input int count, output int status,
+                               output bytes_t reply);
+    // Erase and program reply when they start, so the next command is answered busy until they end.
+    realtime limit = $realtime + 20ms;
+    do begin
+      transact(command, count, body, status, reply);
+      if (status == 4) #50us;
+    end while (status == 4 && $realtime < limit);
+  endtask
+
+  task automatic case_flash();
+    bytes_t body, reply, page;
+    int status;
+    logic [31:0] crc;
+    bit same;
+
+    body = {};
+    put(body, primary_slot, 4);
+    flash_command(COMMAND_FLASH_ERASE, body, 0, status, reply);
+    check(status == 0, $sformatf("FLASH_ERASE of the primary slot's first block, status %0d", status));
+
+    page = {};
+    for (int i = 0; i < 256; i++) page.push_back(8'(i * 13 + 5));
+    body = {};
+    put(body, primary_slot + 32'h100, 4);
+    foreach (page[i]) body.push_back(page[i]);
+    flash_command(COMMAND_FLASH_WRITE, body, 256, status, reply);
+    check(status == 0, $sformatf("FLASH_WRITE of a page, status %0d", status));
+
+    body = {};
+    put(body, primary_slot + 32'h100, 4);
+    flash_command(COMMAND_FLASH_READ, body, 256, status, reply);
+    same = status == 0 && reply.size() >= 16 + 256;
+    for (int i = 0; i < 256 && same; i++) same &= reply[16 + i] == page[i];
+    check(same, $sformatf("FLASH_READ gives the page back, status %0d, %0d bytes", status, reply.size()));
+
+    same = 1;
+    for (int i = 0; i < 256; i++) same &= flash.read_byte(primary_slot + 32'h100 + i) == page[i];
+    check(same, "the flash model holds the page");
+
+    body = {};
+    put(body, primary_slot + 32'h100, 4);
+    put(body, 32'd256, 4);
+    flash_command(COMMAND_FLASH_CHECK, body, 0, status, reply);
+    crc = crc32(page);
+    check(status == 0 && reply.size() >= 16 && get(reply, 12, 4) == crc,
+          $sformatf("FLASH_CHECK gives the CRC-32 %08h of the page (status %0d)", crc, status));
+  endtask
+
+  // BOOT_PRIMARY is answered, and PROGRAMN is pulled only after the reply has left.
+  task automatic case_boot();
+    bytes_t body, reply;
+    int status;
+    realtime replied;
+    transact(COMMAND_BOOT_PRIMARY, 0, body, status, reply);
+    replied = $realtime;
+    check(status == 0, $sformatf("BOOT_PRIMARY answered, status %0d", status));
+    fork
+      wait (program_n === 1'b0);
+      #2ms;
+    join_any
+    check(program_n === 1'b0, "PROGRAMN pulled low after BOOT_PRIMARY");
+    note($sformatf("PROGRAMN low %.1f us after the reply", ($realtime - replied) / 1000.0));
+  endtask
+
   initial begin
     $timeformat(-6, 3, " us", 12);
     if (!$value$plusargs("case=%s", case_name)) case_name = "short";
     if (!$value$plusargs("vectors=%s", vector_dir)) $fatal(1, "+vectors=<dir> is missing");
+    void'($value$plusargs("primary_slot=%h", primary_slot));
     read_vectors();
 
     #300us;
     case_network();
     case_hold();
     case_tracking();
+    case_flash();
+    case_boot();
 
     check(!lockstep_mismatch && lockstep_retired > 0,
           $sformatf("%0d instructions retired in lock-step with the simulator", lockstep_retired));
