@@ -186,6 +186,7 @@ module tb_eth_mac;
   // Flop-like master: it drives 1 ps after a rising edge and samples at the falling edge, so the slave sees the
   // request still high at the edge on which the acknowledge is taken.
   int access_gap = 1;
+  int slowest_acknowledge = 0;
 
   task automatic bus_access(input bit write, input logic [17:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
@@ -199,6 +200,7 @@ module tb_eth_mac;
       clocks++;
     end while (bus_acknowledge !== 1'b1 && clocks < 2_000);
     read_data = bus_read_data;
+    if (clocks > slowest_acknowledge) slowest_acknowledge = clocks;
     if (clocks > ACK_LIMIT)
       line_fault($sformatf("%s of %05x acknowledged after %0d clocks", write ? "write" : "read", address, clocks));
     if (bus_acknowledge !== 1'b1) $fatal(1, "no acknowledge for %05x", address);
@@ -286,10 +288,13 @@ module tb_eth_mac;
     rx_pending.push_back(item);
   endtask
 
+  // The published pointer steps one code per clock, so a buffer's worth of frames can take about 4,100 cpu_clk
+  // cycles to reach the cpu side after the wire goes idle.
+  localparam int RX_SETTLE = 4_200;
+
   task automatic rx_wait_idle;
     do @(posedge eth_rx_clk); while (rx_busy || rx_pending.size() != 0);
-    // Lets the last frame reach the cpu side
-    wait_cpu(80);
+    wait_cpu(RX_SETTLE);
   endtask
 
   // RECEIVE SCOREBOARD
@@ -342,17 +347,20 @@ module tb_eth_mac;
     if (!matched) check(1'b0, $sformatf("unexpected frame %0x of %0d bytes", tag_of(frame), frame.size()));
   endtask
 
-  // Receives until the wire is idle, every expected frame has come and RX_STATUS stays clear for a while.
+  // Receives until the wire is idle and RX_STATUS has stayed clear for RX_SETTLE cycles.
   task automatic rx_drain;
     bit got;
     bytes_t frame;
-    int quiet = 0;
-    while (quiet < 20 || rx_busy || rx_pending.size() != 0) begin
+    longint quiet_since = longint'($time);
+    while (rx_busy || rx_pending.size() != 0 || longint'($time) - quiet_since < RX_SETTLE * 2 * CPU_HALF) begin
       host_receive(got, frame);
       if (got) begin
         rx_match(frame);
-        quiet = 0;
-      end else quiet++;
+        quiet_since = longint'($time);
+      end else begin
+        if (rx_busy || rx_pending.size() != 0) quiet_since = longint'($time);
+        wait_cpu(40);
+      end
     end
     while (rx_expected.size() != 0) begin
       bytes_t expected = rx_expected.pop_front();
@@ -544,8 +552,11 @@ module tb_eth_mac;
     int seed;
     if ($value$plusargs("rx_half=%d", rx_half)) ;
     if ($value$plusargs("mdio_delay=%d", phy.output_delay)) ;
-    $display("tb_eth_mac: eth_rx_clk half period %0d ps, PHY MDIO delay %0d ps", rx_half, phy.output_delay);
+    if ($value$plusargs("access_gap=%d", access_gap)) ;
+    $display("tb_eth_mac: eth_rx_clk half period %0d ps, PHY MDIO delay %0d ps, %0d idle clocks between accesses",
+             rx_half, phy.output_delay, access_gap);
     run_cases();
+    $display("tb_eth_mac: slowest acknowledge %0d clocks", slowest_acknowledge);
     $display("tb_eth_mac: %0d checks, %0d errors", checks, errors);
     if (errors == 0) $display("PASS tb_eth_mac");
     else $display("FAIL tb_eth_mac");

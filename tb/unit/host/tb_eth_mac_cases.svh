@@ -239,13 +239,17 @@ task automatic case_tx_long;
 endtask
 
 // TX_STATUS near full, with eth_tx_clk stopped so nothing drains. Every frame written on room must leave intact.
+// The read right after the commit may be more cautious than the settled one, never less.
 task automatic case_tx_room;
   bytes_t first, second, third;
-  logic [31:0] status;
+  logic [31:0] status, settled;
   int boundary = -1;
   begin_case("tx_room");
   for (int length = 1036; length <= 1072; length++) begin
+    // The freed space reaches the cpu side one pointer code per clock, up to 380 words after a frame, so the
+    // clock is stopped only once that has settled.
     tx_wait_idle();
+    repeat (1_000) @(posedge eth_tx_clk);
     tx_clock_run = 1'b0;
     wait_cpu(4);
 
@@ -257,6 +261,11 @@ task automatic case_tx_room;
     tx_write(second);
     write_register(TX_COMMIT, 32'(length));
     read_register(TX_STATUS, status);
+    wait_cpu(2_000);
+    read_register(TX_STATUS, settled);
+    check(!status[0] || settled[0], $sformatf("room shown at the commit of %0d bytes and not after", 1514 + length));
+    if (!status[0] && settled[0]) $display("tx_room: room shown late with %0d bytes queued", 1514 + length);
+    status = settled;
     if (length <= 1040) check(status[0], $sformatf("no room with %0d bytes queued", 1514 + length));
     if (length >= 1069) check(!status[0], $sformatf("room shown with %0d bytes queued", 1514 + length));
     if (status[0] && boundary >= 0)
