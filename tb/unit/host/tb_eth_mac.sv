@@ -6,6 +6,7 @@ class RxItem;
   bytes_t data;                 // destination to FCS
   int     tag;
   int     error_at = -1;        // byte of the frame sent with RX_ER, -1 none
+  bit     false_carrier;        // 16 cycles of RX_ER without RX_DV instead of a frame
   int     gap = 12;             // idle cycles after the frame
 endclass
 
@@ -257,9 +258,21 @@ module tb_eth_mac;
       end
       rx_busy = 1'b1;
       item = rx_pending.pop_front();
+      if (item.false_carrier) begin
+        for (int i = 0; i < 16; i++) begin
+          if (i > 0) begin
+            @(posedge eth_rx_clk);
+            #1;
+          end
+          rx_rise = {1'b0, 4'hE};
+          rx_fall = {1'b1, 4'h0};
+        end
+        item.data = {};
+      end
       line = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
       foreach (item.data[i]) line.push_back(item.data[i]);
       rx_tag = item.tag;
+      if (item.false_carrier) line = {};
       foreach (line[i]) begin
         if (i > 0) begin
           @(posedge eth_rx_clk);
@@ -285,6 +298,13 @@ module tb_eth_mac;
     item.tag = tag_of(data);
     item.error_at = error_at;
     item.gap = gap;
+    rx_pending.push_back(item);
+  endtask
+
+  task automatic rx_send_false_carrier;
+    RxItem item = new;
+    item.false_carrier = 1'b1;
+    item.tag = -1;
     rx_pending.push_back(item);
   endtask
 

@@ -38,6 +38,21 @@ task automatic case_reset_state;
   check(value[15:0] == STATION[47:32], $sformatf("MAC_HIGH read back %08x", value));
   read_register(MAC_LOW, value);
   check(value == STATION[31:0], $sformatf("MAC_LOW read back %08x", value));
+
+  // Unused addresses of the block are acknowledged and change nothing
+  for (logic [17:0] address = 18'h029; address <= 18'h02F; address++) begin
+    read_register(address, value);
+    write_register(address, 32'h0);
+  end
+  read_register(RX_WINDOW + 18'h5FF, value);
+  wait_cpu(100);
+  check(phy.log.size() == 0 && !phy.frame_active, "MDIO transaction after writes to unused addresses");
+  read_register(MAC_HIGH, value);
+  check(value[15:0] == STATION[47:32], $sformatf("MAC_HIGH %08x after writes to unused addresses", value));
+  read_register(MAC_LOW, value);
+  check(value == STATION[31:0], $sformatf("MAC_LOW %08x after writes to unused addresses", value));
+  read_register(MDIO_POLL, value);
+  check(value[8:0] == {4'b0, PHY_ADDRESS}, $sformatf("MDIO_POLL %08x after writes to unused addresses", value));
   end_case();
 endtask
 
@@ -117,6 +132,22 @@ task automatic case_rx_errors;
     rx_drain();
     counts_check(0, 0, 0, 1);
   end
+
+  // Counter wrap, with runts as close together as the line allows
+  for (int i = 0; i < 300; i++) rx_send(make_frame(STATION, 63, next_tag++));
+  good = make_frame(STATION, 64, next_tag++);
+  rx_send(good);
+  rx_expect(good);
+  rx_drain();
+  counts_check(0, 0, 0, 300);
+
+  // False carrier between frames
+  rx_send_false_carrier();
+  good = make_frame(STATION, 64, next_tag++);
+  rx_send(good);
+  rx_expect(good);
+  rx_drain();
+  counts_mark();
 
   // Bad FCS, own address and broadcast
   for (int i = 0; i < 2; i++) begin
