@@ -97,9 +97,11 @@ Cases
        23:16. The queued frame and a commit made during the reset are never sent. ``TX_STATUS`` is read from
        the first ``cpu_clk`` cycle after the release until it shows room, then the next frame is sent whole
    * - ``cpu_rst``
-     - two frames waiting and two published for transmit, the reset while the first is on the wire.
-       ``MAC_HIGH``, ``MAC_LOW`` and ``MDIO_POLL`` are kept (read from the first clock), ``RX_STATUS`` stays 0
-       for 100 reads, both transmit frames leave whole, and a later frame each way gets through
+     - two 1,518-byte frames waiting and two published for transmit, the reset while the first is on the wire.
+       ``MAC_HIGH``, ``MAC_LOW`` and ``MDIO_POLL`` are kept (read from the first clock) and ``RX_STATUS`` reads
+       0 ten times. The waiting frames never appear, but a frame that starts during the reset and ends about
+       120 clocks after it and a 64-byte frame straight after it are taken. Both transmit frames leave whole,
+       and a later frame each way gets through
    * - ``mdio``
      - a write, reads of three registers and of an absent PHY (0xFFFF), a write to an absent PHY ignored,
        busy seen in the read right after the command, MDC period at least 24 ``cpu_clk`` cycles with high and
@@ -131,9 +133,9 @@ The documents leave some outcomes open. The testbench takes these readings of th
 Results
 -------
 
-``make mac-test`` was run on ``rtl/host/eth_mac.sv`` at 4258892 with its ``mdio_master.sv`` and the shared
-``gray_pointer.sv``, ``gray_receiver.sv`` and ``reset_generator.sv``. Build and both runs take about 1 min 50 s
-on this machine, most of it the Verilator build (1 min 21 s in the last run).
+``make mac-test`` was run on ``rtl/host/eth_mac.sv`` at e97794c with its ``mdio_master.sv`` and the shared
+``gray_pointer.sv``, ``gray_receiver.sv`` and ``reset_generator.sv``. Build and both runs take 1 min 20 s to
+1 min 55 s on this machine, most of it the Verilator build.
 
 .. list-table::
    :header-rows: 1
@@ -143,20 +145,19 @@ on this machine, most of it the Verilator build (1 min 21 s in the last run).
      - Errors
      - Figures seen
    * - 1 (PHY 500 ppm fast, MDIO 10 ns, one idle clock)
-     - 4,876
+     - 4,781
      - 0
      - acknowledge in 3 clocks at most, 20 of 30 frames taken in ``rx_full``, 44 of 60 in ``rx_stream``, room
        last shown with 2,566 bytes queued, MDC 400 ns, BMSR read every 1,032,377 cycles
    * - 2 (PHY 500 ppm slow, MDIO 290 ns, request held)
-     - 5,058
+     - 4,964
      - 0
      - as run 1, 47 of 60 frames taken in ``rx_stream``
 
 The room boundary matches a 4-byte length word and word-aligned frames: 380 words for the third frame are left
 when 2,566 bytes are queued, and 379 at 2,567.
 
-Faults planted in copies of the MAC were each caught by run 1 of the testbench as it stood at f032dd2, before
-the unused-address, wrap and false-carrier steps were added:
+Faults planted in copies of the MAC at e97794c were each caught by run 1:
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +168,9 @@ the unused-address, wrap and false-carrier steps were added:
      - FAIL, 156 errors in ``tx_short``, ``tx_long``, ``tx_room``, ``eth_tx_rst`` and ``cpu_rst``
    * - ``TX_STATUS`` shows room one word early
      - FAIL, 4 errors in ``tx_room`` (the third frame of 1,514 bytes never left)
+
+The earlier MAC at 4258892 fails the ``cpu_rst`` case. The two frames that end after the release are lost
+(``frame 1262 missing, frame 1265 came instead``), which e97794c corrects. Every other case of run 1 passes on 4258892.
 
 While the testbench was brought up, it reported missing receive frames and no room in ``tx_room`` on the
 unchanged MAC. Both came from the testbench waiting less than the one-code-per-clock pointers need, and the

@@ -436,7 +436,7 @@ task automatic case_eth_tx_reset;
 endtask
 
 task automatic case_cpu_reset;
-  bytes_t sent [3], queued [2], later;
+  bytes_t sent [3], queued [2], across, soon, later;
   logic [31:0] value;
   begin_case("cpu_rst");
   tx_wait_idle();
@@ -450,8 +450,8 @@ task automatic case_cpu_reset;
   host_transmit(sent[0]);
   host_transmit(sent[1]);
 
-  queued[0] = make_frame(STATION, 200, next_tag++);
-  queued[1] = make_frame(STATION, 400, next_tag++);
+  queued[0] = make_frame(STATION, 1518, next_tag++);
+  queued[1] = make_frame(STATION, 1518, next_tag++);
   rx_send(queued[0]);
   rx_send(queued[1]);
   rx_wait_idle();
@@ -463,6 +463,14 @@ task automatic case_cpu_reset;
   #5_557;
   cpu_rst = 1'b1;
   bus_request = 1'b0;
+
+  // A frame that starts during the reset and ends about 120 clocks after it, and one straight after, both kept
+  across = make_frame(STATION, 300, next_tag++);
+  soon = make_frame(BROADCAST, 64, next_tag++);
+  rx_send(across);
+  rx_send(soon);
+  rx_expect(across);
+  rx_expect(soon);
   repeat (30) @(posedge cpu_clk);
   #1 cpu_rst = 1'b0;
 
@@ -473,7 +481,7 @@ task automatic case_cpu_reset;
   check(value == STATION[31:0], $sformatf("MAC_LOW %08x after cpu_rst", value));
   read_register(MDIO_POLL, value);
   check(value[8:0] == {4'b0, PHY_ADDRESS}, $sformatf("MDIO_POLL %08x after cpu_rst", value));
-  for (int i = 0; i < 100; i++) begin
+  for (int i = 0; i < 10; i++) begin
     read_register(RX_STATUS, value);
     check(value == 32'h0, $sformatf("RX_STATUS %08x after cpu_rst, a discarded frame is shown", value));
   end
