@@ -91,11 +91,13 @@ Cases
    * - ``eth_rx_rst``
      - two frames queued, the reset asserted in mid-frame, ``RX_STATUS`` and the window zero during it, a frame
        sent during it and one whose preamble starts before the release never taken, ``RX_RELEASE`` in the
-       first ``cpu_clk`` cycle after the release, then two frames taken whole
+       first ``cpu_clk`` cycle after the release, then two frames taken whole. A 1,514-byte frame sent
+       meanwhile leaves whole
    * - ``eth_tx_rst``
      - the reset in mid-frame cuts the frame on the wire (bytes before the cut as written), counted once in
        23:16. The queued frame and a commit made during the reset are never sent. ``TX_STATUS`` is read from
-       the first ``cpu_clk`` cycle after the release until it shows room, then the next frame is sent whole
+       the first ``cpu_clk`` cycle after the release until it shows room, then the next frame is sent whole.
+       A frame received during the reset is taken
    * - ``cpu_rst``
      - two 1,518-byte frames waiting and two published for transmit, the reset while the first is on the wire.
        ``MAC_HIGH``, ``MAC_LOW`` and ``MDIO_POLL`` are kept (read from the first clock) and ``RX_STATUS`` reads
@@ -145,12 +147,12 @@ Results
      - Errors
      - Figures seen
    * - 1 (PHY 500 ppm fast, MDIO 10 ns, one idle clock)
-     - 4,781
+     - 4,884
      - 0
      - acknowledge in 3 clocks at most, 20 of 30 frames taken in ``rx_full``, 44 of 60 in ``rx_stream``, room
        last shown with 2,566 bytes queued, MDC 400 ns, BMSR read every 1,032,377 cycles
    * - 2 (PHY 500 ppm slow, MDIO 290 ns, request held)
-     - 4,964
+     - 5,069
      - 0
      - as run 1, 47 of 60 frames taken in ``rx_stream``
 

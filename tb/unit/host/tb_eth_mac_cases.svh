@@ -321,7 +321,7 @@ endtask
 
 // RESETS
 task automatic case_eth_rx_reset;
-  bytes_t queued [2], cut, during, across, after [2];
+  bytes_t queued [2], cut, during, across, after [2], outgoing;
   logic [31:0] value;
   begin_case("eth_rx_rst");
   queued[0] = make_frame(STATION, 300, next_tag++);
@@ -331,6 +331,10 @@ task automatic case_eth_rx_reset;
   rx_wait_idle();
   read_register(RX_STATUS, value);
   check(value == {5'b0, 11'd296, 15'b0, 1'b1}, $sformatf("RX_STATUS %08x before the reset", value));
+
+  // Transmit carries on through the receive reset
+  outgoing = random_bytes(1514, next_tag++);
+  host_transmit(outgoing);
 
   // Asserted in mid-frame, off both clock edges
   cut = make_frame(STATION, 1000, next_tag++);
@@ -374,12 +378,14 @@ task automatic case_eth_rx_reset;
   rx_expect(after[0]);
   rx_expect(after[1]);
   rx_drain();
+  tx_expect(outgoing);
   counts_mark();
   end_case();
 endtask
 
 task automatic case_eth_tx_reset;
   bytes_t on_wire, queued, refused, next;
+  bytes_t incoming;
   bytes_t frame;
   TxCapture capture;
   logic [31:0] value;
@@ -395,6 +401,11 @@ task automatic case_eth_tx_reset;
   do @(posedge eth_tx_clk); while (!tx_active || tx_current.data.size() < 400);
   #2_345;
   eth_tx_rst = 1'b1;
+
+  // Receive carries on through the transmit reset
+  incoming = make_frame(STATION, 64, next_tag++);
+  rx_send(incoming);
+  rx_expect(incoming);
 
   wait_cpu(12);
   read_register(TX_STATUS, value);
@@ -431,6 +442,7 @@ task automatic case_eth_tx_reset;
   tx_wait_idle();
   wait_cpu(2_000);
   check(tx_captured.size() == 0 && !tx_active, "a frame queued or refused during eth_tx_rst was sent");
+  rx_drain();
   counts_check(0, 0, 1, 0);
   end_case();
 endtask
