@@ -60,8 +60,8 @@ Cases
    * - ``reset_state``
      - reset values read in the first clock after ``cpu_rst``, ``TX_STATUS`` 1, polling enabled from
        configuration, ``MAC_HIGH``, ``MAC_LOW`` and ``MDIO_POLL`` read back, reads and writes of the unused
-       0x029 to 0x02F and of the last receive window word acknowledged and changing no register and starting
-       no MDIO frame
+       0x029 to 0x02F and of the last receive window word acknowledged, changing no register and starting
+       no MDIO frame other than a BMSR poll
    * - ``rx_good``
      - frames of 64 and 1,518 bytes (FCS included) to the station and to broadcast, then 24 of random length from
        64 to 1,518 with random gaps, each read intact with its length in ``RX_STATUS``, no count
@@ -150,9 +150,9 @@ Results
      - 4,884
      - 0
      - acknowledge in 3 clocks at most, 20 of 30 frames taken in ``rx_full``, 44 of 60 in ``rx_stream``, room
-       last shown with 2,566 bytes queued, MDC 400 ns, BMSR read every 1,032,377 cycles
+       last shown with 2,566 bytes queued, MDC 400 ns, BMSR read every 1,032,313 cycles
    * - 2 (PHY 500 ppm slow, MDIO 290 ns, request held)
-     - 5,069
+     - 5,068
      - 0
      - as run 1, 47 of 60 frames taken in ``rx_stream``
 
@@ -167,7 +167,8 @@ Faults planted in copies of the MAC at e97794c were each caught by run 1:
    * - Fault
      - Result
    * - transmit FCS not inverted
-     - FAIL, 156 errors in ``tx_short``, ``tx_long``, ``tx_room``, ``eth_tx_rst`` and ``cpu_rst``
+     - FAIL, 157 errors in ``tx_short``, ``tx_long``, ``tx_room``, ``eth_rx_rst``, ``eth_tx_rst`` and
+       ``cpu_rst``
    * - ``TX_STATUS`` shows room one word early
      - FAIL, 4 errors in ``tx_room`` (the third frame of 1,514 bytes never left)
 

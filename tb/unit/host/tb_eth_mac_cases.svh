@@ -1,6 +1,7 @@
 // RESET AND REGISTERS
 task automatic case_reset_state;
   logic [31:0] value;
+  int transactions;
   bytes_t reference = {8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
   begin_case("reset_state");
   check(crc32(reference) == 32'hCBF4_3926, "CRC-32 of the testbench fails its reference value");
@@ -39,14 +40,16 @@ task automatic case_reset_state;
   read_register(MAC_LOW, value);
   check(value == STATION[31:0], $sformatf("MAC_LOW read back %08x", value));
 
-  // Unused addresses of the block are acknowledged and change nothing
+  // Unused addresses of the block are acknowledged and change nothing. A BMSR poll may run meanwhile.
+  transactions = phy.log.size();
   for (logic [17:0] address = 18'h029; address <= 18'h02F; address++) begin
     read_register(address, value);
     write_register(address, 32'h0);
   end
   read_register(RX_WINDOW + 18'h5FF, value);
-  wait_cpu(100);
-  check(phy.log.size() == 0 && !phy.frame_active, "MDIO transaction after writes to unused addresses");
+  wait_cpu(2_000);
+  for (int i = transactions; i < phy.log.size(); i++)
+    check(!phy.log[i].write && phy.log[i].register == 5'd1, "MDIO frame after writes to unused addresses");
   read_register(MAC_HIGH, value);
   check(value[15:0] == STATION[47:32], $sformatf("MAC_HIGH %08x after writes to unused addresses", value));
   read_register(MAC_LOW, value);
