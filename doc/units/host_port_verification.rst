@@ -182,8 +182,9 @@ waits above were set from them.
 Open points
 -----------
 
-- The runs are two-state (Verilator). Unknown values are looked for only in read data and the transmit enable,
-  and there is no Icarus run of the MAC here.
+- The runs are two-state (Verilator). Unknown values are looked for only in read data and the transmit enable.
+  Icarus 13 cannot build this testbench, because it has no queues inside classes or arrays of queues, so there
+  is no four-state run of the MAC here.
 - Line coverage of the MAC was not measured.
 - Not tested: ``TX_COMMIT`` lengths outside 14 to 1,514, a preamble shorter than seven bytes, errored frames
   addressed to other stations, an ``MDIO_COMMAND`` write while busy, wrap of the other three counters and the

@@ -270,7 +270,7 @@ module tb_eth_mac;
         item.data = {};
       end
       line = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
-      foreach (item.data[i]) line.push_back(item.data[i]);
+      for (int i = 0; i < item.data.size(); i++) line.push_back(item.data[i]);
       rx_tag = item.tag;
       if (item.false_carrier) line = {};
       foreach (line[i]) begin

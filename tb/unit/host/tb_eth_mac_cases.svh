@@ -537,7 +537,7 @@ task automatic mdio_command(input bit write, input logic [4:0] address, input lo
 endtask
 
 function automatic MdioTransaction mdio_last;
-  return phy.log.size() == 0 ? null : phy.log[$];
+  return phy.log.size() == 0 ? null : phy.log[phy.log.size() - 1];
 endfunction
 
 task automatic case_mdio;
@@ -600,6 +600,7 @@ task automatic case_mdio_poll;
   localparam longint INTERVAL = 64'd1 << 20;
   MdioTransaction poll, previous;
   logic [31:0] value;
+  int count;
   longint gap;
   begin_case("mdio_poll");
 
@@ -622,9 +623,10 @@ task automatic case_mdio_poll;
   write_register(MDIO_COMMAND, {5'b0, 1'b0, PHY_ADDRESS, 5'd2, 16'h0});
   mdio_wait(value);
   check(value[15:0] == phy.registers[2], $sformatf("command beside a poll read %04x", value[15:0]));
-  check(phy.log.size() >= 2 && phy.log[$].register == 5'd2 && phy.log[$ - 1].register == 5'd1,
+  count = phy.log.size();
+  check(count >= 2 && phy.log[count - 1].register == 5'd2 && phy.log[count - 2].register == 5'd1,
         "command and poll out of order on MDIO");
-  poll = phy.log[$ - 1];
+  poll = phy.log[count - 2];
   if (previous != null) begin
     gap = (poll.start_time - previous.start_time) / (2 * CPU_HALF);
     $display("mdio_poll: BMSR read every %0d cpu_clk cycles", gap);
