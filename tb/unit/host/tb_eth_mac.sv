@@ -336,7 +336,7 @@ module tb_eth_mac;
     read_register(RX_STATUS, status);
     got = status[0];
     if (!got) begin
-      check(status == 0, $sformatf("RX_STATUS %08x with no frame waiting", status));
+      check((status & ~32'h2) == 0, $sformatf("RX_STATUS %08x with no frame waiting", status));
       return;
     end
     length = int'(status[26:16]);

@@ -19,7 +19,10 @@ task automatic case_reset_state;
   read_register(MAC_LOW, value);
   check(value == 32'h0, $sformatf("MAC_LOW after reset %08x", value));
   read_register(RX_STATUS, value);
-  check(value == 32'h0, $sformatf("RX_STATUS after reset %08x", value));
+  check(value == 32'h2, $sformatf("RX_STATUS after reset %08x, the reset reported in bit 1", value));
+  write_register(RX_RELEASE, 32'h0);
+  read_register(RX_STATUS, value);
+  check(value == 32'h0, $sformatf("RX_STATUS %08x after a release with nothing waiting", value));
   wait_cpu(20);
   read_register(TX_STATUS, value);
   check(value == 32'h1, $sformatf("TX_STATUS after reset %08x", value));
@@ -368,11 +371,15 @@ task automatic case_eth_rx_reset;
   write_register(RX_RELEASE, 32'h0);
   for (int i = 0; i < 40; i++) begin
     read_register(RX_STATUS, value);
-    check(value == 32'h0, $sformatf("RX_STATUS %08x after eth_rx_rst, nothing taken yet", value));
+    check((value & ~32'h2) == 32'h0, $sformatf("RX_STATUS %08x after eth_rx_rst, nothing taken yet", value));
   end
   rx_wait_idle();
   read_register(RX_STATUS, value);
-  check(value == 32'h0, $sformatf("RX_STATUS %08x, a frame cut by the release was taken", value));
+  check((value & ~32'h2) == 32'h0, $sformatf("RX_STATUS %08x, a frame cut by the release was taken", value));
+  check(value[1], "RX_STATUS bit 1 reports the receive reset until a release after it");
+  write_register(RX_RELEASE, 32'h0);
+  read_register(RX_STATUS, value);
+  check(value == 32'h0, $sformatf("RX_STATUS %08x after a release that follows the reset", value));
 
   after[0] = make_frame(BROADCAST, 64, next_tag++);
   after[1] = make_frame(STATION, 1518, next_tag++);
@@ -498,7 +505,7 @@ task automatic case_cpu_reset;
   check(value[8:0] == {4'b0, PHY_ADDRESS}, $sformatf("MDIO_POLL %08x after cpu_rst", value));
   for (int i = 0; i < 10; i++) begin
     read_register(RX_STATUS, value);
-    check(value == 32'h0, $sformatf("RX_STATUS %08x after cpu_rst, a discarded frame is shown", value));
+    check((value & ~32'h2) == 32'h0, $sformatf("RX_STATUS %08x after cpu_rst, a discarded frame is shown", value));
   end
 
   tx_expect(sent[0]);
