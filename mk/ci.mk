@@ -18,7 +18,7 @@ lint:
 JOBS ?= 4
 
 ci:
-	$(MAKE) lint
+	$(MAKE) lint cpu-lint mac-lint
 	$(MAKE) -j$(JOBS) -k test synth mutation-ci
 	$(MAKE) pack
 

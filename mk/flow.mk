@@ -4,7 +4,8 @@ LPF := constraints/combiner_top.lpf
 DEVICE_FLAGS := --85k --package CABGA756 --speed 8
 SEED ?= 1
 SEEDS ?= 1 2 3 4
-FLOW_HASH = $(shell scripts/content_hash.sh rtl/combiner.f $(DESIGN_FILES) $(LPF) mk/flow.mk)
+FW_HEX ?= $(BUILD)/fw/firmware.hex
+FLOW_HASH = $(shell scripts/content_hash.sh rtl/combiner.f $(DESIGN_FILES) $(LPF) mk/flow.mk $(FW_HEX))
 SYN_DIR = $(BUILD)/syn/$(FLOW_HASH)
 
 # Clock periods in ns, for the crossing check
@@ -12,21 +13,34 @@ CLOCK_PERIODS := --period dp_clk=8.333 --period out_clk=6.667 --period out_clk_9
 	--period eth_tx_clk=8.0 --period eth_tx_clk_90=8.0 --period eth_rx_clk=8.0 --period 'eth_rxc$$TRELLIS_IO_IN=8.0' \
 	$(foreach link,0 1 2 3 4 5,--period link_clk[$(link)]=6.667 --period link_clock_$(link)=6.667)
 
-.PHONY: synth pack pnr pnr-seeds timing
+.PHONY: synth synth-netlist pack pack-netlist pnr pnr-seed pnr-seeds pnr-seeds-run timing
 
-synth: $(SYN_DIR)/combiner_top.json
+# The image path is a string parameter, which a yosys script passes on with its quotes where -p does not. The CPU's
+# stall block keeps its own hierarchy through synthesis, which its out-of-context timing relies on.
+SYNTH_READ = read_slang $(shell yosys-config --datdir)/ecp5/cells_bb.v -f rtl/combiner.f --top combiner_top -G FIRMWARE="$(abspath $(FW_HEX))" --keep-hierarchy
+
+# The CPU memory's initial contents are the firmware image, so the netlist is named after it too and is made in
+# a second make once the image exists.
+synth: firmware
+	$(MAKE) --no-print-directory synth-netlist
+
+synth-netlist: $(SYN_DIR)/combiner_top.json
 
 $(SYN_DIR)/combiner_top.json: rtl/combiner.f $(DESIGN_FILES)
 	mkdir -p $(SYN_DIR)
 	{ cat COMMIT 2> /dev/null || git rev-parse HEAD; git status --porcelain -- rtl constraints mk/flow.mk 2> /dev/null || true; } \
 		> $(SYN_DIR)/source.txt
-	yosys -l $(SYN_DIR)/synth.log -p "read_slang $(shell yosys-config --datdir)/ecp5/cells_bb.v \
-		-f rtl/combiner.f --top combiner_top; \
-		synth_ecp5 -nowidelut -top combiner_top -json $@.tmp; stat -width" > /dev/null
+	test -f $(FW_HEX)
+	printf '%s\n' '$(SYNTH_READ)' 'setattr -mod -set keep_hierarchy 1 cpu_hazard*' \
+		'synth_ecp5 -nowidelut -top combiner_top -json $@.tmp' 'stat -width' > $(SYN_DIR)/synth.ys
+	yosys -l $(SYN_DIR)/synth.log -s $(SYN_DIR)/synth.ys > /dev/null
 	mv $@.tmp $@
 
 # Packing only, which checks every pin, I/O standard and primitive against the device
-pack: $(SYN_DIR)/combiner_top.json $(LPF)
+pack: synth
+	$(MAKE) --no-print-directory pack-netlist
+
+pack-netlist: $(SYN_DIR)/combiner_top.json $(LPF)
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --pack-only --log $(SYN_DIR)/pack.log
 	grep -q "Program finished normally" $(SYN_DIR)/pack.log
 
@@ -35,7 +49,10 @@ pack: $(SYN_DIR)/combiner_top.json $(LPF)
 # iteration and the arcs left to route, not where they are.
 PNR_TIME_LIMIT ?= 150m
 
-pnr: $(SYN_DIR)/seed$(SEED)/combiner_top.bit
+pnr: synth
+	$(MAKE) --no-print-directory pnr-seed
+
+pnr-seed: $(SYN_DIR)/seed$(SEED)/combiner_top.bit
 
 $(SYN_DIR)/seed%/combiner_top.bit: $(SYN_DIR)/combiner_top.json $(LPF)
 	mkdir -p $(dir $@)
@@ -51,7 +68,10 @@ $(SYN_DIR)/seed%/combiner_top.bit: $(SYN_DIR)/combiner_top.json $(LPF)
 	ecppack --compress --bootaddr 0 $(dir $@)combiner_top.config $@
 
 # Every seed is reported, one that failed or timed out too.
-pnr-seeds:
+pnr-seeds: synth
+	$(MAKE) --no-print-directory pnr-seeds-run
+
+pnr-seeds-run:
 	$(MAKE) -k -j4 $(foreach seed,$(SEEDS),$(SYN_DIR)/seed$(seed)/combiner_top.bit) || true
 	python3 scripts/run_summary.py --limit $(PNR_TIME_LIMIT) $(foreach seed,$(SEEDS),$(SYN_DIR)/seed$(seed))
 

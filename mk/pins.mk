@@ -41,8 +41,9 @@ pins-check:
 # combiner_top is synthesized and placed around the stand-in core, which is never listed in rtl/combiner.f.
 YOSYS_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SHELL_FILES := rtl/common/fsc_pkg.sv rtl/top/reset_generator.sv rtl/top/clock_monitor.sv rtl/top/gray_pointer.sv \
-	rtl/top/gray_receiver.sv rtl/top/register_block.sv rtl/top/host_bridge.sv rtl/top/combiner_top.sv \
-	rtl/top/combiner_core_stub.sv
+	rtl/top/gray_receiver.sv rtl/top/register_block.sv rtl/cpu/cpu_hazard.sv rtl/cpu/cpu_core.sv \
+	rtl/cpu/cpu_memory.sv rtl/cpu/cpu_subsystem.sv rtl/host/mdio_master.sv rtl/host/eth_mac.sv \
+	rtl/host/flash_controller.sv rtl/top/combiner_top.sv rtl/top/combiner_core_stub.sv
 SHELL_HASH := $(shell scripts/content_hash.sh $(SHELL_FILES) constraints/combiner_top.lpf mk/pins.mk)
 SHELL_DIR := $(BUILD)/top/shell-$(SHELL_HASH)
 
@@ -78,23 +79,6 @@ shell-check: pins-check shell-pnr
 	set -o pipefail; $(PYTHON) scripts/crossing_check.py --report $(SHELL_DIR)/report.json $(SHELL_PERIODS) \
 		--out $(SHELL_DIR)/crossings.txt | tail -25
 
-# SHELL SIMULATION
-# The smoke test runs the shell on the behavioural models of the ECP5 primitives.
+# Behavioural models of the ECP5 primitives, for the simulations of combiner_top
 SIM_MODELS := tb/sim_models/EHXPLLL.sv tb/sim_models/IDDRX1F.sv tb/sim_models/ODDRX1F.sv tb/sim_models/DELAYF.sv tb/sim_models/DELAYG.sv \
 	tb/sim_models/USRMCLK.sv
-SHELL_SIM_FILES := $(SHELL_FILES) $(SIM_MODELS) tb/sim_models/tb_shell.sv
-SHELL_SIM_DIR := $(BUILD)/top/sim-$(shell scripts/content_hash.sh $(SHELL_SIM_FILES) mk/pins.mk)
-
-.PHONY: shell-sim
-
-test: shell-sim
-shell-sim: $(SHELL_SIM_DIR)/sim.log
-
-$(SHELL_SIM_DIR)/sim.log: $(SHELL_SIM_FILES)
-	mkdir -p $(SHELL_SIM_DIR)
-	verilator --binary --timing -j 2 --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style --top-module tb_shell \
-		--Mdir $(SHELL_SIM_DIR)/obj $(SHELL_SIM_FILES) > $(SHELL_SIM_DIR)/build.log 2>&1
-	$(SHELL_SIM_DIR)/obj/Vtb_shell > $@.tmp
-	cat $@.tmp
-	grep -q "^PASS, 0 failures" $@.tmp
-	mv $@.tmp $@

@@ -7,7 +7,7 @@ SYSTEM_DESIGN = $(shell sed -e 's/#.*//' rtl/combiner.f 2>/dev/null)
 SYSTEM_FILES = $(SYSTEM_DESIGN) $(SIM_MODELS) $(SYSTEM_SOURCES)
 SYSTEM_HASH = $(eval SYSTEM_HASH := $(shell scripts/content_hash.sh $(SYSTEM_FILES) $(SYSTEM_C) $(FW_HEX) mk/system.mk | cut -c1-12))$(SYSTEM_HASH)
 SYSTEM_BUILD = $(BUILD)/system/$(SYSTEM_HASH)
-SYSTEM_RUNS ?= short--tb_smoke
+SYSTEM_RUNS ?= short--system
 SYSTEM_TIMEOUT ?= 1500
 
 .PHONY: system-sim system-build system-binary system-runs

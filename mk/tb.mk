@@ -17,7 +17,7 @@ TB_RUNS ?= smoke--smoke smoke--short_integration smoke--tb_smoke drift--tb_smoke
 # so it is left out of CI and run by test-top-long.
 TB_LONG_RUNS ?= second--tb_smoke
 TB_LONG_TIMEOUT ?= 14400
-TB_VECTOR_SETS = $(sort $(foreach run,$(TB_RUNS) $(TB_LONG_RUNS),$(lastword $(subst --, ,$(run)))))
+TB_VECTOR_SETS = $(sort $(foreach run,$(TB_RUNS) $(TB_LONG_RUNS) $(SYSTEM_RUNS),$(lastword $(subst --, ,$(run)))))
 TB_JOBS ?= 3
 TB_TIMEOUT ?= 1500
 

@@ -44,14 +44,17 @@ module tb_system;
     if (condition) begin
       passed++;
       $display("%t pass: %s", $realtime, message);
+      $fflush;
     end else begin
       failed++;
       $display("%t FAIL: %s", $realtime, message);
+      $fflush;
     end
   endtask
 
   task automatic note(input string message);
     $display("%t note: %s", $realtime, message);
+    $fflush;
   endtask
 
   // ============================================================================================================
@@ -442,6 +445,10 @@ module tb_system;
   // ============================================================================================================
   // HOST
   // ============================================================================================================
+  // The host waits 50 ms for a reply; the testbench waits less, because every reply here comes within a
+  // few milliseconds and a lost one would otherwise cost minutes of simulation.
+  localparam realtime REPLY_TIMEOUT = 4ms;
+
   int     sequence_number = 1000;
   bytes_t stream_packets [$];                // UDP payloads from the stream port, kept while waiting for replies
 
@@ -476,7 +483,7 @@ module tb_system;
 
   // One request with the protocol's retries; status 255 when no reply came
   task automatic transact(input byte unsigned command, input int count, input bytes_t body, output int status,
-                          output bytes_t reply, input realtime timeout = 50us * 1000, input bit same_sequence = 0);
+                          output bytes_t reply, input realtime timeout = REPLY_TIMEOUT, input bit same_sequence = 0);
     bytes_t frame;
     if (!same_sequence) sequence_number++;
     status = 255;
@@ -577,7 +584,7 @@ module tb_system;
     body = {};
     put(body, antenna_register(2, ANTENNA_NOMINAL_DELAY), 4);
     put(body, 32'h0000_0888, 4);
-    transact(COMMAND_WRITE, 1, body, status, reply, 50us * 1000, 1);
+    transact(COMMAND_WRITE, 1, body, status, reply, REPLY_TIMEOUT, 1);
     check(status == 0, "a repeated sequence number is answered");
     read_register(antenna_register(2, ANTENNA_NOMINAL_DELAY), value);
     check(value == 32'h0000_0777, $sformatf("a repeated WRITE was not run again (%08h)", value));
