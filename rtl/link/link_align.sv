@@ -188,12 +188,16 @@ module link_align
   /* verilator lint_on UNUSEDSIGNAL */
   logic        in_window;                                 // count - due mod SECOND is 0 to MAX_WAIT
 
+  // Every receiver keeps its own copy of due. Merged, one register would drive the window logic of three
+  // receivers across the die, which set the dp_clk limit of the whole device.
+  (* keep *) always_ff @(posedge dp_clk)
+    due <= link_due;
+
   always_ff @(posedge dp_clk) begin
     since_strobe <= sample_stb ? 2'd0 : (since_strobe == 2'd3 ? 2'd3 : since_strobe + 2'd1);
     head_age <= head_changed ? 2'd0 : (head_age == 2'd3 ? 2'd3 : head_age + 2'd1);
     due_window <= !sample_stb && since_strobe == 2'd0 && !head_changed;
     head_old <= !head_changed && head_age[1];
-    due <= link_due;
     match <= head[25:0] == due;
     head_count <= head[25:0];
     in_window <= difference[26:WAIT_BITS] == '0 || difference[26:WAIT_BITS] == WRAPPED[26:WAIT_BITS];
