@@ -34,7 +34,7 @@ def load(path):
     path = pathlib.Path(path)
     settings = dict(DEFAULTS)
     given = json.loads(path.read_text())
-    unknown = set(given) - set(DEFAULTS) - {"name", "description", "integration_anchor"}
+    unknown = set(given) - set(DEFAULTS) - {"name", "description", "integration_anchor", "commit"}
     if unknown:
         raise ValueError(f"{path}: unknown settings {sorted(unknown)}")
     settings.update(given)
@@ -45,6 +45,18 @@ def load(path):
             raise ValueError(f"{path}: {key} needs {antennas} values")
     if not all(0 <= d < params.DELAY_DEPTH for d in settings["delays"]):
         raise ValueError(f"{path}: delays must lie in 0 to {params.DELAY_DEPTH - 1}")
+    commit = settings.get("commit")
+    if commit is not None:
+        unknown = set(commit) - {"frame", "delays", "phases", "admit_mask"}
+        if unknown or "frame" not in commit:
+            raise ValueError(f"{path}: a commit needs a frame and may set delays, phases and admit_mask")
+        for key in ("delays", "phases"):
+            commit.setdefault(key, settings[key])
+            if len(commit[key]) != antennas:
+                raise ValueError(f"{path}: commit {key} needs {antennas} values")
+        commit.setdefault("admit_mask", settings["admit_mask"])
+        if not all(0 <= d < params.DELAY_DEPTH for d in commit["delays"]):
+            raise ValueError(f"{path}: commit delays must lie in 0 to {params.DELAY_DEPTH - 1}")
     if settings["warmup_samples"] < params.PROTOTYPE_LENGTH:
         raise ValueError(f"{path}: warmup_samples must cover at least one prototype length")
     return settings

@@ -11,6 +11,15 @@ N = params.CHANNELS
 D = params.FRAME_ADVANCE
 
 
+def delayed(digitized, starts, span):
+    """x_a[t] of each antenna for the delay lines' input starts, zero outside the digitized samples."""
+    antennas, count = digitized.shape[:2]
+    x = np.zeros((antennas, span, 2), dtype=np.int64)
+    for a in range(antennas):
+        x[a, starts[a] : starts[a] + count] = digitized[a][: max(0, span - starts[a])]
+    return x
+
+
 def build(settings):
     """Model run of a scenario in epoch time, from frame 0 of second 0."""
     antennas = settings["antennas"]
@@ -20,13 +29,19 @@ def build(settings):
     signal_start = first + settings["warmup_samples"]
 
     # x_a[t] is sample n = t - INPUT_LATENCY - delay_a
+    commit = settings.get("commit")
+    late = np.maximum(delays, commit["delays"]) if commit else delays
     starts = first + scenario.INPUT_LATENCY + delays
-    last_common = int(starts.min()) + count - 1
+    last_common = int((first + scenario.INPUT_LATENCY + late).min()) + count - 1
     frames = (last_common - (D - 1)) // D + 1
-    span = int(starts.max()) + count
-    x = np.zeros((antennas, span, 2), dtype=np.int64)
-    for a in range(antennas):
-        x[a, starts[a] : starts[a] + count] = digitized[a]
+    span = int((first + scenario.INPUT_LATENCY + late).max()) + count
+    x = delayed(digitized, starts, span)
+
+    # A commit applied at the frame_stb of frame f sets the delay lines from t = D (f + 1), and the weights and
+    # the admit mask from combined frame f.
+    if commit:
+        switch = D * (commit["frame"] + 1)
+        x[:, switch:] = delayed(digitized, first + scenario.INPUT_LATENCY + np.array(commit["delays"]), span)[:, switch:]
 
     # The delay lines refill for DELAY_DEPTH slots after the timebase starts at epoch count 0, so a frame
     # whose window begins earlier is invalid on every antenna.
@@ -41,20 +56,36 @@ def build(settings):
 
     channels = bank.analysis(x, 0, 0, frames, np.array(settings["an_shift"]))
     weights = scenario.weights(settings)
-    admit = (settings["admit_mask"] >> np.arange(antennas)) & 1
+    admit = ((settings["admit_mask"] >> np.arange(antennas)) & 1).astype(bool)
+    frame_weights, frame_admit = weights, admit
+    if commit:
+        after = (np.arange(frames) >= commit["frame"])[:, None]
+        new_weights = scenario.weights({**settings, "phases": commit["phases"]})
+        frame_weights = np.where(after[:, :, None, None], new_weights[None], weights[None])
+        frame_admit = np.where(after, ((commit["admit_mask"] >> np.arange(antennas)) & 1).astype(bool)[None],
+                               admit[None])
     valid = np.repeat(refilled[:, None], antennas, axis=1)
-    result = combine(np.swapaxes(channels, 0, 1), weights, admit.astype(bool), valid)
+    result = combine(np.swapaxes(channels, 0, 1), frame_weights, frame_admit, valid)
     times, beam = bank.synthesis(result["Z"], 0, settings["beam_shift"])
     integrations = Accumulator(anchor, settings["integration_length"], antennas).update(
         0, result["P"], valid, result["member"])
 
     # beam tag n is the output of time n + INPUT_LATENCY + CASCADE_DELAY
     tags = times - scenario.INPUT_LATENCY - params.CASCADE_DELAY
+
+    # beam_valid rises with the first sample whose newest frame term has a member antenna, the history being
+    # full of whole frames well before that
+    voiced = np.flatnonzero(result["member"].any(axis=1))
+    first_voiced = int(voiced[0]) if voiced.size else frames
+    if first_voiced < params.FRAME_TERMS:
+        raise RuntimeError(f"frame {first_voiced} has a member before the synthesis history is full")
+    valid_from = int(bank.frame_end(first_voiced)) + bank.SYNTHESIS_ALIGNMENT - scenario.INPUT_LATENCY \
+        - params.CASCADE_DELAY
     keep = tags >= first
     return {
-        "digitized": digitized, "weights": weights, "anchor": anchor, "frames": frames,
+        "digitized": digitized, "weights": weights, "new_weights": new_weights if commit else weights, "anchor": anchor, "frames": frames,
         "tags": tags[keep], "beam": beam[keep], "integrations": integrations, "signal_start": signal_start,
-        "result": result,
+        "result": result, "valid_from": valid_from,
     }
 
 
@@ -67,9 +98,10 @@ def write(settings, out):
     for a in range(antennas):
         write_lines(out / f"ant{a}.hex", iq_words(run["digitized"][a], params.SAMPLE_WIDTH))
 
-    # both banks hold the table, the second beam's rows are zero
+    # bank 1, which the configuration commit makes active, holds the table and bank 0 the table of a later
+    # commit (the same table without one); the second beam's rows are zero
     table = np.zeros((antennas, 1024, 2), dtype=np.int64)
-    table[:, 0:N] = run["weights"]
+    table[:, 0:N] = run["new_weights"]
     table[:, N : 2 * N] = run["weights"]
     write_lines(out / "weights.hex", iq_words(table, params.WEIGHT_WIDTH))
 
@@ -104,9 +136,16 @@ def write(settings, out):
         "integration_anchor": run["anchor"] % params.FRAMES_PER_EPOCH,
         "integration_length": settings["integration_length"], "integrations": len(run["integrations"]),
         "first_tag": int(run["tags"][0]), "beam_samples": len(run["tags"]),
+        "beam_valid_from": run["valid_from"] % params.SAMPLES_PER_SECOND,
         "link_latency": params.LINK_LATENCY, "delay_latency": params.DELAY_LATENCY,
         "cascade_delay": params.CASCADE_DELAY, "fir_shift": params.FIR_SHIFT, "seed": settings["seed"],
     })
+    commit = settings.get("commit")
+    if commit:
+        values["commit_frame"] = commit["frame"]
+        values["commit_admit_mask"] = commit["admit_mask"]
+        for a in range(antennas):
+            values[f"commit_delay{a}"] = commit["delays"][a]
     write_params(out / "params.txt", values)
     return run
 

@@ -33,6 +33,7 @@ module combiner
   input  logic                            weight_commit_request,
   output logic                            weight_commit_pending,
   output logic                            weight_active_bank,
+  input  logic                            weight_swap,
 
   // COMBINED STREAM
   output logic                            cb_valid,
@@ -72,7 +73,8 @@ module combiner
   // FRAME COMPARISON
   // A bank swap scheduled for frame f is taken by the first frame numbered f or later (modulo the epoch)
   // whose channel 0 arrives on ct_valid after the swap was armed. The comparison takes two stages ahead
-  // of the weight read.
+  // of the weight read, and the swap decision is registered there too, so that the weight RAM's bank
+  // address comes from flops and not through the frame start.
   localparam logic signed [FRAME_WIDTH:0] HALF_EPOCH = (FRAME_WIDTH+1)'(FRAMES_PER_EPOCH / 2);
 
   logic                        swap_armed;
@@ -89,7 +91,7 @@ module combiner
 
   logic                        read_valid;
   logic                        read_frame_start;
-  logic                        read_due;
+  logic                        read_take;
   logic [7:0]                  read_channel;
   logic [FRAME_WIDTH-1:0]      read_frame;
   logic [ANTENNAS-1:0]         read_mask;
@@ -114,8 +116,8 @@ module combiner
     compare_mask     <= in_mask;
     compare_sample   <= in_sample;
 
-    read_due     <= compare_armed && (frame_difference >= 0 ? frame_difference < HALF_EPOCH
-                                                            : frame_difference < -HALF_EPOCH);
+    read_take    <= !dp_rst && compare_valid && compare_frame_start && compare_armed &&
+                    (frame_difference >= 0 ? frame_difference < HALF_EPOCH : frame_difference < -HALF_EPOCH);
     read_channel <= compare_channel;
     read_frame   <= compare_frame;
     read_mask    <= compare_mask;
@@ -192,6 +194,7 @@ module combiner
     .weight_commit_request,
     .weight_commit_pending,
     .weight_active_bank,
+    .weight_swap,
     .dp_clk,
     .dp_rst,
     .frame_stb,
@@ -199,8 +202,7 @@ module combiner
     .swap_armed,
     .swap_frame,
     .read_enable      (read_valid),
-    .read_frame_start (read_frame_start),
-    .read_swap        (read_due),
+    .read_take        (read_take),
     .read_channel     (read_channel),
     .read_weight      (weight)
   );

@@ -34,6 +34,7 @@ module combiner_path
   input  logic                                weight_commit_request,
   output logic                                weight_commit_pending,
   output logic                                weight_active_bank,
+  input  logic                                weight_swap,      // dp_clk, from the register block's commit
 
   // COMBINED STREAM
   output logic                                cb_valid,
@@ -42,7 +43,8 @@ module combiner_path
   output logic [ANTENNAS-1:0][15:0]           cb_y,
   output logic [2*Z_WIDTH-1:0]                cb_z,
   output logic [ANTENNAS-1:0]                 cb_member,
-  output logic [ANTENNAS-1:0]                 cb_valid_mask
+  output logic [ANTENNAS-1:0]                 cb_valid_mask,
+  output logic                                frame_dropped
 );
 
   logic                      ct_valid;

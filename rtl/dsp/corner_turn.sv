@@ -18,7 +18,8 @@ module corner_turn
   output logic [7:0]                          ct_channel,
   output logic [FRAME_WIDTH-1:0]              ct_frame,
   output logic [ANTENNAS-1:0]                 ct_valid_mask,
-  output logic [ANTENNAS-1:0][15:0]           ct_data
+  output logic [ANTENNAS-1:0][15:0]           ct_data,
+  output logic                                frame_dropped    // one clock, a frame completed during a read
 );
 
   localparam int LANES = BANKS;
@@ -81,6 +82,7 @@ module corner_turn
   end
 
   // READ SEQUENCE
+  // A frame that completes while the previous one is still being read is dropped and reported.
   logic                   reading;
   logic                   read_phase;
   logic [7:0]             read_channel;
@@ -92,11 +94,13 @@ module corner_turn
 
   always_ff @(posedge dp_clk) begin
     if (dp_rst) begin
-      reading     <= 1'b0;
-      read_phase  <= 1'b0;
-      issue_valid <= 1'b0;
+      reading       <= 1'b0;
+      read_phase    <= 1'b0;
+      issue_valid   <= 1'b0;
+      frame_dropped <= 1'b0;
     end else begin
       issue_valid <= reading && !read_phase;
+      frame_dropped <= frame_done && reading;
       if (!reading) begin
         if (frame_done) begin
           reading      <= 1'b1;
@@ -117,6 +121,39 @@ module corner_turn
     issue_frame   <= read_frame;
     issue_mask    <= read_frame[0] ? odd_valid : even_valid;
   end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  // Completion is judged from bank 0 alone, so every other bank must have delivered the whole frame by then.
+  // Each bank's points are counted here as bank 0's are above. A testbench that forces a completion clears
+  // completion_check around it.
+  bit completion_check = 1'b1;
+  logic [BANKS-1:1][FRAME_WIDTH-1:0] check_write_frame;
+  logic [BANKS-1:1][FRAME_WIDTH-1:0] check_frame;
+  logic [BANKS-1:1][9:0]             check_count;
+
+  for (genvar b = 1; b < BANKS; b++) begin : g_check
+    always_ff @(posedge dp_clk) begin
+      check_write_frame[b] <= an_frame[b];
+      if (dp_rst) begin
+        check_count[b] <= '0;
+        check_frame[b] <= '0;
+      end else if (write_valid[b]) begin
+        if (check_write_frame[b] != check_frame[b] || check_count[b] == '0) begin
+          check_frame[b] <= check_write_frame[b];
+          check_count[b] <= 10'd1;
+        end else begin
+          check_count[b] <= check_count[b] + 10'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge dp_clk)
+      if (completion_check && !dp_rst && frame_done && (check_frame[b] != count_frame || check_count[b] != 10'd512))
+        $error("corner_turn: frame %0d taken from bank 0 while bank %0d has %0d points of frame %0d", count_frame,
+               b, check_count[b], check_frame[b]);
+  end
+`endif
 
   // LANE ADDRESSES
   // Each lane keeps its own copy of the read address so that the three pairs of RAMs can be placed apart

@@ -26,6 +26,7 @@ module synthesis_bank
   input  logic [7:0]                  cb_channel,
   input  logic [FRAME_WIDTH-1:0]      cb_frame,
   input  logic [2*Z_WIDTH-1:0]        cb_z,
+  input  logic [ANTENNAS-1:0]         cb_member,
 
   // APPLIED CONTROL
   input  logic [5:0]                  beam_shift,       // applied at a frame_stb
@@ -105,6 +106,8 @@ module synthesis_bank
   (* no_rw_check *) logic [2*Z_WIDTH-1:0] spectrum [512];
   logic [FRAME_WIDTH-1:0] even_frame, odd_frame;
   logic [8:0]             even_count, odd_count;
+  logic                   even_member, odd_member;   // the half's frame has a member antenna
+  logic                   stream_member;
   logic                   stream_valid;
   logic                   stream_first;
   logic                   stream_next;        // the channel follows the half's count in the same frame
@@ -119,6 +122,7 @@ module synthesis_bank
     else
       stream_valid <= cb_valid;
     stream_first   <= cb_channel == 8'd0;
+    stream_member  <= cb_member != '0;
     stream_next    <= cb_frame[0] ? odd_count == 9'(cb_channel) && odd_frame == cb_frame
                                   : even_count == 9'(cb_channel) && even_frame == cb_frame;
     stream_half    <= cb_frame[0];
@@ -138,11 +142,13 @@ module synthesis_bank
     end else if (stream_valid) begin
       if (stream_first) begin
         if (stream_half) begin
-          odd_frame <= stream_frame;
-          odd_count <= 9'd1;
+          odd_frame  <= stream_frame;
+          odd_count  <= 9'd1;
+          odd_member <= stream_member;
         end else begin
-          even_frame <= stream_frame;
-          even_count <= 9'd1;
+          even_frame  <= stream_frame;
+          even_count  <= 9'd1;
+          even_member <= stream_member;
         end
       end else if (stream_next) begin
         if (stream_half)
@@ -162,13 +168,14 @@ module synthesis_bank
   logic [7:0]             burst_point;
   logic                   burst_half;
   logic                   burst_complete;
+  logic                   burst_member;
   logic                   burst_ready;
   logic [4:0]             burst_slot;
   logic [2*Z_WIDTH-1:0]   spectrum_word;
   logic                   spectrum_valid, spectrum_first;
   logic                   ifft_valid, ifft_first;
   logic [33:0]            ifft_data;
-  logic [5:0]             ifft_tag;
+  logic [6:0]             ifft_tag;
 
   // Registered in three steps well ahead of BURST_PHASE, the last channel of the frame having come in long
   // before, so that the 20-bit frame arithmetic and compares never share a clock.
@@ -205,6 +212,7 @@ module synthesis_bank
       burst_point    <= '0;
       burst_half     <= burst_frame[0];
       burst_complete <= burst_ready;
+      burst_member   <= burst_frame[0] ? odd_member : even_member;
       burst_slot     <= start_slot;
       frame_missed   <= !burst_ready;
     end else if (burst_active) begin
@@ -229,7 +237,7 @@ module synthesis_bank
     ifft_first     <= spectrum_first;
     ifft_data      <= burst_complete ? {spectrum_word[2*Z_WIDTH-1:Z_WIDTH], 6'd0, spectrum_word[Z_WIDTH-1:0], 6'd0}
                                      : '0;
-    ifft_tag       <= {burst_complete, burst_slot};
+    ifft_tag       <= {burst_member, burst_complete, burst_slot};
   end
 
   // IFFT
@@ -237,11 +245,11 @@ module synthesis_bank
   logic        history_first;
   logic [7:0]  history_position;
   logic [33:0] history_data;
-  logic [5:0]  history_tag;
+  logic [6:0]  history_tag;
 
   fft_sdf #(
     .INVERSE      (1'b1),
-    .TAG_WIDTH    (6),
+    .TAG_WIDTH    (7),
     .TWIDDLE_FILE (TWIDDLE_FILE)
   ) u_ifft (
     .clk          (dp_clk),
@@ -271,13 +279,17 @@ module synthesis_bank
   logic [7:0]             history_point;
   logic [SLOTS-1:0][16:0] history_word;
   logic [SLOTS-1:0]       slot_valid;
+  logic [SLOTS-1:0]       slot_member;
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_valid
     always_ff @(posedge dp_clk)
-      if (reset_history)
-        slot_valid[k] <= 1'b0;
-      else if (history_valid && history_first && history_tag[4:0] == 5'(k))
-        slot_valid[k] <= history_tag[5];
+      if (reset_history) begin
+        slot_valid[k]  <= 1'b0;
+        slot_member[k] <= 1'b0;
+      end else if (history_valid && history_first && history_tag[4:0] == 5'(k)) begin
+        slot_valid[k]  <= history_tag[5];
+        slot_member[k] <= history_tag[6] && history_tag[5];
+      end
   end
 
   // Paired RAMs
@@ -397,6 +409,7 @@ module synthesis_bank
 
   // FIR
   logic        result_valid;
+  logic        result_full;
   logic [15:0] result_sample;
 
   synthesis_fir #(
@@ -415,15 +428,19 @@ module synthesis_bank
     .history_point,
     .history_word,
     .slot_valid,
+    .slot_member,
     .result_valid,
+    .result_full,
     .result_sample
   );
 
   // BEAM OUTPUT
   // A result is held and presented from the next sample_stb, PRESENT_LAG slots after its start, and
   // beam_time is counted back from free_count by the same fixed lag. A slot without a result presents
-  // zero, so the output buffer never takes an unknown word after a reset.
+  // zero, so the output buffer never takes an unknown word after a reset. beam_valid is set only for a result
+  // whose sixteen frame terms all came from whole frames, at least one of them with a member antenna.
   logic        held_valid;
+  logic        held_full;
   logic [15:0] held_sample;
 
   always_ff @(posedge dp_clk) begin
@@ -436,10 +453,12 @@ module synthesis_bank
       else if (sample_stb)
         held_valid <= 1'b0;
       if (sample_stb)
-        beam_valid <= held_valid;
+        beam_valid <= held_valid && held_full;
     end
-    if (result_valid)
+    if (result_valid) begin
       held_sample <= result_sample;
+      held_full   <= result_full;
+    end
     if (sample_stb) begin
       beam_sample <= held_valid ? held_sample : '0;
       beam_time   <= free_count - 32'(FIR_LAG + PRESENT_LAG);

@@ -22,9 +22,11 @@ module synthesis_fir
   output logic [7:0]                  history_point,
   input  logic [SLOTS-1:0][16:0]      history_word,      // five clocks after history_read
   input  logic [SLOTS-1:0]            slot_valid,
+  input  logic [SLOTS-1:0]            slot_member,       // the slot's frame had at least one member antenna
 
   // RESULT
   output logic                        result_valid,
+  output logic                        result_full,       // every term from a whole frame, one with a member
   output logic [15:0]                 result_sample
 );
 
@@ -365,5 +367,29 @@ module synthesis_fir
       result_valid <= 1'b0;
     else
       result_valid <= valid_delay[SUM_AT + 5];
+
+  // HISTORY STATE
+  // Taken with slot_zero and carried beside the sum to the result.
+  logic [SUM_AT+5:3] full_delay;
+  logic              slots_full, slots_voiced;
+
+  always_comb begin
+    slots_full   = 1'b1;
+    slots_voiced = 1'b0;
+    for (int k = 0; k < SLOTS; k++)
+      if (slot_term[k] != 5'(TERMS)) begin
+        slots_full   = slots_full && slot_valid[k];
+        slots_voiced = slots_voiced || slot_member[k];
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_delay[2])
+      full_delay[3] <= slots_full && slots_voiced;
+    for (int s = 4; s <= SUM_AT + 5; s++)
+      full_delay[s] <= full_delay[s-1];
+    if (valid_delay[SUM_AT + 5])
+      result_full <= full_delay[SUM_AT + 5];
+  end
 
 endmodule

@@ -15,10 +15,11 @@ module weight_table
   output logic [31:0]                   weight_read_data,
   output logic                          weight_refused,
 
-  // BANK COMMIT (cpu_clk)
+  // BANK COMMIT (cpu_clk, then dp_clk)
   input  logic                          weight_commit_request,
   output logic                          weight_commit_pending,
   output logic                          weight_active_bank,
+  input  logic                          weight_swap,      // one clock, the register block applies the commit
 
   // TIMEBASE (dp_clk)
   input  logic                          dp_clk,
@@ -30,8 +31,7 @@ module weight_table
   output logic                          swap_armed,
   output logic [FRAME_WIDTH-1:0]        swap_frame,
   input  logic                          read_enable,
-  input  logic                          read_frame_start,
-  input  logic                          read_swap,        // with read_frame_start, the frame takes the swap
+  input  logic                          read_take,        // registered, this read is the first of the new bank
   input  logic [7:0]                    read_channel,
   output logic [ANTENNAS-1:0][17:0]     read_weight
 );
@@ -39,25 +39,22 @@ module weight_table
   localparam logic [4:0] WINDOW = 5'b01000;   // word addresses 0x10000 to 0x11fff
 
   // COMMIT HANDSHAKE
-  // The request toggle, the swap schedule, the bank select and the applied toggle are reset only by
-  // configuration, so a reset of either domain alone neither fires a swap that was not requested nor loses
-  // one in flight, and the beam resumes on the bank it was using. A request seen in dp_clk is scheduled
-  // for the frame that starts at the next frame_stb, as the control registers are.
+  // The swap crosses to dp_clk with the rest of its COMMIT, through the register block, which pulses
+  // weight_swap in the clock after the frame_stb that applies the commit, so the swap is scheduled for the
+  // same frame as the control registers. The toggles, the swap schedule and the bank select are reset only
+  // by configuration, so a reset of either domain alone neither fires a swap that was not requested nor
+  // loses one in flight, and the beam resumes on the bank it was using.
   logic commit_toggle;
   logic applied_toggle;
-  logic scheduled_toggle;
   logic bank_select;
-  logic commit_meta, commit_sync;
   logic applied_meta, applied_sync;
   logic bank_meta;
-  logic request_seen;
   logic take;
   logic [3:0] done_delay;
 
   initial begin
     commit_toggle    = 1'b0;
     applied_toggle   = 1'b0;
-    scheduled_toggle = 1'b0;
     bank_select      = 1'b0;
     swap_armed       = 1'b0;
     done_delay       = '0;
@@ -74,17 +71,12 @@ module weight_table
 
   assign weight_commit_pending = commit_toggle != applied_sync;
 
-  assign take = read_enable && read_frame_start && read_swap && !dp_rst;
+  assign take = read_take && !dp_rst;
 
   always_ff @(posedge dp_clk) begin
-    commit_meta  <= commit_toggle;
-    commit_sync  <= commit_meta;
-    request_seen <= commit_sync != applied_toggle && commit_sync != scheduled_toggle;
-
-    if (frame_stb && request_seen && !swap_armed && !dp_rst) begin
-      swap_armed       <= 1'b1;
-      swap_frame       <= frame;
-      scheduled_toggle <= commit_sync;
+    if (weight_swap && !swap_armed && !dp_rst) begin
+      swap_armed <= 1'b1;
+      swap_frame <= frame;
     end else if (take) begin
       swap_armed  <= 1'b0;
       bank_select <= !bank_select;
@@ -93,7 +85,7 @@ module weight_table
     // the bank changes four clocks before the acknowledge, so cpu_clk never sees the acknowledge first
     done_delay <= {done_delay[2:0], take};
     if (done_delay[3])
-      applied_toggle <= scheduled_toggle;
+      applied_toggle <= !applied_toggle;
   end
 
   // BUS DECODE
@@ -148,7 +140,8 @@ module weight_table
   logic [ANTENNAS-1:0][17:0] dp_word;
   logic [9:0]                dp_row;
 
-  assign dp_row = {1'b0, bank_select ^ take, read_channel};
+  // dp_rst is left out of the row, because a read during the reset is never used.
+  assign dp_row = {1'b0, bank_select ^ read_take, read_channel};
 
   for (genvar i = 0; i < ANTENNAS; i++) begin : g_table
     (* no_rw_check *) logic [17:0] table_ram [1024];

@@ -48,8 +48,8 @@ module output_link
   (* keep *) always_ff @(posedge out_clk) aux_reset <= out_rst;
 
   // OUTPUT BUFFER
-  logic [16:0] buffer [2048];                            // {beam_time[11], sample}
-  logic [16:0] buffer_data;
+  logic [17:0] buffer [2048];                            // {beam_valid, beam_time[11], sample}
+  logic [17:0] buffer_data;
   logic [31:0] release_time;
   logic [31:0] first_time;
   logic        started;
@@ -58,11 +58,11 @@ module output_link
   assign release_time = free_count - 32'(RELEASE_DELAY);
 
   always_ff @(posedge dp_clk) begin
-    if (sample_stb && !dp_rst) buffer[beam_time[10:0]] <= {beam_time[11], beam_sample};
+    if (sample_stb && !dp_rst) buffer[beam_time[10:0]] <= {beam_valid, beam_time[11], beam_sample};
   end
 
   // The EBR output is registered once more before any logic, for timing.
-  logic [16:0] buffer_read;
+  logic [17:0] buffer_read;
 
   always_ff @(posedge dp_clk) begin
     if (sample_stb) buffer_read <= buffer[release_time[10:0]];
@@ -81,8 +81,15 @@ module output_link
   logic        release_lap;
   logic [25:0] tag;
   logic [27:0] tag_hold;                                  // {time, valid, tag}, held for a superframe
+  logic        previous_good;                             // the sample released before this one was valid
+  logic        superframe_good;
 
   assign superframe_start = sample_stb && (frame_stb || (phase_known && superframe_phase == 6'd47));
+  // At a superframe start buffer_data still holds the sample released before it, so the data-valid bit is
+  // that sample's beam_valid. The bit then falls a sample late and rises a superframe late, and a sample
+  // whose own beam_valid is clear is sent as zero.
+  assign previous_good = release_written && release_lap == buffer_data[16] && buffer_data[17];
+  assign superframe_good = started && $signed(release_time - first_time) >= 0 && previous_good;
   assign tag = sec_count >= 26'(TAG_LATENCY) ? sec_count - 26'(TAG_LATENCY)
                                              : sec_count + 26'(SECOND - TAG_LATENCY);
 
@@ -110,8 +117,8 @@ module output_link
         release_start <= superframe_start;
         release_lap <= release_time[11];
         if (superframe_start) begin
-          superframe_valid <= started && $signed(release_time - first_time) >= 0;
-          tag_hold <= {time_valid, started && $signed(release_time - first_time) >= 0, tag};
+          superframe_valid <= superframe_good;
+          tag_hold <= {time_valid, superframe_good, tag};
         end
       end
     end
@@ -143,7 +150,7 @@ module output_link
 
   assign read_pointer_dp = binary5(read_gray_sync);
   assign crossing_full = write_pointer - read_pointer_dp == 5'd16;
-  assign release_sample = superframe_valid && release_written && release_lap == buffer_data[16]
+  assign release_sample = superframe_valid && release_written && release_lap == buffer_data[16] && buffer_data[17]
                           ? buffer_data[15:0] : 16'd0;
 
   always_ff @(posedge dp_clk) begin

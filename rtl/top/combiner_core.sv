@@ -236,11 +236,12 @@ module combiner_core
   logic [FRAME_WIDTH-1:0]            ct_frame;
   logic [ANTENNAS-1:0]               ct_valid_mask;
   logic [ANTENNAS-1:0][15:0]         ct_data;
+  logic                              frame_dropped;
 
   corner_turn u_corner_turn (
     .dp_clk, .dp_rst,
     .an_valid, .an_antenna, .an_position, .an_frame, .an_frame_valid, .an_data,
-    .ct_valid, .ct_channel, .ct_frame, .ct_valid_mask, .ct_data
+    .ct_valid, .ct_channel, .ct_frame, .ct_valid_mask, .ct_data, .frame_dropped
   );
 
   // WEIGHTS AND COMBINER
@@ -249,6 +250,7 @@ module combiner_core
   logic [31:0]                       weight_write_data, weight_read_data;
   logic                              weight_refused;
   logic                              weight_commit_request, weight_commit_pending, weight_active_bank;
+  logic                              weight_swap;
 
   logic                              cb_valid;
   logic [7:0]                        cb_channel;
@@ -265,7 +267,7 @@ module combiner_core
     .cpu_clk, .cpu_rst,
     .weight_request, .weight_write, .weight_address, .weight_write_data,
     .weight_acknowledge, .weight_read_data, .weight_refused,
-    .weight_commit_request, .weight_commit_pending, .weight_active_bank,
+    .weight_commit_request, .weight_commit_pending, .weight_active_bank, .weight_swap,
     .cb_valid, .cb_channel, .cb_frame, .cb_y, .cb_z, .cb_member, .cb_valid_mask
   );
 
@@ -277,7 +279,7 @@ module combiner_core
   synthesis_bank u_synthesis_bank (
     .dp_clk, .dp_rst, .sample_stb (time_output.sample_stb), .frame_stb (time_output.frame_stb),
     .frame (time_output.frame), .epoch_count (time_output.epoch_count), .free_count (time_output.free_count),
-    .cb_valid, .cb_channel, .cb_frame, .cb_z,
+    .cb_valid, .cb_channel, .cb_frame, .cb_z, .cb_member,
     .beam_shift,
     .beam_valid, .beam_sample, .beam_time, .frame_missed
   );
@@ -333,7 +335,7 @@ module combiner_core
     .bus_acknowledge (register_acknowledge), .bus_read_data (register_read_data),
     .weight_request, .weight_write, .weight_address, .weight_write_data,
     .weight_acknowledge, .weight_read_data,
-    .weight_commit_request, .weight_commit_pending, .weight_active_bank,
+    .weight_commit_request, .weight_commit_pending, .weight_active_bank, .weight_swap,
     .weight_refused, .accumulator_refused (accumulator_access_error),
     .reset_control, .cpu_reset_request, .boot_request, .shell_status,
     .out_rst, .link_rst (link_rst_level),
@@ -341,7 +343,7 @@ module combiner_core
     .time_valid (time_channel.time_valid), .sec_count (time_channel.sec_count),
     .pps_second, .pps_missing_count, .pps_early_count, .epoch_write, .epoch_second,
     .antenna_delay, .an_shift, .admit_mask, .beam_shift, .integration_anchor, .integration_length,
-    .admit_drop, .frame_valid_mask, .frame_member_mask,
+    .admit_drop, .frame_valid_mask, .frame_member_mask, .frame_dropped,
     .dp_bus_request, .dp_bus_write, .dp_bus_address, .dp_bus_write_data,
     .dp_bus_acknowledge, .dp_bus_read_data
   );

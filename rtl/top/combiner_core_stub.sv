@@ -130,7 +130,7 @@ module combiner_core (
     .cpu_clk, .cpu_rst,
     .bus_request, .bus_write, .bus_address, .bus_write_data, .bus_acknowledge, .bus_read_data,
     .weight_request, .weight_write, .weight_address, .weight_write_data, .weight_acknowledge, .weight_read_data,
-    .weight_commit_request, .weight_commit_pending(1'b0), .weight_active_bank(1'b0),
+    .weight_commit_request, .weight_commit_pending(1'b0), .weight_active_bank(1'b0), .weight_swap(),
     .weight_refused(1'b0), .accumulator_refused(1'b0),
     .reset_control, .cpu_reset_request, .boot_request, .shell_status,
     .out_rst, .link_rst({link_rst[5], link_rst[4], link_rst[3], link_rst[2], link_rst[1], link_rst[0]}),
@@ -138,7 +138,7 @@ module combiner_core (
     .time_valid(1'b0), .sec_count('0), .pps_second('0), .pps_missing_count('0), .pps_early_count('0),
     .epoch_write, .epoch_second,
     .antenna_delay, .an_shift, .admit_mask, .beam_shift, .integration_anchor, .integration_length,
-    .admit_drop(fold_dp), .frame_valid_mask(fold_dp), .frame_member_mask(admit_mask),
+    .admit_drop(fold_dp), .frame_valid_mask(fold_dp), .frame_member_mask(admit_mask), .frame_dropped(1'b0),
     .dp_bus_request, .dp_bus_write, .dp_bus_address, .dp_bus_write_data, .dp_bus_acknowledge, .dp_bus_read_data
   );
 

@@ -27,6 +27,7 @@ module register_block
   output logic                              weight_commit_request,
   input  logic                              weight_commit_pending,
   input  logic                              weight_active_bank,
+  output logic                              weight_swap,       // dp_clk, one clock, the swap of the applied commit
   input  logic                              weight_refused,    // one clock, sets ERROR.weight_refused
   input  logic                              accumulator_refused, // one clock, sets ERROR.dp_access
 
@@ -61,6 +62,7 @@ module register_block
   input  logic [ANTENNAS-1:0]               admit_drop,     // antenna lost, clears its admit bit
   input  logic [ANTENNAS-1:0]               frame_valid_mask,
   input  logic [ANTENNAS-1:0]               frame_member_mask,
+  input  logic                              frame_dropped,  // one clock, the corner turn dropped a frame
 
   // DP-SIDE BUS TO LINK RECEIVERS AND ACCUMULATORS (dp_clk)
   output logic                              dp_bus_request,
@@ -116,7 +118,7 @@ module register_block
   assign accumulator_space = bus_address[17:8] == 10'h002;
   assign bank_space        = bus_address[17:14] == 4'b1000 || bus_address[17:13] == 5'b10010;
   assign weight_space      = bus_address[17:12] == 6'b010000 || bus_address[17:11] == 7'b0100010;
-  assign bridge_space      = (global_space && global_offset >= 8'h17 && global_offset <= 8'h1B) ||
+  assign bridge_space      = (global_space && global_offset >= 8'h17 && global_offset <= 8'h1C) ||
                              antenna_bridge || accumulator_space || (bank_space && bus_address[1:0] == 2'd0);
 
   // WEIGHT WINDOW
@@ -159,6 +161,7 @@ module register_block
   // the beam runs on and a cpu_clk reset never fires a commit.
   control_t shadow = CONTROL_DEFAULT;
   control_t transfer = CONTROL_DEFAULT;
+  logic transfer_swap = 1'b0;
   logic commit_toggle = 1'b0;
   logic commit_seen = 1'b0;                    // dp_clk
   logic commit_ack_meta, commit_ack_sync, commit_ack_last;
@@ -229,6 +232,7 @@ module register_block
     // A commit copies the shadows and empties the admit requests, which act once.
     if (commit_accept) begin
       transfer <= shadow;
+      transfer_swap <= bus_write_data[0];
       shadow.admit_set <= '0;
       shadow.admit_clear <= '0;
       commit_toggle <= !commit_toggle;
@@ -287,77 +291,125 @@ module register_block
 
   assign boot_request = boot_latched;
 
+  // BRIDGE RESET COUPLING
+  // Both ends of the bridge are held in reset by either domain's reset, asserted at once and released two
+  // clocks after the release is seen, so neither end ever samples fields or a response that a reset is
+  // changing.
+  logic [1:0] dp_reset_meta;                   // cpu_clk
+  logic [1:0] cpu_reset_meta;                  // dp_clk
+  logic       dp_reset_seen, cpu_reset_seen;
+  logic       cpu_end_rst, dp_end_rst;
+
+  always_ff @(posedge cpu_clk or posedge dp_rst)
+    if (dp_rst) dp_reset_meta <= 2'b11;
+    else        dp_reset_meta <= {dp_reset_meta[0], 1'b0};
+
+  always_ff @(posedge dp_clk or posedge cpu_rst)
+    if (cpu_rst) cpu_reset_meta <= 2'b11;
+    else         cpu_reset_meta <= {cpu_reset_meta[0], 1'b0};
+
+  assign dp_reset_seen  = dp_reset_meta[1];
+  assign cpu_reset_seen = cpu_reset_meta[1];
+  assign cpu_end_rst    = cpu_rst || dp_reset_seen;
+  assign dp_end_rst     = dp_rst || cpu_reset_seen;
+
   // BRIDGE TO dp_clk, CPU SIDE
-  // A bridge access is answered at once with zero and ERROR.dp_access while dp_clk is in reset.
-  logic bridge_toggle = 1'b0;
-  logic bridge_seen = 1'b0;                    // dp_clk
-  logic bridge_ack_meta, bridge_ack_sync, bridge_ack_last;
-  logic bridge_busy, bridge_start, bridge_refuse;
-  logic bridge_waiting, bridge_done;
-  logic bridge_write_hold;
+  // A four-phase handshake. The fields change only as the request rises, and the response only while the
+  // acknowledge is low, so each side samples the other's words only while they are still.
+  typedef enum logic [1:0] {BRIDGE_IDLE, BRIDGE_LAUNCH, BRIDGE_REQUEST, BRIDGE_ANSWER} bridge_state_t;
+
+  bridge_state_t bridge_state;
+  logic        bridge_request;
+  logic        bridge_acknowledge;             // dp_clk
+  logic [1:0]  bridge_ack_meta;
+  logic        bridge_ack_seen;
+  logic        bridge_accept, bridge_launch, bridge_capture;
+  logic        bridge_write_hold;
   logic [17:0] bridge_address_hold;
   logic [31:0] bridge_data_hold;
+  logic        bridge_field_write;
+  logic [17:0] bridge_field_address;
+  logic [31:0] bridge_field_data;
   logic [71:0] bridge_response;                // dp_clk
   logic [71:0] bridge_read_meta;
+  logic        bridge_done;
   logic [31:0] bridge_result;
   logic [3:1][31:0] bank_holding;
-  logic dp_access_error;
+  logic        dp_access_error;
+  logic        bank_space_hold;
 
-  assign bridge_busy   = bridge_toggle != bridge_ack_sync;
-  assign bridge_start  = bus_request && bridge_space && !bridge_waiting && !bridge_done && !bridge_busy &&
-                         !dp_rst_sync && !cpu_rst;
-  assign bridge_refuse = bus_request && bridge_space && !bridge_waiting && !bridge_done && dp_rst_sync &&
-                         !cpu_rst;
-  assign dp_access_error = bridge_refuse || (bridge_waiting && dp_rst_sync);
+  assign bridge_ack_seen = bridge_ack_meta[1];
+  assign bridge_accept   = bus_request && bridge_space && bridge_state == BRIDGE_IDLE && !bridge_done && !cpu_rst;
+  assign bridge_launch   = bridge_state == BRIDGE_LAUNCH && !bridge_request && !bridge_ack_seen && !dp_reset_seen;
+  assign bridge_capture  = bridge_state == BRIDGE_REQUEST && bridge_request && bridge_ack_seen;
+  assign bank_space_hold = bridge_address_hold[17:14] == 4'b1000 || bridge_address_hold[17:13] == 5'b10010;
+
+  always_ff @(posedge cpu_clk or posedge cpu_end_rst)
+    if (cpu_end_rst) begin
+      bridge_request  <= 1'b0;
+      bridge_ack_meta <= '0;
+    end else begin
+      bridge_ack_meta <= {bridge_ack_meta[0], bridge_acknowledge};
+      if (bridge_launch)       bridge_request <= 1'b1;
+      else if (bridge_capture) bridge_request <= 1'b0;
+    end
 
   always_ff @(posedge cpu_clk) begin
-    bridge_ack_meta <= bridge_seen;
-    bridge_ack_sync <= bridge_ack_meta;
-    bridge_ack_last <= bridge_ack_sync;
-
-    // The response is held in dp_clk from the acknowledge until the next request.
-    if (bridge_ack_sync != bridge_ack_last) bridge_read_meta <= bridge_response;
-
-    if (bridge_start) begin
-      bridge_toggle       <= !bridge_toggle;
+    if (bridge_accept) begin
       bridge_write_hold   <= bus_write;
       bridge_address_hold <= bus_address;
       bridge_data_hold    <= bus_write_data;
     end
+    if (bridge_launch) begin
+      bridge_field_write   <= bridge_write_hold;
+      bridge_field_address <= bridge_address_hold;
+      bridge_field_data    <= bridge_data_hold;
+    end
+    if (bridge_capture) bridge_read_meta <= bridge_response;
   end
 
-  // The answer waits one clock after the acknowledge, for the response to be captured.
-  logic bridge_answer;
-  logic bank_space_hold;
-
-  assign bridge_answer   = bridge_waiting && bridge_ack_last == bridge_toggle;
-  assign bank_space_hold = bridge_address_hold[17:14] == 4'b1000 || bridge_address_hold[17:13] == 5'b10010;
-
+  // A bridge access is answered at once with zero and ERROR.dp_access while dp_rst is seen.
   always_ff @(posedge cpu_clk or posedge cpu_rst)
     if (cpu_rst) begin
-      bridge_waiting <= 1'b0;
-      bridge_done    <= 1'b0;
-      bridge_result  <= '0;
-      bank_holding   <= '0;
+      bridge_state    <= BRIDGE_IDLE;
+      bridge_done     <= 1'b0;
+      bridge_result   <= '0;
+      dp_access_error <= 1'b0;
+      bank_holding    <= '0;
     end else begin
-      bridge_done   <= 1'b0;
-      bridge_result <= '0;
-      if (bridge_start) begin
-        bridge_waiting <= 1'b1;
-      end else if (bridge_waiting && dp_rst_sync) begin
-        bridge_waiting <= 1'b0;
-        bridge_done    <= 1'b1;
-      end else if (bridge_answer) begin
-        bridge_waiting <= 1'b0;
-        bridge_done    <= 1'b1;
-        bridge_result  <= bridge_read_meta[31:0];
-        if (bank_space_hold && !bridge_write_hold)
-          bank_holding <= {{{28{bridge_read_meta[71]}}, bridge_read_meta[71:68]},
-                           bridge_read_meta[67:36],
-                           {{28{bridge_read_meta[35]}}, bridge_read_meta[35:32]}};
-      end else if (bridge_refuse) begin
-        bridge_done <= 1'b1;
-      end
+      bridge_done     <= 1'b0;
+      bridge_result   <= '0;
+      dp_access_error <= 1'b0;
+      case (bridge_state)
+        BRIDGE_IDLE:
+          if (bridge_accept) begin
+            if (dp_reset_seen) begin
+              bridge_done     <= 1'b1;
+              dp_access_error <= 1'b1;
+            end else begin
+              bridge_state <= BRIDGE_LAUNCH;
+            end
+          end
+        BRIDGE_LAUNCH, BRIDGE_REQUEST:
+          if (dp_reset_seen) begin
+            bridge_done     <= 1'b1;
+            dp_access_error <= 1'b1;
+            bridge_state    <= BRIDGE_IDLE;
+          end else if (bridge_launch) begin
+            bridge_state <= BRIDGE_REQUEST;
+          end else if (bridge_capture) begin
+            bridge_state <= BRIDGE_ANSWER;
+          end
+        default: begin
+          bridge_done   <= 1'b1;
+          bridge_result <= bridge_write_hold ? '0 : bridge_read_meta[31:0];
+          bridge_state  <= BRIDGE_IDLE;
+          if (bank_space_hold && !bridge_write_hold)
+            bank_holding <= {{{28{bridge_read_meta[71]}}, bridge_read_meta[71:68]},
+                             bridge_read_meta[67:36],
+                             {{28{bridge_read_meta[35]}}, bridge_read_meta[35:32]}};
+        end
+      endcase
     end
 
   // ERROR FLAGS
@@ -371,7 +423,7 @@ module register_block
                          ((global_offset == 8'h13 &&
                            (bus_write_data == 32'd0 || bus_write_data > 32'(MAX_INTEGRATION_FRAMES))) ||
                           (global_offset == 8'h14 && bus_write_data > 32'(MAX_ANCHOR)))
-                       || (bridge_start && bus_write && global_space && global_offset == 8'h18 &&
+                       || (bridge_accept && !dp_reset_seen && bus_write && global_space && global_offset == 8'h18 &&
                            bus_write_data[1:0] == 2'd3);
   assign error_events  = {watchdog_expired, pll0_was_locked && !shell_sync[0], boot_refused, 1'b0,
                           value_refused, commit_refused, weight_refused, dp_access_error || accumulator_refused};
@@ -435,66 +487,82 @@ module register_block
                          :                      local_read_hold;
 
   // BRIDGE TO dp_clk, DP SIDE
-  // The edge detector loads the synchronized request level during dp_rst, so a request issued while dp_clk
-  // was in reset (already answered with an error) never fires after the release.
-  logic bridge_request_meta, bridge_request_sync;
-  logic bridge_active;
-  logic bridge_write_meta;
+  typedef enum logic [1:0] {DP_IDLE, DP_BUSY, DP_ACKNOWLEDGED} dp_state_t;
+
+  dp_state_t   bridge_dp_state;
+  logic [1:0]  bridge_request_meta;
+  logic        bridge_request_seen;
+  logic        bridge_write_meta;
   logic [17:0] bridge_address_meta;
   logic [31:0] bridge_data_meta;
   logic [$clog2(DP_TIMEOUT+1)-1:0] bridge_timer;
-  logic dp_local_hit;
+  logic        bridge_active;
+  logic        dp_local_hit;
   logic [31:0] dp_local_data;
 
-  always_ff @(posedge dp_clk) begin
-    bridge_request_meta <= bridge_toggle;
-    bridge_request_sync <= bridge_request_meta;
-  end
+  assign bridge_request_seen = bridge_request_meta[1];
+  assign bridge_active       = bridge_dp_state == DP_BUSY;
+  assign dp_local_hit        = bridge_address_meta[17:8] == 10'h000;
 
-  // Address and data are held from the toggle onwards, so they are captured as the toggle is seen.
-  always_ff @(posedge dp_clk)
-    if (bridge_request_sync != bridge_seen && !bridge_active) begin
-      bridge_write_meta   <= bridge_write_hold;
-      bridge_address_meta <= bridge_address_hold;
-      bridge_data_meta    <= bridge_data_hold;
-    end
-
-  assign dp_local_hit = bridge_address_meta[17:8] == 10'h000;
-
-  always_ff @(posedge dp_clk)
-    if (dp_rst) begin
-      bridge_seen     <= bridge_request_sync;
-      bridge_active   <= 1'b0;
-      bridge_timer    <= '0;
-      dp_bus_request  <= 1'b0;
-      bridge_response <= '0;
-    end else if (!bridge_active) begin
-      bridge_timer <= '0;
-      if (bridge_request_sync != bridge_seen) bridge_active <= 1'b1;
-    end else if (dp_local_hit) begin
-      bridge_response <= {40'b0, dp_local_data};
-      bridge_active   <= 1'b0;
-      bridge_seen     <= !bridge_seen;
-    end else if (dp_bus_request && dp_bus_acknowledge) begin
-      dp_bus_request  <= 1'b0;
-      bridge_response <= dp_bus_read_data;
-      bridge_active   <= 1'b0;
-      bridge_seen     <= !bridge_seen;
-    end else if (bridge_timer == $bits(bridge_timer)'(DP_TIMEOUT)) begin
-      dp_bus_request  <= 1'b0;
-      bridge_response <= '0;
-      bridge_active   <= 1'b0;
-      bridge_seen     <= !bridge_seen;
+  always_ff @(posedge dp_clk or posedge dp_end_rst)
+    if (dp_end_rst) begin
+      bridge_request_meta <= '0;
+      bridge_acknowledge  <= 1'b0;
+      bridge_dp_state     <= DP_IDLE;
+      bridge_timer        <= '0;
+      dp_bus_request      <= 1'b0;
     end else begin
-      dp_bus_request <= 1'b1;
-      bridge_timer   <= bridge_timer + 1'b1;
+      bridge_request_meta <= {bridge_request_meta[0], bridge_request};
+      case (bridge_dp_state)
+        DP_IDLE: begin
+          bridge_timer <= '0;
+          if (bridge_request_seen) bridge_dp_state <= DP_BUSY;
+        end
+        DP_BUSY:
+          if (dp_local_hit || (dp_bus_request && dp_bus_acknowledge) ||
+              bridge_timer == $bits(bridge_timer)'(DP_TIMEOUT)) begin
+            dp_bus_request     <= 1'b0;
+            bridge_acknowledge <= 1'b1;
+            bridge_dp_state    <= DP_ACKNOWLEDGED;
+          end else begin
+            dp_bus_request <= 1'b1;
+            bridge_timer   <= bridge_timer + 1'b1;
+          end
+        default:
+          if (!bridge_request_seen) begin
+            bridge_acknowledge <= 1'b0;
+            bridge_dp_state    <= DP_IDLE;
+          end
+      endcase
     end
+
+  // The fields are still from the request's rise until its fall is seen. The response is written only in
+  // DP_BUSY, before the acknowledge rises, and is outside every reset.
+  always_ff @(posedge dp_clk) begin
+    if (bridge_dp_state == DP_IDLE && bridge_request_seen) begin
+      bridge_write_meta   <= bridge_field_write;
+      bridge_address_meta <= bridge_field_address;
+      bridge_data_meta    <= bridge_field_data;
+    end
+    if (bridge_active) begin
+      if (dp_local_hit)                               bridge_response <= {40'b0, dp_local_data};
+      else if (dp_bus_request && dp_bus_acknowledge)  bridge_response <= dp_bus_read_data;
+      else if (bridge_timer == $bits(bridge_timer)'(DP_TIMEOUT)) bridge_response <= '0;
+    end
+  end
 
   assign dp_bus_write      = bridge_write_meta;
   assign dp_bus_address    = bridge_address_meta;
   assign dp_bus_write_data = bridge_data_meta;
 
   // GLOBAL dp_clk REGISTERS
+  // The drop count is kept through dp_rst, so firmware can still read it after a reset.
+  logic [15:0] frame_drops = '0;
+
+  always_ff @(posedge dp_clk)
+    if (frame_dropped && frame_drops != 16'hFFFF)
+      frame_drops <= frame_drops + 16'd1;
+
   logic dp_local_write;
   logic [1:0] pps_second_last;
   logic [31:0] pps_seconds;
@@ -509,6 +577,7 @@ module register_block
       8'h19: dp_local_data = {time_valid, 3'b0, pps_second, sec_count};
       8'h1A: dp_local_data = {pps_early_count, pps_missing_count};
       8'h1B: dp_local_data = pps_seconds;
+      8'h1C: dp_local_data = {16'b0, frame_drops};
       default: ;
     endcase
   end
@@ -530,13 +599,16 @@ module register_block
 
   // COMMIT, DP SIDE
   // The edge detector, the captured copy and the applied registers are outside dp_rst. A commit seen during
-  // dp_rst waits, and is applied at the first frame boundary after the release.
+  // dp_rst waits, and is applied at the first frame boundary after the release. The weight bank swap goes
+  // with the same commit, so one COMMIT takes effect in one frame.
   logic commit_request_meta, commit_request_sync;
   control_t control_meta;
+  logic swap_meta;
   logic commit_captured = 1'b0;
 
   initial begin
     antenna_delay      = '0;
+    weight_swap        = 1'b0;
     an_shift           = DEFAULT_AN_SHIFT;
     admit_mask         = '0;
     beam_shift         = DEFAULT_BEAM_SHIFT;
@@ -550,11 +622,14 @@ module register_block
 
     if (commit_request_sync != commit_seen && !commit_captured) begin
       control_meta    <= transfer;
+      swap_meta       <= transfer_swap;
       commit_captured <= 1'b1;
     end
 
     admit_mask <= admit_mask & ~admit_drop;
+    weight_swap <= 1'b0;
     if (commit_captured && frame_stb && !dp_rst) begin
+      weight_swap        <= swap_meta;
       antenna_delay      <= control_meta.delay;
       an_shift           <= control_meta.an_shift;
       beam_shift         <= control_meta.beam_shift;

@@ -240,6 +240,7 @@ module tb_combiner;
   longint      parameter_values [$];
   logic [17:0] weight_rows [ANTENNAS * 1024];
   int          beam_first_tag;
+  int          beam_valid_from;              // first tag that the synthesis bank marks beam_valid
   logic [15:0] beam_expected [$];            // from beam_first_tag on, one a tag
   bit          beam_seen [$];                // seen before the replayed second
   bit          beam_seen_replay [$];         // seen after it
@@ -363,6 +364,7 @@ module tb_combiner;
     first_count = int'(param("first_count"));
     align_by = int'(param("align_by"));
     cascade = int'(param("cascade_delay"));
+    beam_valid_from = int'(param("beam_valid_from"));
     fault_time = int'(param("signal_start")) + 2048;
     latency = int'(param("link_latency") + param("delay_latency")) + cascade + fsc_pkg::OUTPUT_DELAY;
     note($sformatf("vectors %s: %0d beam samples from tag %0d, %0d integrations, first count %0d, LATENCY %0d",
@@ -464,6 +466,10 @@ module tb_combiner;
   realtime idle_beam_from = 1.0e12;           // the beam must be idle from here, after a dp_clk reset
   realtime idle_beam_until = 1.0e12;
   int      idle_during_reset = 0;
+  int  first_valid_tag [2] = '{-1, -1};    // first tag of a data-valid superframe, before and after a replay
+  int  valid_after_loss = 0;                 // data-valid superframes past the bound of case loss_all
+  int  idle_after_loss = 0;
+  int  loss_bound = -1;                      // tag from which the beam must be idle, loss_all only
   real latency_low = 1.0e9;
   real latency_high = -1.0e9;
   int  latency_samples = 0;
@@ -513,6 +519,7 @@ module tb_combiner;
 
     if (!sf.data_valid) begin
       check(sf.zero_payload, $sformatf("idle beam superframe %0d has a payload", sf.count));
+      if (loss_bound >= 0) idle_after_loss++;
       if ($realtime > idle_beam_from && $realtime < idle_beam_until) idle_during_reset++;
       if (beam_valid_superframes > 0 && !beam_gaps_allowed) beam_idle_after_start++;
       beam_last_count = -1;
@@ -524,6 +531,11 @@ module tb_combiner;
       return;
     end
     beam_valid_superframes++;
+    if (first_valid_tag[replay_pass] < 0) first_valid_tag[replay_pass] = sf.count;
+    if (loss_bound >= 0 && count_distance(sf.count, loss_bound) >= 0) begin
+      valid_after_loss++;
+      check(0, $sformatf("beam superframe %0d is data-valid after every antenna was lost", sf.count));
+    end
     if (beam_last_count >= 0 && sf.count != wrap_count(longint'(beam_last_count) + SUPERFRAME_SAMPLES)) begin
       beam_gaps++;
       if (!beam_gaps_allowed) check(0, $sformatf("beam count %0d follows %0d", sf.count, beam_last_count));
@@ -1109,6 +1121,22 @@ module tb_combiner;
     recover_antenna(antenna, fault_count, "lost link");
   endtask
 
+  // Every link stops and stays down. The beam must turn idle once no frame term of the synthesis history has a
+  // member, and the idle superframes must go on.
+  task automatic case_loss_all();
+    int fault_count = fault_time;
+    int longest = 0;
+    wait_count(fault_count);
+    beam_gaps_allowed = 1;
+    dumps_enabled = 0;
+    wait (!dump_active);
+    for (int a = 0; a < ANTENNAS; a++) longest = max(longest, delay[a]);
+    exclude(fault_count - cascade - 2 * FRAME, NEVER, "every link lost", 1);
+    loss_bound = wrap_count(longint'(fault_count) + longest + 3 * FRAME);
+    for (int a = 0; a < ANTENNAS; a++) running[a] = 1'b0;
+    note($sformatf("every link clock stopped, the beam must be idle from tag %0d", loss_bound));
+  endtask
+
   task automatic case_reset_link();
     int antenna = 3;
     int fault_count = fault_time;
@@ -1140,6 +1168,35 @@ module tb_combiner;
               $sformatf("cpu_rst: weight of antenna %0d row %0d reads %05h, loaded %05h", a, row, weight[17:0],
                         weight_rows[1024 * a + row]));
       end
+  endtask
+
+  // One COMMIT changes the weights (bank 0), two coarse delays and the admit mask. It is written half a frame
+  // before frame commit_frame, and the beam must match the model, which applies all three from that frame, in
+  // every frame around it. The frame is chosen clear of the dumps, which hold the bus for several frames.
+  task automatic case_commit_all();
+    int          frame = int'(param("commit_frame"));
+    int          mask = int'(param("commit_admit_mask"));
+    logic [31:0] value;
+    read_register(REG_COMMIT_STATUS, value);
+    check(value[1] == 1'b1, $sformatf("bank 1 active before the commit, COMMIT_STATUS %08h", value));
+    load_weights(0);
+    for (int a = 0; a < ANTENNAS; a++)
+      write_register(antenna_register(a, ANTENNA_DELAY), 32'(param($sformatf("commit_delay%0d", a))));
+    write_register(REG_ADMIT_SET, 32'(mask));
+    write_register(REG_ADMIT_CLEAR, 32'(~mask & 63));
+    check(count_now() < FRAME * frame - FRAME / 2, $sformatf("commit registers written by count %0d, after frame %0d",
+                                                           count_now(), frame));
+    wait_count(FRAME * frame - FRAME / 2);
+    write_register(REG_COMMIT, 32'h1);
+    check(count_now() < FRAME * frame, $sformatf("COMMIT written by count %0d, after the start of frame %0d",
+                                                 count_now(), frame));
+    wait_commit("weights, delays and admit mask");
+    check(commit_frame == frame, $sformatf("commit applied at frame %0d, the vectors apply it at %0d", commit_frame,
+                                           frame));
+    read_register(REG_ADMIT, value);
+    check(value[5:0] == 6'(mask), $sformatf("ADMIT %08h after the commit, mask %02h", value, mask));
+    for (int a = 0; a < ANTENNAS; a++) delay[a] = int'(param($sformatf("commit_delay%0d", a)));
+    admit_mask = mask;
   endtask
 
   task automatic case_commit_reset();
@@ -1185,6 +1242,120 @@ module tb_combiner;
     check(value[31], $sformatf("dp_rst: time valid after the PPS, TIME %08h", value));
   endtask
 
+  // Bridged reads with dp_rst raised at a point that steps across the whole access, then a read in the first
+  // cpu_clk cycle after each release. A read must return a value that the register held around the reset, or
+  // be refused with zero and ERROR.dp_access. out_rst follows dp_rst, as the shell makes it.
+  localparam int READ_SWEEP_STEPS = 110;
+
+  function automatic logic [17:0] sweep_address(input int step);
+    return step % 2 == 0 ? antenna_register(0, ANTENNA_LINK_STATUS) : REG_ADMIT;
+  endfunction
+
+  task automatic case_reset_dp_read();
+    logic [31:0] value;
+    logic [31:0] first_value;
+    logic [31:0] error;
+    logic [31:0] first_error;
+    logic [31:0] unused;
+    logic [31:0] settled [2];
+    logic [31:0] after;
+    int          served = 0;
+    int          refused = 0;
+    int          first_refused = 0;
+    wait_count(fault_time + latency);
+    beam_gaps_allowed = 1;
+    dumps_enabled = 0;
+    wait (!dump_active);
+    for (int i = 0; i < 2; i++) read_register(sweep_address(i), settled[i]);
+    check(settled[0] != 0 && settled[1] != 0, $sformatf("LINK_STATUS %08h and ADMIT %08h before the sweep",
+                                                        settled[0], settled[1]));
+    lock_bus();
+    framing_grace_until = 1.0e12;
+    out_rst = 1'b1;
+    for (int step = 0; step < READ_SWEEP_STEPS; step++) begin
+      @(posedge cpu_clk);
+      fork
+        bus_access(1'b0, sweep_address(step), 32'h0, value, 1'b0);
+        begin
+          #(0.3ns + step * 1.9ns);
+          dp_rst = 1'b1;
+        end
+      join
+      #40ns;
+      bus_access(1'b0, REG_ERROR, 32'h0, error);
+      bus_access(1'b1, REG_ERROR, 32'(1 << ERROR_DP_ACCESS), unused);
+      @(posedge dp_clk);
+      dp_rst <= 1'b0;
+      @(posedge cpu_clk);
+      bus_access(1'b0, sweep_address(step + 1), 32'h0, first_value, 1'b0);
+      bus_access(1'b0, REG_ERROR, 32'h0, first_error);
+      #150ns;
+      bus_access(1'b0, sweep_address(step), 32'h0, after);
+      if (error[ERROR_DP_ACCESS]) refused++;
+      else served++;
+      check(error[ERROR_DP_ACCESS] ? value == 0 : value == settled[step % 2] || value == after,
+            $sformatf("read of 0x%05h with dp_rst %.1f ns after the request: %08h, ERROR %08h, held %08h and %08h",
+                      sweep_address(step), 0.3 + step * 1.9, value, error, settled[step % 2], after));
+      if (first_error[ERROR_DP_ACCESS]) first_refused++;
+      check(first_error[ERROR_DP_ACCESS] ? first_value == 0 : first_value != 0,
+            $sformatf("read of 0x%05h in the first cycle after dp_rst: %08h, ERROR %08h", sweep_address(step + 1),
+                      first_value, first_error));
+      settled[step % 2] = after;
+      bus_access(1'b1, REG_ERROR, 32'(1 << ERROR_DP_ACCESS), unused);
+    end
+    note($sformatf("dp_rst sweep: %0d reads served, %0d refused, %0d first-cycle reads refused", served, refused,
+                   first_refused));
+    check(served > 0 && refused > 0, $sformatf("dp_rst sweep: %0d served and %0d refused, both expected", served,
+                                               refused));
+    repeat (1024) @(posedge out_clk);
+    out_rst <= 1'b0;
+    unlock_bus();
+    wait (!core_out_rst);
+    framing_grace_until = $realtime + 1.0e4;
+
+    read_register(REG_EPOCH_SECOND, value);
+    write_register(REG_EPOCH_SECOND, 32'(value[1:0]));
+    replay_pass = 1;
+    send_pps($realtime + 5us);
+    read_register(REG_TIME, value);
+    check(value[31], $sformatf("dp_rst sweep: time valid after the PPS, TIME %08h", value));
+  endtask
+
+  // CORNER TURN DROPS
+  // Every run fails on a dropped frame unless the case provokes one.
+  int drops_seen = 0;
+  int drops_expected = 0;
+
+  always @(posedge dp_clk)
+    if (dut.u_corner_turn.frame_dropped) begin
+      drops_seen++;
+      if (drops_seen > drops_expected) check(0, "the corner turn dropped a frame");
+    end
+
+  // A completion is forced while a frame is being read, which must be counted in FRAME_DROPS and leave the
+  // beam exact, because the read in progress goes on.
+  task automatic case_drop();
+    logic [31:0] value;
+    wait_count(fault_time);
+    read_register(REG_FRAME_DROPS, value);
+    check(value == 0, $sformatf("FRAME_DROPS %08h before any drop", value));
+    wait (dut.u_corner_turn.reading && dut.u_corner_turn.read_channel == 8'd100);
+    @(negedge dp_clk);
+    drops_expected = 1;
+    dut.u_corner_turn.completion_check = 1'b0;
+    force dut.u_corner_turn.frame_done = 1'b1;
+    @(negedge dp_clk);
+    force dut.u_corner_turn.frame_done = 1'b0;
+    @(negedge dp_clk);
+    release dut.u_corner_turn.frame_done;
+    @(negedge dp_clk);
+    dut.u_corner_turn.completion_check = 1'b1;
+    #1us;
+    read_register(REG_FRAME_DROPS, value);
+    check(value == 1 && drops_seen == 1, $sformatf("FRAME_DROPS %08h, %0d drops seen, after one forced drop", value,
+                                                   drops_seen));
+  endtask
+
   task automatic case_hold();
     hold_over_boundary = stamp(0, 0);
   endtask
@@ -1212,7 +1383,7 @@ module tb_combiner;
 
   // Unlisted words of each block read as zero, those behind the bridge too.
   task automatic check_unlisted();
-    logic [17:0] addresses [6] = '{18'h00008, 18'h0001C, 18'h0010C, 18'h0015F, 18'h00202, 18'h002FF};
+    logic [17:0] addresses [6] = '{18'h00008, 18'h0001D, 18'h0010C, 18'h0015F, 18'h00202, 18'h002FF};
     logic [31:0] value;
     foreach (addresses[i]) begin
       read_register(addresses[i], value);
@@ -1734,12 +1905,16 @@ module tb_combiner;
       "slip":          case_slip();
       "stall":         case_stall();
       "loss":          case_loss();
+      "loss_all":      case_loss_all();
       "reset_link":    case_reset_link();
       "reset_dp", "reset_dp_alone": case_reset_dp();
+      "reset_dp_read": case_reset_dp_read();
       "reset_cpu":     case_reset_cpu();
       "reset_out":     case_reset_out();
       "commit_reset":  case_commit_reset();
+      "commit_all":    case_commit_all();
       "hold":          case_hold();
+      "drop":          case_drop();
       "keys":          case_keys();
       "cpu_key":       case_cpu_key();
       "boot_busy":     ;
@@ -1774,12 +1949,20 @@ module tb_combiner;
     int replay_missing = 0;
     int first_replayed;
     int last_replayed;
+    // The beam starts with the first data-valid superframe, within a superframe of beam_valid_from, on each pass.
+    for (int pass = 0; pass < (replay_pass ? 2 : 1); pass++)
+      check(first_valid_tag[pass] >= 0 && count_distance(first_valid_tag[pass], beam_valid_from) >= 1 &&
+            count_distance(first_valid_tag[pass], beam_valid_from) <= SUPERFRAME_SAMPLES,
+            $sformatf("%s data-valid beam superframe at tag %0d, beam_valid from tag %0d",
+                      pass == 0 ? "first" : "first replayed", first_valid_tag[pass], beam_valid_from));
     foreach (beam_seen[i]) begin
-      if (!beam_seen[i] && !beam_seen_replay[i] && !may_miss(beam_first_tag + i)) begin
+      if (!beam_seen[i] && !beam_seen_replay[i] && !may_miss(beam_first_tag + i) &&
+          count_distance(beam_first_tag + i, first_valid_tag[0]) >= 0) begin
         missing++;
         if (missing <= 10) check(0, $sformatf("beam tag %0d never seen", beam_first_tag + i));
       end
-      if (replay_pass && !beam_seen_replay[i]) replay_missing++;
+      if (replay_pass && !beam_seen_replay[i] && !may_miss(beam_first_tag + i) &&
+          count_distance(beam_first_tag + i, first_valid_tag[1]) >= 0) replay_missing++;
     end
     check(missing == 0, $sformatf("%0d of %0d expected beam samples never seen", missing, beam_expected.size()));
     if (replay_pass) begin
@@ -1802,6 +1985,12 @@ module tb_combiner;
     check(latency_low >= latency && latency_low < latency + 16,
           $sformatf("output latency %.2f samples against LATENCY %0d", latency_low, latency));
     check(aux_superframes > 0, $sformatf("%0d superframes on the reserved link", aux_superframes));
+    if (case_name == "loss_all")
+      check(idle_after_loss > 0 && valid_after_loss == 0,
+            $sformatf("after every link was lost: %0d idle and %0d data-valid superframes past tag %0d",
+                      idle_after_loss, valid_after_loss, loss_bound));
+    check(drops_seen == drops_expected, $sformatf("%0d frames dropped by the corner turn, %0d provoked", drops_seen,
+                                                  drops_expected));
     if (shell_resets)
       check(cpu_requests == expected_cpu_requests() && boot_requests == expected_boot_requests(),
             $sformatf("%0d CPU reset and %0d boot requests, expected %0d and %0d", cpu_requests, boot_requests,

@@ -53,6 +53,33 @@ module tb_combiner_vectors;
   logic [ANTENNAS-1:0]               cb_member;
   logic [ANTENNAS-1:0]               cb_valid_mask;
 
+  // REGISTER BLOCK'S COMMIT
+  // As in the register block, the commit toggle is synchronized, captured and applied at the next frame_stb,
+  // which pulses weight_swap.
+  logic weight_swap = 1'b0;
+  logic swap_toggle = 1'b0;
+  logic swap_meta = 1'b0;
+  logic swap_sync = 1'b0;
+  logic swap_seen = 1'b0;
+  logic swap_captured = 1'b0;
+
+  always @(posedge cpu_clk)
+    if (weight_commit_request && !cpu_rst && !weight_commit_pending) swap_toggle <= !swap_toggle;
+
+  always @(posedge dp_clk) begin
+    swap_meta <= swap_toggle;
+    swap_sync <= swap_meta;
+    if (swap_sync != swap_seen && !swap_captured) swap_captured <= 1'b1;
+    weight_swap <= 1'b0;
+    if (swap_captured && frame_stb && !dp_rst) begin
+      weight_swap   <= 1'b1;
+      swap_captured <= 1'b0;
+      swap_seen     <= !swap_seen;
+    end
+  end
+
+  logic frame_dropped;
+
   corner_turn u_corner_turn (.*);
   combiner u_combiner (.*);
 

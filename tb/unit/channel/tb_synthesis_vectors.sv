@@ -27,6 +27,7 @@ module tb_synthesis_vectors #(
   logic [7:0]             cb_channel = '0;
   logic [FRAME_WIDTH-1:0] cb_frame = '0;
   logic [2*Z_WIDTH-1:0]   cb_z = '0;
+  logic [ANTENNAS-1:0]    cb_member = '1;
   logic [5:0]             beam_shift_level = '0;
   logic                   beam_valid;
   logic [15:0]            beam_sample;
