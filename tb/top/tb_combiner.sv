@@ -521,7 +521,8 @@ module tb_combiner;
       check(sf.zero_payload, $sformatf("idle beam superframe %0d has a payload", sf.count));
       if (loss_bound >= 0) idle_after_loss++;
       if ($realtime > idle_beam_from && $realtime < idle_beam_until) idle_during_reset++;
-      if (beam_valid_superframes > 0 && !beam_gaps_allowed) beam_idle_after_start++;
+      // Past the model's last tag the links have run out of samples, so the beam may turn idle there.
+      if (beam_valid_superframes > 0 && !beam_gaps_allowed && beam_known(sf.count)) beam_idle_after_start++;
       beam_last_count = -1;
       return;
     end
