@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it and recomputing its
 budgets. Each row below is a fault shown with its failing case, and the plan and the specification were changed
-for each. DR-18 came later, from the synthesis bank's unit work against the DR-3 sizing, and was reviewed the same
-way. The last column names the make target or testbench case that covers the row, with its commit and result,
+for each. DR-18 came later, from the synthesis bank's unit work against the DR-3 sizing, and DR-19 to DR-21 from a
+reading of the register bridge, the commit crossing and the output link, and were reviewed the same way. The last column names the make target or testbench case that covers the row, with its commit and result,
 and says plainly what has not been run.
 
 .. list-table::
@@ -182,6 +182,41 @@ and says plainly what has not been run.
        plan's 21.
      - ``tb_synthesis_vectors``, ``make channel-test`` at 02163ef: 8,411 IFFT points and 4,608 beam samples bit
        for bit across the epoch wrap at four values of ``beam_shift``, pass
+   * - DR-19 Torn register response after ``dp_rst``
+     - The register block's bridge cleared its ``dp_clk`` response with ``dp_rst`` while ``cpu_clk`` could be
+       capturing it. A read of ``ADMIT`` with ``dp_rst`` raised 67 to 78 ns after the request, and of
+       ``LINK_STATUS`` 118 to 126 ns after, returned zero with ``ERROR.dp_access`` clear, and on the device a
+       capture in the clearing clock can mix bits of the two words.
+     - serious
+     - The bridge is a four-phase handshake as in the accumulators' crossing. Both ends are held in reset by
+       either domain's reset through reset synchronizers, the response register is in no reset and changes only
+       before the acknowledge rises, and an access in flight when ``dp_rst`` rises is refused with zero and
+       ``ERROR.dp_access``.
+     - Testbench ``reset_dp_read``, 110 reads swept across ``dp_rst`` and a read in the first cycle after each
+       release: at aef75e2 seven reads of zero with no error, at a47bef9 44 served and 66 refused, pass. Not
+       run: a Murphi model of this bridge
+   * - DR-20 One ``COMMIT`` in two frames
+     - The swap of a ``COMMIT`` and its other registers crossed to ``dp_clk`` through separate synchronizers.
+       When they resolve a clock apart across a ``frame_stb``, frame f runs the old weights with the new delays
+       and admit mask.
+     - serious
+     - The swap bit travels in the register block's commit copy, and the register block pulses ``weight_swap``
+       in the clock after the ``frame_stb`` that applies the commit, so the weight tables schedule the swap for
+       the same frame. The weight tables keep their own toggles only to report ``pending``.
+     - Testbench ``commit_all``, one commit of weights, two delays and the admit mask, beam and cross-spectra
+       against the model in every frame: at a47bef9 applied at frame 92 with no mismatch, pass. At aef75e2, with
+       the weight table's synchronizer held by force past the ``frame_stb``, 1,234 beam samples differ
+   * - DR-21 Output data-valid bit
+     - The bit meant written since the last ``dp_rst``. After a reset the first 16 frames of the synthesis
+       history are partial sums, and a beam with no member antenna is zero, yet both went out as valid to the
+       ranging receiver.
+     - moderate
+     - The synthesis bank marks a sample ``beam_valid`` only when its 16 frame terms came from whole frames and
+       one of them had a member. The output buffer keeps the mark per sample, the data-valid bit follows the
+       mark of the sample before the superframe, and unmarked samples are sent as zero.
+     - Every top-level run checks the first data-valid superframe, and again after the replay of a ``dp_clk``
+       reset, against the model's ``beam_valid_from``, and ``loss_all`` loses every link: all 27 runs pass at
+       a47bef9. At aef75e2 the beam was data-valid from tag -3,969 and after the loss
 
 The table is kept with the design. Any later change of the architecture, and the second beam's upgrade, is
 reviewed in the same way, and each new finding adds a row. A row is never removed. When a covering test runs,

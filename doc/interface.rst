@@ -337,9 +337,14 @@ of a digitizer sample taken at ``sec_count`` n is therefore ``b[t]`` with
 ``t = n + LINK_LATENCY + DELAY_LATENCY + CASCADE_DELAY`` in epoch counts. The second framer sends
 idle superframes on the reserved link.
 
-Superframes start at the released slots whose ``epoch_count`` is a multiple of 48. The data-valid bit is set
-when the timebase has time and the superframe's first sample was written after the last ``dp_rst``, and c4 bit 0
-is ``time_valid`` at release. Beam sample t must be written at a ``free_count`` from t to
+Superframes start at the released slots whose ``epoch_count`` is a multiple of 48. The synthesis bank marks a
+beam sample ``beam_valid`` when all sixteen frame terms of its sum come from whole frames and at least one of
+those frames had a member antenna, so the history that refills after ``dp_rst`` and a beam with no member are
+never marked. The output buffer keeps the mark with each sample. The data-valid bit of a superframe is set when
+the timebase has time and the sample released just before the superframe's first was marked and written after
+the last ``dp_rst``, and every sample that is not marked is sent as zero. The bit therefore rises one superframe
+after the first marked sample and falls with the superframe after the last. c4 bit 0 is ``time_valid`` at
+release. Beam sample t must be written at a ``free_count`` from t to
 t + ``OUTPUT_DELAY`` - 1. A superframe cut short by a missing sample carries an invalid code in place of each
 remaining sample symbol, and its check byte is inverted if it is still to be sent. When the timebase starts or
 restarts on a PPS, and after ``out_rst``, the framers move their schedule to the first released superframe start
@@ -411,8 +416,9 @@ register by the register block's bridge. Both follow this rule, a ``DUMP`` write
 Commit timing
 -------------
 
-``COMMIT`` copies the commit registers' shadows into a holding register on ``cpu_clk`` and sends one request to
-``dp_clk``. Values written after ``COMMIT`` go with the next commit.
+``COMMIT`` copies the commit registers' shadows and bit 0 into a holding register on ``cpu_clk`` and sends one
+request to ``dp_clk``, so the weight bank swap crosses with the other registers and takes effect with them.
+Values written after ``COMMIT`` go with the next commit.
 
 - The request is seen in ``dp_clk`` in some clock c. It is applied at the first ``frame_stb`` after c (a request
   seen in a ``frame_stb`` clock waits for the next one). That ``frame_stb`` starts frame f, which is reported in
@@ -500,8 +506,9 @@ first clock after a release is part of the contract and is tested for each reset
        their words are dropped at the read side. The bank select, the hold, the idle stamp with its valid bit
        and the integration number are kept, the running integration is lost, and a swap cut short is completed
        with the idle stamp marked invalid.
-     - The accumulators' crossing leaves reset at both ends together, so no request from before the reset is
-       taken and a request raised after the release is served. A waiting commit is applied at the first
+     - The accumulators' crossing and the register block's bridge leave reset at both ends together, two
+       ``cpu_clk`` cycles after the release, so no request from before the reset is taken, an access in the
+       first two cycles is refused with ``ERROR.dp_access`` and a later one is served. A waiting commit is applied at the first
        ``frame_stb``. ``sample_stb`` starts at the next PPS.
    * - ``cpu_rst``
      - There is no bus master, and the ``dp_clk`` side keeps every applied value. Both ends of the dump and
@@ -636,6 +643,10 @@ that it refuses during ``dp_rst`` and must set ``ERROR.dp_access`` as the regist
    * - ``weight_commit_request``, ``weight_commit_pending``, ``weight_active_bank``
      - ``cpu_clk``
      - ``COMMIT`` bit 0 and the weight tables' answer
+   * - ``weight_swap``
+     - ``dp_clk``
+     - one clock after the ``frame_stb`` that applies a commit with bit 0 set, so the weight tables schedule the
+       swap for that frame
    * - ``reset_control``, ``cpu_reset_request``, ``boot_request``, ``shell_status``, ``out_rst``, ``link_rst``
      - ``cpu_clk`` out, asynchronous in
      - the shell signals of the core boundary
@@ -650,17 +661,27 @@ that it refuses during ``dp_rst`` and must set ``ERROR.dp_access`` as the regist
    * - ``admit_drop``, ``frame_valid_mask``, ``frame_member_mask``
      - ``dp_clk``
      - a lost antenna's admit bit cleared, and the masks read in ``ADMIT``
+   * - ``frame_dropped``
+     - ``dp_clk``
+     - one clock, the corner turn dropped a frame, counted in ``FRAME_DROPS``
    * - ``dp_bus_request``, ``dp_bus_write``, ``dp_bus_address``, ``dp_bus_write_data``, ``dp_bus_acknowledge``,
        ``dp_bus_read_data``
      - ``dp_clk``
      - ``bridge`` registers of the link receivers
 
-A ``COMMIT`` copies the shadows into a transfer register and toggles a request. ``dp_clk`` captures the copy
-when it sees the toggle and applies it at the next ``frame_stb``, then toggles the acknowledge. Both toggles, the
-shadows, the copy and the applied registers are outside every reset, so a reset of either side never fires or
-drops a commit. A ``COMMIT`` while one is pending is refused (``ERROR.commit_refused``). The bridge's ``dp_clk``
-edge detector loads the synchronized request while ``dp_rst`` is asserted, and the ``cpu_clk`` side answers a
-bridge access at once with zero and ``ERROR.dp_access`` while ``dp_rst`` is seen.
+A ``COMMIT`` copies the shadows and its swap bit into a transfer register and toggles a request. ``dp_clk``
+captures the copy when it sees the toggle and applies it at the next ``frame_stb``, pulsing ``weight_swap`` when
+the swap bit is set, then toggles the acknowledge. Both toggles, the shadows, the copy and the applied registers
+are outside every reset, so a reset of either side never fires or drops a commit. A ``COMMIT`` while one is
+pending is refused (``ERROR.commit_refused``).
+
+The bridge is a four-phase handshake like the accumulators' crossing. The ``cpu_clk`` side changes the command
+fields only as its request rises, and the ``dp_clk`` side writes the response only before its acknowledge rises,
+so each side samples the other's words only while they are still. Both ends are held in reset by either
+domain's reset, carried across by a reset synchronizer (asynchronous assertion, two-flop release), and the
+response register is in no reset. The ``cpu_clk`` side answers a bridge access at once with zero and
+``ERROR.dp_access`` while ``dp_rst`` is seen, and an access that is in flight when ``dp_rst`` rises is answered
+the same way, so a read returns either the whole response or zero with the error.
 
 Clock crossings
 ---------------

@@ -40,10 +40,12 @@ Whole device
 - The ninth whole-device run (``runs/2026-12-20-full-device-9.md``, commit 8c805c3, the RTL of c36db26) met every
   clock with no hold violation on the committed seed 1 and on seed 3, but seed 2 reached 117.95 MHz on dp_clk and
   seed 4 had not finished routing after 94 minutes, so two of four seeds are shown to close.
-- On the committed seed the dp_clk limit is the receivers' window test (14% margin), because yosys merges the
-  identical ``due`` registers of the receivers that share a timebase copy. On seed 2 it is the route from the
-  combiner's frame start to the weight RAM's address (7.19 ns of routing). A kept ``due`` register per receiver
-  and a register before the weight RAM address are not built. Any RTL change needs the run again.
+- On the committed seed the dp_clk limit was the receivers' window test (14% margin), because yosys merged the
+  identical ``due`` registers of the receivers that share a timebase copy. On seed 2 it was the route from the
+  combiner's frame start to the weight RAM's address (7.19 ns of routing). Each receiver now keeps its own
+  ``due`` and the swap decision is registered ahead of the weight RAM (``runs/2026-12-21-ooc-combiner.md``),
+  but no whole-device run has been made on that RTL, nor on the later register bridge, commit crossing,
+  data-valid and corner-turn changes.
 - A whole-device run takes 35 to 80 minutes a seed on this machine, with 43,000 TRELLIS_COMB and 53,000 flops;
   the router needs up to 300,000 iterations to clear congestion.
 - Hold and crossing delays are from nextpnr's own timing model. nextpnr gives every I/O register a fixed
@@ -74,7 +76,8 @@ Top-level testbench
 - Rejoin within two integrations is not tested at the specification's integration lengths in the testbench (it
   uses 8 and 32 frames, and plays the firmware that readmits an antenna). The closed-loop model runs cover it.
 - Not exercised in the top-level testbench: the device shell's PLLs, I/O cells and host port (a model of its reset
-  generators and status levels stands in), mid-run weight or delay changes, the epoch wrap, a PPS edge on time at
+  generators and status levels stands in), weight or delay changes other than the one ``COMMIT`` of
+  ``commit_all``, a ``COMMIT`` of the register block during ``dp_rst``, the epoch wrap, a PPS edge on time at
   the end of a second, and the receiver's retraining paths. Cross-spectrum reads are limited by time to a few
   hundred entries an integration. During a fault the beam is checked for presence, not against a five-antenna
   model.
@@ -91,8 +94,11 @@ Link receiver and output link
 - The eye scan finds the eye only for the bit alignment that it started in, and with 128 taps of an assumed
   25 ps the sweep covers 0.96 of a bit, so the worst case centres on half an eye.
 - After ``out_rst``, or when the PPS moves, one idle output superframe is cut short and the downstream receiver
-  relocks. The output link's data-valid bit means "written since the last ``dp_rst``", not the synthesis bank's
-  ``beam_valid``.
+  relocks.
+- The output link's data-valid bit follows the mark of the sample released before each superframe, so it rises
+  one superframe after the first valid sample, and a superframe in which the beam becomes invalid is sent as
+  valid with zero samples from that point. The bit stays set while any of the sixteen frames in the synthesis
+  history had a member, so after every antenna is lost the beam fades over those frames before the bit falls.
 - ``code_error_count`` counts columns with an error, not symbols.
 - The output link's rephase into ``position`` and ``phase`` is five LUT levels, and out of context seed 2 keeps
   3.3% over 200 MHz. Its ``out_clk`` limit is now the framers' table half in ``link_framer``. The three local
@@ -120,12 +126,16 @@ Accumulators
 Register block and channel side
 -------------------------------
 
-- The register block's bridge clears its response register with ``dp_rst`` while ``cpu_clk`` may be capturing it,
-  the torn-response case that the accumulator model found. Its accesses are single words of link status and time.
-- A swap and the other registers of the same ``COMMIT`` cross to ``dp_clk`` through separate synchronizers, so
-  they can take effect one frame apart.
-- The corner turn takes a frame as complete from bank 0's count alone, and drops without a flag a frame that
-  completes during a read. The present bank schedule never does either.
+- The register block's bridge is now the four-phase handshake of the accumulators' crossing, but it was not
+  model-checked. Its protocol is the one that ``accum_handshake.m`` checks, and the two differ in the local
+  ``dp_clk`` registers it answers itself and in its time-out.
+- The testbench cannot make a synchronizer resolve late, so the old two-crossing commit was shown to fail only
+  with the weight table's synchronizer held by force across the ``frame_stb``. The single crossing is shown by
+  ``commit_all`` at the timing the testbench produces.
+- The corner turn still takes a frame as complete from bank 0's count alone. A simulation assertion stops every
+  top-level run if another bank lags, and a dropped frame is counted in ``FRAME_DROPS`` and fails every run
+  that does not force it, but neither has a hardware flag besides that count. The drop case forces the
+  completion and so tests the count, not a bank that runs early.
 
 
 Firmware fit

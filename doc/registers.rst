@@ -11,8 +11,9 @@ Access is one of the following.
   the next ``COMMIT``. A read returns the shadow.
 - ``bridge`` registers live in ``dp_clk`` and every access crosses into it. The accumulator control, the stamps
   and the idle bank window cross through the accumulators' own four-phase handshake, the other ``bridge``
-  registers through the register block's bridge. Both answer at once with zero and ``ERROR.dp_access`` set
-  while ``dp_rst`` is seen, a write too.
+  registers through the register block's bridge, which is a four-phase handshake of the same form. Both answer
+  at once with zero and ``ERROR.dp_access`` set while ``dp_rst`` is seen, a write too, and an access in flight
+  when ``dp_rst`` rises is answered the same way. A read never returns a value that is part old and part new.
 - ``kept`` registers are reset only by configuration, so they survive every domain reset and a PLL loss.
 
 Global registers
@@ -132,6 +133,12 @@ Global registers
      - RO bridge
      - 0
      - seconds since ``time_valid`` was raised
+   * - 0x01C
+     - ``FRAME_DROPS``
+     - RO bridge kept
+     - 0
+     - 15:0 frames that the corner turn completed while it was still reading the previous frame and so dropped,
+       holding at 65,535
 
 Antenna registers
 -----------------

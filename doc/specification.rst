@@ -153,7 +153,8 @@ Corner turn
 
 One EBR per antenna holds two frames. A frame is read in channel order, one channel of all six antennas every
 two clocks, as soon as the banks have written it. The read of frame m ends before frame m + 2 is written into
-the same half, with 128 clocks to spare.
+the same half, with 128 clocks to spare. A frame that completes while the previous one is still being read is
+dropped and counted in ``FRAME_DROPS``, which the schedule above never does.
 
 Weight generator and combiner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -219,9 +220,11 @@ to ``out_clk`` through a 16-word LUT-RAM FIFO with Gray pointers that carries th
 samples. The framer sends them in the link format with ODDRX1F and a 90-degree forwarded clock, and starts each
 superframe a fixed number of ``out_clk`` cycles after its first sample arrives. A superframe starts where the
 released ``epoch_count`` is a multiple of 48 (120,000,000 = 2,500,000 x 48), so the output framing is the same
-after every reset. The count field is ``sec_count`` at release less ``LATENCY`` (``interface.rst``). Samples not
-written since a reset are sent in superframes with the data-valid bit clear, and a superframe cut short by a
-missing sample ends with an inverted CRC and is counted.
+after every reset. The count field is ``sec_count`` at release less ``LATENCY`` (``interface.rst``). The synthesis
+bank marks a beam sample valid only when the sixteen frames of its sum were whole and one of them had a member
+antenna, and the buffer keeps the mark with the sample. Samples not marked, among them the refill of the history
+after a reset and a beam with no member, are sent as zero in superframes with the data-valid bit clear, and a
+superframe cut short by a missing sample ends with an inverted CRC and is counted.
 
 CPU and firmware
 ~~~~~~~~~~~~~~~~
@@ -677,13 +680,16 @@ issued, and never leaves one side waiting for ever.
 - The accumulators' crossing is a four-phase handshake whose two ends are held in reset by either domain's reset
   (``accumulator_protocol.rst``). A toggle whose receiver reloads its edge detector at release was rejected
   there, because a request raised while only the receiver is in reset is never served.
-- The register block's bridge carries single words of link status and time. Its ``dp_clk`` edge detector loads
-  the synchronized request while ``dp_rst`` is asserted, and its ``cpu_clk`` side answers an access itself,
-  with zero and ``ERROR.dp_access``, whenever ``dp_rst`` is seen. A request from before the reset is therefore
-  never taken after it.
+- The register block's bridge carries single words of link status and time. It is a four-phase handshake of the
+  same form as the accumulators', with both ends held in reset by either domain's reset and its response
+  register in no reset, written only before the acknowledge rises. Its ``cpu_clk`` side answers an access
+  itself, with zero and ``ERROR.dp_access``, whenever ``dp_rst`` is seen, an access in flight included, so a
+  read is never made of two responses.
 - The commit crossing, its shadows, its toggles, the ``dp_clk`` edge detector and the captured copy are reset
   only by configuration. A commit sent during ``dp_rst`` is captured in ``dp_clk`` and waits there, because
-  ``frame_stb`` returns only with ``time_valid``.
+  ``frame_stb`` returns only with ``time_valid``. The weight bank swap of a ``COMMIT`` travels in the same copy
+  and is passed to the weight tables in ``dp_clk`` when the commit is applied, so there is one crossing for the
+  whole commit and it takes effect in one frame.
 
 No port accepts a transfer while the logic behind it is in reset. A refused transfer waits (a commit stays
 pending) or is answered at once with an error, as listed in ``interface.rst``.
@@ -889,9 +895,9 @@ allocations and estimates, not measurements. The figures that come from runs are
    * - Fit instruction count and rv32im against host build
      - ``make fit-test`` and ``make fit-count`` at 5028f26 (``fit.rst``)
      - 283,798 instructions in the slowest case, builds agree
-   * - Top-level testbench, 23 runs
-     - ``make test-top`` at 85e9da3 (``verification.rst``)
-     - all 23 pass, 588,200 checks, latency 4,361.59 or 4,361.60 samples, constant within every run
+   * - Top-level testbench, 27 runs
+     - ``make test-top`` at a47bef9 (``verification.rst``)
+     - all 27 pass, 619,229 checks, latency 4,361.73 or 4,361.60 samples, constant within every run
    * - Whole device, routed
      - ``make pnr-committed`` at 8c805c3, the RTL of c36db26 (``runs/2026-12-20-full-device-9.md``)
      - every clock met with no hold violation on seeds 1 and 3 (``dp_clk`` 137.06 and 135.26 MHz); seed 2

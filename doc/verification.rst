@@ -197,6 +197,33 @@ frames).
      - as ``reset_dp`` with ``dp_rst`` alone, as the specification's reset table describes
      - as ``reset_dp``, and only idle superframes on the beam link from 2.4 us after the reset until the new PPS
      - DR-6
+   * - ``reset_dp_read``
+     - ``tb_smoke``
+     - 110 bridge reads, alternately ``LINK_STATUS`` of antenna 0 and ``ADMIT``, each with ``dp_rst`` raised
+       0.3 ns plus 1.9 ns a step after its request and ``out_rst`` held through the sweep, then the replay of
+       ``reset_dp``
+     - each read returns a value that the register held before or after the reset, or zero with
+       ``ERROR.dp_access`` set; a read in the first ``cpu_clk`` cycle after each release is refused the same way
+       or returns the register's value; both outcomes occur; beam as for ``reset_dp``
+     - DR-19
+   * - ``commit_all``
+     - ``tb_commit``
+     - bank 0 loaded with new weights, two ``DELAY`` registers and the admit mask changed, and one ``COMMIT``
+       with bit 0 written half a frame before frame 92
+     - ``COMMIT_STATUS`` gives frame 92, ``ADMIT`` the new mask, the beam and the cross-spectra equal to the
+       model, which applies all three from frame 92, in every frame
+     - DR-20
+   * - ``loss_all``
+     - ``tb_rejoin``
+     - every link clock stops for the rest of the run
+     - no data-valid beam superframe from the largest delay plus three frames after the loss, idle superframes
+       go on
+     - DR-21
+   * - ``drop``
+     - ``tb_smoke``
+     - one frame completion forced in the corner turn while it reads channel 100 of the previous frame
+     - one ``frame_dropped`` pulse, ``FRAME_DROPS`` reads 1, the beam exact because the read in progress goes on
+     -
    * - ``reset_cpu``
      - ``tb_smoke``
      - ``cpu_rst`` for 2 us in mid-traffic with a request held during it
@@ -284,6 +311,12 @@ frames).
        ``ERROR.watchdog`` set and cleared
      -
 
+Every run also checks the start of the beam. The model writes ``beam_valid_from``, the first tag whose newest
+frame term has a member antenna, and the first data-valid superframe must start 1 to 48 tags after it, at the
+start and again after the replay of a ``dp_clk`` reset. Tags before it may be missing. Every run fails on a
+frame dropped by the corner turn unless the case forces one, and ``corner_turn`` stops the simulation if it
+takes a frame from bank 0 while another bank has not delivered it.
+
 Where a fault touches the beam, the tags whose inputs reach it are compared by properties only: they must still
 arrive as data. The window opens at the fault less the cascade delay and two frames and closes once the antenna
 is aligned again, has refilled the whole delay line and the filter and has been readmitted. Integrations that
@@ -313,10 +346,12 @@ count line.
 Results
 -------
 
-The figures below are from ``make -j4 -k test`` at 85e9da3. All 23 runs pass with 588,200 checks and no known
-miss, and the output latency is 4,361.60 samples in 17 runs and 4,361.59 in the other 6, never moving by a sample
-within a run. At 6c2cc47 the 15 runs then defined all passed with 416,226 checks and a latency of 4,361.60
-samples.
+The figures below are from ``make test-top TB_JOBS=2`` at a47bef9. All 27 runs pass with 619,229 checks and no
+known miss. The output latency is 4,361.73 samples in 25 runs and 4,361.60 in ``reset_dp`` and ``control_dp``,
+whose minimum includes the replayed second, and never moves by a sample within a run. At 85e9da3 the 23 runs then
+defined passed with 588,200 checks and a latency of 4,361.60 or 4,361.59 samples. The counts per run are lower
+than there because the beam is compared only from its first data-valid superframe, about 2,000 tags later than
+before. The sub-sample change of the latency figure from 4,361.60 to 4,361.73 was seen and not traced.
 
 .. list-table::
    :header-rows: 1
@@ -325,74 +360,105 @@ samples.
      - Checks passed, failed
      - Result
    * - ``smoke--smoke``
-     - 17,217, 0
+     - 15,318, 0
      - pass
    * - ``smoke--short_integration``
-     - 12,705, 0
+     - 11,806, 0
      - pass
    * - ``smoke--tb_smoke``
-     - 19,549, 0
+     - 17,650, 0
      - pass
    * - ``drift--tb_smoke``
-     - 19,624, 0
+     - 17,730, 0
      - pass
    * - ``hold--tb_smoke``
-     - 19,579, 0
+     - 17,680, 0
      - pass
    * - ``commit_reset--tb_smoke``
-     - 19,579, 0
+     - 17,680, 0
      - pass
    * - ``reset_cpu--tb_smoke``
-     - 19,577, 0
+     - 17,678, 0
      - pass
    * - ``reset_out--tb_smoke``
-     - 19,072, 0
+     - 17,172, 0
      - pass
    * - ``reset_dp--tb_smoke``
-     - 28,690, 0
+     - 24,886, 0
      - pass
    * - ``reset_dp_alone--tb_smoke``
-     - 28,717, 0
+     - 24,918, 0
      - pass
    * - ``errors--tb_rejoin``
-     - 55,280, 0
+     - 53,594, 0
      - pass
    * - ``slip--tb_rejoin``
-     - 53,489, 0
+     - 51,611, 0
      - pass
    * - ``stall--tb_rejoin``
-     - 55,527, 0
+     - 53,649, 0
      - pass
    * - ``loss--tb_rejoin``
-     - 23,288, 0
+     - 21,602, 0
      - pass
    * - ``reset_link--tb_rejoin``
-     - 24,257, 0
+     - 22,379, 0
      - pass
    * - ``keys--tb_smoke``
-     - 19,649, 0
+     - 17,750, 0
      - pass
    * - ``cpu_key--tb_smoke``
-     - 19,534, 0
+     - 17,634, 0
      - pass
    * - ``boot_busy--tb_smoke``
-     - 19,526, 0
+     - 17,627, 0
      - pass
    * - ``control_dp--tb_smoke``
-     - 31,289, 0
+     - 27,485, 0
      - pass
    * - ``control_out--tb_smoke``
-     - 18,740, 0
+     - 16,840, 0
      - pass
    * - ``control_link--tb_rejoin``
-     - 24,236, 0
+     - 22,358, 0
      - pass
    * - ``pps--tb_smoke``
-     - 19,527, 0
+     - 17,628, 0
      - pass
    * - ``first_pps--tb_smoke``
-     - 19,549, 0
+     - 17,650, 0
      - pass
+   * - ``reset_dp_read--tb_smoke``
+     - 25,094, 0
+     - pass
+   * - ``drop--tb_smoke``
+     - 17,652, 0
+     - pass
+   * - ``loss_all--tb_rejoin``
+     - 11,834, 0
+     - pass
+   * - ``commit_all--tb_commit``
+     - 24,324, 0
+     - pass
+
+The new cases and the beam-start check were first run on the RTL of aef75e2 with this testbench and model,
+each failing as intended:
+
+- ``reset_dp_read``: seven bridge reads returned zero with ``ERROR.dp_access`` clear (``ADMIT`` with ``dp_rst``
+  raised 66.8 to 78.2 ns after the request, ``LINK_STATUS`` at 118.1 to 125.7 ns), besides the beam start.
+- ``smoke--tb_smoke`` and every other run: the first data-valid superframe came at tag -3,969 (39,996,031),
+  before the synthesis history had filled, against ``beam_valid_from`` 1,983.
+- ``loss_all``: superframes from tag 8,991 on stayed data-valid after every link was lost.
+- ``drop``: ``FRAME_DROPS`` read zero after the forced drop. The drop monitor was left out of that build,
+  because ``frame_dropped`` did not exist.
+- ``commit_all``, with the weight table's synchronizer held by force until the register block had applied the
+  commit: the commit was applied at frame 92, but 1,234 beam samples (tags 14,989 to 17,694) and the
+  cross-spectra of integration 7 differed from the model.
+
+The corner turn's completion assertion stopped the ``drop`` run at the forced completion before
+``completion_check`` was added (frame 41 taken from bank 0 while bank 1 had 137 points of it). With
+``frame_dropped`` planted as ``frame_done && !reading`` in a copy of a47bef9, ``smoke--tb_smoke`` failed at the
+first frame on the drop monitor.
 
 At ac701e5, when the eight shell cases were added, six runs failed where the design was apart from the interface
 document, and each was closed in the design or settled in the document (ba86af8):

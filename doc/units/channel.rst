@@ -54,15 +54,17 @@ writes with zero data. A write is refused while a swap is pending, and a write t
 (rows 0 to 511 whose bit 8 equals the active bank) is refused too. A refused write is acknowledged, changes
 nothing and raises ``weight_refused`` with the acknowledge. Rows 512 to 1,023 are written freely.
 
-``COMMIT`` with bit 0 set pulses ``weight_commit_request``. The table toggles a request, which ``dp_clk`` takes
-through two flops. A request seen in a clock is scheduled by the next ``frame_stb`` (one seen in a
-``frame_stb`` clock waits for the following one), for the frame f that the ``frame_stb`` starts. The combiner
+``COMMIT`` with bit 0 set pulses ``weight_commit_request``, and the table toggles a request that only marks the
+swap pending on ``cpu_clk``. The swap itself crosses to ``dp_clk`` with the other registers of the same
+``COMMIT``, in the register block, which pulses ``weight_swap`` in the clock after the ``frame_stb`` that applies
+them. The table schedules the swap for the frame f that this ``frame_stb`` starts, so one ``COMMIT`` takes effect
+in one frame. The combiner
 then swaps banks at the first combined frame numbered f or later, compared modulo the epoch, so the new bank
 serves whole frames only and a frame number missed during a reset is no hazard. Four clocks after the swap the
 applied toggle returns to ``cpu_clk``, where ``weight_commit_pending`` falls. ``weight_active_bank`` is the bank
 select through two flops, and it changes before pending falls.
 
-The request toggle, the schedule, the bank select and the applied toggle are reset by configuration only, as
+The toggles, the schedule and the bank select are reset by configuration only, as
 DR-6 requires. A ``cpu_clk`` reset therefore neither fires a swap nor loses a pending one, and a ``dp_clk`` reset
 leaves the beam on the bank it was using and completes a swap requested during the reset at the first frames
 after it.
@@ -83,6 +85,9 @@ after it.
    * - ``weight_commit_request``, ``weight_commit_pending``, ``weight_active_bank``
      - ``cpu_clk``
      - swap request and its state for ``COMMIT_STATUS``
+   * - ``weight_swap``
+     - ``dp_clk``
+     - one clock, the register block applies a commit with a swap
 
 Combiner
 --------
@@ -103,6 +108,8 @@ keeps the records.
 
 Channel 0 on ``ct_valid`` is followed by channel 0 on ``cb_valid`` 13 clocks later. The pre-added operands
 are registered before the multipliers, which sit in their own columns and can be placed far from the combiner.
+The swap decision of a frame is registered two stages ahead of the weight read, beside the frame comparison,
+so the weight RAMs' bank address comes from flops and not through the frame start.
 
 .. list-table::
    :header-rows: 1
@@ -181,15 +188,16 @@ without a result presents zero.
    * - ``sample_stb``, ``frame_stb``, ``frame``, ``epoch_count``, ``free_count``
      - 1, 1, 20, 27, 32
      - timebase (only ``epoch_count[7:0]`` is used)
-   * - ``cb_valid``, ``cb_channel``, ``cb_frame``, ``cb_z``
-     - 1, 8, 20, 22
+   * - ``cb_valid``, ``cb_channel``, ``cb_frame``, ``cb_z``, ``cb_member``
+     - 1, 8, 20, 22, 6
      - the combined stream
    * - ``beam_shift``
      - 6
      - applied register
    * - ``beam_valid``, ``beam_sample``, ``beam_time``
      - 1, 16, 32
-     - the beam, changing with ``sample_stb``
+     - the beam, changing with ``sample_stb``. ``beam_valid`` is set when all sixteen frame terms came from
+       whole frames and one of them had a member antenna
    * - ``frame_missed``
      - 1
      - one clock, a frame's spectrum was incomplete at its IFFT slot
@@ -269,13 +277,12 @@ Known limits
 ------------
 
 - The corner turn reads a frame only if no read is in progress when the frame completes. With the banks'
-  schedule a frame completes every 576 clocks and a read takes 517, so this never drops a frame, but a bank
-  that ran early would lose one without a flag.
-- The corner turn takes a frame as complete from bank 0's count alone, because the banks run in lockstep.
-
-- A swap request and the control registers of the same ``COMMIT`` cross to ``dp_clk`` through separate
-  synchronizers. If they resolve one clock apart across a ``frame_stb``, the weight bank changes one frame
-  after the other registers.
+  schedule a frame completes every 576 clocks and a read takes 517, so this never drops a frame. A frame that
+  completes during a read is dropped, pulses ``frame_dropped`` and is counted in ``FRAME_DROPS``, and the
+  top-level testbench fails on it.
+- The corner turn takes a frame as complete from bank 0's count alone, because the banks run in lockstep. An
+  assertion in ``corner_turn`` (simulation only) fails if any other bank has not delivered all 512 points of
+  that frame by then.
 - ``MULT18X18D`` has no simulation model in the tools, so ``dsp_multiplier`` is instantiated as the primitive
   only under ``SYNTHESIS`` (which ``read_slang`` defines) and is otherwise a behavioural multiplier with the
   same two registers. A netlist simulation needs a model of the primitive.
