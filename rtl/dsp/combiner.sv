@@ -197,7 +197,6 @@ module combiner
     .weight_swap,
     .dp_clk,
     .dp_rst,
-    .frame_stb,
     .frame,
     .swap_armed,
     .swap_frame,

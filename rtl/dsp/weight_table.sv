@@ -24,7 +24,6 @@ module weight_table
   // TIMEBASE (dp_clk)
   input  logic                          dp_clk,
   input  logic                          dp_rst,
-  input  logic                          frame_stb,
   input  logic [FRAME_WIDTH-1:0]        frame,
 
   // READ PORT (dp_clk)

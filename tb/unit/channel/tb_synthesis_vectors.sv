@@ -140,8 +140,19 @@ module tb_synthesis_vectors #(
   int  previous_time = 0;
   bit  previous_known = 1'b0;
 
+  // A result is presented whenever the FIR has one, as beam_valid was before it required a full history. The
+  // beam is compared on every presented sample, and beam_valid must rise with the first sample whose sixteen
+  // frame terms all came from vector frames, every antenna being a member here.
+  bit present = 1'b0;
+  int early_valid = 0;
+  int late_invalid = 0;
+
+  always @(posedge dp_clk)
+    if (dp_rst) present <= 1'b0;
+    else if (sample_stb) present <= u_bank.held_valid;
+
   always @(negedge dp_clk)
-    if (sample_stb && beam_valid && !dp_rst) begin
+    if (sample_stb && present && !dp_rst) begin
       int t, i;
       if (previous_known && beam_time != 32'(previous_time + 1)) begin
         errors++;
@@ -161,6 +172,8 @@ module tb_synthesis_vectors #(
         if (beam_words[i] != 16'h0000)
           nonzero++;
         compared++;
+        if (beam_valid && i < 15 * FRAME_ADVANCE) early_valid++;
+        if (!beam_valid && i >= 15 * FRAME_ADVANCE) late_invalid++;
       end
     end
 
@@ -258,6 +271,9 @@ module tb_synthesis_vectors #(
 
     if (compared != samples)
       $fatal(1, "FAIL tb_synthesis_vectors: %0d of %0d beam samples compared", compared, samples);
+    if (early_valid != 0 || late_invalid != 0)
+      $fatal(1, "FAIL tb_synthesis_vectors: beam_valid set on %0d samples before the history was full and clear on %0d after",
+             early_valid, late_invalid);
     if (w_checked < frames * CHANNELS)
       $fatal(1, "FAIL tb_synthesis_vectors: %0d IFFT points compared", w_checked);
     if (misses_in_run != 0)
