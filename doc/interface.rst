@@ -423,9 +423,11 @@ Values written after ``COMMIT`` go with the next commit.
 - The request is seen in ``dp_clk`` in some clock c. It is applied at the first ``frame_stb`` after c (a request
   seen in a ``frame_stb`` clock waits for the next one). That ``frame_stb`` starts frame f, which is reported in
   ``COMMIT_STATUS``.
-- Applied values act by frame number in every unit: ``DELAY`` from the delay-line output of slot ``192 f``,
-  ``AN_SHIFT`` from analysis frame f, the weight bank, ``ADMIT_SET`` and ``ADMIT_CLEAR`` from combined frame f,
-  and ``BEAM_SHIFT`` from beam sample ``b[t]`` with ``t = 192 f`` on.
+- Applied values act by frame number in every unit: ``DELAY`` from the delay-line output of slot
+  ``192 (f + 1)``, the first new sample of analysis frame f + 1, because the line takes it in the last slots
+  of frame f, ``AN_SHIFT`` from analysis frame f, the weight bank, ``ADMIT_SET`` and ``ADMIT_CLEAR`` from
+  combined frame f, and ``BEAM_SHIFT`` from beam sample ``b[t]`` with ``t = 192 f`` on. The model places
+  ``DELAY`` so, and ``commit_all`` in the testbench matches it together with the other registers.
 - A change of ``INTEGRATION_LENGTH`` or ``INTEGRATION_ANCHOR`` stops the running integration at frame f without
   reporting it. The next one starts at the first boundary of the new schedule at or after f. After a ``dp_clk``
   reset, likewise, accumulation starts at the next boundary, so only whole integrations are reported.
