@@ -346,12 +346,13 @@ count line.
 Results
 -------
 
-The figures below are from ``make test-top TB_JOBS=2`` at a47bef9. All 27 runs pass with 619,229 checks and no
-known miss. The output latency is 4,361.73 samples in 25 runs and 4,361.60 in ``reset_dp`` and ``control_dp``,
-whose minimum includes the replayed second, and never moves by a sample within a run. At 85e9da3 the 23 runs then
-defined passed with 588,200 checks and a latency of 4,361.60 or 4,361.59 samples. The counts per run are lower
-than there because the beam is compared only from its first data-valid superframe, about 2,000 tags later than
-before. The sub-sample change of the latency figure from 4,361.60 to 4,361.73 was seen and not traced.
+The figures below are from ``make test-top TB_JOBS=2`` at a47bef9, and again at fba3827 with the same counts.
+All 27 runs pass with 619,229 checks and no known miss. The output latency is 4,361.73 samples in 25 runs and
+4,361.60 in ``reset_dp`` and ``control_dp``, whose minimum includes the replayed second, and never moves by a
+sample within a run. At 85e9da3 the 23 runs then defined passed with 588,200 checks and a latency of 4,361.60 or
+4,361.59 samples. The counts per run are lower than there because the beam is compared only from its first
+data-valid superframe, about 2,000 tags later than before. The sub-sample change of the latency figure from
+4,361.60 to 4,361.73 was seen and not traced.
 
 .. list-table::
    :header-rows: 1
