@@ -81,8 +81,10 @@ Top-level testbench
   the end of a second, and the receiver's retraining paths. Cross-spectrum reads are limited by time to a few
   hundred entries an integration. During a fault the beam is checked for presence, not against a five-antenna
   model.
-- The one-second case (``make test-top-long``, 73 minutes) passed at 85e9da3, but its checks were not seen to
-  fail on planted values, and it was not run again on the RTL of the later commits.
+- The one-second case (``make test-top-long``, 73 to 89 minutes) passed at 85e9da3 and again at aef75e2, and with
+  the watchdog's length planted 1,000 cycles long it failed on the watchdog check (``runs/2026-12-21-second.md``).
+  Its checks of ``TIME`` and the PPS counts at the end of the second were not seen to fail, and it was not run on
+  the RTL after aef75e2.
 - The upper ``beam_shift`` positions (29 and above) give all-zero beams on the model's vectors, so the synthesis
   bank's requantization window there is checked only on zero and saturated results.
 

@@ -486,8 +486,10 @@ after the last ``WATCHDOG`` write (60,000,000 ``cpu_clk`` cycles), but the check
 request's counter and saw no request. The check now waits 1 ns first. ``make test-top-long TB_JOBS=1`` with the RTL and testbench of 85e9da3
 (the ``PPS_COUNTS`` and ``CPU_RESET`` changes of ba86af8 included) then passed ``second`` with 19,530 checks and
 none failed, the watchdog's request coming 60,000,017 ``cpu_clk`` cycles after the last write (the 16-cycle
-delay of the request and one of the crossing). The checks of ``second`` were not run with planted values,
-because the run takes over an hour.
+delay of the request and one of the crossing). At aef75e2 ``second`` passed again with the same figures, and with
+``WATCHDOG_CYCLES`` planted as 60,001,000 in a copy it failed on the watchdog check alone, the request coming
+60,001,017 cycles after the last write (``runs/2026-12-21-second.md``). It has not been run on the RTL after
+aef75e2.
 
 An earlier run at 77e219e (before the fixes below) passed 11 of the 15 runs. Its findings were these, each now
 closed.
