@@ -455,6 +455,10 @@ each failing as intended:
 - ``commit_all``, with the weight table's synchronizer held by force until the register block had applied the
   commit: the commit was applied at frame 92, but 1,234 beam samples (tags 14,989 to 17,694) and the
   cross-spectra of integration 7 differed from the model.
+- ``tb_synthesis_vectors`` (``make channel-test``) with the synthesis bank and FIR of aef75e2: ``beam_valid`` was
+  set on 2,880 samples before the history was full.
+- The ``commit-early`` fault of ``tb/unit/channel/mutants.txt``, moved to the registered swap decision in
+  ``combiner.sv``, made ``tb_combiner_path +seed=1`` fail. The other channel faults were not run again.
 
 The corner turn's completion assertion stopped the ``drop`` run at the forced completion before
 ``completion_check`` was added (frame 41 taken from bank 0 while bank 1 had 137 points of it). With
