@@ -56,7 +56,8 @@ Whole device
 Release checks
 --------------
 
-- ``make four-state`` passes on the RTL as written (``runs/2026-12-20-four-state.md``), but it simulates
+- ``make four-state`` passes on the RTL as written (``runs/2026-12-20-four-state.md``), and passed again at
+  6c6e71e with 54 signals and 5,400,361 samples checked and no unknown value, but it simulates
   ``combiner_core`` only, from a single reset, with no reset in mid-traffic and the link clocks running steadily.
   ``combiner_top`` is only elaborated under Icarus.
 - The host bridge's Icarus forms were not proven equivalent to the earlier RTL (yosys left 20 of 34,051 points
