@@ -66,7 +66,8 @@ Global registers
      - W
      - 
      - the first write arms the one-second watchdog (60,000,000 cycles) and every write restarts it; its expiry
-       resets the CPU
+       resets the CPU and starts the count again, and a second expiry with no write between them pulls PROGRAMN
+       low, as ``BOOT`` does. ``cpu_rst`` neither disarms nor restarts it
    * - 0x007
      - ``BOOT``
      - W

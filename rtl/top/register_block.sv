@@ -240,28 +240,35 @@ module register_block
   end
 
   // RESETS, WATCHDOG AND BOOT
-  // The watchdog is armed by its first write, so the device runs without firmware until one is loaded.
-  logic [$clog2(WATCHDOG_CYCLES+1)-1:0] watchdog_count;
-  logic watchdog_armed, watchdog_expired;
+  // The watchdog is armed by its first write, so the device runs without firmware until one is loaded. It is
+  // outside cpu_rst, so a reset neither disarms nor restarts it. An expiry resets the CPU and starts the count
+  // again, and a second expiry with no write between them reloads the device, because a CPU that fails twice
+  // from the same RAM will not recover without fresh contents.
+  logic [$clog2(WATCHDOG_CYCLES+1)-1:0] watchdog_count = '0;
+  logic watchdog_armed = 1'b0;
+  logic watchdog_repeated = 1'b0;
+  logic watchdog_write, watchdog_expired;
 
+  assign watchdog_write   = local_write && global_space && global_offset == 8'h06;
   assign watchdog_expired = watchdog_armed && watchdog_count == '0;
 
-  always_ff @(posedge cpu_clk or posedge cpu_rst)
-    if (cpu_rst) begin
-      reset_control  <= '0;
-      watchdog_armed <= 1'b0;
-      watchdog_count <= '0;
-    end else begin
-      if (local_write && global_space && global_offset == 8'h04)
-        reset_control <= {bus_write_data[13:8], 4'b0, bus_write_data[3:0]};
-
-      if (local_write && global_space && global_offset == 8'h06) begin
-        watchdog_armed <= 1'b1;
-        watchdog_count <= $bits(watchdog_count)'(WATCHDOG_CYCLES);
-      end else if (watchdog_armed && watchdog_count != '0) begin
-        watchdog_count <= watchdog_count - 1'b1;
-      end
+  always_ff @(posedge cpu_clk)
+    if (watchdog_write) begin
+      watchdog_armed    <= 1'b1;
+      watchdog_count    <= $bits(watchdog_count)'(WATCHDOG_CYCLES);
+      watchdog_repeated <= 1'b0;
+    end else if (watchdog_expired) begin
+      watchdog_count    <= $bits(watchdog_count)'(WATCHDOG_CYCLES);
+      watchdog_repeated <= 1'b1;
+    end else if (watchdog_armed) begin
+      watchdog_count <= watchdog_count - 1'b1;
     end
+
+  always_ff @(posedge cpu_clk or posedge cpu_rst)
+    if (cpu_rst)
+      reset_control <= '0;
+    else if (local_write && global_space && global_offset == 8'h04)
+      reset_control <= {bus_write_data[13:8], 4'b0, bus_write_data[3:0]};
 
   // The request starts 16 cycles after the key or the expiry, so the key's write is acknowledged before
   // cpu_rst clears the bus, and lasts 16 cycles. It is outside cpu_rst, which it raises, so it never cuts
@@ -271,7 +278,7 @@ module register_block
   always_ff @(posedge cpu_clk)
     if (cpu_reset_count != '0)
       cpu_reset_count <= cpu_reset_count - 1'b1;
-    else if (watchdog_expired && !cpu_rst ||
+    else if (watchdog_expired && !watchdog_repeated ||
              local_write && global_space && global_offset == 8'h05 && bus_write_data == CPU_RESET_KEY)
       cpu_reset_count <= 6'd32;
 
@@ -286,7 +293,7 @@ module register_block
   assign boot_refused = boot_key && shell_sync[5];
 
   always_ff @(posedge cpu_clk)
-    if (boot_key && !shell_sync[5])
+    if (boot_key && !shell_sync[5] || watchdog_expired && watchdog_repeated)
       boot_latched <= 1'b1;
 
   assign boot_request = boot_latched;
