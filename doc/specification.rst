@@ -229,10 +229,15 @@ superframe cut short by a missing sample ends with an inverted CRC and is counte
 CPU and firmware
 ~~~~~~~~~~~~~~~~
 
-An RV32IM core at 60 MHz runs from 32 KB of EBR. It owns the register bus, the dump, the fit, the weights, the
-host protocol and the flash. The core, its memory and the host MAC are not built yet. Until they are, the
-register bus is driven by the interim host bridge (``host_bridge.rst``), and the fit (``fit.rst``) runs on the
-host inside the model.
+An RV32IM core of our own at 60 MHz (``units/cpu.rst``) runs the firmware (``firmware.rst``) from 64 KB of EBR,
+which holds code, data and stack in one true dual-port memory of 32 DP16KD. The plan's 32 KB does not hold the
+firmware: the fit alone takes 15 KB of code and 10 KB of tables and state, and the whole image needs 56 KB with
+its deepest stack. The core owns the register bus, the dump, the fit, the weights, the host protocol and the
+flash. It is a five-stage pipeline with the next fetch address formed in decode, full forwarding, a pipelined
+multiplier on four MULT18X18D and an iterative divider, and retires the fit's slowest case at 1.082 clocks per
+instruction. The gigabit MAC (``units/host_port.rst``) and the SPI flash controller (``units/flash.rst``) are
+slaves of the register bus beside ``combiner_core``. Together with the MAC's four frame-buffer EBRs the CPU and
+host port take 36 DP16KD.
 
 - Acquisition. The first valid antenna is admitted alone as the reference. All others step their coarse delay
   over 0 to 1,920 in steps of 128 with the reference at 0, then stay at 0 while the reference steps over 128 to

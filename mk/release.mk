@@ -65,6 +65,29 @@ four-state: release-check-tools tb-check-inputs tb-vectors
 	  exit 1; fi
 	@echo "four-state: PASS"
 
+# FOUR-STATE RUN OF THE DEVICE
+# combiner_top with the firmware running on the CPU, the behavioural primitive models and the flash model, on the
+# RTL as written; the run checks the pins and the CPU, MAC and flash handshakes for unknown values.
+FOUR_STATE_TOP_DIR = $(RELEASE_BUILD)/four-state-top
+FOUR_STATE_TOP_US ?= 4000
+FOUR_STATE_TOP_TB = tb/top/tb_link_pkg.sv tb/top/link_source.sv tb/sim_models/spi_flash.sv tb/fourstate/tb_fourstate_top.sv
+
+.PHONY: four-state-top
+release-checks: four-state-top
+
+four-state-top: release-check-tools tb-check-inputs tb-vectors firmware
+	rm -rf $(FOUR_STATE_TOP_DIR)
+	mkdir -p $(FOUR_STATE_TOP_DIR)
+	iverilog -g2012 -DFIRMWARE_HEX='"$(abspath $(FW_HEX))"' -o $(FOUR_STATE_TOP_DIR)/tb.vvp -s tb_fourstate_top \
+	  $(DESIGN_FILES) $(SIM_MODELS) $(FOUR_STATE_TOP_TB) > $(FOUR_STATE_TOP_DIR)/compile.log 2>&1 || { \
+	  grep -i error $(FOUR_STATE_TOP_DIR)/compile.log | head -20; echo "four-state-top: FAIL, the design does not elaborate"; exit 1; }
+	timeout $(FOUR_STATE_TIMEOUT) vvp -n $(FOUR_STATE_TOP_DIR)/tb.vvp +vectors=$(abspath $(TB_BUILD))/vectors/$(FOUR_STATE_VECTORS) \
+	  +run_us=$(FOUR_STATE_TOP_US) > $(FOUR_STATE_TOP_DIR)/run.log 2>&1; echo $$? > $(FOUR_STATE_TOP_DIR)/run.rc
+	@sed -n '/^signal /,/^FOURSTATE/p' $(FOUR_STATE_TOP_DIR)/run.log
+	@grep -q "^FOURSTATE PASS" $(FOUR_STATE_TOP_DIR)/run.log || { \
+	  echo "four-state-top: FAIL, unknown values or no verdict (exit $$(cat $(FOUR_STATE_TOP_DIR)/run.rc))"; exit 1; }
+	@echo "four-state-top: PASS"
+
 # NETLIST SMOKE TEST
 NETLIST_HASH = $(shell scripts/content_hash.sh rtl/combiner.f $(RELEASE_CORE) mk/release.mk)
 NETLIST_DIR = $(RELEASE_BUILD)/netlist-$(NETLIST_HASH)

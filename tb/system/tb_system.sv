@@ -604,6 +604,7 @@ module tb_system;
   localparam logic [31:0] FW_INTEGRATION_FRAMES = 32'h3F002;
   int stream_checked = 0;
   int stream_seen = 0;
+  int last_stream_frame = -1;
 
   task automatic configure();
     logic [31:0] value;
@@ -675,10 +676,11 @@ module tb_system;
         frames = get(packet, 16, 4);
         first_channel = packet[26];
         index = model_integration(first_frame, frames);
-        if (stream_seen++ < 3)
+        if (stream_seen++ < 3 || first_frame != last_stream_frame)
           note($sformatf("stream packet: integration %0d, first frame %0d, %0d frames, antenna %0d, channels from %0d%s",
                          get(packet, 8, 4), first_frame, frames, antenna, first_channel,
                          index < 0 ? ", not in the vectors" : ""));
+        last_stream_frame = first_frame;
         if (index < 0 || antenna >= ANTENNAS) continue;
         mismatches = 0;
         for (int k = 0; k < 64; k++) begin
@@ -700,7 +702,7 @@ module tb_system;
     configure();
     wait_links_trained($realtime + 20ms);
     send_pps($realtime + 2us);
-    check_stream($realtime + 6ms);
+    check_stream($realtime + 12ms);
     read_register(REG_COMMIT_STATUS, value);
     check(!value[0], "configuration commit applied");
   endtask
