@@ -695,6 +695,15 @@ module tb_system;
       end
     end
     check(stream_checked > 0, $sformatf("%0d stream packets compared with the model", stream_checked));
+    if (stream_checked == 0) begin
+      logic [31:0] value;
+      read_register(18'h201, value);
+      note($sformatf("DUMP_STATUS %08h", value));
+      for (int field = 0; field < 4; field++) begin
+        read_register(18'h210 + field, value);
+        note($sformatf("stamp word %0d: %0d", field, value));
+      end
+    end
   endtask
 
   task automatic case_hold();
