@@ -14,19 +14,23 @@ A larger flash keeps the same layout in its lowest 16 MB except for the jump com
      - Content
      - Boot address in the image
      - Written by
-   * - 0x000000 to 0x1FFFFF
+   * - 0x000000 to 0x2FFFFF
      - this image, loaded at power-up
-     - 0x400000
+     - 0x800000
      - factory only, block-protected
-   * - 0x200000 to 0x3FFFFF
+   * - 0x300000 to 0x5FFFFF
      - this image, golden copy
-     - 0x400000
+     - 0x800000
      - factory only, block-protected
-   * - 0x400000 to 0x7FFFFF
+   * - 0x600000 to 0x7FFFFF
+     - blank
+     - 
+     - factory only, block-protected
+   * - 0x800000 to 0xBFFFFF
      - primary slot
      - 0x000000 (the upgrade is packed with ``--bootaddr 0``)
      - host
-   * - 0x800000 to 0xFEFFFF
+   * - 0xC00000 to 0xFEFFFF
      - unused
      - 
      - 
@@ -48,17 +52,42 @@ A larger flash keeps the same layout in its lowest 16 MB except for the jump com
      - 
      - firmware
    * - 0xFFFF00 to 0xFFFFFF
-     - jump command to 0x200000
+     - jump command to 0x300000
      - 
      - factory only
 
-An uncompressed LFE5U-85F bitstream is 1,927,725 bytes (measured with ``ecppack`` on a trivial design in
-``build/doc/flash``, not a project target), so each 2 MB region holds one image with 8% to spare, and the 4 MB
-primary slot holds the upgrade twice over. ``ecpmulti`` writes its images uncompressed even from compressed
-inputs (1,927,981 bytes each with its padding, in the same trial), so the uncompressed size is the one that
-counts.
-Firmware refuses to erase or write below 0x400000 and in the last 4 KB sector, and the lower 4 MB are also
-protected by the flash's block-protect bits where the part supports a bottom quarter (assumed).
+Region sizes
+------------
+
+``ecpmulti`` writes its images uncompressed even from compressed inputs, and with the contents of every
+initialised EBR, so the uncompressed size is the one that counts. We size the regions from two measurements.
+
+- A design without block RAM takes 1,927,981 bytes with the 256-byte pad (``ecppack`` on a trivial design in
+  ``build/doc/flash``, not a project target). This is the frame data of the whole device.
+- The whole-device bitstream of the ninth whole-device run, with 117 DP16KD initialised, takes 2,199,183 bytes.
+  The EBR contents add 271,202 bytes, about 2,318 bytes a block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Image
+     - Bytes
+     - Spare in a 3 MB region
+   * - whole-device bitstream, 117 EBRs initialised
+     - 2,199,183
+     - 946,545 (30%)
+   * - worst case, all 208 EBRs initialised (1,927,981 + 208 x 2,318)
+     - 2,410,125
+     - 735,603 (23%)
+
+Each copy of this image therefore gets a 3 MB region, and the 4 MB primary slot holds the worst-case upgrade
+with 1,784,179 bytes to spare. The compressed bitstream (1,352,485 bytes for the run above) cannot be used,
+because ``ecpmulti`` does not keep it compressed.
+
+Firmware refuses to erase or write anything outside the primary slot and the settings sector, so the lower
+8 MB, the area above the slot and the jump command are never touched from the host port. The lower half is
+also protected by the flash's block-protect bits, which must cover the bottom half of the array (assumed of
+the part, not checked).
 
 The primary record is four little-endian words: magic 0x4B465350, length, CRC-32 and image version. A record
 with another magic, or a length of zero or over 4 MB, is not valid. The boot record holds 2,048 attempt marks
@@ -103,12 +132,12 @@ installed ``ecpmulti`` (Project Trellis 1.4-12) sets each image's boot address t
 jump command only with ``--golden``, which it places after the first image and before the second. One run
 therefore cannot give both a power-up image that boots the primary and a jump back to this image.
 
-- ``ecpmulti --flashsize 128 --input fallback.bit --input fallback.bit --address 0x400000 --output plain.bin`` gives
-  the power-up copy at 0x000000 with boot address 0x400000.
-- ``ecpmulti --flashsize 128 --input fallback.bit --input fallback.bit --address 0x400000 --golden fallback.bit
-  --goldenaddr 0x200000 --output golden.bin`` gives the golden copy at 0x200000 with boot address 0x400000 and the
+- ``ecpmulti --flashsize 128 --input fallback.bit --input fallback.bit --address 0x800000 --output plain.bin`` gives
+  the power-up copy at 0x000000 with boot address 0x800000.
+- ``ecpmulti --flashsize 128 --input fallback.bit --input fallback.bit --address 0x800000 --golden fallback.bit
+  --goldenaddr 0x300000 --output golden.bin`` gives the golden copy at 0x300000 with boot address 0x800000 and the
   jump command at 0xFFFF00.
-- The factory image takes 0x000000 to 0x1FFFFF from ``plain.bin``, 0x200000 to 0x3FFFFF and the last 256 bytes
+- The factory image takes 0x000000 to 0x2FFFFF from ``plain.bin``, 0x300000 to 0x5FFFFF and the last 256 bytes
   from ``golden.bin``, and 0xFF everywhere else, so the primary slot ships blank.
 
 ``ecpmulti`` sets the boot address in the ``BOOTADDR`` word of the ``EFB1_PICB1`` tile, bits 23:16 of the
@@ -117,59 +146,54 @@ jump command is a short bitstream whose ``0x7E`` command carries a SPI read (0x0
 
 The script writes the image only if every check passes, and a check that cannot run fails:
 
-- the first image that ``ecpmulti`` writes fits its 2 MB region, measured in a trial run before the two runs
+- the first image that ``ecpmulti`` writes fits its 3 MB region, measured in a trial run before the two runs
   above,
 - the image is exactly 16,777,216 bytes,
 - each copy starts with 256 bytes of 0xFF and a bitstream header, ends before its region does and carries the
   IDCODE of the LFE5U-85F (0x41113043),
 - the two copies are identical,
-- the boot address read back with ``ecpunpack`` from the power-up copy is 0x400000 (the golden copy is the same
+- the boot address read back with ``ecpunpack`` from the power-up copy is 0x800000 (the golden copy is the same
   bytes, so one run covers both),
-- everything from 0x400000 to 0xFFFEFF is 0xFF, the primary slot and the record sectors included,
-- the jump command parses to a jump to 0x200000.
+- everything from 0x600000 to 0xFFFEFF is 0xFF, the rest of the protected half, the primary slot and the record
+  sectors included,
+- the jump command parses to a jump to 0x300000.
 
 ``tests/scripts/test_flash_image.py`` (in ``make test``) packs a trivial design for the LFE5U-85F in
 ``build/flash/image-test`` as the whole-device run packs its bitstream (``ecppack --compress --bootaddr 0``),
-builds its factory image and reads the boot address 0x400000 and the jump target 0x200000 back. It then checks
+builds its factory image and reads the boot address 0x800000 and the jump target 0x300000 back. It then checks
 that the script fails on an image 256 bytes too long with a byte written in the primary slot and a jump to 0,
-on copies that boot 0x800000, on copies with one flipped frame bit, which ``ecpunpack`` refuses, and on a
-missing bitstream. It takes about 80 s. A copy of the script whose blank check started at 0x800000 failed the
-damaged-image test, and one that allowed twice the region failed the size test. The image has not been tried on
-hardware.
+on copies that boot 0x400000, on a byte written at 0x7FFFFF in the protected half, on copies with one flipped
+frame bit, which ``ecpunpack`` refuses, on a missing bitstream and on an image one byte over its 3 MB region. It
+takes about 70 s. The image has not been tried on hardware.
 
 Whole device
 ~~~~~~~~~~~~
 
-The whole-device bitstream does not fit the layout. ``make flash-image`` on the packed bitstream of the committed
-seed (flow build ``362b5ecc811b99c0``, the RTL of the ninth whole-device run) fails:
+Under the earlier layout of 2 MB regions, ``make flash-image`` on the packed bitstream of the committed seed
+(flow build ``362b5ecc811b99c0``, the RTL of the ninth whole-device run) failed:
 
 .. code-block:: text
 
    FAIL build/syn/362b5ecc811b99c0/seed1/combiner_top.bit takes 2,199,183 bytes uncompressed with its
    256-byte pad, 102,031 more than its 2,097,152-byte region
 
-The 1,927,725 bytes above were measured on a design without block RAM. ``ecpmulti`` writes the contents of every
-initialised EBR as well, 271,202 bytes for the 117 DP16KD of this run, about 2,318 bytes each. With all 208
-EBRs initialised an image would take about 2.41 MB, so each copy needs a region of at least 2.5 MB, and the
-primary slot's 4 MB still holds the upgrade. The layout, the boot address of this image, the firmware's
-protected range and the host's flash commands must change together, so no factory image is built until the
-layout is revised. The compressed bitstream is 1,352,485 bytes, but ``ecpmulti`` cannot keep it compressed.
-The read-back works on this bitstream: the first image of the trial run gives its boot address (0x800000 there)
-and the IDCODE 0x41113043, with ``ecpunpack`` taking 16 s.
+The 3 MB regions above were sized from that figure. ``make flash-image`` has not been run on a whole-device
+bitstream since, only the tests on the trivial design. The read-back works on the whole-device bitstream: the
+first image of the trial run gives its boot address and the IDCODE 0x41113043, with ``ecpunpack`` taking 16 s.
 
 Writing a new primary image
 ---------------------------
 
 The host uses the flash commands of ``host_protocol.rst``.
 
-1. ``FLASH_ERASE`` of each 64 KB block from 0x400000. Before the first erase in the slot, firmware erases the
+1. ``FLASH_ERASE`` of each 64 KB block from 0x800000. Before the first erase in the slot, firmware erases the
    primary record, so a half-written slot is never booted.
-2. ``FLASH_WRITE`` of the image in 256-byte pages from 0x400000.
+2. ``FLASH_WRITE`` of the image in 256-byte pages from 0x800000.
 3. ``FLASH_CHECK`` of the written length, compared with the host's own CRC-32.
 4. ``SAVE_PRIMARY`` with the length, CRC-32 and version. Firmware checks the CRC again, writes the primary record
    and erases the boot record.
 5. ``BOOT_PRIMARY``. Firmware replies, waits until the reply has left the transmit buffer and writes ``BOOT``,
-   which pulls PROGRAMN low. The device reloads from the boot address of the running image (0x400000).
+   which pulls PROGRAMN low. The device reloads from the boot address of the running image (0x800000).
 
 While steps 1 to 4 run, the beam and the fitting loop keep running, because firmware drives the flash one byte
 transfer at a time between its other work.
@@ -185,7 +209,7 @@ At power-up the device loads this image from 0x000000. Firmware reads the primar
 - The primary image programs a success mark once it runs with its PLLs locked and its host port up. This is a
   requirement on the upgrade.
 - A primary that fails to configure (bad CRC or blank slot) makes the configuration engine read the jump command
-  and load the golden copy at 0x200000. Firmware there finds an attempt without a success mark and, after the
+  and load the golden copy at 0x300000. Firmware there finds an attempt without a success mark and, after the
   second, stays (``BOOT_STATE`` 1) and reports it to the host.
 - A primary that configures but hangs stays until a power cycle, after which the attempt marks keep the device in
   this image.

@@ -192,8 +192,8 @@ Flash and multiboot
   image" in one run, so the flash image is spliced from two runs (``flash_layout.rst``). The fallback relies on
   the configuration engine reading the jump command after a bad primary, which has not been tried on hardware.
   A primary image that configures and then hangs needs a power cycle.
-- ``make flash-image`` fails on the whole-device bitstream. Uncompressed and with its EBR contents, as
-  ``ecpmulti`` writes it, the image takes 2,199,183 bytes, 102,031 more than its 2 MB region in
-  ``flash_layout.rst``. The regions must grow to at least 2.5 MB each, with the boot address, the firmware's
-  protected range and the host's flash commands, before a factory image can be built. The target itself is
-  tested on a trivial bitstream.
+- ``make flash-image`` has not been run on a whole-device bitstream since the regions grew to 3 MB
+  (``flash_layout.rst``), only on a trivial bitstream. The last whole-device figure, 2,199,183 bytes, fits with
+  946,545 bytes to spare.
+- The block protection of the lower 8 MB assumes that the part's protect bits can cover the bottom half of the
+  array. This has not been checked against a data sheet.

@@ -9,13 +9,14 @@ import sys
 import tempfile
 
 FLASH_BYTES = 16 * 1024 * 1024
-REGION_BYTES = 0x200000
+REGION_BYTES = 0x300000
 POWER_UP = 0x000000
-GOLDEN = 0x200000
-PRIMARY = 0x400000
-PRIMARY_END = 0x800000
+GOLDEN = 0x300000
+PROTECTED_END = 0x800000
+PRIMARY = 0x800000
+PRIMARY_END = 0xC00000
 JUMP = 0xFFFF00
-BOOT_ADDRESS = 0x400000
+BOOT_ADDRESS = 0x800000
 IDCODE_85F = 0x41113043
 
 # ecpmulti writes 256 bytes of 0xFF ahead of every image
@@ -39,11 +40,12 @@ def build(bitstream, work):
     work.mkdir(parents=True, exist_ok=True)
 
     # ecpmulti writes every image uncompressed and with its EBR contents. It takes two images at least, so the
-    # size is measured on the first of two placed 8 MB apart, up to its last byte that is not 0xFF.
+    # size is measured on the first of the two, up to its last byte that is not 0xFF, before the second at the
+    # primary slot.
     trial = work / "size.bin"
-    run(["ecpmulti", "--flashsize", "128", "--input", bitstream, "--input", bitstream, "--address", "0x800000",
+    run(["ecpmulti", "--flashsize", "128", "--input", bitstream, "--input", bitstream, "--address", hex(PRIMARY),
          "--output", trial])
-    size = bitstream_end(trial.read_bytes()[:0x800000])
+    size = bitstream_end(trial.read_bytes()[:PRIMARY])
     if size > REGION_BYTES:
         raise RuntimeError(f"{bitstream} takes {size:,} bytes uncompressed with its {IMAGE_PAD}-byte pad, "
                            f"{size - REGION_BYTES:,} more than its {REGION_BYTES:,}-byte region")
@@ -155,10 +157,15 @@ def check(image, work):
         failures.append("power-up and golden copies differ")
 
     # Blank flash between the golden copy and the jump command
-    blank = image[PRIMARY:JUMP]
+    blank = image[GOLDEN + REGION_BYTES:JUMP]
     if blank != b"\xff" * len(blank):
-        first = PRIMARY + next(i for i, byte in enumerate(blank) if byte != 0xFF)
-        where = "primary slot" if first < PRIMARY_END else "area above the primary slot"
+        first = GOLDEN + REGION_BYTES + next(i for i, byte in enumerate(blank) if byte != 0xFF)
+        if first < PROTECTED_END:
+            where = "protected area above the golden copy"
+        elif first < PRIMARY_END:
+            where = "primary slot"
+        else:
+            where = "area above the primary slot"
         failures.append(f"{where} not blank, first written byte at {first:#08x}")
 
     # Jump command

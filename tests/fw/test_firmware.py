@@ -262,49 +262,54 @@ def test_stream_skipped_without_room(device):
 def test_flash_erase_write_read_check(device):
     device.boot()
     device.write_flash(0xFF0000, b"\x50\x53\x46\x4b" + b"\0" * 12)
-    reply = flash_command(device, 1, FLASH_ERASE, struct.pack(">I", 0x400000))
+    reply = flash_command(device, 1, FLASH_ERASE, struct.pack(">I", 0x800000))
     assert reply["status"] == 0
     # a second flash command waits for the first
-    busy = reply_fields(device.exchange(request(FLASH_ERASE, 2, 0, struct.pack(">I", 0x410000)))[0])
+    busy = reply_fields(device.exchange(request(FLASH_ERASE, 2, 0, struct.pack(">I", 0x810000)))[0])
     assert busy["status"] == 4
     run_until_idle(device)
     erases = (device.fake.fake_erases.argtypes, None)[1]
     assert device.flash(0xFF0000, 4) == b"\xff" * 4
 
     page = bytes((7 * n + 3) & 0xFF for n in range(256))
-    reply = flash_command(device, 3, FLASH_WRITE, struct.pack(">I", 0x400100) + page, count=256)
+    reply = flash_command(device, 3, FLASH_WRITE, struct.pack(">I", 0x800100) + page, count=256)
     assert reply["status"] == 0
     run_until_idle(device)
-    assert device.flash(0x400100, 256) == page
+    assert device.flash(0x800100, 256) == page
 
-    reply = flash_command(device, 4, FLASH_READ, struct.pack(">I", 0x4000F0), count=300)
+    reply = flash_command(device, 4, FLASH_READ, struct.pack(">I", 0x8000F0), count=300)
     assert reply["status"] == 0 and reply["count"] == 300
     assert reply["body"][4:] == b"\xff" * 16 + page + b"\xff" * 28
 
-    reply = flash_command(device, 5, FLASH_CHECK, struct.pack(">II", 0x400000, 70000))
+    reply = flash_command(device, 5, FLASH_CHECK, struct.pack(">II", 0x800000, 70000))
     assert reply["status"] == 0
-    assert struct.unpack(">I", reply["body"])[0] == zlib.crc32(device.flash(0x400000, 70000))
+    assert struct.unpack(">I", reply["body"])[0] == zlib.crc32(device.flash(0x800000, 70000))
     assert device.fake.fake_flash_writes_ignored() == 0
     del erases
 
 
 def test_flash_address_rules(device):
     device.boot()
-    for command, body, count in ((FLASH_ERASE, struct.pack(">I", 0x200000), 0),
-                                 (FLASH_ERASE, struct.pack(">I", 0x401000), 0),
-                                 (FLASH_WRITE, struct.pack(">I", 0xFFF000) + bytes(256), 256),
-                                 (FLASH_READ, struct.pack(">I", 0x7FFF00), 512)):
-        reply = reply_fields(device.exchange(request(command, 9, count, body))[0])
-        assert reply["status"] == 3, hex(command)
-        body = body[:0] + b"\0\0\0\0"
-    reply = reply_fields(device.exchange(request(FLASH_WRITE, 10, 255, struct.pack(">I", 0x400000) + bytes(255)))[0])
+    # both copies of this image, the rest of the protected half, the area above the slot and the jump command
+    refused = ((FLASH_ERASE, 0x000000, 0), (FLASH_ERASE, 0x300000, 0), (FLASH_ERASE, 0x7F0000, 0),
+               (FLASH_ERASE, 0x801000, 0), (FLASH_ERASE, 0xC00000, 0), (FLASH_ERASE, 0xFF0000, 0),
+               (FLASH_WRITE, 0x400000, 256), (FLASH_WRITE, 0x7FFF00, 256), (FLASH_WRITE, 0xC00000, 256),
+               (FLASH_WRITE, 0xFFFF00, 256), (FLASH_READ, 0xBFFF00, 512), (FLASH_READ, 0x2FFF00, 16))
+    for sequence, (command, address, count) in enumerate(refused, 1):
+        body = struct.pack(">I", address) + (bytes(count) if command == FLASH_WRITE else b"")
+        reply = reply_fields(device.exchange(request(command, sequence, count, body))[0])
+        assert reply["status"] == 3, (hex(command), hex(address))
+    assert device.flash(0, 0x800000) == b"\xff" * 0x800000
+    reply = reply_fields(device.exchange(request(FLASH_WRITE, 20, 255, struct.pack(">I", 0x800000) + bytes(255)))[0])
+    assert reply["status"] == 2
+    reply = reply_fields(device.exchange(request(FLASH_CHECK, 21, 0, struct.pack(">II", 0x800000, 0x400001)))[0])
     assert reply["status"] == 2
 
 
 def test_save_primary_and_boot_primary(device):
     device.boot()
     image = bytes((n * 13 + 1) & 0xFF for n in range(5000))
-    device.write_flash(0x400000, image)
+    device.write_flash(0x800000, image)
     device.write_flash(0xFF1000, b"\0\0")
     crc = zlib.crc32(image)
     reply = flash_command(device, 1, SAVE_PRIMARY, struct.pack(">III", len(image), crc ^ 1, 3))
@@ -325,7 +330,7 @@ def test_save_primary_and_boot_primary(device):
 
 def test_boot_primary_busy_during_flash_job(device):
     device.boot()
-    device.receive(udp_frame(request(FLASH_CHECK, 1, 0, struct.pack(">II", 0x400000, 1 << 20))))
+    device.receive(udp_frame(request(FLASH_CHECK, 1, 0, struct.pack(">II", 0x800000, 1 << 20))))
     device.step()
     reply = reply_fields(device.exchange(request(BOOT_PRIMARY, 2))[0])
     assert reply["status"] == 4 and device.fake.fake_boot_writes() == 0
