@@ -17,12 +17,6 @@
 #define MAX_INTEGRATION_FRAMES 208334u
 #define WEIGHT_UNITY 0x10000u               // {w_re = 128, w_im = 0}
 
-#ifdef FW_HOST
-#define NOINIT
-#else
-#define NOINIT __attribute__((section(".noinit")))
-#endif
-
 // Survives cpu_rst because the RAM is only loaded at configuration
 struct kept {
   uint32_t magic;
@@ -43,7 +37,6 @@ static uint32_t mode_register;
 static uint32_t integration_frames;
 static uint32_t integration_written;
 static uint32_t last_poll;
-static uint32_t beam_sequence;
 uint32_t fit_cycles;
 uint32_t commit_misses;
 
@@ -98,7 +91,6 @@ static void beam_record_save(void)
 
   memset(&record, 0, sizeof record);
   record.magic = BEAM_MAGIC;
-  record.sequence = ++beam_sequence;
   record.integration_frames = integration_frames;
   for (int a = 0; a < FIT_ANTENNAS; a++) {
     record.saved_mask |= state.antenna[a].saved ? 1u << a : 0;
@@ -369,7 +361,6 @@ void beam_init(int warm)
     if (mode_register == MODE_ACQUIRE)
       start_acquisition();
   } else if (flash_load_beam(&record)) {
-    beam_sequence = record.sequence;
     if (record.integration_frames >= MIN_INTEGRATION_FRAMES &&
         record.integration_frames <= MAX_INTEGRATION_FRAMES)
       integration_frames = record.integration_frames;

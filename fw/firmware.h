@@ -6,6 +6,12 @@
 
 #define FIRMWARE_VERSION 0x00010000u
 
+#ifdef FW_HOST
+#define NOINIT
+#else
+#define NOINIT __attribute__((section(".noinit")))
+#endif
+
 // CRC-32
 void crc32_init(void);
 uint32_t crc32_update(uint32_t crc, const uint8_t *data, uint32_t length);
@@ -15,7 +21,9 @@ struct settings {
   uint8_t mac[6];
   uint32_t address;
   uint32_t netmask;
+  uint32_t phy_address;
 };
+#define SETTINGS_MAGIC 0x4B465332u
 
 // FLASH
 #define FLASH_SLOT 0x800000u
@@ -43,6 +51,7 @@ int flash_step(void);
 void flash_read(uint32_t address, uint8_t *data, uint32_t length);
 void flash_load_settings(struct settings *settings);
 uint32_t flash_boot(void);
+void flash_mark_attempt(void);
 void flash_mark_success(void);
 uint32_t flash_boot_state(void);
 

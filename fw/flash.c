@@ -228,17 +228,32 @@ static void finish_job(void)
   job = FLASH_NONE;
 }
 
+static int beam_record_valid(const struct beam_record *record)
+{
+  return record->magic == BEAM_MAGIC &&
+         record->crc == ~crc32_update(0xFFFFFFFFu, (const uint8_t *)record, sizeof *record - 4);
+}
+
+// Sector index of the newest valid record, or -1
+static int newest_beam(struct beam_record *records)
+{
+  flash_read(FLASH_BEAM_STATE, (uint8_t *)&records[0], sizeof records[0]);
+  flash_read(FLASH_BEAM_STATE + FLASH_SECTOR, (uint8_t *)&records[1], sizeof records[1]);
+  int first_valid = beam_record_valid(&records[0]), second_valid = beam_record_valid(&records[1]);
+  if (second_valid && (!first_valid || (int32_t)(records[1].sequence - records[0].sequence) > 0))
+    return 1;
+  return first_valid ? 0 : -1;
+}
+
+// The sequence number and the sector come from the flash itself, so a cpu_rst between two saves cannot
+// number a record below the one it should replace.
 static void start_beam_job(void)
 {
-  struct beam_record current;
-  uint32_t target = FLASH_BEAM_STATE;
+  struct beam_record records[2];
+  int newest = newest_beam(records);
+  uint32_t target = FLASH_BEAM_STATE + (newest == 0 ? FLASH_SECTOR : 0);
 
-  // the sector that does not hold the newest record is overwritten
-  flash_read(FLASH_BEAM_STATE, (uint8_t *)&current, sizeof current);
-  if (current.magic == BEAM_MAGIC &&
-      current.crc == ~crc32_update(0xFFFFFFFFu, (const uint8_t *)&current, sizeof current - 4) &&
-      current.sequence + 1 == beam_pending.sequence)
-    target = FLASH_BEAM_STATE + FLASH_SECTOR;
+  beam_pending.sequence = newest < 0 ? 1 : records[newest].sequence + 1;
   beam_pending.crc = ~crc32_update(0xFFFFFFFFu, (const uint8_t *)&beam_pending, sizeof beam_pending - 4);
   flash_start(FLASH_BEAM_JOB, target, 0, 0, 0, 0);
   add_op(OP_ERASE_SECTOR, target, 0, 0);
@@ -337,37 +352,32 @@ static uint32_t big32(const uint8_t *p)
 void flash_load_settings(struct settings *settings)
 {
   static const uint8_t default_mac[6] = {0x02, 0x4B, 0x46, 0x53, 0x43, 0x00};
-  uint8_t record[22];
+  uint8_t record[23];
 
   memcpy(settings->mac, default_mac, 6);
   settings->address = 0xC0A80A02u;
   settings->netmask = 0xFFFFFF00u;
+  settings->phy_address = 0;
   flash_read(FLASH_SETTINGS, record, sizeof record);
-  if (big32(record) != 0x4B465331u || big32(record + 18) != ~crc32_update(0xFFFFFFFFu, record, 18))
+  if (big32(record) != SETTINGS_MAGIC || big32(record + 19) != ~crc32_update(0xFFFFFFFFu, record, 19))
     return;
   memcpy(settings->mac, record + 4, 6);
   settings->address = big32(record + 10);
   settings->netmask = big32(record + 14);
+  settings->phy_address = record[18] & 0x1Fu;
 }
 
 // BEAM STATE
 
-static int beam_record_valid(const struct beam_record *record)
-{
-  return record->magic == BEAM_MAGIC &&
-         record->crc == ~crc32_update(0xFFFFFFFFu, (const uint8_t *)record, sizeof *record - 4);
-}
-
 int flash_load_beam(struct beam_record *record)
 {
-  struct beam_record second;
+  struct beam_record records[2];
+  int newest = newest_beam(records);
 
-  flash_read(FLASH_BEAM_STATE, (uint8_t *)record, sizeof *record);
-  flash_read(FLASH_BEAM_STATE + FLASH_SECTOR, (uint8_t *)&second, sizeof second);
-  int first_valid = beam_record_valid(record), second_valid = beam_record_valid(&second);
-  if (second_valid && (!first_valid || (int32_t)(second.sequence - record->sequence) > 0))
-    *record = second;
-  return first_valid || second_valid;
+  if (newest < 0)
+    return 0;
+  *record = records[newest];
+  return 1;
 }
 
 void flash_queue_beam(const struct beam_record *record)
@@ -384,6 +394,35 @@ static void program_byte(uint32_t address)
 
   program_page(address, &zero, 1);
   wait_ready();
+}
+
+static void program_attempt(uint32_t free_mark)
+{
+  if (free_mark == BOOT_MARKS) {
+    start_erase(SPI_SECTOR_ERASE, FLASH_BOOT_RECORD);
+    wait_ready();
+    free_mark = 0;
+  }
+  program_byte(FLASH_BOOT_RECORD + free_mark);
+}
+
+// A reload that the host asks for counts as an attempt too, so a primary that hangs after it is left after
+// the same number of power-ups as one loaded by the boot rules.
+void flash_mark_attempt(void)
+{
+  uint8_t marks[256];
+  uint32_t free_mark = BOOT_MARKS;
+
+  if (boot_state == BOOT_RUNNING_PRIMARY)
+    return;
+  for (uint32_t base = 0; base < BOOT_MARKS && free_mark == BOOT_MARKS; base += sizeof marks) {
+    flash_read(FLASH_BOOT_RECORD + base, marks, sizeof marks);
+    for (uint32_t n = 0; n < sizeof marks && free_mark == BOOT_MARKS; n++)
+      if (marks[n] != 0)
+        free_mark = base + n;
+  }
+  program_attempt(free_mark);
+  transfer_wait();
 }
 
 // The fallback image boots the primary while fewer than two attempts have gone without a success mark
@@ -427,12 +466,7 @@ uint32_t flash_boot(void)
     boot_state = BOOT_FAILED;
     return boot_state;
   }
-  if (free_mark == BOOT_MARKS) {
-    start_erase(SPI_SECTOR_ERASE, FLASH_BOOT_RECORD);
-    wait_ready();
-    free_mark = 0;
-  }
-  program_byte(FLASH_BOOT_RECORD + free_mark);
+  program_attempt(free_mark);
   transfer_wait();
   bus_write(REG_BOOT, BOOT_KEY);
 
@@ -459,8 +493,11 @@ uint32_t flash_boot_state(void)
   return boot_state | attempts_left << 8;
 }
 
+// A restart can come in the middle of an erase or program, and the part ignores every command but the status
+// read until it ends.
 void flash_init(void)
 {
   bus_write(REG_FLASH_DIVIDER, 1);
   job = FLASH_NONE;
+  wait_ready();
 }

@@ -1,3 +1,4 @@
+#include <stddef.h>
 #include <string.h>
 #include "firmware.h"
 #include "platform.h"
@@ -10,8 +11,11 @@
 #define MAGIC 0x4B46u
 #define STREAM_MAGIC 0x4B58u
 #define ROOM_WAIT_CYCLES 3000u              // 50 us, four times a 1,514-byte frame on the wire
-#define BOOT_DRAIN_CYCLES 6000u             // 100 us, three times the whole transmit buffer on the wire
+#define DRAIN_CYCLES 6000u                  // 100 us, three times the whole transmit buffer on the wire
+#define DRAIN_LIMIT_CYCLES 600000u          // 10 ms
+#define RESET_WAIT_CYCLES 1000u
 #define KEPT_BYTES (12u + 4u + 1024u)
+#define KEPT_MAGIC 0x4B464B52u
 
 enum status { DONE = 0, UNKNOWN = 1, RANGE = 2, ADDRESS = 3, BUSY = 4, REFUSED = 5, CHECK_FAILED = 6 };
 
@@ -21,19 +25,28 @@ struct peer {
   uint32_t port;
 };
 
+// The last reply survives cpu_rst, so a retry after a reset is answered and not executed again
+struct kept_block {
+  uint32_t magic;
+  struct peer peer;
+  uint32_t sequence;
+  uint32_t length;
+  uint32_t reply[KEPT_BYTES / 4];
+  uint32_t check;
+};
+
+NOINIT static struct kept_block kept;
+
 static struct settings local;
 static uint32_t receive[FRAME_BYTES / 4];
 static uint32_t transmit[FRAME_BYTES / 4];
-static uint8_t kept_reply[KEPT_BYTES];
-static uint32_t kept_length, kept_sequence;
-static int kept_valid;
-static struct peer kept_peer;
+#define kept_reply ((uint8_t *)kept.reply)
 static struct peer flash_peer;
 static uint32_t flash_sequence, flash_command;
 static struct peer stream_peer;
 static uint32_t stream_antennas, stream_sequence;
 static uint32_t ip_identification;
-static int boot_requested;
+static int boot_requested, reset_requested;
 
 // BYTES
 
@@ -122,10 +135,51 @@ static int send_udp(const struct peer *peer, uint32_t source_port, uint32_t payl
   return transmit_frame(HEADER_BYTES + payload);
 }
 
+// KEPT REPLY
+
+static uint32_t kept_sum(void)
+{
+  const uint32_t *word = (const uint32_t *)&kept;
+  uint32_t sum = 0;
+
+  for (uint32_t n = 0; n < offsetof(struct kept_block, check) / 4; n++)
+    sum = (sum << 1 | sum >> 31) ^ word[n];
+  return ~sum;
+}
+
+static int kept_valid(void)
+{
+  return kept.magic == KEPT_MAGIC && kept.check == kept_sum() && kept.length <= KEPT_BYTES;
+}
+
+static void kept_store(const struct peer *peer, uint32_t sequence, uint32_t length)
+{
+  kept.magic = KEPT_MAGIC;
+  kept.peer = *peer;
+  kept.sequence = sequence;
+  kept.length = length;
+  kept.check = kept_sum();
+}
+
 static void send_kept(void)
 {
-  memcpy((uint8_t *)transmit + HEADER_BYTES, kept_reply, kept_length);
-  send_udp(&kept_peer, REQUEST_PORT, kept_length);
+  memcpy((uint8_t *)transmit + HEADER_BYTES, kept_reply, kept.length);
+  send_udp(&kept.peer, REQUEST_PORT, kept.length);
+}
+
+// The reply must have left before a reload or reset. TX_STATUS reads 0 during eth_tx_rst, so the wait ends
+// after 10 ms whatever it shows, and the host's retry covers a lost reply.
+static void drain(void)
+{
+  uint32_t start = timer_low();
+
+  for (;;) {
+    uint32_t elapsed = timer_low() - start;
+    if (elapsed >= DRAIN_LIMIT_CYCLES)
+      return;
+    if (elapsed >= DRAIN_CYCLES && (bus_read(REG_TX_STATUS) & 1u))
+      return;
+  }
 }
 
 static void reply_header(uint8_t *reply, uint32_t command, uint32_t sequence, uint32_t count, uint32_t status)
@@ -149,10 +203,10 @@ static int in_map(uint32_t address)
          (address >= TX_WINDOW && address < TX_WINDOW + 0x600u) || (address >= FW_BASE && address < FW_END);
 }
 
-// The frame buffers and the flash engine belong to firmware whatever the mode
+// The frame buffers, the station address, BOOT and the flash engine belong to firmware whatever the mode
 static int firmware_owns(uint32_t address)
 {
-  return (address >= REG_RX_STATUS && address <= REG_TX_COMMIT) ||
+  return address == REG_BOOT || (address >= REG_MAC_HIGH && address <= REG_TX_COMMIT) ||
          (address >= REG_FLASH_DATA && address < 0x050u) ||
          (address >= RX_WINDOW && address < RX_WINDOW + 0x600u) ||
          (address >= TX_WINDOW && address < TX_WINDOW + 0x600u) || beam_owns(address);
@@ -214,6 +268,12 @@ static uint32_t access(uint32_t address, int write, uint32_t *value)
   }
   if (write && firmware_owns(address))
     return REFUSED;
+  if (write && address == REG_RESET_CONTROL && (*value & RESET_CONTROL_ETH))
+    return REFUSED;
+  if (write && address == REG_CPU_RESET) {
+    reset_requested = *value == CPU_RESET_KEY;
+    return DONE;
+  }
   uint32_t before = bus_read(REG_ERROR);
   if (write)
     bus_write(address, *value);
@@ -373,10 +433,12 @@ static uint32_t execute(const uint8_t *request, uint32_t length, const struct pe
     break;
   }
   case 0x24: // BOOT_PRIMARY
-    if (flash_busy() || (bus_read(REG_STATUS) & STATUS_FLASH_BUSY))
+    if (flash_busy() || (bus_read(REG_STATUS) & STATUS_FLASH_BUSY)) {
       status = BUSY;
-    else
+    } else {
+      flash_mark_attempt();
       boot_requested = 1;
+    }
     break;
   default:
     status = UNKNOWN;
@@ -398,36 +460,42 @@ static void udp_request(const uint8_t *frame, const uint8_t *ip, const uint8_t *
   peer.port = get16(udp);
 
   uint32_t sequence = length >= 8 ? get32(request + 4) : 0;
-  int same_source = peer.address == kept_peer.address && peer.port == kept_peer.port;
   if (flash_busy() && flash_command && sequence == flash_sequence && peer.address == flash_peer.address &&
       peer.port == flash_peer.port)
     return;
-  if (kept_valid && same_source && sequence == kept_sequence) {
+  if (kept_valid() && peer.address == kept.peer.address && peer.port == kept.peer.port &&
+      sequence == kept.sequence) {
     send_kept();
     return;
   }
+
+  // execute writes its reply over the kept one
+  kept.magic = 0;
+  uint32_t reply_length = 12;
   if (length < 12) {
     reply_header(kept_reply, length >= 4 ? request[3] : 0, sequence, 0, RANGE);
-    kept_length = 12;
   } else {
-    kept_length = execute(request, length, &peer);
-    if (!kept_length) {
-      kept_valid = 0;
+    reply_length = execute(request, length, &peer);
+    if (!reply_length)
       return;
-    }
   }
-  kept_peer = peer;
-  kept_sequence = sequence;
-  kept_valid = 1;
+  kept_store(&peer, sequence, reply_length);
   send_kept();
 
   if (boot_requested) {
-    // the reply must have left before PROGRAMN falls
-    uint32_t start = timer_low();
-    while (!(bus_read(REG_TX_STATUS) & 1u) || timer_low() - start < BOOT_DRAIN_CYCLES)
-      ;
+    drain();
     boot_requested = 0;
     bus_write(REG_BOOT, BOOT_KEY);
+  }
+  if (reset_requested) {
+    drain();
+    reset_requested = 0;
+    bus_write(REG_CPU_RESET, CPU_RESET_KEY);
+
+    // cpu_rst follows 16 clocks after the write, so nothing else is started before it
+    uint32_t start = timer_low();
+    while (timer_low() - start < RESET_WAIT_CYCLES)
+      ;
   }
 }
 
@@ -450,10 +518,7 @@ void net_flash_done(void)
     length = 12;
   }
   reply_header(kept_reply, flash_command, flash_sequence, count, result->status);
-  kept_length = length;
-  kept_peer = flash_peer;
-  kept_sequence = flash_sequence;
-  kept_valid = 1;
+  kept_store(&flash_peer, flash_sequence, length);
   flash_command = 0;
   send_kept();
 }
@@ -503,6 +568,15 @@ static void icmp(const uint8_t *frame, const uint8_t *ip, uint32_t total)
   transmit_frame(14 + total);
 }
 
+static int udp_checksum_good(const uint8_t *ip, const uint8_t *udp, uint32_t length)
+{
+  uint32_t sum = checksum(ip + 12, 8) + 17u + length + checksum(udp, length);
+
+  while (sum >> 16)
+    sum = (sum & 0xFFFFu) + (sum >> 16);
+  return sum == 0xFFFFu;
+}
+
 static void ipv4(const uint8_t *frame, uint32_t length)
 {
   const uint8_t *ip = frame + 14;
@@ -518,6 +592,8 @@ static void ipv4(const uint8_t *frame, uint32_t length)
     const uint8_t *udp = ip + 20;
     uint32_t udp_length = get16(udp + 4);
     if (get16(udp + 2) != REQUEST_PORT || udp_length < 8 || udp_length > total - 20)
+      return;
+    if (get16(udp + 6) && !udp_checksum_good(ip, udp, udp_length))
       return;
     udp_request(frame, ip, udp, udp_length - 8);
   }
@@ -535,7 +611,13 @@ int net_poll(void)
     length = FRAME_BYTES;
   for (uint32_t w = 0; w < (length + 3) / 4; w++)
     receive[w] = bus_read(RX_WINDOW + w);
+
+  // An eth_rx_rst during the copy leaves zeros in the frame. The sticky bit cannot tell a reset before the
+  // copy from one during it, so the first frame after every receive reset is dropped as well.
+  uint32_t after = bus_read(REG_RX_STATUS);
   bus_write(REG_RX_RELEASE, 1);
+  if (after != status || (after & RX_RESET_SEEN))
+    return 1;
 
   const uint8_t *frame = (const uint8_t *)receive;
   if (length < 14)
@@ -594,5 +676,17 @@ void net_init(const struct settings *settings)
   local = *settings;
   bus_write(REG_MAC_HIGH, (uint32_t)local.mac[0] << 8 | local.mac[1]);
   bus_write(REG_MAC_LOW, get32(local.mac + 2));
-  bus_write(REG_MDIO_POLL, bus_read(REG_MDIO_POLL) | MDIO_POLL_ENABLE);
+  bus_write(REG_MDIO_POLL, MDIO_POLL_ENABLE | local.phy_address);
 }
+
+#ifdef FW_HOST
+void *net_kept(void)
+{
+  return &kept;
+}
+
+uint32_t net_kept_bytes(void)
+{
+  return sizeof kept;
+}
+#endif

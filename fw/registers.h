@@ -8,6 +8,7 @@
 #define REG_VERSION 0x001u
 #define REG_STATUS 0x002u
 #define REG_ERROR 0x003u
+#define REG_RESET_CONTROL 0x004u
 #define REG_CPU_RESET 0x005u
 #define REG_WATCHDOG 0x006u
 #define REG_BOOT 0x007u
@@ -22,6 +23,8 @@
 #define REG_PPS_SECONDS 0x01Bu
 
 #define BOOT_KEY 0x424F4F54u
+#define CPU_RESET_KEY 0x52534554u
+#define RESET_CONTROL_ETH 0xCu              // eth_rx and eth_tx
 #define VERSION_PRIMARY (1u << 16)
 #define STATUS_PLL0 (1u << 0)
 #define STATUS_PLL1 (1u << 1)
@@ -66,6 +69,7 @@
 #define REG_RX_RELEASE 0x023u
 #define REG_TX_STATUS 0x024u
 #define REG_TX_COMMIT 0x025u
+#define RX_RESET_SEEN (1u << 1)
 #define REG_MDIO_POLL 0x028u
 #define MDIO_POLL_ENABLE (1u << 8)
 

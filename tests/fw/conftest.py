@@ -82,15 +82,21 @@ class Device:
         self.firmware = None
 
     def boot(self, warm=False, kept=None):
-        if warm and kept is None and self.firmware is not None:
-            kept = ctypes.string_at(self.firmware.beam_kept(), KEPT_BYTES)
+        reply = None
+        if warm and self.firmware is not None:
+            if kept is None:
+                kept = ctypes.string_at(self.firmware.beam_kept(), KEPT_BYTES)
+            reply = ctypes.string_at(self.firmware.net_kept(), self.firmware.net_kept_bytes())
         copy = self.folder / f"libfirmware{next(_copies)}.so"
         shutil.copy(HOST / "libfirmware.so", copy)
         self.firmware = ctypes.CDLL(str(copy))
         self.firmware.beam_kept.restype = ctypes.c_void_p
         self.firmware.beam_state.restype = ctypes.c_void_p
+        self.firmware.net_kept.restype = ctypes.c_void_p
         if kept is not None:
             ctypes.memmove(self.firmware.beam_kept(), kept, KEPT_BYTES)
+        if reply is not None:
+            ctypes.memmove(self.firmware.net_kept(), reply, len(reply))
         self.firmware.firmware_init()
         return self
 

@@ -18,9 +18,10 @@ static uint32_t fault[2];
 // FRAMES
 static uint8_t rx_frames[FAKE_FRAMES][2048];
 static uint32_t rx_length[FAKE_FRAMES], rx_head, rx_count;
+static uint32_t rx_reset_seen, rx_reset_countdown, rx_reset_refill;
 static uint8_t tx_frame[2048];
 static uint8_t tx_frames[64][2048];
-static uint32_t tx_length[64], tx_total, tx_room = 1;
+static uint32_t tx_length[64], tx_total, tx_room = 1, tx_room_countdown;
 
 // FLASH
 static uint8_t *flash;
@@ -28,10 +29,12 @@ static uint8_t spi[2048];
 static uint32_t spi_count, flash_enabled, flash_busy_polls, flash_busy_setting = 3, last_byte, last_word;
 static uint32_t erases[64], erase_count, programs[4096], program_count;
 static uint32_t transfer_running, writes_ignored;
+static uint32_t selected_busy, busy_commands;
 
 // EVENTS
 static struct fake_commit commits[FAKE_COMMITS];
-static uint32_t commit_count, boot_writes, boot_after, watchdog_writes;
+static uint32_t commit_count, boot_writes, boot_after, boot_room, watchdog_writes;
+static uint32_t cpu_reset_writes, cpu_reset_after;
 
 void fake_reset(void)
 {
@@ -45,8 +48,10 @@ void fake_reset(void)
   time_valid = 1;
   time_step = 16;
   rx_head = rx_count = 0;
+  rx_reset_seen = rx_reset_countdown = 0;
   tx_total = 0;
   tx_room = 1;
+  tx_room_countdown = 0;
   if (!flash)
     flash = malloc(FAKE_FLASH_BYTES);
   memset(flash, 0xFF, FAKE_FLASH_BYTES);
@@ -54,7 +59,9 @@ void fake_reset(void)
   flash_busy_setting = 3;
   erase_count = program_count = 0;
   transfer_running = writes_ignored = 0;
-  commit_count = boot_writes = boot_after = watchdog_writes = 0;
+  selected_busy = busy_commands = 0;
+  commit_count = boot_writes = boot_after = boot_room = watchdog_writes = 0;
+  cpu_reset_writes = cpu_reset_after = 0;
   registers[REG_INTEGRATION_LENGTH] = 208334;
   registers[REG_MDIO_POLL] = 0x100;
 }
@@ -66,10 +73,17 @@ static uint32_t spi_address(void)
   return (uint32_t)spi[1] << 16 | (uint32_t)spi[2] << 8 | spi[3];
 }
 
+// While BUSY the part answers only 0x05, and MISO reads the pull-up
 static uint8_t spi_byte(uint8_t out)
 {
   uint8_t in = 0xFF;
 
+  if (spi_count == 0)
+    selected_busy = flash_busy_polls != 0 && out != 0x05;
+  if (selected_busy) {
+    spi_count++;
+    return 0xFF;
+  }
   if (spi_count < sizeof spi)
     spi[spi_count] = out;
   if (spi_count >= 1 && spi[0] == 0x05)
@@ -86,6 +100,12 @@ static void spi_release(void)
 {
   uint32_t command = spi_count ? spi[0] : 0;
 
+  if (selected_busy) {
+    busy_commands++;
+    selected_busy = 0;
+    spi_count = 0;
+    return;
+  }
   if (command == 0x06) {
     flash_enabled = 1;
   } else if ((command == 0x20 || command == 0xD8) && spi_count == 4 && flash_enabled) {
@@ -137,6 +157,18 @@ uint32_t bus_read(uint32_t address)
   }
   if (address >= RX_WINDOW && address < RX_WINDOW + 0x600u) {
     uint32_t offset = 4 * (address - RX_WINDOW);
+    // eth_rx_rst in the middle of a copy: the queue is lost and later reads return zero
+    if (rx_reset_countdown && --rx_reset_countdown == 0) {
+      uint32_t length = rx_length[rx_head];
+      rx_head = rx_count = 0;
+      rx_reset_seen = 1;
+      // a frame of the same length, here all zero, arrives before the copy ends
+      if (rx_reset_refill) {
+        memset(rx_frames[0], 0, sizeof rx_frames[0]);
+        rx_length[0] = length;
+        rx_count = 1;
+      }
+    }
     if (!rx_count || offset + 4 > sizeof rx_frames[0])
       return 0;
     const uint8_t *frame = rx_frames[rx_head];
@@ -151,8 +183,10 @@ uint32_t bus_read(uint32_t address)
   case REG_DUMP_STATUS:
     return held | waiting << 1;
   case REG_RX_STATUS:
-    return rx_count ? 1u | rx_length[rx_head] << 16 : 0;
+    return (rx_count ? 1u | rx_length[rx_head] << 16 : 0) | rx_reset_seen << 1;
   case REG_TX_STATUS:
+    if (!tx_room && tx_room_countdown && --tx_room_countdown == 0)
+      tx_room = 1;
     return tx_room;
   case REG_FLASH_STATUS:
     // each transfer shows in progress to the first poll after it, as the controller would
@@ -200,6 +234,13 @@ void bus_write(uint32_t address, uint32_t value)
     if (value == BOOT_KEY) {
       boot_writes++;
       boot_after = tx_total;
+      boot_room = tx_room;
+    }
+    return;
+  case REG_CPU_RESET:
+    if (value == 0x52534554u) {
+      cpu_reset_writes++;
+      cpu_reset_after = tx_total;
     }
     return;
   case REG_COMMIT:
@@ -229,6 +270,7 @@ void bus_write(uint32_t address, uint32_t value)
     }
     return;
   case REG_RX_RELEASE:
+    rx_reset_seen = 0;
     if (rx_count) {
       rx_head = (rx_head + 1) % FAKE_FRAMES;
       rx_count--;
@@ -448,4 +490,46 @@ void fake_change_stamp_after(uint32_t reads, uint32_t value)
 uint32_t fake_flash_writes_ignored(void)
 {
   return writes_ignored;
+}
+
+void fake_set_flash_busy_now(uint32_t polls)
+{
+  flash_busy_polls = polls;
+}
+
+uint32_t fake_flash_busy_commands(void)
+{
+  return busy_commands;
+}
+
+void fake_rx_reset_after(uint32_t reads, uint32_t refill)
+{
+  rx_reset_countdown = reads;
+  rx_reset_refill = refill;
+}
+
+uint32_t fake_rx_reset_seen(void)
+{
+  return rx_reset_seen;
+}
+
+void fake_set_tx_room_after(uint32_t reads)
+{
+  tx_room = 0;
+  tx_room_countdown = reads;
+}
+
+uint32_t fake_boot_room(void)
+{
+  return boot_room;
+}
+
+uint32_t fake_cpu_reset_writes(void)
+{
+  return cpu_reset_writes;
+}
+
+uint32_t fake_cpu_reset_after(void)
+{
+  return cpu_reset_after;
 }

@@ -2,6 +2,7 @@ import struct
 import zlib
 
 import numpy as np
+import pytest
 
 from conftest import (DEVICE_IP, DEVICE_MAC, HOST_IP, HOST_MAC, checksum, ethernet, ipv4, reply_fields, request,
                       udp_frame, udp_payload)
@@ -9,6 +10,9 @@ from conftest import (DEVICE_IP, DEVICE_MAC, HOST_IP, HOST_MAC, checksum, ethern
 READ, WRITE, STREAM = 0x01, 0x02, 0x10
 FLASH_ERASE, FLASH_WRITE, FLASH_READ, FLASH_CHECK, BOOT_PRIMARY, SAVE_PRIMARY = 0x20, 0x21, 0x22, 0x23, 0x24, 0x25
 MODE, FAULT, FAULT_PC, BOOT_STATE = 0x3F001, 0x3F005, 0x3F006, 0x3F003
+INTEGRATION_FRAMES = 0x3F002
+RESET_CONTROL, CPU_RESET, BOOT, MAC_HIGH, MAC_LOW, MDIO_POLL = 0x004, 0x005, 0x007, 0x020, 0x021, 0x028
+CPU_RESET_KEY, BOOT_KEY = 0x52534554, 0x424F4F54
 HOLD = 2
 
 
@@ -44,16 +48,28 @@ def run_until_idle(device, limit=200000):
 
 # START
 
-def test_start_sets_mac_and_keeps_mdio_polling(device):
-    device.fake.fake_set(0x028, 0x101)
+def test_start_sets_mac_and_mdio_polling(device):
+    device.fake.fake_set(0x028, 0x001)
     device.boot()
     assert device.fake.fake_get(0x020) == 0x024B
     assert device.fake.fake_get(0x021) == 0x46534300
-    assert device.fake.fake_get(0x028) & 0x100
+    assert device.fake.fake_get(0x028) == 0x100
     assert device.fake.fake_watchdog_writes() > 0
     before = device.fake.fake_watchdog_writes()
     device.step(3)
     assert device.fake.fake_watchdog_writes() >= before + 3
+
+
+def test_start_waits_for_a_busy_flash(device):
+    # a restart in the middle of an erase finds the part busy, and it ignores every read until it is done
+    mac = bytes.fromhex("02AABBCCDDEE")
+    device.write_flash(0xFF2000, settings_record(mac, bytes([10, 0, 0, 5]), bytes([255, 255, 255, 0]), 3))
+    device.fake.fake_set_flash_busy_now(200)
+    device.boot()
+    assert device.fake.fake_flash_busy_commands() == 0
+    assert device.fake.fake_get(0x020) == 0x02AA and device.fake.fake_get(0x021) == 0xBBCCDDEE
+    assert device.fake.fake_get(0x028) == 0x103
+    assert device.fake.fake_watchdog_writes() >= 200
 
 
 def test_fault_registers_reported(device):
@@ -118,6 +134,24 @@ def test_ip_header_checks(device):
     assert len(device.exchange(payload)) == 1
 
 
+def udp_with_checksum(payload, error=0):
+    udp = struct.pack(">HHHH", 50000, 7000, 8 + len(payload), 0) + payload
+    pseudo = HOST_IP + DEVICE_IP + struct.pack(">BBH", 0, 17, len(udp))
+    value = (~checksum(pseudo + udp) & 0xFFFF) ^ error
+    udp = udp[:6] + struct.pack(">H", value or 0xFFFF) + udp[8:]
+    return ethernet(ipv4(udp, 17), 0x0800)
+
+
+def test_udp_checksum_checked_when_present(device):
+    device.boot()
+    device.receive(udp_with_checksum(request(WRITE, 1, 1, struct.pack(">II", 0x0F0, 0x1234)), error=0x0100))
+    device.step()
+    assert device.sent() == [] and device.fake.fake_get(0x0F0) == 0
+    device.receive(udp_with_checksum(request(WRITE, 2, 1, struct.pack(">II", 0x0F0, 0x1234))))
+    device.step()
+    assert len(device.sent()) == 1 and device.fake.fake_get(0x0F0) == 0x1234
+
+
 # REQUESTS
 
 def test_read_write_and_retry(device):
@@ -180,6 +214,67 @@ def test_refused_access_reports_status_5(device):
     # the fake refuses a write to the active bank (bank 0 at start) with ERROR.weight_refused
     reply = write(device, 2, 0x10000, 0x10000, 0x10000)[0]
     assert reply["status"] == 5 and struct.unpack(">I", reply["body"])[0] == 0x10000
+
+
+def test_host_port_resets_and_station_address_owned(device):
+    device.boot()
+    refused = ((RESET_CONTROL, 0x4), (RESET_CONTROL, 0x8), (RESET_CONTROL, 0x10D), (MAC_HIGH, 0x0A00),
+               (MAC_LOW, 0x1))
+    for sequence, (address, value) in enumerate(refused, 1):
+        assert write(device, sequence, address, value)[0]["status"] == 5, (hex(address), hex(value))
+    assert device.fake.fake_get(RESET_CONTROL) == 0
+    assert (device.fake.fake_get(MAC_HIGH), device.fake.fake_get(MAC_LOW)) == (0x024B, 0x46534300)
+    assert write(device, 10, RESET_CONTROL, 0x3F03)[0]["status"] == 0
+    assert device.fake.fake_get(RESET_CONTROL) == 0x3F03
+
+
+def test_host_boot_write_refused(device):
+    device.boot()
+    assert flash_command(device, 1, FLASH_ERASE, struct.pack(">I", 0x800000))["status"] == 0
+    assert device.firmware.flash_busy()
+    assert write(device, 2, BOOT, BOOT_KEY)[0]["status"] == 5
+    run_until_idle(device)
+    assert write(device, 3, BOOT, BOOT_KEY)[0]["status"] == 5
+    assert device.fake.fake_boot_writes() == 0
+
+
+def test_cpu_reset_answered_first_and_not_repeated(device):
+    device.boot()
+    first = device.fake.fake_tx_total()
+    reply = write(device, 1, CPU_RESET, CPU_RESET_KEY)
+    assert reply[0]["status"] == 0
+    assert device.fake.fake_cpu_reset_writes() == 1 and device.fake.fake_cpu_reset_after() == first + 1
+    device.boot(warm=True)
+    assert write(device, 1, CPU_RESET, CPU_RESET_KEY) == reply
+    assert device.fake.fake_cpu_reset_writes() == 1
+
+
+def test_retry_after_cpu_reset_acts_once(device):
+    device.boot()
+    assert write(device, 1, MODE, HOLD)[0]["status"] == 0
+    first = write(device, 2, 0x010, 1)
+    assert first[0]["status"] == 0 and device.fake.fake_commit_count() == 1
+    device.boot(warm=True)
+    assert write(device, 2, 0x010, 1) == first
+    assert device.fake.fake_commit_count() == 1
+    assert write(device, 3, 0x010, 1)[0]["status"] == 0
+    assert device.fake.fake_commit_count() == 2
+
+
+@pytest.mark.parametrize("refill", [0, 1])
+def test_request_dropped_across_receive_reset(device, refill):
+    device.boot()
+    values = [0x11111111 * (n + 1) for n in range(8)]
+    body = struct.pack(">I", 0x0F0) + b"".join(struct.pack(">I", v) for v in values)
+    # eth_rx_rst after 16 window reads, in the middle of the values, with or without a frame of the same length
+    # waiting after it
+    device.fake.fake_rx_reset_after(16, refill)
+    assert device.exchange(request(WRITE, 1, 8, body)) == []
+    assert [device.fake.fake_get(0x0F0 + n) for n in range(8)] == [0] * 8
+    assert device.fake.fake_rx_reset_seen() == 0
+    assert device.fake.fake_rx_waiting() == 0
+    assert write(device, 2, 0x0F0, *values)[0]["status"] == 0
+    assert [device.fake.fake_get(0x0F0 + n) for n in range(8)] == values
 
 
 # STREAM
@@ -328,6 +423,35 @@ def test_save_primary_and_boot_primary(device):
     assert device.fake.fake_boot_after() == first + 1
 
 
+def test_boot_primary_drain_is_bounded(device):
+    # eth_tx_rst holds TX_STATUS at 0, so the drain must end without room
+    device.boot()
+    device.fake.fake_set_tx_room_after(3000000)
+    device.receive(udp_frame(request(BOOT_PRIMARY, 1)))
+    device.step()
+    assert device.fake.fake_boot_writes() == 1 and device.fake.fake_boot_room() == 0
+
+
+def test_boot_primary_marks_an_attempt(device):
+    # two failed attempts keep the fallback, and the host's reload is counted as a third
+    primary_record(device)
+    device.write_flash(0xFF1000, b"\0\0")
+    device.boot()
+    assert device.fake.fake_boot_writes() == 0
+    assert reply_fields(device.exchange(request(BOOT_PRIMARY, 1))[0])["status"] == 0
+    assert device.fake.fake_boot_writes() == 1
+    assert device.flash(0xFF1000, 4) == b"\0\0\0\xff"
+
+
+def test_boot_primary_from_the_primary_marks_nothing(device):
+    device.fake.fake_set(0x001, 1 << 16)
+    device.write_flash(0xFF1000, b"\0")
+    device.boot()
+    assert reply_fields(device.exchange(request(BOOT_PRIMARY, 1))[0])["status"] == 0
+    assert device.fake.fake_boot_writes() == 1
+    assert device.flash(0xFF1000, 2) == b"\0\xff"
+
+
 def test_boot_primary_busy_during_flash_job(device):
     device.boot()
     device.receive(udp_frame(request(FLASH_CHECK, 1, 0, struct.pack(">II", 0x800000, 1 << 20))))
@@ -388,17 +512,18 @@ def test_primary_marks_success(device):
 
 # SETTINGS
 
-def settings_record(mac, address, netmask):
-    record = struct.pack(">I6s4s4s", 0x4B465331, mac, address, netmask)
+def settings_record(mac, address, netmask, phy=0):
+    record = struct.pack(">I6s4s4sB", 0x4B465332, mac, address, netmask, phy)
     return record + struct.pack(">I", zlib.crc32(record))
 
 
 def test_settings_sector_read(device):
     mac = bytes.fromhex("02AABBCCDDEE")
     address = bytes([10, 0, 0, 5])
-    device.write_flash(0xFF2000, settings_record(mac, address, bytes([255, 255, 255, 0])))
+    device.write_flash(0xFF2000, settings_record(mac, address, bytes([255, 255, 255, 0]), 17))
     device.boot()
     assert device.fake.fake_get(0x020) == 0x02AA and device.fake.fake_get(0x021) == 0xBBCCDDEE
+    assert device.fake.fake_get(0x028) == 0x111
     replies = device.exchange(request(READ, 1, 1, struct.pack(">I", 0)), destination=address)
     assert len(replies) == 1
 
@@ -447,6 +572,23 @@ def test_beam_state_survives_a_reload(device):
     run_until_idle(device)
     second = struct.unpack("<4I", device.flash(0xFF4000, 16))
     assert second[0] == 0x4B464253 and second[1] == record[1] + 1 and second[3] == 8192
+
+
+def test_beam_record_sequence_after_cpu_reset(device):
+    device.boot()
+    assert write(device, 1, INTEGRATION_FRAMES, 16384)[0]["status"] == 0
+    run_until_idle(device)
+    assert write(device, 2, INTEGRATION_FRAMES, 12000)[0]["status"] == 0
+    run_until_idle(device)
+    device.boot(warm=True)
+    assert write(device, 3, INTEGRATION_FRAMES, 8192)[0]["status"] == 0
+    run_until_idle(device)
+    # the newest record replaces the older of the two
+    headers = [struct.unpack("<II", device.flash(base, 8)) for base in (0xFF3000, 0xFF4000)]
+    assert headers == [(0x4B464253, 3), (0x4B464253, 2)]
+    device.fake.fake_set(0x013, 208334)
+    device.boot()
+    assert struct.unpack(">II", read(device, 4, INTEGRATION_FRAMES)[0]["body"])[1] == 8192
 
 
 def test_cpu_reset_keeps_mode_and_integration(device):
