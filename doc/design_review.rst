@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it and recomputing its
 budgets. Each row below is a fault shown with its failing case, and the plan and the specification were changed
 for each. DR-18 came later, from the synthesis bank's unit work against the DR-3 sizing, and was reviewed the same
-way. DR-19 to DR-31 came from a review of the CPU, the host port, the flash and the firmware at 303e1ae and
-are still open, so their fix column says what the fix must be. The last column names the make target or
+way. DR-19 to DR-31 came from a review of the CPU, the host port, the flash and the firmware at 303e1ae. Where a
+row is still open, its fix column says what the fix must be. The last column names the make target or
 testbench case that covers the row, with its commit and result, and says plainly what has not been run.
 
 .. list-table::
@@ -191,11 +191,10 @@ testbench case that covers the row, with its commit and result, and says plainly
        (sequence 2) and restores 12,000 frames with the older nominal delays and offsets, which moves the
        common mode and so the beam's latency.
      - serious
-     - open. Set ``beam_sequence`` from the newest valid record at every start (or keep it in ``.noinit``) and
-       choose the sector to overwrite by comparing both records.
-     - A case against the fake bus of ``make fw-test`` at 303e1ae, run outside the repository: 12,000 frames
-       read back after the reload against 8,192 saved, fail (the same steps without the ``cpu_rst`` give
-       8,192). Needs a case in ``test_firmware.py``
+     - Fixed. A new record takes the newest valid sequence number in flash plus one and the other
+       sector, both read when the write starts, so nothing in RAM orders the records.
+     - ``make fw-test`` at b5f1694: ``test_beam_record_sequence_after_cpu_reset``, 8,192 frames read back
+       after the reload, pass (failed before the fix)
    * - DR-20 ``BOOT`` written by the host during an erase
      - ``FLASH_ERASE`` is answered when it starts, and between the firmware's flash steps chip select is high,
        so ``STATUS`` bit 17 is clear. A host ``WRITE`` of the key to ``BOOT`` (0x007) is not owned by firmware and
@@ -205,11 +204,10 @@ testbench case that covers the row, with its commit and result, and says plainly
        until PROGRAMN or power is cycled (assumed from the multiboot rules). The hardware refusal covers only a
        byte transfer, not the part's own BUSY.
      - serious
-     - open. Firmware refuses host writes to ``BOOT`` with status 5, so the only reload is ``BOOT_PRIMARY``,
-       which is already answered busy until the job has polled BUSY clear.
-     - A case against the fake bus at 303e1ae, run outside the repository: with the erase job running the
-       ``WRITE`` returned status 0 and reached ``BOOT``, fail. Not run: the system testbench with the flash
-       model's BUSY
+     - Fixed. Firmware refuses host writes to ``BOOT`` with status 5 in every state, so the only reload
+       from the host is ``BOOT_PRIMARY``, answered busy until the flash job has polled BUSY clear.
+     - ``make fw-test`` at b5f1694: ``test_host_boot_write_refused``, status 5 during and after an erase,
+       pass (failed before the fix). Not run: the system testbench with the flash model's BUSY
    * - DR-21 Restart reads a busy flash
      - A watchdog expiry, a fault or ``CPU_RESET`` during a 64 KB block erase (150 ms typical). ``flash_init``
        only sets the divider and ``flash_load_settings`` then sends 0x03, which the busy part ignores. MISO
@@ -219,10 +217,10 @@ testbench case that covers the row, with its commit and result, and says plainly
        part and its page stays blank until ``FLASH_CHECK`` finds it. The flash note says firmware polls BUSY
        after a restart, and the code does not.
      - serious
-     - open. ``flash_init`` polls status register 1 until BUSY is clear, writing ``WATCHDOG`` meanwhile, before
-       any other command.
-     - Not run. The fake flash answers 0x03 while busy, so a case needs it to ignore commands while busy as
-       ``spi_flash.sv`` does
+     - Fixed. ``flash_init`` polls status register 1 until BUSY is clear, writing ``WATCHDOG``
+       meanwhile and giving up after 4 s, before any other command.
+     - ``make fw-test`` at b5f1694: ``test_start_waits_for_a_busy_flash`` with a fake part that ignores
+       every command but 0x05 while busy, settings read and no command ignored, pass (failed before the fix)
    * - DR-22 Request copied across ``eth_rx_rst``
      - Firmware copies a 256-word ``WRITE`` request (1,082 bytes) in 271 window reads, about 27 us. On a link drop
        many PHYs stop RXC or slow it to 2.5 MHz, the clock monitor raises ``eth_rx_rst`` within about 1 us, and every
@@ -231,10 +229,12 @@ testbench case that covers the row, with its commit and result, and says plainly
        kept. The host's retry after the link returns gets status 0. If the reset ends before the copy, the
        ``RX_RELEASE`` drops the first frame after it unread.
      - serious
-     - open. The MAC keeps a bit in ``RX_STATUS`` set from an ``eth_rx_rst`` until the next ``RX_RELEASE``, and
-       firmware reads ``RX_STATUS`` again after the copy and drops the frame unless it is unchanged with that bit
-       clear. A nonzero UDP checksum is checked.
-     - Not run. Needs a ``make mac-smoke`` case with ``eth_rx_rst`` during window reads and a firmware case
+     - Firmware side fixed. Firmware reads ``RX_STATUS`` again after the copy and drops the frame
+       unless it is unchanged with bit 1 clear, and checks a nonzero UDP checksum. Open: bit 1 of
+       ``RX_STATUS`` (set by an ``eth_rx_rst``, cleared by ``RX_RELEASE``) in the MAC's RTL.
+     - ``make fw-test`` at b5f1694: ``test_request_dropped_across_receive_reset`` on the fake MAC, with and
+       without a frame of the same length after the reset, and ``test_udp_checksum_checked_when_present``,
+       pass (the case without a following frame failed before the fix). Not run: a ``make mac-smoke`` case
    * - DR-23 Host holds its own port in reset
      - A ``WRITE`` of 0x4 to ``RESET_CONTROL`` holds ``eth_rx_rst``. Firmware keeps writing ``WATCHDOG``, so no
        ``cpu_rst`` clears the register, and no request is received again until power is cycled or PLL 0
@@ -242,9 +242,10 @@ testbench case that covers the row, with its commit and result, and says plainly
        ``MAC_HIGH`` or ``MAC_LOW`` changes the receive filter while firmware answers ARP with the old address,
        so unicast requests are dropped from then on.
      - moderate
-     - open. Firmware refuses host writes that set ``RESET_CONTROL`` bit 2 or 3, or releases them itself after
-       a few milliseconds, and refuses writes to ``MAC_HIGH`` and ``MAC_LOW``.
-     - Not run. Needs ``test_firmware.py`` cases expecting status 5
+     - Fixed. Firmware refuses host writes that set ``RESET_CONTROL`` bit 2 or 3 and every host write
+       to ``MAC_HIGH`` and ``MAC_LOW`` with status 5 (``host_protocol.rst``).
+     - ``make fw-test`` at b5f1694: ``test_host_port_resets_and_station_address_owned``, pass (failed
+       before the fix)
    * - DR-24 Retries across ``cpu_rst``
      - A ``WRITE`` of the key to ``CPU_RESET`` raises ``cpu_rst`` 16 clocks after its acknowledge, long before
        the reply is committed, and the restarted firmware has cleared the kept reply. The host never gets an
@@ -252,10 +253,11 @@ testbench case that covers the row, with its commit and result, and says plainly
        reset is likewise executed again on its retry, so a retried ``COMMIT`` can act twice. With two hosts,
        a retry from the one whose reply is not the kept one is executed again as well.
      - moderate
-     - open. ``CPU_RESET`` from the host is answered first and written after the reply has drained, as
-       ``BOOT_PRIMARY`` does, and the last sequence number, source and reply header are kept in ``.noinit``.
-     - A case against the fake bus at 303e1ae, run outside the repository: a ``COMMIT`` in hold mode retried
-       with its sequence number after a warm start gave two commits, fail (one without the restart)
+     - Fixed for one host. Firmware answers ``CPU_RESET`` first and writes the key after the
+       reply has drained, and keeps the last source, sequence number and reply in ``.noinit`` with a check
+       word. Open: a retry from a second host whose reply is not the kept one is executed again.
+     - ``make fw-test`` at b5f1694: ``test_retry_after_cpu_reset_acts_once`` (one commit) and
+       ``test_cpu_reset_answered_first_and_not_repeated``, pass (both failed before the fix)
    * - DR-25 CPU halt that nothing recovers
      - ``cpu_rst`` disarms the watchdog and does not reload the RAM. A stray store into ``.text`` that makes
        crt0 or ``firmware_init`` fault before the first ``WATCHDOG`` write leaves the core halted for good, and
@@ -289,34 +291,44 @@ testbench case that covers the row, with its commit and result, and says plainly
        primary loads 0x000000, whose firmware finds a valid record with a success mark and boots the primary
        again, so the flash note's return to this image does not happen.
      - minor
-     - open. ``BOOT_PRIMARY`` programs an attempt mark, and the flash note states the power-ups needed and how
-       the host returns to the fallback (erasing the primary record).
-     - ``make fw-test`` at 303e1ae covers the one- and two-failure rules, pass. Not run: the sequences above
+     - Fixed. ``BOOT_PRIMARY`` in the fallback programs an attempt mark before it reloads, and
+       ``flash_layout.rst`` gives the power-ups that load a hanging primary and the return to the fallback
+       (erase the primary record, then reload).
+     - ``make fw-test`` at b5f1694: ``test_boot_primary_marks_an_attempt`` (failed before the fix) and
+       ``test_boot_primary_from_the_primary_marks_nothing``, pass, with the one- and two-failure rules. Not
+       run: the sequences of power-ups on hardware
    * - DR-29 ``BOOT_PRIMARY`` drain during ``eth_tx_rst``
      - The drain loop waits for ``TX_STATUS`` bit 0, which reads 0 during ``eth_tx_rst`` (``RESET_CONTROL``
        bit 3 or PLL 1 unlocked). It never ends and never writes ``WATCHDOG``, so the CPU is reset after 1 s, the
        fit stops for that second and the reload is not made.
      - minor
-     - open. The drain is bounded like ``transmit_frame`` and ``BOOT`` is written at its end.
-     - Not run
+     - Fixed. The drain ends after at least 100 us with room, or after 10 ms without, and
+       ``BOOT`` is written at its end. ``CPU_RESET`` uses the same drain.
+     - ``make fw-test`` at b5f1694: ``test_boot_primary_drain_is_bounded`` with ``TX_STATUS`` held at 0,
+       pass (failed before the fix)
    * - DR-30 Boundary to commit
      - The specification's R + D + F of 7.4 ms leaves out the 288-frame commit lead and the loop pass before
        the dump. At the measured 1.0815 clocks per instruction the firmware takes 36,000 + 75,100 + 248,100 +
        82,944 = 442,100 clocks (7.37 ms) from the boundary to ``COMMIT``, so R + D + F is 8.7 ms, 9.7 ms when
        all antennas were lost. Half the shortest integration is 19.7 ms, so the rejoin holds.
      - minor
-     - open. The specification's table takes the firmware's steps.
+     - Figure stated. ``firmware.rst`` gives 443,600 clocks (7.39 ms) from the boundary to
+       ``COMMIT`` with the kept reply's check word, so R + D + F is 8.7 ms. The lead stays at 288 frames,
+       because the closed-loop model commits at that distance. Open: the specification's table.
      - ``make cpu-smoke`` at 303e1ae: 283,797 instructions in 306,916 clocks (5.12 ms against 5.4 ms), pass.
-       Not run: the firmware's loop on the core (``FIT_CYCLES``)
+       Instruction counts of ``test_rv32_image.py`` at b5f1694. Not run: the firmware's loop on the core
+       (``FIT_CYCLES``)
    * - DR-31 PHY address
      - ``MDIO_POLL`` comes out of configuration polling PHY address 0, firmware writes it back with only the
        enable bit added, and neither the settings sector nor any document gives the board's PHY address. With
        the PHY strapped to any other address, ``STATUS`` bit 7 stays clear, so the primary image never sets its
        success mark and the fallback gives up on a good primary after two power-ups.
      - moderate
-     - open. The pin plan states the PHY address, and the settings sector carries it (firmware writes it to
-       ``MDIO_POLL`` at start), or firmware finds the PHY by reading its identifier registers at start.
-     - Not run
+     - Fixed in firmware. The settings record carries the PHY address, firmware writes it to
+       ``MDIO_POLL`` at start, and a blank sector gives address 0. Open: the pin plan does not yet state the
+       board's PHY address.
+     - ``make fw-test`` at b5f1694: ``test_settings_sector_read`` (address 17) and
+       ``test_start_sets_mac_and_mdio_polling`` (0 when blank), pass (failed before the fix)
 
 The table is kept with the design. Any later change of the architecture, and the second beam's upgrade, is
 reviewed in the same way, and each new finding adds a row. A row is never removed. When a covering test runs,

@@ -44,22 +44,22 @@ We take ``MEMORY_BYTES`` = 65,536, because the firmware does not fit 48 KB. The 
    * - Part
      - Bytes
    * - Code (``.text``), of which the fit 14,940
-     - 32,268
+     - 32,908
    * - Constants (``.rodata``)
      - 592
    * - Initialized data (``.data``)
      - 0
    * - Zeroed data (``.bss``): fit tables 6,152, spectrum 4,096, fit state 744, weight rows 1,024, frame
-       buffers 3,032, kept reply 1,040, flash buffers 1,280, CRC table 1,024
-     - 18,912
-   * - Kept through ``cpu_rst`` (``.noinit``)
-     - 20
+       buffers 3,032, flash buffers 1,280, CRC table 1,024
+     - 17,848
+   * - Kept through ``cpu_rst`` (``.noinit``): loop state 20, kept reply 1,072
+     - 1,092
    * - Deepest stack, ``main`` to ``beam_step`` to ``fit_measure`` and its callees
      - 3,328
    * - Total
-     - 55,120
+     - 55,768
    * - Spare of 65,536
-     - 10,416
+     - 9,768
 
 The stack figure is the longest chain of the call graph that gcc writes with ``-fcallgraph-info=su``, each
 function counted at its ``-fstack-usage`` frame. Helpers outside the graph (``__divdi3``, ``memcpy``,
@@ -70,20 +70,28 @@ fit is never written.
 
 The RAM is loaded only at configuration, so a ``cpu_rst`` restarts the code on whatever values the RAM holds.
 The linker script therefore refuses any initialized variable (``.data`` must be empty), and crt0 clears
-``.bss``. The ``.noinit`` block is not cleared. It holds the saved-offset mask, ``MODE`` and the integration
-length, guarded by a magic word and a check word, and is all zero after configuration. This relies on the
-core not clearing its RAM at reset.
+``.bss``. The ``.noinit`` section is not cleared, and it is all zero after configuration. It holds two blocks,
+each guarded by a magic word and a check word:
+
+- the loop state, which is the saved-offset mask, ``MODE`` and the integration length,
+- the kept reply, which is the source, sequence number, length and body of the last reply (``Host protocol``
+  below).
+
+This relies on the core not clearing its RAM at reset.
 
 Start
 -----
 
 1. Write ``WATCHDOG``, read ``FAULT_CAUSE`` and ``FAULT_PC`` into the firmware registers ``FAULT`` and
    ``FAULT_PC``.
-2. Set ``FLASH_DIVIDER`` to 1 (15 MHz CCLK), read the settings sector and write ``MAC_HIGH`` and ``MAC_LOW``.
-   ``MDIO_POLL`` keeps polling enabled (bit 8 is written back set).
-3. Apply the boot rules of ``flash_layout.rst``. In the fallback image this may program an attempt mark and
+2. Set ``FLASH_DIVIDER`` to 1 (15 MHz CCLK) and poll status register 1 until BUSY is clear, writing
+   ``WATCHDOG`` meanwhile. A restart can come during an erase, and the part ignores every other command until
+   it ends. The wait is given up after 4 s.
+3. Read the settings sector, write ``MAC_HIGH`` and ``MAC_LOW``, and write ``MDIO_POLL`` with polling enabled at
+   the settings' PHY address (0 when the sector is blank).
+4. Apply the boot rules of ``flash_layout.rst``. In the fallback image this may program an attempt mark and
    write ``BOOT``.
-4. Restart the fitting loop in one of three ways.
+5. Restart the fitting loop in one of three ways.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +124,9 @@ delay is fixed by the nominal delays and the saved offsets. These are kept as fo
 - Over a reload, the beam-state record holds the nominal delays and phases, the saved offsets, the saved mask
   and the integration length. Firmware writes it when an update saves offsets and when the host changes
   ``INTEGRATION_FRAMES``. It alternates between the sectors at 0xFF3000 and 0xFF4000 with a sequence number, so
-  a reset during a write leaves the previous record.
+  a reset during a write leaves the previous record. When a write starts, firmware reads both sectors and gives
+  the new record the newest valid sequence number plus one and the other sector, so nothing in RAM has to
+  survive a ``cpu_rst`` for the order to hold.
 - ``EPOCH_SECOND`` is reset by a reload and must be written again by the host, as must any nominal delays that
   changed after the last record.
 
@@ -173,76 +183,90 @@ Time bound
 
 The fit runs to completion once a dump has started, and nothing else is served during it. The loop serves at
 most one received frame and one flash step between two checks of ``DUMP_STATUS``, so host traffic can delay the
-start of a dump by one loop pass and never lengthens the fit itself. The figures below are estimates from
-the code and the fit's instruction counts (``fit.rst``) at one instruction a clock. They were not measured on
-the core.
+start of a dump by one loop pass and never lengthens the fit itself. The figures below are the instruction
+counts of ``test_rv32_image.py`` and ``fit.rst`` at the core's 1.0815 clocks per instruction, measured by
+``make cpu-smoke`` on the fit's slowest case. The firmware's own loop has not been timed on the core.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
-     - Cycles
+   * - Step from the boundary
+     - Clocks
      - Time
-   * - One loop pass before the dump: a 256-word ``READ`` of bridge registers with its ``ERROR`` reads, and a
-       flash step of 64 words at 15 MHz CCLK
-     - 40,000
-     - 0.67 ms
-   * - Dump, 1,536 entries at 48 cycles
-     - 73,700
-     - 1.23 ms
-   * - ``fit_measure`` of six antennas, budget's case and slowest case
-     - 163,000 and 229,400
-     - 2.7 and 3.8 ms
-   * - Commit lead from ``fit_update`` to ``COMMIT`` (288 frames), which covers ``fit_weights`` (52,700
-       instructions), 1,536 weight writes and the register writes, about 66,000 cycles
-     - 82,900
+   * - One loop pass before the dump: a 256-word ``READ`` with its ``ERROR`` reads and the kept reply's check
+       word, and a flash step of 64 words at 15 MHz CCLK
+     - 37,500
+     - 0.63 ms
+   * - Dump, 1,536 entries
+     - 75,100
+     - 1.25 ms
+   * - ``fit_measure`` of six antennas, slowest case
+     - 248,100
+     - 4.14 ms
+   * - Commit lead from ``fit_update`` to ``COMMIT`` (288 frames)
+     - 82,944
      - 1.38 ms
-   * - Boundary to commit, budget's case and slowest case
-     -
-     - 6.0 and 7.1 ms
+   * - Boundary to ``COMMIT``
+     - 443,600
+     - 7.39 ms
 
-``test_rv32_image.py`` runs the image itself in the instruction-set simulator of ``tests/fit`` and counts
-its instructions (``build/fw/paths.txt``). For the budget's spectra the dump loop took 16,950 instructions,
-``fit_measure`` and its callees 162,000, ``fit_update`` 1,254 and ``fit_weights`` 52,614. The dump's 6,144
-bus reads add at most 55,300 clocks of waiting, which gives the 73,700 of the table. An ARP reply took 431
-instructions from the loop's receive check, and a 256-word ``READ`` of accumulator registers 21,552
-instructions and 768 bus accesses. The simulator takes one clock per instruction and the fake answers at once,
-so these are not clock counts of the core.
+The lead covers ``fit_weights`` (52,614 instructions), 1,536 weight writes and the register writes, about
+66,000 clocks, so the weight computation may take up to 1.25 clocks per instruction. We keep it at 288 frames
+because the closed-loop model schedules every commit at that distance from the update, and ``test_fit_loop.py``
+compares the firmware with it call for call. The loop pass is not shortened either, since it is one request
+and one flash step, each bounded.
 
-The lead allows up to 1.25 clocks per instruction in the weight computation. The boundary-to-commit time
-exceeds the specification's D + F of 6.0 ms in the slowest case, by the lead's margin and the loop pass, and
-the closed-loop model's 6.7 ms by 0.4 ms. With the specification's R of 1.3 ms a returning antenna is still
-fitted and committed 8.4 ms after its return, inside the 19.7 ms of half the shortest integration.
+The specification's R + D + F of 7.4 ms leaves out the lead and the loop pass. With them, and the
+specification's R of 1.3 ms, a returning antenna is committed 8.7 ms after its return (9.7 ms when every
+antenna was lost), inside the 19.7 ms of half the shortest integration.
 
 Three host actions do more work at once and are not bounded by the above: a write of ``MODE`` (rebuilding
-the model reads the 1,536 active weights and commits, about 3 ms), ``BOOT_PRIMARY`` (100 us of drain) and
-the cross-spectrum stream after a commit (a second read of the held bank and 24 packets, before the release).
+the model reads the 1,536 active weights and commits, about 3 ms), ``BOOT_PRIMARY`` and ``CPU_RESET`` (an
+attempt mark and 100 us to 10 ms of drain, after which the loop does not continue), and the cross-spectrum
+stream after a commit (a second read of the held bank and 24 packets, before the release).
 
 Host protocol
 -------------
 
 Requests follow ``host_protocol.rst``. The firmware keeps one frame buffer for receive, one for transmit and
-the kept reply of up to 1,040 bytes. Replies and stream packets carry a UDP checksum of zero. Register
-accesses read ``ERROR`` before and after each word, and a word whose access set one of bits 0 to 5 ends the
-request with status 5. A bit that was already set hides a refusal, so the host should clear ``ERROR`` after
-reading it.
+the kept reply of up to 1,040 bytes in ``.noinit``. A retry after a watchdog, fault or host ``cpu_rst`` is
+therefore answered from the kept reply and not executed again. The block is invalidated before a request
+is executed and sealed with its check word after, so a reset in between leaves no kept reply. Replies and stream
+packets carry a UDP checksum of zero, and a request with a nonzero checksum is dropped unless it is right.
+Register accesses read ``ERROR`` before and after each word, and a word whose access set one of bits 0 to 5
+ends the request with status 5. A bit that was already set hides a refusal, so the host should clear ``ERROR``
+after reading it.
+
+Firmware reads ``RX_STATUS`` again after copying a frame and drops the frame unless the value is unchanged and
+bit 1 (a receive reset since the last ``RX_RELEASE``) is clear. An ``eth_rx_rst`` in the middle of the copy
+leaves zeros in the frame, and the bit cannot tell a reset before the copy from one during it, so the first
+frame after every receive reset is dropped as well.
+
+Writes that would take the port or the device away from firmware are refused with status 5: ``BOOT``,
+``MAC_HIGH``, ``MAC_LOW``, and ``RESET_CONTROL`` with bit 2 or 3 set. A ``WRITE`` of the key to ``CPU_RESET`` is
+not passed on. Firmware sends the reply, waits for it to drain as for ``BOOT_PRIMARY`` and then writes the key
+itself.
 
 Flash commands run as jobs. Each loop pass moves at most 64 words or starts one command or polls the status
 register once, and an erase or program that has not ended after 4 s is given up, so the fit and the watchdog keep running during a 4 MB check. ``FLASH_ERASE`` and
 ``FLASH_WRITE`` are answered when they start, and the next flash command is answered busy until they end.
 ``FLASH_READ``, ``FLASH_CHECK`` and ``SAVE_PRIMARY`` are answered when they end. A repeat of the running
-command's sequence number is ignored until then.
+command's sequence number is ignored until then. ``BOOT_PRIMARY`` in this image programs an attempt mark,
+replies, waits at least 100 us and until ``TX_STATUS`` shows room, for 10 ms at most, and writes ``BOOT``.
+``TX_STATUS`` reads 0 throughout an ``eth_tx_rst``, which is why the wait is bounded.
 
 Tests
 -----
 
 ``make fw-test`` (part of ``make test``) builds the firmware for the host against ``tests/fw/fake_bus.c``, a
 model of the register bus with the accumulator bank and stamps, the weight banks and commits, ``TIME``, the
-MAC frame buffers and a 16 MB SPI NOR flash answering the commands used (``0x03``, ``0x02``, ``0x06``,
-``0x05``, ``0x20``, ``0xD8``). Each flash transfer shows in progress to the first status poll after it, and a
-write during it is dropped and counted, as the controller does. The host build lowers the shortest integration to 1,024 frames so the
+MAC frame buffers with ``RX_STATUS`` bit 1 and a receive reset after a chosen number of window reads, and a
+16 MB SPI NOR flash answering the commands used (``0x03``, ``0x02``, ``0x06``, ``0x05``, ``0x20``, ``0xD8``). The
+fake part ignores every command but ``0x05`` while busy and counts them, as ``spi_flash.sv`` does. Each flash
+transfer shows in progress to the first status poll after it, and a write during it is dropped and counted, as
+the controller does. The host build lowers the shortest integration to 1,024 frames so the
 closed-loop comparison runs in seconds. Each boot loads a fresh copy of the library, and a ``cpu_rst`` copies
-the ``.noinit`` block across.
+both ``.noinit`` blocks across.
 
 .. list-table::
    :header-rows: 1
@@ -250,14 +274,17 @@ the ``.noinit`` block across.
    * - Test
      - Checks
    * - ``test_firmware.py``
-     - start (MAC, ``MDIO_POLL``, watchdog, fault registers), ARP, ICMP echo, IPv4 header checks, ``READ`` and
-       ``WRITE`` with a retried ``COMMIT`` acting once, bad magic dropped, bad version, short datagrams (status
-       2), map and ownership (3, 5), a refused weight write (5), stream packets equal to the dumped sums, a
-       stream skipped when the stamp moves during the dump, ``FLASH_ERASE``, ``WRITE``, ``READ`` and ``CHECK``
-       on the fake flash with the busy answer, the address rules, a stream without transmit room, ``SAVE_PRIMARY`` with a wrong and a right
-       CRC, ``BOOT_PRIMARY`` with ``BOOT`` written after its reply and refused during a flash job, the boot
-       record rules, the primary's success mark, the settings sector and its bad CRC, the beam-state record
-       over a reload and ``MODE`` over a ``cpu_rst``
+     - start (MAC, ``MDIO_POLL``, watchdog, fault registers) and a start on a busy flash, ARP, ICMP echo, IPv4
+       header checks, UDP checksums, ``READ`` and ``WRITE`` with a retried ``COMMIT`` acting once, also after
+       a ``cpu_rst``, ``CPU_RESET`` answered first and not repeated, a request dropped across a receive reset,
+       bad magic dropped, bad version, short datagrams (status 2), map and ownership (3, 5) with ``BOOT``,
+       ``RESET_CONTROL`` and the station address, a refused weight write (5), stream packets equal to the
+       dumped sums, a stream skipped when the stamp moves during the dump, ``FLASH_ERASE``, ``WRITE``, ``READ``
+       and ``CHECK`` on the fake flash with the busy answer, the address rules of the layout, a stream without
+       transmit room, ``SAVE_PRIMARY`` with a wrong and a right CRC, ``BOOT_PRIMARY`` with ``BOOT`` written
+       after its reply, an attempt mark, a bounded drain and refused during a flash job, the boot record
+       rules, the primary's success mark, the settings sector with its PHY address and its bad CRC, the
+       beam-state record over a reload and its sequence over a ``cpu_rst``, and ``MODE`` over a ``cpu_rst``
    * - ``test_fit_loop.py``
      - the ``all lost`` rejoin run of ``model/closedloop.py`` and the first steps of an acquisition, with every
        fit call repeated on the firmware through the fake bus. After each call the firmware's fit state must
@@ -287,8 +314,19 @@ Faults were planted one at a time in the sources, run and removed.
        cleared, which led to the 4 s bound on every wait for the flash
    * - ``MEMORY_BYTES`` of 53,248 and 49,152
      - the size check fails (55,168 bytes needed at the time), and at 49,152 the link already fails
+   * - no BUSY wait in ``flash_init``
+     - ``test_start_waits_for_a_busy_flash`` fails
+   * - the receive drop rule ignoring ``RX_STATUS`` bit 1
+     - ``test_request_dropped_across_receive_reset[1]`` fails (a frame of the same length waiting after the
+       reset)
+   * - the UDP checksum never checked
+     - ``test_udp_checksum_checked_when_present`` fails
+
+The cases added with the fixes for the flash, host port and reset findings (``design_review.rst``) were run on
+the firmware before the fixes, and the eleven that existed then failed there. The UDP checksum case and the
+case of a frame of the same length after the reset were added later and are covered by the faults above.
 
 Not tested: the image on the RTL core, the loop's cycle counts on it, the real MAC and flash
-controller (the fake answers every access at once), a ``cpu_rst`` in
-the middle of a dump or a flash job, frames with a UDP checksum,
-the restart from the beam-state record through a closed-loop run, and the ``FLASH_CHECK`` duration.
+controller (the fake answers every access at once), ``RX_STATUS`` bit 1 on the MAC's RTL, a ``cpu_rst`` in
+the middle of a dump, a ``cpu_rst`` in the middle of a request's execution, the restart from the beam-state
+record through a closed-loop run, and the ``FLASH_CHECK`` duration.

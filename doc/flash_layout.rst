@@ -96,8 +96,10 @@ fallback programs the first free attempt mark, and the primary programs the succ
 mark. An attempt whose success mark is clear counts as failed. When every attempt mark is used the fallback
 erases the sector before the next attempt.
 
-The settings sector holds one record, read by firmware at start. Its fields are big-endian, as the host writes them. A record with a bad magic or CRC is ignored and
-the defaults of ``host_protocol.rst`` are used.
+The settings sector holds one record, read by firmware at start. Its fields are big-endian, as the host writes
+them. A record with a bad magic or CRC is ignored and the defaults of ``host_protocol.rst`` are used, PHY
+address 0 among them. The board's PHY address must be written here when its straps select another one,
+because the primary only marks success with the PHY link up.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +109,7 @@ the defaults of ``host_protocol.rst`` are used.
      - Field
    * - 0
      - 4
-     - magic 0x4B465331
+     - magic 0x4B465332
    * - 4
      - 6
      - MAC address
@@ -118,8 +120,11 @@ the defaults of ``host_protocol.rst`` are used.
      - 4
      - netmask
    * - 18
+     - 1
+     - 4:0 PHY address polled by ``MDIO_POLL``
+   * - 19
      - 4
-     - CRC-32 of bytes 0 to 17
+     - CRC-32 of bytes 0 to 18
 
 Building the flash image
 ------------------------
@@ -164,7 +169,8 @@ builds its factory image and reads the boot address 0x800000 and the jump target
 that the script fails on an image 256 bytes too long with a byte written in the primary slot and a jump to 0,
 on copies that boot 0x400000, on a byte written at 0x7FFFFF in the protected half, on copies with one flipped
 frame bit, which ``ecpunpack`` refuses, on a missing bitstream and on an image one byte over its 3 MB region. It
-takes about 70 s. The image has not been tried on hardware.
+takes about 70 s. A copy of the script whose blank check started at the primary slot passed the image with a
+byte at 0x7FFFFF and so failed the protected-half test. The image has not been tried on hardware.
 
 Whole device
 ~~~~~~~~~~~~
@@ -192,8 +198,10 @@ The host uses the flash commands of ``host_protocol.rst``.
 3. ``FLASH_CHECK`` of the written length, compared with the host's own CRC-32.
 4. ``SAVE_PRIMARY`` with the length, CRC-32 and version. Firmware checks the CRC again, writes the primary record
    and erases the boot record.
-5. ``BOOT_PRIMARY``. Firmware replies, waits until the reply has left the transmit buffer and writes ``BOOT``,
-   which pulls PROGRAMN low. The device reloads from the boot address of the running image (0x800000).
+5. ``BOOT_PRIMARY``. Firmware programs an attempt mark, replies, waits until the reply has left the transmit
+   buffer (10 ms at most) and writes ``BOOT``, which pulls PROGRAMN low. The device reloads from the boot
+   address of the running image (0x800000). A host write to ``BOOT`` is refused, so this is the only reload
+   from the host port, and it is answered busy while a flash job runs.
 
 While steps 1 to 4 run, the beam and the fitting loop keep running, because firmware drives the flash one byte
 transfer at a time between its other work.
@@ -211,6 +219,26 @@ At power-up the device loads this image from 0x000000. Firmware reads the primar
 - A primary that fails to configure (bad CRC or blank slot) makes the configuration engine read the jump command
   and load the golden copy at 0x300000. Firmware there finds an attempt without a success mark and, after the
   second, stays (``BOOT_STATE`` 1) and reports it to the host.
-- A primary that configures but hangs stays until a power cycle, after which the attempt marks keep the device in
-  this image.
-- ``BOOT`` from the primary (its boot address is 0) returns to this image.
+- A primary that configures but hangs stays until a power cycle.
+
+Each load of the primary, by the boot rules or by ``BOOT_PRIMARY``, programs an attempt mark first. A primary
+that hangs is therefore loaded at power-up until two attempts have gone without a success mark.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Power-ups that load a hanging primary
+     - First power-up that stays in this image
+   * - new primary, boot record erased by ``SAVE_PRIMARY``
+     - first and second
+     - third
+   * - after a ``BOOT_PRIMARY`` that loaded it from a boot record without failed attempts
+     - next
+     - the one after
+
+The host returns a running primary to this image by erasing the primary record and then reloading. A
+``FLASH_ERASE`` of any block of the slot erases the record first, and ``BOOT_PRIMARY`` in the primary reloads
+from its boot address 0, where this image finds no valid record and stays. A reload alone does not return,
+because this image would find the record with the success mark and load the primary again. The upgrade must
+keep these two commands.

@@ -12,9 +12,10 @@ The MAC checks and appends the FCS in hardware and keeps frames in dual-clock bu
   the device never sends an ARP request of its own.
 - Every field is big-endian. Register words are 32 bits.
 
-The address, netmask and MAC address come from the settings sector of the flash (``flash_layout.rst``), and
-firmware copies the MAC address into ``MAC_HIGH`` and ``MAC_LOW`` for the receive filter. With that sector
-blank, the device uses 192.168.10.2/24 and the locally administered address 02-4B-46-53-43-00.
+The address, netmask, MAC address and PHY address come from the settings sector of the flash
+(``flash_layout.rst``). Firmware copies the MAC address into ``MAC_HIGH`` and ``MAC_LOW`` for the receive filter
+and the PHY address into ``MDIO_POLL``. With that sector blank, the device uses 192.168.10.2/24, the locally
+administered address 02-4B-46-53-43-00 and PHY address 0.
 
 Requests and replies
 --------------------
@@ -82,7 +83,8 @@ command set, the request's sequence number and a status.
      - CRC-32 (IEEE 802.3) of the range (4)
    * - 0x24 ``BOOT_PRIMARY``
      - none
-     - none, then the device reloads from the primary slot
+     - none, then the device reloads from the boot address of the running image (the primary slot from the
+       fallback image, which programs an attempt mark first)
    * - 0x25 ``SAVE_PRIMARY``
      - length (4), CRC-32 (4), image version (4)
      - none; the primary record is written if the slot's CRC-32 matches
@@ -115,20 +117,34 @@ Sequence numbers and errors
 
 The device keeps the last sequence number and reply for the last source address and port. A request with the
 same sequence number from the same source is not executed again, and the kept reply is sent again, so a retried
-``WRITE`` to ``COMMIT``, ``DUMP`` or a ``W1C`` register acts once. The host uses a new number for every new request,
-waits 50 ms for a reply and retries up to four times.
+``WRITE`` to ``COMMIT``, ``DUMP`` or a ``W1C`` register acts once. The kept reply survives a CPU reset (watchdog,
+fault or ``CPU_RESET``) but not a reload. The host uses a new number for every new request, waits 50 ms for a
+reply and retries up to four times.
 
 - A datagram with the wrong magic is dropped without a reply.
 - A datagram shorter than its header and count say is answered with status 2.
 - A ``WRITE`` that stops part way (status 3 or 5) reports the address of the first word not written, and the words
   before it stay written.
 - Replies lost in a transmit reset are recovered by the host's retry.
+- A request that was being read from the receive buffer when ``eth_rx_rst`` was asserted is dropped without a
+  reply, and so is the first request after every receive reset. The host's retry recovers both.
+- A ``BOOT_PRIMARY`` whose reply was lost must not be retried blindly, because the reloaded device has no kept
+  reply and would reload again. The host reads ``BOOT_STATE`` first.
 
 Firmware owns the registers of the fitting loop. In tracking or acquisition the host's writes to ``COMMIT``,
 ``DUMP``, ``ADMIT_SET``, ``ADMIT_CLEAR``, ``DELAY``, ``INTEGRATION_LENGTH``, ``INTEGRATION_ANCHOR`` and the weight
 window are refused with status 5. In hold mode the host writes weights and commits them, and firmware only dumps.
-``DUMP``, ``RX_STATUS`` to ``TX_COMMIT``, the flash registers and both frame windows belong to firmware in every
-mode, and writes to them are refused with status 5.
+``DUMP``, ``BOOT``, ``MAC_HIGH`` to ``TX_COMMIT``, the flash registers and both frame windows belong to firmware in
+every mode, and writes to them are refused with status 5. The station address is set only through the settings
+sector, and a reload only through ``BOOT_PRIMARY``, which waits for any flash job to end.
+
+Two more registers are shared.
+
+- A write to ``RESET_CONTROL`` that sets bit 2 (``eth_rx``) or bit 3 (``eth_tx``) is refused with status 5,
+  because the port would stay in reset with nothing to release it. The other bits are written as given.
+- A write of the key to ``CPU_RESET`` is answered first, and firmware writes the key itself once the reply has
+  left the transmit buffer (10 ms at most). The retry of a lost reply gets the kept reply and does not reset the
+  CPU again. Other values are ignored, as the register ignores them.
 
 Firmware registers
 ~~~~~~~~~~~~~~~~~~
@@ -188,7 +204,8 @@ end, and a repeat of their sequence number is ignored until then. Their CRC pass
 2 MB/s, slowed by the fitting loop's share of the CPU, so the host waits 1 s plus 1.5 s per megabyte of the
 range for the reply before it sends the request again.
 
-Replies and cross-spectrum packets carry a UDP checksum of zero, and the checksum of a request is not checked.
+Replies and cross-spectrum packets carry a UDP checksum of zero. A request with a nonzero UDP checksum is dropped
+unless the checksum is right, and a zero checksum is accepted.
 
 Cross-spectrum packets
 ----------------------

@@ -153,6 +153,25 @@ Firmware fit
   unscaled at 208,334 frames.
 - The RV32IM build is checked on an instruction-set simulator written here, not on a CPU.
 
+Firmware and host protocol
+--------------------------
+
+- The firmware drops a frame copied across a receive reset by ``RX_STATUS`` bit 1, which the MAC's RTL does not
+  have yet. Until it does, the bit reads 0 and only a change of ``RX_STATUS`` during the copy is caught, so a
+  request cut by ``eth_rx_rst`` can still be executed with zeros. The bit is tested on the fake MAC only.
+- The first frame after every receive reset is dropped, because the sticky bit cannot tell a reset before the
+  copy from one during it. The host's retry recovers it.
+- One reply is kept, for the last source. With two hosts, a retry from the one whose reply is not kept is
+  executed again, a retried ``COMMIT`` included.
+- A ``BOOT_PRIMARY`` whose reply was lost is executed again on its retry by the reloaded device, which has no
+  kept reply, so the host must read ``BOOT_STATE`` before it retries.
+- The kept reply's check word is a rotate-and-XOR sum, not a CRC, chosen for the time it adds to every request
+  (about 1,500 clocks).
+- The boundary-to-commit time is 7.39 ms (``firmware.rst``), above the specification's D + F, and the
+  specification's table does not list the firmware's steps yet. The firmware's loop has not been timed on the
+  core.
+- The pin plan does not state the board's PHY address. A blank settings sector polls address 0.
+
 Not built
 ---------
 
