@@ -126,7 +126,8 @@ delay is fixed by the nominal delays and the saved offsets. These are kept as fo
   ``INTEGRATION_FRAMES``. It alternates between the sectors at 0xFF3000 and 0xFF4000 with a sequence number, so
   a reset during a write leaves the previous record. When a write starts, firmware reads both sectors and gives
   the new record the newest valid sequence number plus one and the other sector, so nothing in RAM has to
-  survive a ``cpu_rst`` for the order to hold.
+  survive a ``cpu_rst`` for the order to hold. A save queued during a write follows it, and the write
+  programs its own copy of the record.
 - ``EPOCH_SECOND`` is reset by a reload and must be written again by the host, as must any nominal delays that
   changed after the last record.
 
@@ -284,7 +285,8 @@ both ``.noinit`` blocks across.
        transmit room, ``SAVE_PRIMARY`` with a wrong and a right CRC, ``BOOT_PRIMARY`` with ``BOOT`` written
        after its reply, an attempt mark, a bounded drain and refused during a flash job, the boot record
        rules, the primary's success mark, the settings sector with its PHY address and its bad CRC, the
-       beam-state record over a reload and its sequence over a ``cpu_rst``, and ``MODE`` over a ``cpu_rst``
+       beam-state record over a reload, its sequence over a ``cpu_rst`` and a save queued during another,
+       and ``MODE`` over a ``cpu_rst``
    * - ``test_fit_loop.py``
      - the ``all lost`` rejoin run of ``model/closedloop.py`` and the first steps of an acquisition, with every
        fit call repeated on the firmware through the fake bus. After each call the firmware's fit state must

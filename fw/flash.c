@@ -33,7 +33,7 @@ static int primary_record_erased;
 static uint8_t page[FLASH_PAGE];
 static uint8_t read_buffer[1024];
 static uint32_t primary_record[4];
-static struct beam_record beam_pending;
+static struct beam_record beam_pending, beam_writing;   // queued, and being programmed
 static int beam_waiting;
 static uint32_t boot_state;
 static uint32_t attempts_left;
@@ -253,11 +253,13 @@ static void start_beam_job(void)
   int newest = newest_beam(records);
   uint32_t target = FLASH_BEAM_STATE + (newest == 0 ? FLASH_SECTOR : 0);
 
-  beam_pending.sequence = newest < 0 ? 1 : records[newest].sequence + 1;
-  beam_pending.crc = ~crc32_update(0xFFFFFFFFu, (const uint8_t *)&beam_pending, sizeof beam_pending - 4);
+  // a save queued while this one runs must not change the bytes being programmed
+  beam_writing = beam_pending;
+  beam_writing.sequence = newest < 0 ? 1 : records[newest].sequence + 1;
+  beam_writing.crc = ~crc32_update(0xFFFFFFFFu, (const uint8_t *)&beam_writing, sizeof beam_writing - 4);
   flash_start(FLASH_BEAM_JOB, target, 0, 0, 0, 0);
   add_op(OP_ERASE_SECTOR, target, 0, 0);
-  add_op(OP_PROGRAM, target, sizeof beam_pending, (uint8_t *)&beam_pending);
+  add_op(OP_PROGRAM, target, sizeof beam_writing, (uint8_t *)&beam_writing);
   beam_waiting = 0;
 }
 

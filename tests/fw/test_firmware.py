@@ -591,6 +591,22 @@ def test_beam_record_sequence_after_cpu_reset(device):
     assert struct.unpack(">II", read(device, 4, INTEGRATION_FRAMES)[0]["body"])[1] == 8192
 
 
+def test_beam_record_queued_during_a_save(device):
+    device.boot()
+    assert write(device, 1, INTEGRATION_FRAMES, 16384)[0]["status"] == 0
+    device.step(2)
+    assert device.firmware.flash_busy()
+    assert write(device, 2, INTEGRATION_FRAMES, 12000)[0]["status"] == 0
+    run_until_idle(device)
+    device.step()
+    run_until_idle(device)
+    # each record is whole and valid, the second in the other sector
+    for base, sequence, frames in ((0xFF3000, 1, 16384), (0xFF4000, 2, 12000)):
+        magic, found, _, length = struct.unpack("<4I", device.flash(base, 16))
+        assert (magic, found, length) == (0x4B464253, sequence, frames)
+        assert struct.unpack("<I", device.flash(base + 112, 4))[0] == zlib.crc32(device.flash(base, 112))
+
+
 def test_cpu_reset_keeps_mode_and_integration(device):
     device.boot()
     write(device, 1, MODE, HOLD)
