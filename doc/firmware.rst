@@ -44,22 +44,22 @@ We take ``MEMORY_BYTES`` = 65,536, because the firmware does not fit 48 KB. The 
    * - Part
      - Bytes
    * - Code (``.text``), of which the fit 14,940
-     - 32,908
+     - 33,040
    * - Constants (``.rodata``)
      - 592
    * - Initialized data (``.data``)
      - 0
    * - Zeroed data (``.bss``): fit tables 6,152, spectrum 4,096, fit state 744, weight rows 1,024, frame
-       buffers 3,032, flash buffers 1,280, CRC table 1,024
-     - 17,848
+       buffers 3,032, flash buffers 1,280, beam-state records 232, CRC table 1,024
+     - 17,964
    * - Kept through ``cpu_rst`` (``.noinit``): loop state 20, kept reply 1,072
      - 1,092
    * - Deepest stack, ``main`` to ``beam_step`` to ``fit_measure`` and its callees
      - 3,328
    * - Total
-     - 55,768
+     - 56,016
    * - Spare of 65,536
-     - 9,768
+     - 9,520
 
 The stack figure is the longest chain of the call graph that gcc writes with ``-fcallgraph-info=su``, each
 function counted at its ``-fstack-usage`` frame. Helpers outside the graph (``__divdi3``, ``memcpy``,
