@@ -408,8 +408,8 @@ static void program_attempt(uint32_t free_mark)
   program_byte(FLASH_BOOT_RECORD + free_mark);
 }
 
-// A reload that the host asks for counts as an attempt too, so a primary that hangs after it is left after
-// the same number of power-ups as one loaded by the boot rules.
+// A reload that the host asks for counts as an attempt too, so a primary that hangs after it is not loaded at
+// more power-ups than the boot rules allow.
 void flash_mark_attempt(void)
 {
   uint8_t marks[256];
