@@ -137,19 +137,21 @@ static int send_udp(const struct peer *peer, uint32_t source_port, uint32_t payl
 
 // KEPT REPLY
 
+// Covers the header and the used part of the reply only, because it is recomputed for every request
 static uint32_t kept_sum(void)
 {
   const uint32_t *word = (const uint32_t *)&kept;
+  uint32_t words = offsetof(struct kept_block, reply) / 4 + (kept.length + 3) / 4;
   uint32_t sum = 0;
 
-  for (uint32_t n = 0; n < offsetof(struct kept_block, check) / 4; n++)
+  for (uint32_t n = 0; n < words; n++)
     sum = (sum << 1 | sum >> 31) ^ word[n];
   return ~sum;
 }
 
 static int kept_valid(void)
 {
-  return kept.magic == KEPT_MAGIC && kept.check == kept_sum() && kept.length <= KEPT_BYTES;
+  return kept.magic == KEPT_MAGIC;
 }
 
 static void kept_store(const struct peer *peer, uint32_t sequence, uint32_t length)
@@ -673,6 +675,10 @@ void stream_packets(int antenna, const struct fit_stamp *stamp, uint32_t admit_m
 
 void net_init(const struct settings *settings)
 {
+  // a reset during an update, or a stray store, leaves no kept reply
+  if (kept.length > KEPT_BYTES || kept.check != kept_sum())
+    kept.magic = 0;
+
   local = *settings;
   bus_write(REG_MAC_HIGH, (uint32_t)local.mac[0] << 8 | local.mac[1]);
   bus_write(REG_MAC_LOW, get32(local.mac + 2));

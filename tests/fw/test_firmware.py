@@ -1,3 +1,4 @@
+import ctypes
 import struct
 import zlib
 
@@ -258,6 +259,19 @@ def test_retry_after_cpu_reset_acts_once(device):
     assert write(device, 2, 0x010, 1) == first
     assert device.fake.fake_commit_count() == 1
     assert write(device, 3, 0x010, 1)[0]["status"] == 0
+    assert device.fake.fake_commit_count() == 2
+
+
+def test_damaged_kept_reply_not_used(device):
+    device.boot()
+    assert write(device, 1, MODE, HOLD)[0]["status"] == 0
+    assert write(device, 2, 0x010, 1)[0]["status"] == 0
+    # a store into the kept reply before the cpu_rst, and the retry is executed again
+    reply = bytearray(ctypes.string_at(device.firmware.net_kept(), device.firmware.net_kept_bytes()))
+    reply[40] ^= 0x01
+    ctypes.memmove(device.firmware.net_kept(), bytes(reply), len(reply))
+    device.boot(warm=True)
+    assert write(device, 2, 0x010, 1)[0]["status"] == 0
     assert device.fake.fake_commit_count() == 2
 
 
