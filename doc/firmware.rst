@@ -44,7 +44,7 @@ We take ``MEMORY_BYTES`` = 65,536, because the firmware does not fit 48 KB. The 
    * - Part
      - Bytes
    * - Code (``.text``), of which the fit 14,940
-     - 33,040
+     - 33,156
    * - Constants (``.rodata``)
      - 592
    * - Initialized data (``.data``)
@@ -57,9 +57,9 @@ We take ``MEMORY_BYTES`` = 65,536, because the firmware does not fit 48 KB. The 
    * - Deepest stack, ``main`` to ``beam_step`` to ``fit_measure`` and its callees
      - 3,328
    * - Total
-     - 56,016
+     - 56,132
    * - Spare of 65,536
-     - 9,520
+     - 9,404
 
 The stack figure is the longest chain of the call graph that gcc writes with ``-fcallgraph-info=su``, each
 function counted at its ``-fstack-usage`` frame. Helpers outside the graph (``__divdi3``, ``memcpy``,
@@ -232,7 +232,9 @@ Host protocol
 Requests follow ``host_protocol.rst``. The firmware keeps one frame buffer for receive, one for transmit and
 the kept reply of up to 1,040 bytes in ``.noinit``. A retry after a watchdog, fault or host ``cpu_rst`` is
 therefore answered from the kept reply and not executed again. The block is invalidated before a request
-is executed and sealed with its check word after, so a reset in between leaves no kept reply. Replies and stream
+is executed and sealed with its check word after, so a reset in between leaves no kept reply. The check word
+covers the header and the used part of the reply and is verified once, at start, because a sum over the
+whole block in every request cost about 60 us a request on the RTL CPU. Replies and stream
 packets carry a UDP checksum of zero, and a request with a nonzero checksum is dropped unless it is right.
 Register accesses read ``ERROR`` before and after each word, and a word whose access set one of bits 0 to 5
 ends the request with status 5. A bit that was already set hides a refusal, so the host should clear ``ERROR``
@@ -323,12 +325,20 @@ Faults were planted one at a time in the sources, run and removed.
        reset)
    * - the UDP checksum never checked
      - ``test_udp_checksum_checked_when_present`` fails
+   * - the kept reply's check word not verified at start
+     - ``test_damaged_kept_reply_not_used`` fails
 
 The cases added with the fixes for the flash, host port and reset findings (``design_review.rst``) were run on
 the firmware before the fixes, and the eleven that existed then failed there. The UDP checksum case and the
 case of a frame of the same length after the reset were added later and are covered by the faults above.
 
-Not tested: the image on the RTL core, the loop's cycle counts on it, the real MAC and flash
+The system testbench (``make system-sim``, ``short--tb_smoke``) was run with the firmware of the fixes before
+the check word was narrowed. It gave 59 passed and 1 failed, the failure being that no stream packet arrived
+in the hold case. The firmware of the integration branch before the fixes gives the same result, so the
+failure is not caused by the fixes. The run showed each single-word request taking about 88 us against 25 us
+before, which led to the narrower check word.
+
+Not tested: the image on the RTL core beyond the system testbench's smoke case, the loop's cycle counts on it, the real MAC and flash
 controller (the fake answers every access at once), ``RX_STATUS`` bit 1 on the MAC's RTL, a ``cpu_rst`` in
 the middle of a dump, a ``cpu_rst`` in the middle of a request's execution, the restart from the beam-state
 record through a closed-loop run, and the ``FLASH_CHECK`` duration.

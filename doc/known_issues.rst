@@ -165,8 +165,12 @@ Firmware and host protocol
   executed again, a retried ``COMMIT`` included.
 - A ``BOOT_PRIMARY`` whose reply was lost is executed again on its retry by the reloaded device, which has no
   kept reply, so the host must read ``BOOT_STATE`` before it retries.
-- The kept reply's check word is a rotate-and-XOR sum, not a CRC, chosen for the time it adds to every request
-  (about 1,500 clocks).
+- The kept reply's check word is a rotate-and-XOR sum, not a CRC, and is verified only at start, to keep the
+  time it adds to every request small.
+- The system testbench's smoke case fails one check, no stream packet in the hold case (59 passed, 1 failed),
+  with the firmware of the integration branch as with the fixed firmware. Its cause has not been found. On a
+  clean build folder, ``make system-sim`` also stops once with "No rule to make target" because the build hash
+  is taken before the firmware image exists, and a second run proceeds.
 - The boundary-to-commit time is 7.39 ms (``firmware.rst``), above the specification's D + F, and the
   specification's table does not list the firmware's steps yet. The firmware's loop has not been timed on the
   core.
