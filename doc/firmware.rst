@@ -332,11 +332,29 @@ The cases added with the fixes for the flash, host port and reset findings (``de
 the firmware before the fixes, and the eleven that existed then failed there. The UDP checksum case and the
 case of a frame of the same length after the reset were added later and are covered by the faults above.
 
-The system testbench (``make system-sim``, ``short--tb_smoke``) was run with the firmware of the fixes before
-the check word was narrowed. It gave 59 passed and 1 failed, the failure being that no stream packet arrived
-in the hold case. The firmware of the integration branch before the fixes gives the same result, so the
-failure is not caused by the fixes. The run showed each single-word request taking about 88 us against 25 us
-before, which led to the narrower check word.
+The system testbench (``make system-sim``, ``short--tb_smoke``) gives 59 passed and 1 failed with the firmware
+of the fixes, the failure being that no stream packet arrived in the hold case. The firmware of the
+integration branch before the fixes gives the same result, so the failure is not caused by the fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Firmware
+     - Single-word request
+     - ``STREAM`` answered
+     - Instructions in lock-step
+   * - before the fixes
+     - 25 us
+     - 6,339 us
+     - 1,163,127
+   * - fixes, whole-block check word
+     - 88 us
+     - 8,710 us
+     - 1,450,289
+   * - fixes, narrower check word
+     - 25 us
+     - 6,490 us
+     - 1,170,940
 
 Not tested: the image on the RTL core beyond the system testbench's smoke case, the loop's cycle counts on it, the real MAC and flash
 controller (the fake answers every access at once), ``RX_STATUS`` bit 1 on the MAC's RTL, a ``cpu_rst`` in
