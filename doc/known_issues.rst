@@ -172,6 +172,29 @@ Firmware fit
   unscaled at 208,334 frames.
 - The RV32IM build is checked on an instruction-set simulator written here, not on a CPU.
 
+Firmware and host protocol
+--------------------------
+
+- The firmware drops a frame copied across a receive reset by ``RX_STATUS`` bit 1, which the MAC's RTL does not
+  have yet. Until it does, the bit reads 0 and only a change of ``RX_STATUS`` during the copy is caught, so a
+  request cut by ``eth_rx_rst`` can still be executed with zeros. The bit is tested on the fake MAC only.
+- The first frame after every receive reset is dropped, because the sticky bit cannot tell a reset before the
+  copy from one during it. The host's retry recovers it.
+- One reply is kept, for the last source. With two hosts, a retry from the one whose reply is not kept is
+  executed again, a retried ``COMMIT`` included.
+- A ``BOOT_PRIMARY`` whose reply was lost is executed again on its retry by the reloaded device, which has no
+  kept reply, so the host must read ``BOOT_STATE`` before it retries.
+- The kept reply's check word is a rotate-and-XOR sum, not a CRC, and is verified only at start, to keep the
+  time it adds to every request small.
+- The system testbench's smoke case fails one check, no stream packet in the hold case (59 passed, 1 failed),
+  with the firmware of the integration branch as with the fixed firmware. Its cause has not been found. On a
+  clean build folder, ``make system-sim`` also stops once with "No rule to make target" because the build hash
+  is taken before the firmware image exists, and a second run proceeds.
+- The boundary-to-commit time is 7.39 ms (``firmware.rst``), above the specification's D + F, and the
+  specification's table does not list the firmware's steps yet. The firmware's loop has not been timed on the
+  core.
+- The pin plan does not state the board's PHY address. A blank settings sector polls address 0.
+
 Not built
 ---------
 
@@ -211,8 +234,8 @@ Flash and multiboot
   image" in one run, so the flash image is spliced from two runs (``flash_layout.rst``). The fallback relies on
   the configuration engine reading the jump command after a bad primary, which has not been tried on hardware.
   A primary image that configures and then hangs needs a power cycle.
-- ``make flash-image`` fails on the whole-device bitstream. Uncompressed and with its EBR contents, as
-  ``ecpmulti`` writes it, the image takes 2,199,183 bytes, 102,031 more than its 2 MB region in
-  ``flash_layout.rst``. The regions must grow to at least 2.5 MB each, with the boot address, the firmware's
-  protected range and the host's flash commands, before a factory image can be built. The target itself is
-  tested on a trivial bitstream.
+- ``make flash-image`` has not been run on a whole-device bitstream since the regions grew to 3 MB
+  (``flash_layout.rst``), only on a trivial bitstream. The last whole-device figure, 2,199,183 bytes, fits with
+  946,545 bytes to spare.
+- The block protection of the lower 8 MB assumes that the part's protect bits can cover the bottom half of the
+  array. This has not been checked against a data sheet.

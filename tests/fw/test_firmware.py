@@ -1,7 +1,9 @@
+import ctypes
 import struct
 import zlib
 
 import numpy as np
+import pytest
 
 from conftest import (DEVICE_IP, DEVICE_MAC, HOST_IP, HOST_MAC, checksum, ethernet, ipv4, reply_fields, request,
                       udp_frame, udp_payload)
@@ -9,6 +11,9 @@ from conftest import (DEVICE_IP, DEVICE_MAC, HOST_IP, HOST_MAC, checksum, ethern
 READ, WRITE, STREAM = 0x01, 0x02, 0x10
 FLASH_ERASE, FLASH_WRITE, FLASH_READ, FLASH_CHECK, BOOT_PRIMARY, SAVE_PRIMARY = 0x20, 0x21, 0x22, 0x23, 0x24, 0x25
 MODE, FAULT, FAULT_PC, BOOT_STATE = 0x3F001, 0x3F005, 0x3F006, 0x3F003
+INTEGRATION_FRAMES = 0x3F002
+RESET_CONTROL, CPU_RESET, BOOT, MAC_HIGH, MAC_LOW, MDIO_POLL = 0x004, 0x005, 0x007, 0x020, 0x021, 0x028
+CPU_RESET_KEY, BOOT_KEY = 0x52534554, 0x424F4F54
 HOLD = 2
 
 
@@ -44,16 +49,28 @@ def run_until_idle(device, limit=200000):
 
 # START
 
-def test_start_sets_mac_and_keeps_mdio_polling(device):
-    device.fake.fake_set(0x028, 0x101)
+def test_start_sets_mac_and_mdio_polling(device):
+    device.fake.fake_set(0x028, 0x001)
     device.boot()
     assert device.fake.fake_get(0x020) == 0x024B
     assert device.fake.fake_get(0x021) == 0x46534300
-    assert device.fake.fake_get(0x028) & 0x100
+    assert device.fake.fake_get(0x028) == 0x100
     assert device.fake.fake_watchdog_writes() > 0
     before = device.fake.fake_watchdog_writes()
     device.step(3)
     assert device.fake.fake_watchdog_writes() >= before + 3
+
+
+def test_start_waits_for_a_busy_flash(device):
+    # a restart in the middle of an erase finds the part busy, and it ignores every read until it is done
+    mac = bytes.fromhex("02AABBCCDDEE")
+    device.write_flash(0xFF2000, settings_record(mac, bytes([10, 0, 0, 5]), bytes([255, 255, 255, 0]), 3))
+    device.fake.fake_set_flash_busy_now(200)
+    device.boot()
+    assert device.fake.fake_flash_busy_commands() == 0
+    assert device.fake.fake_get(0x020) == 0x02AA and device.fake.fake_get(0x021) == 0xBBCCDDEE
+    assert device.fake.fake_get(0x028) == 0x103
+    assert device.fake.fake_watchdog_writes() >= 200
 
 
 def test_fault_registers_reported(device):
@@ -118,6 +135,24 @@ def test_ip_header_checks(device):
     assert len(device.exchange(payload)) == 1
 
 
+def udp_with_checksum(payload, error=0):
+    udp = struct.pack(">HHHH", 50000, 7000, 8 + len(payload), 0) + payload
+    pseudo = HOST_IP + DEVICE_IP + struct.pack(">BBH", 0, 17, len(udp))
+    value = (~checksum(pseudo + udp) & 0xFFFF) ^ error
+    udp = udp[:6] + struct.pack(">H", value or 0xFFFF) + udp[8:]
+    return ethernet(ipv4(udp, 17), 0x0800)
+
+
+def test_udp_checksum_checked_when_present(device):
+    device.boot()
+    device.receive(udp_with_checksum(request(WRITE, 1, 1, struct.pack(">II", 0x0F0, 0x1234)), error=0x0100))
+    device.step()
+    assert device.sent() == [] and device.fake.fake_get(0x0F0) == 0
+    device.receive(udp_with_checksum(request(WRITE, 2, 1, struct.pack(">II", 0x0F0, 0x1234))))
+    device.step()
+    assert len(device.sent()) == 1 and device.fake.fake_get(0x0F0) == 0x1234
+
+
 # REQUESTS
 
 def test_read_write_and_retry(device):
@@ -180,6 +215,80 @@ def test_refused_access_reports_status_5(device):
     # the fake refuses a write to the active bank (bank 0 at start) with ERROR.weight_refused
     reply = write(device, 2, 0x10000, 0x10000, 0x10000)[0]
     assert reply["status"] == 5 and struct.unpack(">I", reply["body"])[0] == 0x10000
+
+
+def test_host_port_resets_and_station_address_owned(device):
+    device.boot()
+    refused = ((RESET_CONTROL, 0x4), (RESET_CONTROL, 0x8), (RESET_CONTROL, 0x10D), (MAC_HIGH, 0x0A00),
+               (MAC_LOW, 0x1))
+    for sequence, (address, value) in enumerate(refused, 1):
+        assert write(device, sequence, address, value)[0]["status"] == 5, (hex(address), hex(value))
+    assert device.fake.fake_get(RESET_CONTROL) == 0
+    assert (device.fake.fake_get(MAC_HIGH), device.fake.fake_get(MAC_LOW)) == (0x024B, 0x46534300)
+    assert write(device, 10, RESET_CONTROL, 0x3F03)[0]["status"] == 0
+    assert device.fake.fake_get(RESET_CONTROL) == 0x3F03
+
+
+def test_host_boot_write_refused(device):
+    device.boot()
+    assert flash_command(device, 1, FLASH_ERASE, struct.pack(">I", 0x800000))["status"] == 0
+    assert device.firmware.flash_busy()
+    assert write(device, 2, BOOT, BOOT_KEY)[0]["status"] == 5
+    run_until_idle(device)
+    assert write(device, 3, BOOT, BOOT_KEY)[0]["status"] == 5
+    assert device.fake.fake_boot_writes() == 0
+
+
+def test_cpu_reset_answered_first_and_not_repeated(device):
+    device.boot()
+    first = device.fake.fake_tx_total()
+    reply = write(device, 1, CPU_RESET, CPU_RESET_KEY)
+    assert reply[0]["status"] == 0
+    assert device.fake.fake_cpu_reset_writes() == 1 and device.fake.fake_cpu_reset_after() == first + 1
+    device.boot(warm=True)
+    assert write(device, 1, CPU_RESET, CPU_RESET_KEY) == reply
+    assert device.fake.fake_cpu_reset_writes() == 1
+
+
+def test_retry_after_cpu_reset_acts_once(device):
+    device.boot()
+    assert write(device, 1, MODE, HOLD)[0]["status"] == 0
+    first = write(device, 2, 0x010, 1)
+    assert first[0]["status"] == 0 and device.fake.fake_commit_count() == 1
+    device.boot(warm=True)
+    assert write(device, 2, 0x010, 1) == first
+    assert device.fake.fake_commit_count() == 1
+    assert write(device, 3, 0x010, 1)[0]["status"] == 0
+    assert device.fake.fake_commit_count() == 2
+
+
+def test_damaged_kept_reply_not_used(device):
+    device.boot()
+    assert write(device, 1, MODE, HOLD)[0]["status"] == 0
+    assert write(device, 2, 0x010, 1)[0]["status"] == 0
+    # a store into the kept reply before the cpu_rst, and the retry is executed again
+    reply = bytearray(ctypes.string_at(device.firmware.net_kept(), device.firmware.net_kept_bytes()))
+    reply[40] ^= 0x01
+    ctypes.memmove(device.firmware.net_kept(), bytes(reply), len(reply))
+    device.boot(warm=True)
+    assert write(device, 2, 0x010, 1)[0]["status"] == 0
+    assert device.fake.fake_commit_count() == 2
+
+
+@pytest.mark.parametrize("refill", [0, 1])
+def test_request_dropped_across_receive_reset(device, refill):
+    device.boot()
+    values = [0x11111111 * (n + 1) for n in range(8)]
+    body = struct.pack(">I", 0x0F0) + b"".join(struct.pack(">I", v) for v in values)
+    # eth_rx_rst after 16 window reads, in the middle of the values, with or without a frame of the same length
+    # waiting after it
+    device.fake.fake_rx_reset_after(16, refill)
+    assert device.exchange(request(WRITE, 1, 8, body)) == []
+    assert [device.fake.fake_get(0x0F0 + n) for n in range(8)] == [0] * 8
+    assert device.fake.fake_rx_reset_seen() == 0
+    assert device.fake.fake_rx_waiting() == 0
+    assert write(device, 2, 0x0F0, *values)[0]["status"] == 0
+    assert [device.fake.fake_get(0x0F0 + n) for n in range(8)] == values
 
 
 # STREAM
@@ -262,49 +371,54 @@ def test_stream_skipped_without_room(device):
 def test_flash_erase_write_read_check(device):
     device.boot()
     device.write_flash(0xFF0000, b"\x50\x53\x46\x4b" + b"\0" * 12)
-    reply = flash_command(device, 1, FLASH_ERASE, struct.pack(">I", 0x400000))
+    reply = flash_command(device, 1, FLASH_ERASE, struct.pack(">I", 0x800000))
     assert reply["status"] == 0
     # a second flash command waits for the first
-    busy = reply_fields(device.exchange(request(FLASH_ERASE, 2, 0, struct.pack(">I", 0x410000)))[0])
+    busy = reply_fields(device.exchange(request(FLASH_ERASE, 2, 0, struct.pack(">I", 0x810000)))[0])
     assert busy["status"] == 4
     run_until_idle(device)
     erases = (device.fake.fake_erases.argtypes, None)[1]
     assert device.flash(0xFF0000, 4) == b"\xff" * 4
 
     page = bytes((7 * n + 3) & 0xFF for n in range(256))
-    reply = flash_command(device, 3, FLASH_WRITE, struct.pack(">I", 0x400100) + page, count=256)
+    reply = flash_command(device, 3, FLASH_WRITE, struct.pack(">I", 0x800100) + page, count=256)
     assert reply["status"] == 0
     run_until_idle(device)
-    assert device.flash(0x400100, 256) == page
+    assert device.flash(0x800100, 256) == page
 
-    reply = flash_command(device, 4, FLASH_READ, struct.pack(">I", 0x4000F0), count=300)
+    reply = flash_command(device, 4, FLASH_READ, struct.pack(">I", 0x8000F0), count=300)
     assert reply["status"] == 0 and reply["count"] == 300
     assert reply["body"][4:] == b"\xff" * 16 + page + b"\xff" * 28
 
-    reply = flash_command(device, 5, FLASH_CHECK, struct.pack(">II", 0x400000, 70000))
+    reply = flash_command(device, 5, FLASH_CHECK, struct.pack(">II", 0x800000, 70000))
     assert reply["status"] == 0
-    assert struct.unpack(">I", reply["body"])[0] == zlib.crc32(device.flash(0x400000, 70000))
+    assert struct.unpack(">I", reply["body"])[0] == zlib.crc32(device.flash(0x800000, 70000))
     assert device.fake.fake_flash_writes_ignored() == 0
     del erases
 
 
 def test_flash_address_rules(device):
     device.boot()
-    for command, body, count in ((FLASH_ERASE, struct.pack(">I", 0x200000), 0),
-                                 (FLASH_ERASE, struct.pack(">I", 0x401000), 0),
-                                 (FLASH_WRITE, struct.pack(">I", 0xFFF000) + bytes(256), 256),
-                                 (FLASH_READ, struct.pack(">I", 0x7FFF00), 512)):
-        reply = reply_fields(device.exchange(request(command, 9, count, body))[0])
-        assert reply["status"] == 3, hex(command)
-        body = body[:0] + b"\0\0\0\0"
-    reply = reply_fields(device.exchange(request(FLASH_WRITE, 10, 255, struct.pack(">I", 0x400000) + bytes(255)))[0])
+    # both copies of this image, the rest of the protected half, the area above the slot and the jump command
+    refused = ((FLASH_ERASE, 0x000000, 0), (FLASH_ERASE, 0x300000, 0), (FLASH_ERASE, 0x7F0000, 0),
+               (FLASH_ERASE, 0x801000, 0), (FLASH_ERASE, 0xC00000, 0), (FLASH_ERASE, 0xFF0000, 0),
+               (FLASH_WRITE, 0x400000, 256), (FLASH_WRITE, 0x7FFF00, 256), (FLASH_WRITE, 0xC00000, 256),
+               (FLASH_WRITE, 0xFFFF00, 256), (FLASH_READ, 0xBFFF00, 512), (FLASH_READ, 0x2FFF00, 16))
+    for sequence, (command, address, count) in enumerate(refused, 1):
+        body = struct.pack(">I", address) + (bytes(count) if command == FLASH_WRITE else b"")
+        reply = reply_fields(device.exchange(request(command, sequence, count, body))[0])
+        assert reply["status"] == 3, (hex(command), hex(address))
+    assert device.flash(0, 0x800000) == b"\xff" * 0x800000
+    reply = reply_fields(device.exchange(request(FLASH_WRITE, 20, 255, struct.pack(">I", 0x800000) + bytes(255)))[0])
+    assert reply["status"] == 2
+    reply = reply_fields(device.exchange(request(FLASH_CHECK, 21, 0, struct.pack(">II", 0x800000, 0x400001)))[0])
     assert reply["status"] == 2
 
 
 def test_save_primary_and_boot_primary(device):
     device.boot()
     image = bytes((n * 13 + 1) & 0xFF for n in range(5000))
-    device.write_flash(0x400000, image)
+    device.write_flash(0x800000, image)
     device.write_flash(0xFF1000, b"\0\0")
     crc = zlib.crc32(image)
     reply = flash_command(device, 1, SAVE_PRIMARY, struct.pack(">III", len(image), crc ^ 1, 3))
@@ -323,9 +437,38 @@ def test_save_primary_and_boot_primary(device):
     assert device.fake.fake_boot_after() == first + 1
 
 
+def test_boot_primary_drain_is_bounded(device):
+    # eth_tx_rst holds TX_STATUS at 0, so the drain must end without room
+    device.boot()
+    device.fake.fake_set_tx_room_after(3000000)
+    device.receive(udp_frame(request(BOOT_PRIMARY, 1)))
+    device.step()
+    assert device.fake.fake_boot_writes() == 1 and device.fake.fake_boot_room() == 0
+
+
+def test_boot_primary_marks_an_attempt(device):
+    # two failed attempts keep the fallback, and the host's reload is counted as a third
+    primary_record(device)
+    device.write_flash(0xFF1000, b"\0\0")
+    device.boot()
+    assert device.fake.fake_boot_writes() == 0
+    assert reply_fields(device.exchange(request(BOOT_PRIMARY, 1))[0])["status"] == 0
+    assert device.fake.fake_boot_writes() == 1
+    assert device.flash(0xFF1000, 4) == b"\0\0\0\xff"
+
+
+def test_boot_primary_from_the_primary_marks_nothing(device):
+    device.fake.fake_set(0x001, 1 << 16)
+    device.write_flash(0xFF1000, b"\0")
+    device.boot()
+    assert reply_fields(device.exchange(request(BOOT_PRIMARY, 1))[0])["status"] == 0
+    assert device.fake.fake_boot_writes() == 1
+    assert device.flash(0xFF1000, 2) == b"\0\xff"
+
+
 def test_boot_primary_busy_during_flash_job(device):
     device.boot()
-    device.receive(udp_frame(request(FLASH_CHECK, 1, 0, struct.pack(">II", 0x400000, 1 << 20))))
+    device.receive(udp_frame(request(FLASH_CHECK, 1, 0, struct.pack(">II", 0x800000, 1 << 20))))
     device.step()
     reply = reply_fields(device.exchange(request(BOOT_PRIMARY, 2))[0])
     assert reply["status"] == 4 and device.fake.fake_boot_writes() == 0
@@ -383,17 +526,18 @@ def test_primary_marks_success(device):
 
 # SETTINGS
 
-def settings_record(mac, address, netmask):
-    record = struct.pack(">I6s4s4s", 0x4B465331, mac, address, netmask)
+def settings_record(mac, address, netmask, phy=0):
+    record = struct.pack(">I6s4s4sB", 0x4B465332, mac, address, netmask, phy)
     return record + struct.pack(">I", zlib.crc32(record))
 
 
 def test_settings_sector_read(device):
     mac = bytes.fromhex("02AABBCCDDEE")
     address = bytes([10, 0, 0, 5])
-    device.write_flash(0xFF2000, settings_record(mac, address, bytes([255, 255, 255, 0])))
+    device.write_flash(0xFF2000, settings_record(mac, address, bytes([255, 255, 255, 0]), 17))
     device.boot()
     assert device.fake.fake_get(0x020) == 0x02AA and device.fake.fake_get(0x021) == 0xBBCCDDEE
+    assert device.fake.fake_get(0x028) == 0x111
     replies = device.exchange(request(READ, 1, 1, struct.pack(">I", 0)), destination=address)
     assert len(replies) == 1
 
@@ -442,6 +586,39 @@ def test_beam_state_survives_a_reload(device):
     run_until_idle(device)
     second = struct.unpack("<4I", device.flash(0xFF4000, 16))
     assert second[0] == 0x4B464253 and second[1] == record[1] + 1 and second[3] == 8192
+
+
+def test_beam_record_sequence_after_cpu_reset(device):
+    device.boot()
+    assert write(device, 1, INTEGRATION_FRAMES, 16384)[0]["status"] == 0
+    run_until_idle(device)
+    assert write(device, 2, INTEGRATION_FRAMES, 12000)[0]["status"] == 0
+    run_until_idle(device)
+    device.boot(warm=True)
+    assert write(device, 3, INTEGRATION_FRAMES, 8192)[0]["status"] == 0
+    run_until_idle(device)
+    # the newest record replaces the older of the two
+    headers = [struct.unpack("<II", device.flash(base, 8)) for base in (0xFF3000, 0xFF4000)]
+    assert headers == [(0x4B464253, 3), (0x4B464253, 2)]
+    device.fake.fake_set(0x013, 208334)
+    device.boot()
+    assert struct.unpack(">II", read(device, 4, INTEGRATION_FRAMES)[0]["body"])[1] == 8192
+
+
+def test_beam_record_queued_during_a_save(device):
+    device.boot()
+    assert write(device, 1, INTEGRATION_FRAMES, 16384)[0]["status"] == 0
+    device.step(2)
+    assert device.firmware.flash_busy()
+    assert write(device, 2, INTEGRATION_FRAMES, 12000)[0]["status"] == 0
+    run_until_idle(device)
+    device.step()
+    run_until_idle(device)
+    # each record is whole and valid, the second in the other sector
+    for base, sequence, frames in ((0xFF3000, 1, 16384), (0xFF4000, 2, 12000)):
+        magic, found, _, length = struct.unpack("<4I", device.flash(base, 16))
+        assert (magic, found, length) == (0x4B464253, sequence, frames)
+        assert struct.unpack("<I", device.flash(base + 112, 4))[0] == zlib.crc32(device.flash(base, 112))
 
 
 def test_cpu_reset_keeps_mode_and_integration(device):
