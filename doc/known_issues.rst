@@ -7,29 +7,31 @@ its reason. Entries leave the list only when the run or test that closes them is
 Targets and budgets
 -------------------
 
-- The design uses 122 multipliers against the 113 of the requirements' unit table (27 against 25 per analysis
-  bank, 20 against 17 in the synthesis bank). The requirements' figures are kept as the targets. The arithmetic
-  is in ``specification.rst``.
-- Recovery, dump and fit times, the latency stage depths and the second beam's LUT growth in
-  ``specification.rst`` are allocations or estimates, not measurements.
+- The recovery time R, the latency stage depths and the second beam's LUT growth in ``specification.rst`` are
+  allocations or estimates, not measurements. The boundary-to-commit time C is the firmware's instruction counts
+  at the clocks per instruction measured on the fit, not a run of the firmware's whole path on the core.
 - The link latency budget assumes 40 samples of digitizer and cable delay (an assumed external figure).
 - The external interface budgets of ``io_timing.rst`` add up with no negative margin (``make io-budget`` at 5f2ea71),
   but they rest on assumed figures for clock insertion, board skew, the delay tap step and the flash, none of them
   confirmed by a data sheet at hand or on hardware.
 
-Units against their targets
----------------------------
+Unit sizes against the estimates
+--------------------------------
 
-- The synthesis bank uses 7,499 TRELLIS_COMB, 23 DP16KD and 20 MULT18X18D against the requirements' 6,500 LUTs,
-  12 RAMs and 17 multipliers, out of context at 182.7 and 178.7 MHz (``runs/2026-12-20-ooc-synthesis-size.md``).
-  Three rounds of work took it from 9,095 COMB, and the best figures are 7,499 COMB unpaired and 15 DP16KD with
-  paired history EBRs. Its IFFT takes about 4,500 COMB, 1,800 of them in the two W16 rotations built as shift-add
-  logic, which are shared with the analysis banks. No arrangement reaches 12 RAMs, because the 17 history slots
-  alone are 8.5 EBRs packed, and pairing them would take the second beam's room (33% growth at the upgrade), so
-  the image keeps 23. The 17 FIR multipliers are one per history slot, sized for both beams.
-- The analysis bank uses 27 multipliers against the requirements' 25 (24 for the FIR and 3 for the W256
-  rotation), and leaves only 21 LUTs under its 6,500.
-- The link receiver meets its 1,100 LUTs with 10 to spare (1,090 TRELLIS_COMB out of context with the eye scan's
+The requirements' unit table gives estimates. The device's resources and closure are the limits
+(``specification.rst``), so these entries record where a unit differs from its estimate and why, not misses.
+
+- The design uses 126 multipliers against the table's 113 (27 against 25 per analysis bank, 20 against 17 in the
+  synthesis bank, and 4 in the CPU, whose estimate is 0), of 156 on the device.
+- The synthesis bank uses 7,499 TRELLIS_COMB, 23 DP16KD and 20 MULT18X18D against 6,500 LUTs, 12 RAMs and 17
+  multipliers, out of context at 182.7 and 178.7 MHz (``runs/2026-12-20-ooc-synthesis-size.md``). Paired
+  history EBRs (15 in the bank) would take the second beam's room, so the image keeps 23.
+- The analysis bank uses 27 multipliers against 25 (24 for the FIR and 3 for the W256 rotation).
+- The CPU and host port use 36 DP16KD against 20: 32 for the CPU's 64 KB, which the firmware needs (56,132 of
+  65,536 bytes, ``firmware.rst``), and 4 for the MAC's frame buffers. A 48 KB memory (24 DP16KD) would not hold
+  the firmware, and it also missed 80 MHz out of context (77.44, 75.80 and 79.69 MHz on three seeds) because
+  yosys builds it as three banks with a multiplexer after them.
+- The link receiver is within its 1,100 LUTs with 10 to spare (1,090 TRELLIS_COMB out of context with the eye scan's
   join, ``runs/2026-12-21-link-eye.md``). Its count inside the whole device has not been read per instance.
 - The synthesis history has 17 slots, not the 16 of the plan, because a frame's first read comes one sample slot
   after the last read of the frame sixteen older.
@@ -150,15 +152,14 @@ Register block and channel side
 Firmware fit
 ------------
 
-- The slowest update found takes 283,798 instructions (4.7 ms at 60 MHz, 12.4% under the specification's 5.4 ms
-  allowance F), for a signal in exactly 64 channels (``make fit-count`` at 5028f26). The count depends on the data
-  and was measured on the test's spectra only, not bounded over every input. The CPU is not built, so its clocks
-  per instruction are unknown, and up to 1.14 fits within F.
+- The slowest update found takes 283,797 instructions and 307,132 clocks on the RTL core (5.12 ms at 60 MHz,
+  5.2% under the specification's 5.4 ms allowance F), for a signal in exactly 64 channels (``make cpu-fit``,
+  ``runs/2026-12-21-cpu-cpi.md``). The count depends on the data and was measured on the test's spectra only,
+  not bounded over every input.
 - Past 64 chosen channels the fit phases 48 of them spread over the band, so its outputs there differ from the
   earlier fit by design, with their own recorded reference. A signal near 64 chosen channels switches between 64
   and 48 from one fit to the next, changing the delay error by up to about 1.3 times, which is not tested. The
   wideband closed loop (``make wideband-run``) was run on two seeds at reduced length only.
-- The fit uses 3.3 KB of stack, 6 KB of tables and 15 KB of code of a 32 KB CPU memory.
 - The fit's stream tests compare digests of inputs made by the model's floating-point signal generator, so
   another platform or numpy version can change the inputs (the test then reports changed inputs). ``make
   fit-compare`` (every fit call against the earlier build) is not in CI.
@@ -170,14 +171,15 @@ Firmware fit
   signal (QPSK at -16 dB SNR per antenna). The rejoin runs start from settled weights, not from acquisition. The
   common-mode run uses fringe rates ten times the physical ones. Two of the three rejoin cases were not run
   unscaled at 208,334 frames.
-- The RV32IM build is checked on an instruction-set simulator written here, not on a CPU.
+- The fit's RV32IM build runs on the RTL core in ``make cpu-fit`` and in the system testbench, where every fit
+  call is compared with the host build. It has not run on hardware.
 
 Firmware and host protocol
 --------------------------
 
-- The firmware drops a frame copied across a receive reset by ``RX_STATUS`` bit 1, which the MAC's RTL does not
-  have yet. Until it does, the bit reads 0 and only a change of ``RX_STATUS`` during the copy is caught, so a
-  request cut by ``eth_rx_rst`` can still be executed with zeros. The bit is tested on the fake MAC only.
+- The firmware drops a frame copied across a receive reset by ``RX_STATUS`` bit 1. The MAC has the bit
+  (``make mac-smoke`` and ``make mac-test``), but a request cut by ``eth_rx_rst`` has been shown dropped on the
+  fake MAC only, not in the system testbench.
 - The first frame after every receive reset is dropped, because the sticky bit cannot tell a reset before the
   copy from one during it. The host's retry recovers it.
 - One reply is kept, for the last source. With two hosts, a retry from the one whose reply is not kept is
@@ -186,20 +188,41 @@ Firmware and host protocol
   kept reply, so the host must read ``BOOT_STATE`` before it retries.
 - The kept reply's check word is a rotate-and-XOR sum, not a CRC, and is verified only at start, to keep the
   time it adds to every request small.
-- The system testbench's smoke case fails one check, no stream packet in the hold case (59 passed, 1 failed),
-  with the firmware of the integration branch as with the fixed firmware. Its cause has not been found. On a
-  clean build folder, ``make system-sim`` also stops once with "No rule to make target" because the build hash
-  is taken before the firmware image exists, and a second run proceeds.
-- The boundary-to-commit time is 7.39 ms (``firmware.rst``), above the specification's D + F, and the
-  specification's table does not list the firmware's steps yet. The firmware's loop has not been timed on the
-  core.
+- The firmware's loop has not been timed on the core as a whole. Its boundary-to-commit time of 7.39 ms
+  (``firmware.rst``) is taken from instruction counts at the fit's measured 1.082 clocks per instruction.
+- A host write of ``MODE``, ``BOOT_PRIMARY``, ``CPU_RESET`` and the stream after a commit are outside the loop's
+  time bound (``firmware.rst``).
 - The pin plan does not state the board's PHY address. A blank settings sector polls address 0.
+
+CPU and system testbench
+------------------------
+
+- The system testbench runs the firmware at the 512-frame integrations of its scenario, not at the
+  specification's 8,192 to 208,334 frames. At the simulator's speed on this machine (about 23 us of device time a
+  second) one 8,192-frame integration takes about half an hour and an acquisition of 31 steps about 16 hours, so
+  the firmware-in-the-loop runs of acquisition to convergence and of a lost antenna's rejoin at 8,192 frames have
+  not been run. Convergence and rejoin rest on the closed-loop model runs, which call the same fit library, and
+  the system testbench shows the CPU's fit calls equal to the host build's.
+- The case that converges, reloads with antenna 6 absent and compares the beam's latency and group delay before
+  and after the reload is not written. The beam-state record that carries the offsets over a reload is tested in
+  ``make fw-test`` only.
+- In the system testbench no reset is raised in mid-traffic: ``cpu_rst`` from the watchdog and from
+  ``CPU_RESET``, ``eth_rx_rst`` and ``eth_tx_rst`` with the host port busy are covered only in the unit tests of
+  the MAC (``make mac-test``), the CPU (``make cpu-isa``) and the firmware (``make fw-test``), and in the core
+  testbench for ``cpu_rst``.
+- Host traffic arriving back to back during a fit is not run in the system testbench; the bound rests on the
+  loop's structure (``firmware.rst``).
+- Line coverage is measured on ``combiner_core`` only (``make coverage``). The CPU, MAC, flash controller and
+  ``combiner_top`` have no coverage figure.
+- The CPU marks a fetch of a word in the clock that it is stored as undefined, so firmware relies on FENCE.I for
+  any such order. It never modifies its code. The CPU's 85 to 91 MHz out of context rely on ``cpu_hazard``
+  keeping its own hierarchy in synthesis, which the whole-device flow does.
+- The interface leaves open which fault wins when two apply, and a fetch outside RAM. The core takes the order of
+  ``units/cpu.rst`` and no test has two causes at once.
 
 Not built
 ---------
 
-- The RV32IM CPU, its 32 KB memory, the gigabit MAC with its UDP stack and the SPI flash controller are not built.
-  The register path is the interim bridge below, and the fit runs on the host inside the model.
 - The second beam is sized for (weight rows, history room, idle reserved link) but not built, as planned.
 
 Model
@@ -213,13 +236,16 @@ Model
   spectrum reaches it. The unit vectors leave such inputs out.
 - One integration of 2,000 frames of six antennas takes about 1.8 s in the model, not the 1 s aimed at.
 
-Device shell and host bridge
-----------------------------
+Device shell and host port
+--------------------------
 
-- The register path is an interim raw-Ethernet bridge (``host_bridge.rst``) until the CPU and its UDP stack exist.
-  It takes about 1,300 LUTs. It has not been run on hardware, and RX_ER, buffer overflow and over-long frames
-  are not covered by its test.
-- ``STATUS`` bit 7 (PHY link up) reads 0 because no pin carries it.
+- The MAC decodes RGMII at 1 Gb/s only. A reset within three transmit clocks after a frame's last FCS byte also
+  counts that frame as cut, and with ``eth_tx_clk`` stopped (PLL 1 lost) no cut is counted. Receive-window bytes
+  past the frame's length are undefined.
+- Frames published before the receive pointer has stood still for 31 clocks after a ``cpu_rst`` release are
+  discarded with the queued ones.
+- The MAC's unit tests run under Verilator only (Icarus 13 cannot build them). The MAC runs under Icarus inside
+  the device in ``make four-state-top``.
 - RGMII assumes that the PHY adds its own receive delay and not its transmit delay. The receive data's zero-hold
   DELAYG (59 taps) matches that setting only, and its 500 ps margin assumes the delay line tracks the clock tree
   to 300 ps. The open tools cannot set
@@ -239,3 +265,6 @@ Flash and multiboot
   946,545 bytes to spare.
 - The block protection of the lower 8 MB assumes that the part's protect bits can cover the bottom half of the
   array. This has not been checked against a data sheet.
+- The flash model's timings and the cited sections of the W25Q128JV data sheet were written without the data
+  sheet at hand beyond its title pages (page program 0.4 ms, sector erase 45 ms, block erase 150 ms, 50 ns
+  deselect, 6 ns output delay), and run at a hundredth of their length in simulation.

@@ -404,8 +404,9 @@ to 208,334 frames from the host (39.3 ms to 1.0000032 s), and the rejoin guarant
 
 The longest integration is one second, and the accumulator bound above gives it 1,381 frames to spare.
 
-The shortest is set so that a returning antenna's recovery, the dump and the fit together take less than half an
-integration. R and D are allocations. F was allocated 5.4 ms and is now taken from the fit's instruction count.
+The shortest is set so that a returning antenna's recovery, and the firmware's path from the integration
+boundary to the commit of its fit, take less than half an integration. R is an allocation. The boundary-to-commit
+time C is the firmware's (``firmware.rst``), with the fit measured on the RTL core.
 
 .. list-table::
    :header-rows: 1
@@ -422,34 +423,33 @@ integration. R and D are allocations. F was allocated 5.4 ms and is now taken fr
      - 134 us
    * - Recovery R
      - 1.3 ms
-   * - Dump D, 1,536 entries of 72 bits, at most 48 ``cpu_clk`` cycles each (crossing, three local words,
-       firmware loop)
-     - 1.3 ms
-   * - Fit and weights F, one six-antenna update with its 1,536 weights, 283,798 instructions at one instruction
-       per ``cpu_clk`` cycle in the slowest case found, a signal in 64 channels (``make fit-count`` at 5028f26,
-       ``fit.rst``)
-     - 4.7 ms
-   * - R + D + F
-     - 7.4 ms
+   * - Boundary to commit C: one loop pass, the dump of 1,536 entries, six ``fit_measure`` and ``fit_update``, and
+       the 288-frame commit lead that covers ``fit_weights`` and the weight writes, in the fit's slowest case
+       (a signal in 64 channels). The fit's 283,797 instructions take 307,132 clocks on the RTL core, 1.082
+       clocks per instruction (``make cpu-fit``, ``runs/2026-12-21-cpu-cpi.md``), and the rest is taken from
+       the firmware's instruction counts at that rate
+     - 7.39 ms
+   * - R + C
+     - 8.7 ms
 
-At 8,192 frames half an integration is 19.7 ms, which covers R + D + F with 12.3 ms to spare. F is within its
-allocation of 5.4 ms for every signal width swept, because past 64 chosen channels the fit phases 48 of them spread
-evenly over the band, at a combining loss under 0.01 dB. The CPU is not built, so its clocks per instruction are
-not known. F stays within its allocation up to an average of 1.14 clocks per instruction, and the argument below
-holds up to 3.6, where R + D + F reaches the half integration. The dump alone (1.3 ms) is also far shorter than the shortest
-integration, as the bank swap needs.
+At 8,192 frames half an integration is 19.7 ms, which covers R + C with 11.0 ms to spare. The fit itself, F,
+takes 5.12 ms of its 5.4 ms allocation in the slowest case found, because past 64 chosen channels the fit phases
+48 of them spread evenly over the band, at a combining loss under 0.01 dB. The commit lead is fixed at 288 frames
+because the closed-loop model schedules every commit at that distance, and the firmware is compared with the
+model call for call. The dump alone (1.25 ms) is far shorter than the shortest integration, as the bank swap
+needs, and so is the stream of 24 packets (about 2 ms at 82 us a packet in the system testbench).
 
 A link that returns at time t0 gives its first valid frame at ``t0 + R``, inside an integration k that spans
 ``[B_k, B_k + I)``.
 
 - If at least I/2 of integration k remains, its ready frames suffice. It is fitted at ``B_k + I`` and admitted
-  by ``B_k + I + D + F``. Because ``B_k <= t0 + R``, that is at most ``I + R + D + F < 1.5 I`` after t0.
+  by ``B_k + I + C``. Because ``B_k <= t0 + R``, that is at most ``I + R + C < 1.5 I`` after t0.
 - Otherwise ``B_k + I < t0 + R + I/2``. It is fitted with the whole of integration k + 1 and admitted by
-  ``B_k + 2 I + D + F``, less than ``1.5 I + R + D + F < 2 I`` after t0.
+  ``B_k + 2 I + C``, less than ``1.5 I + R + C < 2 I`` after t0.
 
 When all antennas are lost together, the first to return is admitted as the reference without a fit, within a
 millisecond (the firmware's polling period) and one commit. The others then follow the same two cases with R
-longer by that millisecond, which still leaves 9.4 ms of the half integration to spare.
+longer by that millisecond, which still leaves 10.0 ms of the half integration to spare.
 
 Band-edge phase budget
 ----------------------
@@ -919,8 +919,9 @@ allocations and estimates, not measurements. The figures that come from runs are
 
 The other unit testbenches and the out-of-context runs of the link, analysis and channel units are given in
 ``link.rst``, ``units/analysis.rst``, ``units/channel.rst`` and their run records. The rejoin runs model the
-dump and fit as a commit 6.7 ms after each boundary, longer than the present D + F of 6.0 ms in the fit's slowest
-case, so they are on the slow side. ``make wideband-run`` at 5028f26 closes the loop on a 27 MHz downlink, where
+dump and fit as a commit 6.7 ms after each boundary, 0.7 ms sooner than the firmware's 7.39 ms in the fit's
+slowest case, so their rejoin times are short by up to that much. The argument above holds with the firmware's
+figure. ``make wideband-run`` at 5028f26 closes the loop on a 27 MHz downlink, where
 the fit phases 48 of its chosen channels (``runs/2026-12-20-wideband.md``).
 
 The top-level runs that failed at 953424d and 02163ef were resolved as follows.

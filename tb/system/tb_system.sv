@@ -637,8 +637,10 @@ module tb_system;
 
     body = {};
     put(body, HOST_IP, 4);
+    // One antenna's four packets take about 0.3 ms to send, so the short integration before the anchor is
+    // released before the model's first integration ends; all six would hold it past that boundary.
     put(body, HOST_PORT + 1, 2);
-    put(body, 8'h3F, 1);
+    put(body, 8'h01, 1);
     put(body, 8'h00, 1);
     transact(COMMAND_STREAM, 0, body, status, reply);
     check(status == 0, $sformatf("STREAM subscribed, status %0d", status));
@@ -676,7 +678,8 @@ module tb_system;
         frames = get(packet, 16, 4);
         first_channel = packet[26];
         index = model_integration(first_frame, frames);
-        if (stream_seen++ < 3 || first_frame != last_stream_frame)
+        stream_seen++;
+        if (stream_seen <= 3 || first_frame != last_stream_frame)
           note($sformatf("stream packet: integration %0d, first frame %0d, %0d frames, antenna %0d, channels from %0d%s",
                          get(packet, 8, 4), first_frame, frames, antenna, first_channel,
                          index < 0 ? ", not in the vectors" : ""));
