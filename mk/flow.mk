@@ -16,7 +16,8 @@ CLOCK_PERIODS := --period dp_clk=8.333 --period out_clk=6.667 --period out_clk_9
 .PHONY: synth synth-netlist pack pack-netlist pnr pnr-seed pnr-seeds pnr-seeds-run timing
 
 # The image path is a string parameter, which a yosys script passes on with its quotes where -p does not. The CPU's
-# stall block keeps its own hierarchy through synthesis, which its out-of-context timing relies on.
+# stall block keeps its own hierarchy through synthesis, which its out-of-context timing relies on, and so does
+# each timing_copy, which would otherwise be merged with its equivalents.
 SYNTH_READ = read_slang $(shell yosys-config --datdir)/ecp5/cells_bb.v -f rtl/combiner.f --top combiner_top -G FIRMWARE="$(abspath $(FW_HEX))" --keep-hierarchy
 
 # The CPU memory's initial contents are the firmware image, so the netlist is named after it too and is made in
@@ -31,7 +32,7 @@ $(SYN_DIR)/combiner_top.json: rtl/combiner.f $(DESIGN_FILES)
 	{ cat COMMIT 2> /dev/null || git rev-parse HEAD; git status --porcelain -- rtl constraints mk/flow.mk 2> /dev/null || true; } \
 		> $(SYN_DIR)/source.txt
 	test -f $(FW_HEX)
-	printf '%s\n' '$(SYNTH_READ)' 'setattr -mod -set keep_hierarchy 1 cpu_hazard*' \
+	printf '%s\n' '$(SYNTH_READ)' 'setattr -mod -set keep_hierarchy 1 cpu_hazard* *timing_copy*' \
 		'synth_ecp5 -nowidelut -top combiner_top -json $@.tmp' 'stat -width' > $(SYN_DIR)/synth.ys
 	yosys -l $(SYN_DIR)/synth.log -s $(SYN_DIR)/synth.ys > /dev/null
 	mv $@.tmp $@

@@ -3,7 +3,7 @@ LINK_PKG := rtl/common/fsc_pkg.sv
 LINK_ENCODER_RTL := rtl/link/encoder_8b10b_lookup.sv rtl/link/encoder_8b10b_polarity.sv rtl/link/encoder_8b10b.sv
 LINK_CODE_RTL := rtl/link/code8b10b_pkg.sv $(LINK_ENCODER_RTL) rtl/link/decoder_8b10b.sv
 LINK_TIMEBASE_RTL := rtl/link/timebase.sv
-LINK_RX_RTL := rtl/link/link_pkg.sv rtl/link/code8b10b_pkg.sv rtl/link/decoder_8b10b.sv rtl/link/link_align.sv \
+LINK_RX_RTL := rtl/common/timing_copy.sv rtl/link/link_pkg.sv rtl/link/code8b10b_pkg.sv rtl/link/decoder_8b10b.sv rtl/link/link_align.sv \
   rtl/link/link_rx.sv
 LINK_OUT_RTL := $(LINK_ENCODER_RTL) rtl/link/link_framer.sv rtl/link/output_link.sv
 LINK_MODEL_TB := $(LINK_ENCODER_RTL) tb/unit/link/link_transmitter.sv tb/unit/link/delay_model.sv

@@ -1,5 +1,6 @@
 # Design sources of combiner_top, packages first
 rtl/common/fsc_pkg.sv
+rtl/common/timing_copy.sv
 rtl/link/link_pkg.sv
 rtl/link/code8b10b_pkg.sv
 rtl/link/encoder_8b10b.sv

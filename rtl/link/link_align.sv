@@ -190,8 +190,7 @@ module link_align
 
   // Every receiver keeps its own copy of due. Merged, one register would drive the window logic of three
   // receivers across the die, which set the dp_clk limit of the whole device.
-  (* keep *) always_ff @(posedge dp_clk)
-    due <= link_due;
+  timing_copy #(.WIDTH(26)) due_copy (.clk(dp_clk), .d(link_due), .q(due));
 
   always_ff @(posedge dp_clk) begin
     since_strobe <= sample_stb ? 2'd0 : (since_strobe == 2'd3 ? 2'd3 : since_strobe + 2'd1);

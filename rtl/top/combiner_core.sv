@@ -112,23 +112,25 @@ module combiner_core
     channel_fields.sec_count  = time_source.sec_count;
   end
 
+  // Each copy is a timing_copy, which the flow keeps as a block of its own, because yosys merges equal
+  // registers whatever their attributes.
+  time_t output_fields;
+
+  always_comb begin
+    output_fields          = time_source;
+    output_fields.link_due = '0;
+  end
+
   for (genvar side = 0; side < 2; side++) begin : g_time_link
-    (* keep *) always_ff @(posedge dp_clk)
-      time_link[side] <= link_fields;
+    timing_copy #(.WIDTH($bits(time_t))) copy (.clk(dp_clk), .d(link_fields), .q(time_link[side]));
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_time_bank
-    (* keep *) always_ff @(posedge dp_clk)
-      time_bank[b] <= bank_fields;
+    timing_copy #(.WIDTH($bits(time_t))) copy (.clk(dp_clk), .d(bank_fields), .q(time_bank[b]));
   end
 
-  (* keep *) always_ff @(posedge dp_clk)
-    time_channel <= channel_fields;
-
-  (* keep *) always_ff @(posedge dp_clk) begin
-    time_output          <= time_source;
-    time_output.link_due <= '0;
-  end
+  timing_copy #(.WIDTH($bits(time_t))) channel_copy (.clk(dp_clk), .d(channel_fields), .q(time_channel));
+  timing_copy #(.WIDTH($bits(time_t))) output_copy (.clk(dp_clk), .d(output_fields), .q(time_output));
 
   // APPLIED CONTROL
   logic [ANTENNAS-1:0][DELAY_WIDTH-1:0] antenna_delay;
