@@ -8,17 +8,18 @@ swap decision). The firmware image of that commit is the CPU memory's initial co
 
 | | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|
-| dp_clk (120) | 120.03 | **112.25** | **112.52** | still routing at the record |
-| cpu_clk (60) | **58.08** | 64.79 | 74.52 | |
-| out_clk (150) | 185.98 | 162.95 | 173.91 | |
-| eth_rx_clk (125) | 135.17 | 171.67 | 156.05 | |
-| eth_tx_clk (125) | 170.79 | 169.58 | 132.28 | |
-| slowest link_clk (150) | 150.78 | 160.98 | 152.70 | |
-| hold violations | 0 | 0 | 0 | |
-| crossings (843) | pass | pass | pass | |
+| dp_clk (120) | 120.03 | **112.25** | **112.52** | **111.78** |
+| cpu_clk (60) | **58.08** | 64.79 | 74.52 | 67.59 |
+| out_clk (150) | 185.98 | 162.95 | 173.91 | 168.95 |
+| eth_rx_clk (125) | 135.17 | 171.67 | 156.05 | 166.97 |
+| eth_tx_clk (125) | 170.79 | 169.58 | 132.28 | 165.13 |
+| slowest link_clk (150) | 150.78 | 160.98 | 152.70 | **148.92** |
+| hold violations | 0 | 0 | 0 | 0 |
+| crossings (843) | pass | pass | pass | pass |
 
-Seed 4 was at router iteration 187,000 with 95,617 arcs left after 22 minutes of routing when this record was
-written, and its result goes into the record of the next run.
+Seed 4 routed after 343,282 router iterations (40 minutes of routing, 10 of placement). Its dp_clk limit is
+`dp_rst` to the receivers' alignment (7.54 ns of routing), and link_clk[4] misses by 0.7% on the eye scan's
+`scan_error` into `head_total` (4.95 ns of routing) in antenna 1's receiver.
 
 Use on seed 1: 46,509 TRELLIS_COMB, 54,946 TRELLIS_FF, 151 DP16KD and 126 MULT18X18D of 83,640, 83,640, 208 and
 156. Against run 9 that is 3,141 more COMB, 34 more DP16KD (32 for the CPU memory, 4 for the MAC's buffers, less
