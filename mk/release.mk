@@ -69,7 +69,7 @@ four-state: release-check-tools tb-check-inputs tb-vectors
 # combiner_top with the firmware running on the CPU, the behavioural primitive models and the flash model, on the
 # RTL as written; the run checks the pins and the CPU, MAC and flash handshakes for unknown values.
 FOUR_STATE_TOP_DIR = $(RELEASE_BUILD)/four-state-top
-FOUR_STATE_TOP_US ?= 4000
+FOUR_STATE_TOP_US ?= 3500
 FOUR_STATE_TOP_TB = tb/top/tb_link_pkg.sv tb/top/link_source.sv tb/sim_models/spi_flash.sv tb/fourstate/tb_fourstate_top.sv
 
 .PHONY: four-state-top

@@ -13,6 +13,12 @@ module DELAYG #(
 
   localparam int TAPS = DEL_MODE == "USER_DEFINED" ? DEL_VALUE : 59;
 
+  // The output starts at the input's value, because a pin that never changes would otherwise leave it unknown.
+  initial begin
+    #0;
+    Z = A;
+  end
+
   always @(A) Z <= #(TAPS * TAP_NS) A;
 
 endmodule
