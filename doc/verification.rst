@@ -543,11 +543,13 @@ Not covered yet
 ---------------
 
 - The device shell: PLLs, the real reset generators, the I/O cells and the host port. The testbench models only
-  the shell's reset generators and status levels.
+  the shell's reset generators and status levels. The system testbench (``system_verification.rst``) runs them
+  on the behavioural primitive models, with the firmware on the CPU.
 - Rejoin within two integrations (DR-2) at the shortest and longest integrations of 8,192 and 208,334 frames.
   The cases here use integrations of 8 and 32 frames, and the testbench plays the firmware's part in readmitting
   an antenna right after it is aligned again.
-- Acquisition and tracking, which are firmware.
+- Acquisition and tracking, which are firmware. The system testbench runs the firmware's restore and one
+  tracking update on the RTL CPU.
 - A weight commit with new weights in mid-traffic, and delay or shift changes in mid-run.
 - The epoch wrap, and the end of every second but the first. The end of the first second and the watchdog's
   expiry are run only by ``make test-top-long``, and a PPS edge on time at the end of a second is never sent.

@@ -5,7 +5,7 @@ DEVICE_FLAGS := --85k --package CABGA756 --speed 8
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 FW_HEX ?= $(BUILD)/fw/firmware.hex
-FLOW_HASH = $(shell scripts/content_hash.sh rtl/combiner.f $(DESIGN_FILES) $(LPF) mk/flow.mk $(FW_HEX))
+FLOW_HASH = $(shell scripts/content_hash.sh rtl/combiner.f $(DESIGN_FILES) $(LPF) mk/flow.mk $(wildcard $(FW_HEX)))
 SYN_DIR = $(BUILD)/syn/$(FLOW_HASH)
 
 # Clock periods in ns, for the crossing check

@@ -5,7 +5,7 @@ SYSTEM_C := tb/system/fit_check.c fw/fit/fit.c fw/fit/fit.h tb/cpu/cpu_lockstep.
 FW_HEX ?= $(BUILD)/fw/firmware.hex
 SYSTEM_DESIGN = $(shell sed -e 's/#.*//' rtl/combiner.f 2>/dev/null)
 SYSTEM_FILES = $(SYSTEM_DESIGN) $(SIM_MODELS) $(SYSTEM_SOURCES)
-SYSTEM_HASH = $(eval SYSTEM_HASH := $(shell scripts/content_hash.sh $(SYSTEM_FILES) $(SYSTEM_C) $(FW_HEX) mk/system.mk | cut -c1-12))$(SYSTEM_HASH)
+SYSTEM_HASH = $(eval SYSTEM_HASH := $(shell scripts/content_hash.sh $(SYSTEM_FILES) $(SYSTEM_C) $(wildcard $(FW_HEX)) mk/system.mk | cut -c1-12))$(SYSTEM_HASH)
 SYSTEM_BUILD = $(BUILD)/system/$(SYSTEM_HASH)
 SYSTEM_RUNS ?= short--system
 SYSTEM_TIMEOUT ?= 1500
