@@ -39,17 +39,24 @@ The requirements' unit table gives estimates. The device's resources and closure
 Whole device
 ------------
 
-- The ninth whole-device run (``runs/2026-12-20-full-device-9.md``, commit 8c805c3, the RTL of c36db26) met every
-  clock with no hold violation on the committed seed 1 and on seed 3, but seed 2 reached 117.95 MHz on dp_clk and
-  seed 4 had not finished routing after 94 minutes, so two of four seeds are shown to close.
-- On the committed seed the dp_clk limit was the receivers' window test (14% margin), because yosys merged the
-  identical ``due`` registers of the receivers that share a timebase copy. On seed 2 it was the route from the
-  combiner's frame start to the weight RAM's address (7.19 ns of routing). Each receiver now keeps its own
-  ``due`` and the swap decision is registered ahead of the weight RAM (``runs/2026-12-21-ooc-combiner.md``),
-  but no whole-device run has been made on that RTL, nor on the later register bridge, commit crossing,
-  data-valid and corner-turn changes.
-- A whole-device run takes 35 to 80 minutes a seed on this machine, with 43,000 TRELLIS_COMB and 53,000 flops;
-  the router needs up to 300,000 iterations to clear congestion.
+- The eleventh whole-device run (``runs/2026-12-21-full-device-11.md``, 1e8687a) meets every clock with no hold
+  violation on seed 4 only. The committed seed 1 reaches 115.51 MHz on dp_clk, seed 2 119.72 MHz on dp_clk and
+  120.64 MHz on eth_rx_clk, seed 3 114.13 MHz on dp_clk and 125.66 MHz on link_clk[2]. The requirement that the
+  committed seed and one other close is not met.
+- The committed seed's limit is one receiver's FIFO pop decision and the head-age and window registers that
+  follow from it in the same clock, nine LUTs with 6.6 ns of routing (195 MHz out of context). The fix, taking
+  the pop decision from terms registered a clock ahead, was not made, because another whole-device run did not fit
+  the time left. The other seeds fail on paths of the same kind in the timebase, a receiver's eye scan and the
+  MAC's receive path, each with over 6 ns of routing at 55% LUT use.
+- The tenth run (``runs/2026-12-21-full-device-10.md``) found every sample-strobe copy merged into one register
+  by yosys despite ``(* keep *)``. The copies are now ``timing_copy`` blocks kept by the flow. Other
+  ``(* keep *)`` registers of the design (the output link's and synthesis bank's local resets, the corner turn's
+  lane addresses, the FFT stages' half flags) rely on the same attribute and may be merged as well; this was not
+  checked.
+- The CPU's cpu_clk limit is its instruction RAM to the next fetch address, 32 DP16KD spread along the EBR rows;
+  it closed at 68 to 81 MHz in run 11 but at 58 MHz on run 10's seed 1. No floorplan holds the RAM together.
+- A whole-device run takes 60 to 70 minutes a seed on this machine, with 46,700 TRELLIS_COMB and 55,800 flops,
+  18 to 24 minutes of it placement; the router needs up to 350,000 iterations to clear congestion.
 - Hold and crossing delays are from nextpnr's own timing model. nextpnr gives every I/O register a fixed
   placeholder timing and skips the pad side, so the I/O paths are budgeted by hand in ``io_timing.rst``.
 - Data crossing through the elastic FIFO's EBR and the output crossing's LUT RAM is not timed by nextpnr. Their
@@ -58,36 +65,34 @@ Whole device
 Release checks
 --------------
 
-- ``make four-state`` passes on the RTL as written (``runs/2026-12-20-four-state.md``), and passed again at
-  6c6e71e with 54 signals and 5,400,361 samples checked and no unknown value, but it simulates
-  ``combiner_core`` only, from a single reset, with no reset in mid-traffic and the link clocks running steadily.
-  ``combiner_top`` is only elaborated under Icarus.
-- The host bridge's Icarus forms were not proven equivalent to the earlier RTL (yosys left 20 of 34,051 points
-  unproven on the request header). The evidence is ``make shell-sim`` and an equal cell count.
+- ``make four-state`` passes on the RTL of 1e8687a with 54 signals and 5,400,361 samples checked and no unknown
+  value, but it simulates ``combiner_core`` only, from a single reset, with no reset in mid-traffic and the link
+  clocks running steadily. ``make four-state-top`` runs ``combiner_top`` with the firmware for 3.5 ms of device
+  time under Icarus (about 90 minutes); FOURSTATE_TOP_ISSUE
 - The netlist smoke simulation has no timing and starts 346 set-type flops at one where the RTL simulation starts
   them at zero. yosys has no MULT18X18D model and its DP16KD model is a port list, so the check uses models
   written here (``tb/netlist``), each tested first.
-- ``make coverage`` leaves uncovered the receiver's lane-slip, closed-eye and loss-of-lock retraining, the
+- ``make coverage`` gives 96.5% of the core's lines at 1e8687a. It leaves uncovered the receiver's lane-slip, closed-eye and loss-of-lock retraining, the
   timebase's end of a second and an edge accepted at it (run only by ``make test-top-long``), a bridge or
   accumulator access in flight when ``dp_rst`` rises, the bridge's time-out, a bank swap cut short by ``dp_rst``
   and the bodies of two functions that Verilator inlines (``runs/2026-12-20-coverage.md``).
-- None of the three release checks runs in CI (10 to 60 minutes each).
+- None of the four release checks runs in CI (10 to 100 minutes each).
 
 Top-level testbench
 -------------------
 
 - Rejoin within two integrations is not tested at the specification's integration lengths in the testbench (it
   uses 8 and 32 frames, and plays the firmware that readmits an antenna). The closed-loop model runs cover it.
-- Not exercised in the top-level testbench: the device shell's PLLs, I/O cells and host port (a model of its reset
-  generators and status levels stands in), weight or delay changes other than the one ``COMMIT`` of
+- Not exercised in the core testbench: the device shell's PLLs, I/O cells and host port (a model of its reset
+  generators and status levels stands in; the system testbench runs them on behavioural models), weight or delay changes other than the one ``COMMIT`` of
   ``commit_all``, a ``COMMIT`` of the register block during ``dp_rst``, the epoch wrap, a PPS edge on time at
   the end of a second, and the receiver's retraining paths. Cross-spectrum reads are limited by time to a few
   hundred entries an integration. During a fault the beam is checked for presence, not against a five-antenna
   model.
-- The one-second case (``make test-top-long``, 73 to 89 minutes) passed at 85e9da3 and again at aef75e2, and with
-  the watchdog's length planted 1,000 cycles long it failed on the watchdog check (``runs/2026-12-21-second.md``).
-  Its checks of ``TIME`` and the PPS counts at the end of the second were not seen to fail, and it was not run on
-  the RTL after aef75e2.
+- The one-second case (``make test-top-long``, 73 to 89 minutes) passed at 85e9da3, aef75e2 and bc709fe (17,631
+  checks), and with the watchdog's length planted 1,000 cycles long it failed on the watchdog check
+  (``runs/2026-12-21-second.md``). Its checks of ``TIME`` and the PPS counts at the end of the second were not seen
+  to fail. LONG_FINAL
 - The upper ``beam_shift`` positions (29 and above) give all-zero beams on the model's vectors, so the synthesis
   bank's requantization window there is checked only on zero and saturated results.
 
@@ -260,9 +265,8 @@ Flash and multiboot
   image" in one run, so the flash image is spliced from two runs (``flash_layout.rst``). The fallback relies on
   the configuration engine reading the jump command after a bad primary, which has not been tried on hardware.
   A primary image that configures and then hangs needs a power cycle.
-- ``make flash-image`` has not been run on a whole-device bitstream since the regions grew to 3 MB
-  (``flash_layout.rst``), only on a trivial bitstream. The last whole-device figure, 2,199,183 bytes, fits with
-  946,545 bytes to spare.
+- ``make flash-image`` builds and checks the factory image from the committed seed's bitstream of runs 10 and 11
+  (2,277,995 bytes uncompressed, 867,733 to spare in its 3 MB region), but that seed misses timing in both runs.
 - The block protection of the lower 8 MB assumes that the part's protect bits can cover the bottom half of the
   array. This has not been checked against a data sheet.
 - The flash model's timings and the cited sections of the W25Q128JV data sheet were written without the data

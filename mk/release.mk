@@ -154,7 +154,7 @@ $(NETLIST_DIR)/primitives.txt: $(NETLIST_DIR)/combiner_core_netlist.v $(NETLIST_
 
 $(NETLIST_DIR)/tb_combiner: $(NETLIST_DIR)/primitives.txt $(wildcard tb/top/*.sv)
 	rm -rf $(@D)/obj
-	$(TB_VERILATOR) -I$(ECP5_CELLS) --Mdir $(@D)/obj -o ../tb_combiner rtl/common/fsc_pkg.sv $(TB_SOURCES) \
+	$(TB_VERILATOR) -DNETLIST -I$(ECP5_CELLS) --Mdir $(@D)/obj -o ../tb_combiner rtl/common/fsc_pkg.sv $(TB_SOURCES) \
 	  $(NETLIST_MODELS) $(NETLIST_CELLS) $(@D)/combiner_core_netlist.v \
 	  > $(@D)/verilator.log 2>&1 || { tail -40 $(@D)/verilator.log; exit 1; }
 

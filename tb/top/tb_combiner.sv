@@ -1327,16 +1327,22 @@ module tb_combiner;
   int drops_seen = 0;
   int drops_expected = 0;
 
+  // The netlist has no corner turn to look into, so its smoke run relies on FRAME_DROPS alone.
+`ifndef NETLIST
   always @(posedge dp_clk)
     if (dut.u_corner_turn.frame_dropped) begin
       drops_seen++;
       if (drops_seen > drops_expected) check(0, "the corner turn dropped a frame");
     end
+`endif
 
   // A completion is forced while a frame is being read, which must be counted in FRAME_DROPS and leave the
   // beam exact, because the read in progress goes on.
   task automatic case_drop();
     logic [31:0] value;
+`ifdef NETLIST
+    $fatal(1, "the drop case forces signals inside the corner turn and runs on the RTL only");
+`else
     wait_count(fault_time);
     read_register(REG_FRAME_DROPS, value);
     check(value == 0, $sformatf("FRAME_DROPS %08h before any drop", value));
@@ -1355,6 +1361,7 @@ module tb_combiner;
     read_register(REG_FRAME_DROPS, value);
     check(value == 1 && drops_seen == 1, $sformatf("FRAME_DROPS %08h, %0d drops seen, after one forced drop", value,
                                                    drops_seen));
+`endif
   endtask
 
   task automatic case_hold();
