@@ -230,12 +230,14 @@ that covers the row, with its commit and result, and says plainly what has not b
        kept. The host's retry after the link returns gets status 0. If the reset ends before the copy, the
        ``RX_RELEASE`` drops the first frame after it unread.
      - serious
-     - Firmware side fixed. Firmware reads ``RX_STATUS`` again after the copy and drops the frame
-       unless it is unchanged with bit 1 clear, and checks a nonzero UDP checksum. Open: bit 1 of
-       ``RX_STATUS`` (set by an ``eth_rx_rst``, cleared by ``RX_RELEASE``) in the MAC's RTL.
+     - Fixed. Bit 1 of ``RX_STATUS`` is set by a receive reset and cleared by the next ``RX_RELEASE`` that
+       the MAC accepts. Firmware reads ``RX_STATUS`` again after the copy and drops the frame unless it is
+       unchanged with bit 1 clear, and checks a nonzero UDP checksum.
      - ``make fw-test`` at b5f1694: ``test_request_dropped_across_receive_reset`` on the fake MAC, with and
        without a frame of the same length after the reset, and ``test_udp_checksum_checked_when_present``,
-       pass (the case without a following frame failed before the fix). Not run: a ``make mac-smoke`` case
+       pass (the case without a following frame failed before the fix). ``make mac-smoke`` and ``make mac-test``
+       at f48eac0 check the bit after configuration, after ``eth_rx_rst`` and after a release. Not run: a request
+       cut by ``eth_rx_rst`` in the system testbench
    * - DR-23 Host holds its own port in reset
      - A ``WRITE`` of 0x4 to ``RESET_CONTROL`` holds ``eth_rx_rst``. Firmware keeps writing ``WATCHDOG``, so no
        ``cpu_rst`` clears the register, and no request is received again until power is cycled or PLL 0
@@ -265,9 +267,11 @@ that covers the row, with its commit and result, and says plainly what has not b
        one that faults later gives a watchdog reset every second without end. The fit stops and the fringe
        moves 37 degrees a second on a 50 m baseline at 8.4 GHz (DR-2).
      - moderate
-     - open. Once armed, the watchdog stays armed through ``cpu_rst``, a second expiry without a ``WATCHDOG``
-       write between them pulls PROGRAMN, and firmware checks a CRC of ``.text`` and ``.rodata`` at start.
-     - Not run
+     - Fixed in RTL at bc709fe. Once armed, the watchdog stays armed through ``cpu_rst``, its expiry resets the
+       CPU and starts the count again, and a second expiry with no ``WATCHDOG`` write between them pulls
+       PROGRAMN, so the device reloads its RAM from flash. Open: a CRC of ``.text`` and ``.rodata`` at start.
+     - ``make test-top`` at bc709fe: the one-second case's first expiry and its CPU reset request, pass. Not run:
+       a second expiry in any testbench
    * - DR-26 CPU and host port RAMs
      - The specification runs the CPU from 32 KB and plans 20 RAMs for the CPU and host port. The firmware
        needs 55,168 bytes, so ``MEMORY_BYTES`` is 65,536 (32 DP16KD) and the MAC buffers take 4 more, 36 in
@@ -275,16 +279,16 @@ that covers the row, with its commit and result, and says plainly what has not b
        beam's firmware must fit the 10,368 bytes left, because the next memory size adds 8 EBRs, a growth of
        22%.
      - moderate
-     - open. The specification's CPU paragraph and size table carry 64 KB, 36 RAMs and the 10,368-byte limit
-       for the upgrade's firmware.
-     - ``make firmware`` at 303e1ae: 55,168 of 65,536 bytes, pass. Not run: synthesis of the top with the CPU
+     - Fixed in the documents. The specification's CPU section gives 64 KB in 32 DP16KD and 36 for the CPU and
+       host port, and the known issues the 9,404 bytes left for the upgrade's firmware.
+     - ``make firmware`` at 0cfd2f6: 56,132 of 65,536 bytes. Whole-device runs 10 and 11: 151 DP16KD in use
    * - DR-27 MAC crossings not listed
      - The station address (48 bits, ``cpu_clk`` to ``eth_rx_clk``, taken when two samples agree) and the four
        event toggles of ``MAC_COUNTS`` (``eth_rx_clk`` and ``eth_tx_clk`` to ``cpu_clk``) are missing from the
        specification's crossing table, which a release needs complete.
      - minor
-     - open. Rows with their bounds, 8 ns for the address and 16.667 ns for the toggles.
-     - Not run: the crossing check of ``make pnr-seeds`` with the MAC placed
+     - Fixed. The specification's crossing table has the address (8 ns) and the toggles (16.667 ns).
+     - ``scripts/crossing_check.py`` in runs 10 and 11: 843 crossing nets, no failure on any seed
    * - DR-28 Boot attempts
      - With two tries, a primary that configures and hangs is loaded once more at the next power-up, and only
        the power-up after that stays in the fallback. ``BOOT_PRIMARY`` programs no attempt mark, so after it the
@@ -315,7 +319,7 @@ that covers the row, with its commit and result, and says plainly what has not b
      - minor
      - Figure stated. ``firmware.rst`` gives 443,600 clocks (7.39 ms) from the boundary to
        ``COMMIT`` with the kept reply's check word, so R + D + F is 8.7 ms. The lead stays at 288 frames,
-       because the closed-loop model commits at that distance. Open: the specification's table.
+       because the closed-loop model commits at that distance. The specification's table gives R + C.
      - ``make cpu-smoke`` at 303e1ae: 283,797 instructions in 306,916 clocks (5.12 ms against 5.4 ms), pass.
        Instruction counts of ``test_rv32_image.py`` at b5f1694. Not run: the firmware's loop on the core
        (``FIT_CYCLES``)

@@ -222,6 +222,8 @@ CPU and system testbench
 - The CPU marks a fetch of a word in the clock that it is stored as undefined, so firmware relies on FENCE.I for
   any such order. It never modifies its code. The CPU's 85 to 91 MHz out of context rely on ``cpu_hazard``
   keeping its own hierarchy in synthesis, which the whole-device flow does.
+- The upgrade's firmware must fit the 9,404 bytes left in the 64 KB memory (``firmware.rst``), because the next
+  memory size adds 8 DP16KD, a growth of 22% of the CPU and host port.
 - The interface leaves open which fault wins when two apply, and a fetch outside RAM. The core takes the order of
   ``units/cpu.rst`` and no test has two causes at once.
 

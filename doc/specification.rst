@@ -659,8 +659,23 @@ destination can capture the later code's change without the earlier one's, which
      - 8.0
    * - ``eth_rx_clk``
      - ``cpu_clk``
-     - receive clock-alive toggle, PHY link status
+     - receive clock-alive toggle
      - two flops
+     - 16.667
+   * - ``cpu_clk``
+     - ``eth_rx_clk``
+     - station MAC address for the receive filter, 48 bits
+     - two flops, taken when two samples agree
+     - 8.0
+   * - ``eth_rx_clk``
+     - ``cpu_clk``
+     - frames dropped for room, bad FCS, and runt, long or RX_ER, one toggle each
+     - two flops and edge detect
+     - 16.667
+   * - ``eth_tx_clk``
+     - ``cpu_clk``
+     - frame cut by ``eth_tx_rst``, a toggle
+     - two flops and edge detect
      - 16.667
    * - PPS pin
      - ``dp_clk``
@@ -863,7 +878,7 @@ results and the testbench case made from each counterexample are in ``accumulato
 What has been run
 -----------------
 
-The recovery and dump times, the first four latency depths and the second-beam growth in this specification are
+The recovery time, the first four latency depths and the second-beam growth in this specification are
 allocations and estimates, not measurements. The figures that come from runs are these.
 
 .. list-table::
@@ -902,20 +917,29 @@ allocations and estimates, not measurements. The figures that come from runs are
    * - Fit instruction count and rv32im against host build
      - ``make fit-test`` and ``make fit-count`` at 5028f26 (``fit.rst``)
      - 283,798 instructions in the slowest case, builds agree
+   * - Fit on the RTL CPU
+     - ``make cpu-fit`` (``runs/2026-12-21-cpu-cpi.md``)
+     - 283,797 instructions in 307,132 clocks, 1.082 clocks per instruction, 5.12 ms
+   * - CPU instructions, hazards and faults against the simulator
+     - ``make cpu-isa`` (``units/cpu_verification.rst``)
+     - 94 runs on three bus seeds, pass; seven planted core faults caught
+   * - Firmware on the RTL CPU over RGMII
+     - ``make system-sim`` at 6baa51c (``runs/2026-12-21-system.md``)
+     - 71 checks pass, every instruction and fit call equal to the simulator and the host build
    * - Top-level testbench, 27 runs
-     - ``make test-top`` at a47bef9 (``verification.rst``)
-     - all 27 pass, 619,229 checks, latency 4,361.73 or 4,361.60 samples, constant within every run
+     - ``make test-top`` at a47bef9 and bc709fe (``verification.rst``)
+     - all 27 pass, 619,254 checks at bc709fe, latency 4,361.73 or 4,361.60 samples, constant within every run
    * - Whole device, routed
-     - ``make pnr-committed`` at 8c805c3, the RTL of c36db26 (``runs/2026-12-20-full-device-9.md``)
-     - every clock met with no hold violation on seeds 1 and 3 (``dp_clk`` 137.06 and 135.26 MHz); seed 2
-       ``dp_clk`` 117.95 MHz; seed 4 not finished; crossing check pass on the three finished seeds
+     - ``make pnr-committed`` at 1e8687a (``runs/2026-12-21-full-device-11.md``)
+     - every clock met with no hold violation on seed 4 only (``dp_clk`` 123.24 MHz); the committed seed 1
+       ``dp_clk`` 115.51 MHz, seeds 2 and 3 119.72 and 114.13 MHz; crossing check pass on all four
    * - Release checks
-     - ``make coverage`` and ``make four-state`` at c36db26, ``make netlist-smoke`` at 2908f73
-     - 95.9% of the core's lines; four-state pass on the RTL as written with no unknown value
-       (``runs/2026-12-20-four-state.md``); the netlist's smoke run equal to the RTL's line for line
+     - ``make coverage`` and ``make four-state`` at 1e8687a, ``make four-state-top`` and ``make netlist-smoke``
+       (``runs/2026-12-21-release-checks.md``)
+     - 96.5% of the core's lines; four-state pass on the core with no unknown value; RELEASE_REST
    * - Bitstream size and ``ecpmulti`` layout
-     - by hand on a trivial design (``flash_layout.rst``)
-     - 1,927,725 bytes, boot addresses as listed
+     - ``make flash-image`` on seed 1 of run 11 (``flash_layout.rst``)
+     - 2,277,995 bytes uncompressed in a 3 MB region, boot addresses and jump target read back
 
 The other unit testbenches and the out-of-context runs of the link, analysis and channel units are given in
 ``link.rst``, ``units/analysis.rst``, ``units/channel.rst`` and their run records. The rejoin runs model the

@@ -5,8 +5,8 @@ Host port
 on ``eth_tx_clk``, one dual-clock frame buffer for each direction and a clause 22 MDIO master
 (``mdio_master``) on ``cpu_clk``. The CPU reads received frames and writes frames to send through two windows
 of the register bus, and ARP, IPv4 and UDP are left to firmware. The receive path, the Gray-pointer buffers,
-the transmitter and the ``cpu_rst`` release rule come from the interim ``host_bridge``, whose command engine is
-not used.
+the transmitter and the ``cpu_rst`` release rule come from the raw-Ethernet register bridge that stood in for
+the CPU in earlier images.
 
 Ports
 -----

@@ -1,0 +1,31 @@
+# Release checks with the CPU, MAC and flash controller in the design
+
+The release checks were run on the RTL of 1e8687a, the commit of the eleventh whole-device run.
+
+| Check | Result |
+|---|---|
+| `make four-state` (core) | pass: 54 signal groups, 5,400,361 samples, no unknown value, no rewrite; Icarus elaborates `combiner_core` and `combiner_top` as written |
+| `make four-state-top` (device, firmware running) | FOURSTATE_TOP_RESULT |
+| `make coverage` | pass: 96.5% of the core's lines (2,540 of 2,633); the CPU, MAC, flash controller and `combiner_top` are outside the core and have no figure |
+| `make netlist-smoke` | NETLIST_RESULT |
+
+## The first four-state run of the device
+
+`make four-state-top` at 4a8e3a4 ran 4 ms of device time in 101 minutes under Icarus and failed. The receive
+IDDR outputs (`rx_rise`, `rx_fall`) were unknown in every sample, and the transmit pins, the beam and reserved
+link pins and the group of domain resets were reported unknown in a window from 42.6 us, when `eth_rx_rst` ended,
+for 250 to 320 us. The CPU's bus, its retire trace and the MAC's own outputs had no unknown sample, 204,209
+instructions retired, the CPU never halted and the MAC sent 20 frames.
+
+A dump of the first 143 us of the same run found one cause: the DELAYG model only assigns its output when its
+input changes, and the receive pins sit at zero from time zero until the first frame, so every delayed receive
+bit was unknown. The model now starts its output at its input's value (f4f94f4). The dump shows no unknown on
+the domain resets, `eth_tx_ctl` or the beam data pins after their first 71 ns, so the window of unknowns that
+the check reported on those groups is not explained by it; the second run, with the model fixed and 3.5 ms
+(enough for the firmware's start at 2.75 ms and one ARP reply), decides.
+
+## Netlist smoke build
+
+The netlist smoke run did not build at 1e8687a, because the corner-turn drop monitor and the `drop` case of the
+top-level testbench refer to signals inside the corner turn, which the netlist wrapper does not have. Both are
+now left out of the netlist build (`-DNETLIST`, 0cfd2f6), and the smoke run relies on `FRAME_DROPS` there.
