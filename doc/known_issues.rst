@@ -89,10 +89,10 @@ Top-level testbench
   the end of a second, and the receiver's retraining paths. Cross-spectrum reads are limited by time to a few
   hundred entries an integration. During a fault the beam is checked for presence, not against a five-antenna
   model.
-- The one-second case (``make test-top-long``, 73 to 89 minutes) passed at 85e9da3, aef75e2 and bc709fe (17,631
-  checks), and with the watchdog's length planted 1,000 cycles long it failed on the watchdog check
+- The one-second case (``make test-top-long``, 73 to 89 minutes) passed at 85e9da3, aef75e2, bc709fe and
+  1e8687a (17,631 checks), and with the watchdog's length planted 1,000 cycles long it failed on the watchdog check
   (``runs/2026-12-21-second.md``). Its checks of ``TIME`` and the PPS counts at the end of the second were not seen
-  to fail. LONG_FINAL
+  to fail.
 - The upper ``beam_shift`` positions (29 and above) give all-zero beams on the model's vectors, so the synthesis
   bank's requantization window there is checked only on zero and saturated results.
 

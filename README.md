@@ -21,8 +21,8 @@ make ci
 tests, the CPU's instruction tests in lock-step with the instruction-set simulator, the MAC and flash tests, the
 top-level testbench of the core, the system testbench (the firmware on the RTL CPU, reached over RGMII), the pin
 plan check and the I/O budget sums, synthesizes the whole design with the firmware image and packs it for the
-device, and runs the planted faults of `tests/mutations.tsv`. It took FRESH_CI_TIME from a fresh clone at
-FRESH_CI_COMMIT. `build/` is expected to be a link to a folder under `/var/cache` on a development machine.
+device, and runs the planted faults of `tests/mutations.tsv`. It took 19 minutes from a fresh clone with an empty HOME at
+0cfd2f6. `build/` is expected to be a link to a folder under `/var/cache` on a development machine.
 Build folders are named after a hash of their inputs' contents, so a stage is redone whenever an input changes.
 
 ## Layout
@@ -75,17 +75,16 @@ is missed, failing, skipped or not built is in `doc/known_issues.rst`.
 | Fit within its 5.4 ms allowance on the 60 MHz CPU | 283,797 instructions in 307,132 clocks on the RTL core (1.082 clocks per instruction, 5.12 ms) in the slowest case found | `make cpu-fit`, `runs/2026-12-21-cpu-cpi.md` |
 | CPU out of context a third faster than its clock | 85.68 to 91.02 MHz at 80 on six seeds, 2,845 TRELLIS_COMB, 32 DP16KD, 4 MULT18X18D | `make cpu-ooc`, `runs/2026-12-21-cpu-ooc.md` |
 | Every RV32IM instruction, hazard and fault, in lock-step with the instruction-set simulator | 94 tests and 4 reset runs pass on three bus seeds; seven planted core faults caught | `make cpu-isa`, `doc/units/cpu_verification.rst` |
-| Firmware on the RTL CPU (system testbench) | boot, ARP, ICMP, UDP reads and writes with the kept reply, a stream packet equal to the model, a dump, fit and commit with every fit call equal to the host build bit for bit, a flash page over UDP on the W25Q128JV model, PROGRAMN after BOOT_PRIMARY; 1,105,679 instructions in lock-step | `make system-sim` at 6baa51c, and in CI at 4285c9a, `doc/system_verification.rst` |
-| Gigabit MAC: runts, long frames, RX_ER, bad FCS, full buffer, each Ethernet reset alone in mid-frame | two runs of 4,884 and 5,068 checks pass; out of context 184 MHz receive, 190 MHz transmit, 160 MHz cpu_clk | `make mac-test`, `make mac-ooc`, `runs/2026-12-21-mac-ooc.md` |
+| Firmware on the RTL CPU (system testbench) | boot, ARP, ICMP, UDP reads and writes with the kept reply, a stream packet equal to the model, a dump, fit and commit with every fit call equal to the host build bit for bit, a flash page over UDP on the W25Q128JV model, PROGRAMN after BOOT_PRIMARY; 1,241,678 instructions in lock-step at 0cfd2f6 | `make system-sim` at 6baa51c, and in CI at 4285c9a and 0cfd2f6, `doc/system_verification.rst` |
+| Gigabit MAC: runts, long frames, RX_ER, bad FCS, full buffer, each Ethernet reset alone in mid-frame | two runs of 4,887 and 5,071 checks pass at 0cfd2f6 in CI; out of context 184 MHz receive, 190 MHz transmit, 160 MHz cpu_clk | `make mac-test`, `make mac-ooc`, `runs/2026-12-21-mac-ooc.md` |
 | Accumulator handshake and pipeline model-checked | 9,147,165 and 202,538 states, no error; 14 planted faults caught | `make model`, `runs/2026-12-20-murphi.md` |
-| Bit-exact core against the model, with drifting clocks, errors, slips, stalls, lost links, each reset alone, the reset keys, PPS faults, one commit of weights, delays and admit mask, and a read across each `dp_rst` | 27 runs, 619,254 checks, no failure and no known miss | `make test-top` at bc709fe, and in CI at 4285c9a, `doc/verification.rst` |
-| The one-second case, and its checks seen to fail | LONG_FIGURE | `make test-top-long`, `runs/2026-12-21-second.md` |
+| Bit-exact core against the model, with drifting clocks, errors, slips, stalls, lost links, each reset alone, the reset keys, PPS faults, one commit of weights, delays and admit mask, and a read across each `dp_rst` | 27 runs, 619,254 checks, no failure and no known miss | `make test-top` at bc709fe, and in CI at 4285c9a and 0cfd2f6, `doc/verification.rst` |
+| The one-second case, and its checks seen to fail | passes at 1e8687a with 17,631 checks; with the watchdog planted 1,000 cycles long it fails on the watchdog check (at aef75e2) | `make test-top-long`, `runs/2026-12-21-second.md` |
 | Four-state run shows no unknown control output after reset | core: no unknown value in 5,400,361 samples of 54 signal groups at 1e8687a; device with the firmware running: FOURSTATE_TOP_FIGURE | `make four-state`, `make four-state-top`, `runs/2026-12-21-release-checks.md` |
 | Every clock crossing listed, synchronized and bounded | 843 crossing nets on the routed device, no failure on any seed of runs 10 and 11 | `scripts/crossing_check.py` in each whole-device run |
-| Testbench line coverage of 90% | 96.5% of the core's lines (2,540 of 2,633) at 1e8687a; the CPU, MAC, flash controller and shell have no figure (`doc/known_issues.rst`) | `make coverage` |
 | Every port has its pin, bank and I/O standard | 52 ports, 25 LVDS pairs in, 8 out, checked against the Trellis database | `make pins-check`, `doc/pinout.rst` |
 | Each external interface has a timing budget | nine budgets, every margin positive (RGMII receive hold 500 ps with the zero-hold delays) | `make io-budget` and `make io-check` at 5f2ea71, `doc/io_timing.rst` |
-| The image packs and the flash image builds | 2,277,995 bytes uncompressed in a 3 MB region, boot addresses and jump read back | `make flash-image` on the tenth run's seed 1 bitstream, `runs/2026-12-21-full-device-10.md` |
+| The image packs and the flash image builds | 2,277,995 bytes uncompressed in a 3 MB region, boot addresses and jump read back | `make flash-image` on seed 1 of runs 10 and 11, `runs/2026-12-21-full-device-11.md` |
 
 ### Open
 
@@ -95,6 +94,7 @@ is missed, failing, skipped or not built is in `doc/known_issues.rst`.
 | Firmware-in-the-loop acquisition and rejoin at 8,192-frame integrations | not run: one such integration takes about half an hour of simulation here, an acquisition about 16 hours | `doc/known_issues.rst` |
 | Latency and group delay kept over a reload from flash, in the testbench | not written; the beam-state record is tested in `make fw-test` only | `doc/known_issues.rst` |
 | Each reset alone in mid-traffic in the system testbench | covered in the unit tests of the MAC, CPU and firmware, not in the system testbench | `doc/known_issues.rst` |
+| Testbench line coverage of 90% of the RTL | 96.5% of the core's lines (2,540 of 2,633) at 1e8687a; the CPU, MAC, flash controller and shell have no figure | `make coverage`, `runs/2026-12-21-release-checks.md` |
 | Smoke test on the synthesized netlist | NETLIST_FIGURE | `make netlist-smoke` |
 | Second beam | sized for, not built (a later release) | `doc/specification.rst` |
 

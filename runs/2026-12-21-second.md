@@ -33,6 +33,22 @@ reported one failed run. Each run took one core for about an hour and a half whi
 
 - Only the watchdog's window was shown to catch a wrong value. The checks of `TIME`, `PPS_COUNTS` and
   `PPS_SECONDS` at the end of the second were not run with planted values.
-- Both runs are on the RTL of aef75e2. The register bridge, the commit crossing, `beam_valid` and the corner
-  turn's drop count came after it, and `second` was not run on them. The final run on the final RTL is left to
-  the integrator.
+- Both runs above are on the RTL of aef75e2. The runs below cover the later RTL.
+
+## On the final RTL
+
+`make test-top-long` ran again at bc709fe (the register bridge, the commit crossing, `beam_valid`, the corner
+turn's drop count and the watchdog outside `cpu_rst`) and at 1e8687a (the same with the kept timing copies, the
+RTL of the eleventh whole-device run and of every later commit). Both pass with 17,631 checks and no failure. The
+count is lower than at aef75e2 (19,530); the testbench's checks changed with the RTL between them, and the
+difference was not traced check by check.
+At 1e8687a the watchdog's request came 60,000,017 cycles after the last write, as before, and the run took
+87 minutes 42 seconds of wall time.
+
+```
+1e8687a  NOTE 1001323.719 us [second] watchdog: cpu_reset_request 60000017 cpu_clk cycles after the last write
+1e8687a  17631 passed, 0 failed
+```
+
+The run lets the watchdog expire once. Its second expiry, which now reloads the device, comes a second later
+and is not reached by any run.
