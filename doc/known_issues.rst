@@ -68,7 +68,8 @@ Release checks
 - ``make four-state`` passes on the RTL of 1e8687a with 54 signals and 5,400,361 samples checked and no unknown
   value, but it simulates ``combiner_core`` only, from a single reset, with no reset in mid-traffic and the link
   clocks running steadily. ``make four-state-top`` runs ``combiner_top`` with the firmware for 3.5 ms of device
-  time under Icarus (about 90 minutes); FOURSTATE_TOP_ISSUE
+  time under Icarus (about 90 minutes) and passes at f4f94f4, but from one reset, with an ARP request every
+  half millisecond as its only host traffic and no PHY on MDIO.
 - The netlist smoke simulation has no timing and starts 346 set-type flops at one where the RTL simulation starts
   them at zero. yosys has no MULT18X18D model and its DP16KD model is a port list, so the check uses models
   written here (``tb/netlist``), each tested first.

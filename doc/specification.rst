@@ -936,7 +936,9 @@ allocations and estimates, not measurements. The figures that come from runs are
    * - Release checks
      - ``make coverage`` and ``make four-state`` at 1e8687a, ``make four-state-top`` and ``make netlist-smoke``
        (``runs/2026-12-21-release-checks.md``)
-     - 96.5% of the core's lines; four-state pass on the core with no unknown value; RELEASE_REST
+     - 96.5% of the core's lines; four-state pass on the core with no unknown value; the netlist's smoke run
+       equal to the RTL's line for line (15,318 checks); the device's four-state run with the
+       firmware running has no unknown value (6,966,151 samples)
    * - Bitstream size and ``ecpmulti`` layout
      - ``make flash-image`` on seed 1 of run 11 (``flash_layout.rst``)
      - 2,277,995 bytes uncompressed in a 3 MB region, boot addresses and jump target read back

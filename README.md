@@ -80,7 +80,8 @@ is missed, failing, skipped or not built is in `doc/known_issues.rst`.
 | Accumulator handshake and pipeline model-checked | 9,147,165 and 202,538 states, no error; 14 planted faults caught | `make model`, `runs/2026-12-20-murphi.md` |
 | Bit-exact core against the model, with drifting clocks, errors, slips, stalls, lost links, each reset alone, the reset keys, PPS faults, one commit of weights, delays and admit mask, and a read across each `dp_rst` | 27 runs, 619,254 checks, no failure and no known miss | `make test-top` at bc709fe, and in CI at 4285c9a and 0cfd2f6, `doc/verification.rst` |
 | The one-second case, and its checks seen to fail | passes at 1e8687a with 17,631 checks; with the watchdog planted 1,000 cycles long it fails on the watchdog check (at aef75e2) | `make test-top-long`, `runs/2026-12-21-second.md` |
-| Four-state run shows no unknown control output after reset | core: no unknown value in 5,400,361 samples of 54 signal groups at 1e8687a; device with the firmware running: FOURSTATE_TOP_FIGURE | `make four-state`, `make four-state-top`, `runs/2026-12-21-release-checks.md` |
+| Four-state run shows no unknown control output after reset | core: no unknown value in 5,400,361 samples of 54 signal groups at 1e8687a; device with the firmware running: no unknown value in 6,966,151 samples of 26 signal groups over 3.5 ms at f4f94f4 (RTL of 1e8687a), 182,524 instructions retired, 17 frames sent | `make four-state`, `make four-state-top`, `runs/2026-12-21-release-checks.md` |
+| Smoke test on the synthesized netlist | 15,318 checks, the same as the RTL run line for line, core of 1e8687a | `make netlist-smoke` at 0cfd2f6, `runs/2026-12-21-release-checks.md` |
 | Every clock crossing listed, synchronized and bounded | 843 crossing nets on the routed device, no failure on any seed of runs 10 and 11 | `scripts/crossing_check.py` in each whole-device run |
 | Every port has its pin, bank and I/O standard | 52 ports, 25 LVDS pairs in, 8 out, checked against the Trellis database | `make pins-check`, `doc/pinout.rst` |
 | Each external interface has a timing budget | nine budgets, every margin positive (RGMII receive hold 500 ps with the zero-hold delays) | `make io-budget` and `make io-check` at 5f2ea71, `doc/io_timing.rst` |
@@ -95,7 +96,6 @@ is missed, failing, skipped or not built is in `doc/known_issues.rst`.
 | Latency and group delay kept over a reload from flash, in the testbench | not written; the beam-state record is tested in `make fw-test` only | `doc/known_issues.rst` |
 | Each reset alone in mid-traffic in the system testbench | covered in the unit tests of the MAC, CPU and firmware, not in the system testbench | `doc/known_issues.rst` |
 | Testbench line coverage of 90% of the RTL | 96.5% of the core's lines (2,540 of 2,633) at 1e8687a; the CPU, MAC, flash controller and shell have no figure | `make coverage`, `runs/2026-12-21-release-checks.md` |
-| Smoke test on the synthesized netlist | NETLIST_FIGURE | `make netlist-smoke` |
 | Second beam | sized for, not built (a later release) | `doc/specification.rst` |
 
 The requirements' per-unit LUT, RAM and multiplier figures are estimates; the design's sizes against them are a

@@ -5,9 +5,9 @@ The release checks were run on the RTL of 1e8687a, the commit of the eleventh wh
 | Check | Result |
 |---|---|
 | `make four-state` (core) | pass: 54 signal groups, 5,400,361 samples, no unknown value, no rewrite; Icarus elaborates `combiner_core` and `combiner_top` as written |
-| `make four-state-top` (device, firmware running) | FOURSTATE_TOP_RESULT |
+| `make four-state-top` (device, firmware running, at f4f94f4) | pass: 26 signal groups, 6,966,151 samples, no unknown value over 3.5 ms; 182,524 instructions retired, no halt, 17 frames sent by the MAC; 87 minutes under Icarus |
 | `make coverage` | pass: 96.5% of the core's lines (2,540 of 2,633); the CPU, MAC, flash controller and `combiner_top` are outside the core and have no figure |
-| `make netlist-smoke` | NETLIST_RESULT |
+| `make netlist-smoke` (at 0cfd2f6, the core's RTL of 1e8687a) | pass: 15,318 checks on the netlist, the same as the RTL run line for line, latency 4,361.73 samples; synthesis, a 50-minute Verilator build of the netlist and a 4-minute run |
 
 ## The first four-state run of the device
 
@@ -22,7 +22,8 @@ input changes, and the receive pins sit at zero from time zero until the first f
 bit was unknown. The model now starts its output at its input's value (f4f94f4). The dump shows no unknown on
 the domain resets, `eth_tx_ctl` or the beam data pins after their first 71 ns, so the window of unknowns that
 the check reported on those groups is not explained by it; the second run, with the model fixed and 3.5 ms
-(enough for the firmware's start at 2.75 ms and one ARP reply), decides.
+(enough for the firmware's start at 2.75 ms and one ARP reply), has no unknown value in any group, so the
+receive bits were the only source.
 
 ## Netlist smoke build
 
