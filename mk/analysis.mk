@@ -1,7 +1,7 @@
 # Analysis bank, FFT and delay line: unit tests and out-of-context timing.
 ANALYSIS_BUILD := $(BUILD)/analysis
 ANALYSIS_TB := tb/unit/analysis
-FFT_RTL := rtl/dsp/dsp_multiplier.sv rtl/dsp/fft_sdf_stage.sv rtl/dsp/fft_rotate_w4.sv \
+FFT_RTL := rtl/common/timing_copy.sv rtl/dsp/dsp_multiplier.sv rtl/dsp/fft_sdf_stage.sv rtl/dsp/fft_rotate_w4.sv \
 	rtl/dsp/fft_rotate_w16.sv rtl/dsp/fft_rotate_w256.sv rtl/dsp/fft_sdf.sv
 BANK_RTL := rtl/common/fsc_pkg.sv $(FFT_RTL) rtl/dsp/analysis_coefficients.sv \
 	rtl/dsp/analysis_bank.sv

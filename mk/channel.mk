@@ -1,9 +1,9 @@
 CHANNEL_BUILD := $(BUILD)/channel
 CHANNEL_PKG := rtl/common/fsc_pkg.sv
-CHANNEL_PATH_RTL := rtl/dsp/corner_turn.sv rtl/dsp/weight_table.sv rtl/dsp/dsp_multiplier.sv rtl/dsp/combiner_multiplier.sv \
+CHANNEL_PATH_RTL := rtl/common/timing_copy.sv rtl/dsp/corner_turn.sv rtl/dsp/weight_table.sv rtl/dsp/dsp_multiplier.sv rtl/dsp/combiner_multiplier.sv \
   rtl/dsp/combiner.sv rtl/dsp/combiner_path.sv
 CHANNEL_PATH_TB := tb/unit/channel/tb_combiner_path.sv
-CHANNEL_SYNTHESIS_RTL := rtl/dsp/dsp_multiplier.sv rtl/dsp/fft_sdf.sv \
+CHANNEL_SYNTHESIS_RTL := rtl/common/timing_copy.sv rtl/dsp/dsp_multiplier.sv rtl/dsp/fft_sdf.sv \
   rtl/dsp/fft_sdf_stage.sv rtl/dsp/fft_rotate_w4.sv rtl/dsp/fft_rotate_w16.sv rtl/dsp/fft_rotate_w256.sv \
   rtl/dsp/synthesis_fir.sv rtl/dsp/synthesis_bank.sv
 CHANNEL_SYNTHESIS_DATA := rtl/common/proto_coef.hex rtl/dsp/fft_twiddle.hex

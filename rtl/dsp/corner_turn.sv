@@ -158,11 +158,11 @@ module corner_turn
   // LANE ADDRESSES
   // Each lane keeps its own copy of the read address so that the three pairs of RAMs can be placed apart
   // without one register fanning out across the device.
-  (* keep *) logic [LANES-1:0][8:0] lane_address;
+  logic [LANES-1:0][8:0] lane_address;
 
-  always_ff @(posedge dp_clk)
-    for (int l = 0; l < LANES; l++)
-      lane_address[l] <= {read_frame[0], read_channel};
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_address
+    timing_copy #(.WIDTH(9)) copy (.clk(dp_clk), .d({read_frame[0], read_channel}), .q(lane_address[l]));
+  end
 
   // FRAME STORES
   logic [ANTENNAS-1:0][15:0] read_word;

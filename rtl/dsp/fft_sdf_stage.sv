@@ -58,8 +58,9 @@ module fft_sdf_stage #(
   // multiplexers, leaves a register. It is kept in two copies, one per part.
   logic [POSITION_BITS-1:0] count;
   logic [POSITION_BITS-1:0] position;
-  (* keep *) logic          second_half_re;
-  (* keep *) logic          second_half_im;
+  logic                     second_half_next;
+  logic                     second_half_re;
+  logic                     second_half_im;
   logic                     second_half;
 
   assign position = in_first ? '0 : count;
@@ -71,19 +72,20 @@ module fft_sdf_stage #(
     if (rst) begin
       point_valid    <= 1'b0;
       point_first    <= 1'b0;
-      second_half_re <= 1'b0;
-      second_half_im <= 1'b0;
     end else begin
       point_valid    <= in_valid;
       point_first    <= in_first;
-      second_half_re <= in_valid && position[POSITION_BITS-1];
-      second_half_im <= in_valid && position[POSITION_BITS-1];
     end
     point_data     <= in_data;
     point_largest  <= {part_t'(in_data[2*WIDTH-1:WIDTH]) == LARGEST, part_t'(in_data[WIDTH-1:0]) == LARGEST};
     point_re_less_one <= (WIDTH + 1)'(part_t'(in_data[2*WIDTH-1:WIDTH])) - signed'((WIDTH + 1)'(1));
     point_im_less_one <= (WIDTH + 1)'(part_t'(in_data[WIDTH-1:0])) - signed'((WIDTH + 1)'(1));
   end
+
+  assign second_half_next = !rst && in_valid && position[POSITION_BITS-1];
+
+  timing_copy second_half_re_copy (.clk(clk), .d(second_half_next), .q(second_half_re));
+  timing_copy second_half_im_copy (.clk(clk), .d(second_half_next), .q(second_half_im));
 
   assign second_half = second_half_re;
 

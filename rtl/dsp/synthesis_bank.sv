@@ -40,19 +40,17 @@ module synthesis_bank
 
   // LOCAL RESET
   // dp_rst comes from the shell across the device, so it is registered here and each group of loads is reset
-  // from its own copy, one clock later. The copies are kept apart so that the placer can put each beside its
-  // loads; one shared copy was placed 7.4 ns of routing from the burst control.
-  (* keep *) logic reset_schedule;       // frame schedule, spectrum buffer and burst
-  (* keep *) logic reset_ifft;
-  (* keep *) logic reset_history;
-  (* keep *) logic reset_fir;            // beam shift, FIR and beam output
+  // from its own copy, one clock later. The copies are timing_copy blocks, because synthesis merges equal
+  // registers despite (* keep *), and one shared copy was placed 7.4 ns of routing from the burst control.
+  logic reset_schedule;                  // frame schedule, spectrum buffer and burst
+  logic reset_ifft;
+  logic reset_history;
+  logic reset_fir;                       // beam shift, FIR and beam output
 
-  always_ff @(posedge dp_clk) begin
-    reset_schedule <= dp_rst;
-    reset_ifft     <= dp_rst;
-    reset_history  <= dp_rst;
-    reset_fir      <= dp_rst;
-  end
+  timing_copy reset_schedule_copy (.clk(dp_clk), .d(dp_rst), .q(reset_schedule));
+  timing_copy reset_ifft_copy (.clk(dp_clk), .d(dp_rst), .q(reset_ifft));
+  timing_copy reset_history_copy (.clk(dp_clk), .d(dp_rst), .q(reset_history));
+  timing_copy reset_fir_copy (.clk(dp_clk), .d(dp_rst), .q(reset_fir));
 
   localparam int SLOTS        = 17;
   localparam int FIR_LAG      = 768;        // slots from t to the slot that starts b[t], four frames

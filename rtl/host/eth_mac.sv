@@ -94,7 +94,7 @@ module eth_mac (
   end
 
   // RECEIVER
-  typedef enum logic [1:0] {RX_IDLE, RX_PREAMBLE, RX_DATA, RX_DISCARD} rx_state_t;
+  typedef enum logic [2:0] {RX_IDLE, RX_PREAMBLE, RX_DATA, RX_END, RX_DISCARD} rx_state_t;
 
   rx_state_t rx_state;
   logic [31:0] rx_crc;
@@ -112,6 +112,7 @@ module eth_mac (
   logic rx_drop_toggle, rx_fcs_toggle, rx_fault_toggle;
   logic rx_addressed;
   logic [10:0] rx_frame_length;
+  logic rx_end_fault, rx_end_fcs, rx_end_drop, rx_end_commit;   // the frame's outcome, one or none
 
   gray_receiver #(.WIDTH(POINTER_WIDTH)) rx_release_sync (
     .clk(eth_rx_clk), .rst(eth_rx_rst), .source_gray(rx_release_gray), .pointer(rx_released)
@@ -141,9 +142,13 @@ module eth_mac (
       rx_drop_toggle     <= 1'b0;
       rx_fcs_toggle      <= 1'b0;
       rx_fault_toggle    <= 1'b0;
+      rx_end_fault       <= 1'b0;
+      rx_end_fcs         <= 1'b0;
+      rx_end_drop        <= 1'b0;
+      rx_end_commit      <= 1'b0;
     end else begin
       rx_ram_write <= 1'b0;
-      if (rx_state != RX_DATA) begin
+      if (rx_state != RX_DATA && rx_state != RX_END) begin
         rx_crc             <= '1;
         rx_count           <= '0;
         rx_destination     <= station_address;
@@ -197,22 +202,27 @@ module eth_mac (
             end
           end else begin
             // End of frame, each one counted once under the first cause that applies
-            rx_state <= RX_IDLE;
-            if (rx_addressed) begin
-              if (rx_faulty || !rx_long_enough) begin
-                rx_fault_toggle <= !rx_fault_toggle;
-              end else if (rx_crc != CRC_RESIDUE) begin
-                rx_fcs_toggle <= !rx_fcs_toggle;
-              end else if (rx_overflow) begin
-                rx_drop_toggle <= !rx_drop_toggle;
-              end else begin
-                rx_ram_write   <= 1'b1;
-                rx_ram_address <= rx_commit[9:0];
-                rx_ram_data    <= {21'b0, rx_frame_length};
-                rx_commit      <= rx_commit + frame_words(rx_frame_length);
-              end
-            end
+            rx_state      <= RX_END;
+            rx_end_fault  <= rx_addressed && (rx_faulty || !rx_long_enough);
+            rx_end_fcs    <= rx_addressed && !rx_faulty && rx_long_enough && rx_crc != CRC_RESIDUE;
+            rx_end_drop   <= rx_addressed && !rx_faulty && rx_long_enough && rx_crc == CRC_RESIDUE && rx_overflow;
+            rx_end_commit <= rx_addressed && !rx_faulty && rx_long_enough && rx_crc == CRC_RESIDUE && !rx_overflow;
           end
+
+        // The outcome is acted on a clock after RX_DV falls, to keep the FCS compare off the buffer's write
+        // port. The inter-frame gap leaves RX_DV low for far longer.
+        RX_END: begin
+          rx_state <= RX_IDLE;
+          if (rx_end_fault) rx_fault_toggle <= !rx_fault_toggle;
+          if (rx_end_fcs)   rx_fcs_toggle <= !rx_fcs_toggle;
+          if (rx_end_drop)  rx_drop_toggle <= !rx_drop_toggle;
+          if (rx_end_commit) begin
+            rx_ram_write   <= 1'b1;
+            rx_ram_address <= rx_commit[9:0];
+            rx_ram_data    <= {21'b0, rx_frame_length};
+            rx_commit      <= rx_commit + frame_words(rx_frame_length);
+          end
+        end
 
         RX_DISCARD:
           if (!rx_valid) rx_state <= RX_IDLE;

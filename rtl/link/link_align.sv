@@ -178,9 +178,10 @@ module link_align
   // clock after the strobe.
   logic [25:0] due;
   logic [1:0]  since_strobe;                              // clocks since the strobe, less one
-  logic [1:0]  head_age;
-  logic        due_window;                                // since_strobe is 1 and head_age is not 0
-  logic        head_old;                                  // head_age is 3
+  logic        head_fresh;                                // the head changed in the last clock
+  logic [1:0]  head_age;                                  // clocks since the head changed, when not fresh
+  logic        due_window;                                // since_strobe is 1 and the head is not fresh
+  logic        head_old;                                  // three clocks or more since the head changed
   logic        match;                                     // the head is due at the next strobe
   logic [25:0] head_count;                                // the head's count a clock later, for the window
   /* verilator lint_off UNUSEDSIGNAL */
@@ -192,11 +193,12 @@ module link_align
   // receivers across the die, which set the dp_clk limit of the whole device.
   timing_copy #(.WIDTH(26)) due_copy (.clk(dp_clk), .d(link_due), .q(due));
 
+  // The pop decision reaches only head_fresh. The age and the window are read from registers, so the decision
+  // and the terms that follow from it do not chain within one clock.
   always_ff @(posedge dp_clk) begin
     since_strobe <= sample_stb ? 2'd0 : (since_strobe == 2'd3 ? 2'd3 : since_strobe + 2'd1);
-    head_age <= head_changed ? 2'd0 : (head_age == 2'd3 ? 2'd3 : head_age + 2'd1);
-    due_window <= !sample_stb && since_strobe == 2'd0 && !head_changed;
-    head_old <= !head_changed && head_age[1];
+    head_fresh <= head_changed;
+    head_age <= head_fresh ? 2'd1 : (head_age == 2'd3 ? 2'd3 : head_age + 2'd1);
     match <= head[25:0] == due;
     head_count <= head[25:0];
     in_window <= difference[26:WAIT_BITS] == '0 || difference[26:WAIT_BITS] == WRAPPED[26:WAIT_BITS];
@@ -223,6 +225,8 @@ module link_align
   end
   // The window is tested from a registered copy of the head, so it is ready two clocks after the head
   // changes, still before the head_age of 3 at which a header out of the window is dropped.
+  assign due_window = since_strobe == 2'd1 && !head_fresh;
+  assign head_old = !head_fresh && head_age == 2'd3;
   assign difference = {1'b0, head_count} - {1'b0, due};
   assign header_usable = head[GOOD] && head[DATA_VALID];
   assign header_due = due_window && match;

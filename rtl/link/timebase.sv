@@ -34,6 +34,7 @@ module timebase
   logic        second_end;                               // sec_count is the last of the second
   logic        second_penult;                            // sec_count is the last but one
   logic [7:0]  frame_offset;                             // epoch_count mod 192
+  logic        offset_last;                              // frame_offset is the last of a frame, a clock late
   logic        pps_window;
   logic        pps_seen;
   logic        pps_misplaced;
@@ -80,7 +81,6 @@ module timebase
   assign pps_accept = time_valid && pps_window;
   assign pps_missing = time_valid && second_end && slot_clock == 2'd1 && !pps_seen;
   assign relock = pps_edge && time_valid && !pps_window && pps_misplaced;
-  assign start = start_countdown == 3'd1;
 
   // Counts at the first sample of each second of the epoch
   function automatic logic [26:0] epoch_base(input logic [1:0] index);
@@ -119,6 +119,17 @@ module timebase
   always_ff @(posedge dp_clk) begin
     due_behind <= {1'b0, sec_count} - 27'(DUE_LATENCY - 3);
     due_upcoming <= due_behind[26] ? due_behind[25:0] + 26'(SECOND) : due_behind[25:0];
+  end
+
+  // start is the countdown at 1, and offset_last is read two clocks after frame_offset changes at the
+  // earliest, so both are taken from registers to keep the countdown and the offset compare out of frame_stb.
+  always_ff @(posedge dp_clk) begin
+    start <= !dp_rst && start_countdown == 3'd2;
+    offset_last <= frame_offset == 8'(FRAME_ADVANCE - 1);
+  end
+
+  initial begin
+    if (START_DELAY < 3 || START_DELAY > 8) $fatal(1, "timebase needs START_DELAY from 3 to 8");
   end
 
   always_ff @(posedge dp_clk) begin
@@ -187,7 +198,7 @@ module timebase
           second_end <= sec_count == 26'(SECOND - 2);
           second_penult <= sec_count == 26'(SECOND - 3);
           epoch_count <= epoch_count + 27'd1;
-          if (frame_offset == 8'(FRAME_ADVANCE - 1)) begin
+          if (offset_last) begin
             frame_offset <= '0;
             frame <= frame + 20'd1;
             frame_stb <= 1'b1;

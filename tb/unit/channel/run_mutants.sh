@@ -5,8 +5,8 @@ build=$1
 vectors=$2
 shift 2
 package=rtl/common/fsc_pkg.sv
-path_rtl="rtl/dsp/corner_turn.sv rtl/dsp/weight_table.sv rtl/dsp/dsp_multiplier.sv rtl/dsp/combiner_multiplier.sv rtl/dsp/combiner.sv"
-synthesis_rtl="rtl/dsp/dsp_multiplier.sv rtl/dsp/fft_sdf.sv rtl/dsp/fft_sdf_stage.sv rtl/dsp/fft_rotate_w4.sv rtl/dsp/fft_rotate_w16.sv rtl/dsp/fft_rotate_w256.sv rtl/dsp/synthesis_fir.sv rtl/dsp/synthesis_bank.sv"
+path_rtl="rtl/common/timing_copy.sv rtl/dsp/corner_turn.sv rtl/dsp/weight_table.sv rtl/dsp/dsp_multiplier.sv rtl/dsp/combiner_multiplier.sv rtl/dsp/combiner.sv"
+synthesis_rtl="rtl/common/timing_copy.sv rtl/dsp/dsp_multiplier.sv rtl/dsp/fft_sdf.sv rtl/dsp/fft_sdf_stage.sv rtl/dsp/fft_rotate_w4.sv rtl/dsp/fft_rotate_w16.sv rtl/dsp/fft_rotate_w256.sv rtl/dsp/synthesis_fir.sv rtl/dsp/synthesis_bank.sv"
 missed=0
 total=0
 
