@@ -278,6 +278,8 @@ module link_rx
   logic        step_done;
   logic        centre_done;
   logic        last_lane;                                // scan_lane is 2
+  logic        column_bad;                               // scan_error or scan_bad, a clock ahead
+  logic        column_retry;                             // the count ends bad and tap 0 is tried again
 
   assign next_column = column_last ? 4'd0 : column + 4'd1;
   assign lanes_good = lane_full[1] && lane_full[2] && column_synced;
@@ -293,6 +295,23 @@ module link_rx
     scan_end <= tap == 7'(TAPS - 1) || delay_cflag[scan_lane];
     last_lane <= scan_lane == 2'd2;
   end
+
+  // COUNT OUTCOME
+  // scan_bad is ready at stage[7], and scan_error, columns_last and the terms of scan_retry change only at
+  // column_ready or outside SCAN_COUNT, so a counted column's outcome is taken a clock ahead of column_ready.
+  always_ff @(posedge link_clk) begin
+    if (stage[7]) begin
+      column_bad <= scan_error || scan_bad;
+      column_retry <= columns_last && (scan_error || scan_bad) && scan_retry;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge link_clk)
+    if (state == SCAN && scan_step == SCAN_COUNT && column_ready
+        && (column_bad != (scan_error || scan_bad) || column_retry != (columns_last && column_bad && scan_retry)))
+      $error("link_rx: count outcome taken at stage[7] differs at column_ready");
+`endif
 
   // DELAYF SEQUENCER
   // A request loads the lanes to tap 0 when asked and then steps them, a two-clock MOVE pulse every eight
@@ -621,14 +640,14 @@ module link_rx
             if (scan_bad) scan_error <= 1'b1;
             // A slipped lane can keep a wrong running disparity through several balanced symbols, so the
             // second try of tap 0 settles for a whole count.
-            if (columns_last && (scan_error || scan_bad) && scan_retry) begin
+            if (column_retry) begin
               scan_tried <= 1'b1;
               scan_forward <= 1'b1;
               scan_step <= SCAN_SETTLE;
               columns_left <= lfsr_before(SCAN_COLUMNS - 1);
               columns_last <= 1'b0;
             end else if (columns_last) begin
-              if (scan_error || scan_bad) begin
+              if (column_bad) begin
                 run_length <= '0;
                 run_empty <= 1'b1;
                 if (!head_done) begin
