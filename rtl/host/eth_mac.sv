@@ -263,7 +263,7 @@ module eth_mac (
   logic [5:0] tx_pad_left;
   logic [3:0] tx_step;
   logic [1:0] tx_lane;
-  logic [31:0] tx_crc, tx_word, tx_fetch, tx_fetched;
+  logic [31:0] tx_crc, tx_word, tx_fetch, tx_fetch_held, tx_fetched;
   logic [7:0] tx_byte, tx_payload;
   logic tx_enable;
 
@@ -300,7 +300,8 @@ module eth_mac (
           if (tx_ready != tx_start) tx_state <= TX_HEADER;
         end
 
-        // The length word is in tx_fetched three clocks after its address.
+        // The length word is in tx_fetched three clocks after its address. Each data word is taken four
+        // clocks after its address.
         TX_HEADER: begin
           tx_step <= tx_step + 1'b1;
           if (tx_step == 4'd3) begin
@@ -402,10 +403,12 @@ module eth_mac (
   always_ff @(posedge cpu_clk)
     if (tx_ram_write) tx_buffer_ebr[tx_ram_address] <= tx_ram_data;
 
-  // The EBR's clock to output takes half the period, so its word is registered once more.
+  // The EBR's clock to output takes half the period, and placement can put the buffer far from the pins, so
+  // its word is registered twice more.
   always_ff @(posedge eth_tx_clk) begin
-    tx_fetch   <= tx_buffer_ebr[tx_read[9:0]];
-    tx_fetched <= tx_fetch;
+    tx_fetch      <= tx_buffer_ebr[tx_read[9:0]];
+    tx_fetch_held <= tx_fetch;
+    tx_fetched    <= tx_fetch_held;
   end
 
   // ==========================================================================================================

@@ -280,6 +280,11 @@ module link_rx
   logic        last_lane;                                // scan_lane is 2
   logic        column_bad;                               // scan_error or scan_bad, a clock ahead
   logic        column_retry;                             // the count ends bad and tap 0 is tried again
+  logic        count_good;                               // a counted tap ends without an error
+  logic        count_bad;                                // a counted tap ends with one, not to be retried
+  logic        scan_loading;                             // SCAN_LOAD, a clock late
+  logic        tap_write;                                // the scanned lane's centre is taken
+  logic [1:0]  tap_lane;
 
   assign next_column = column_last ? 4'd0 : column + 4'd1;
   assign lanes_good = lane_full[1] && lane_full[2] && column_synced;
@@ -311,6 +316,55 @@ module link_rx
     if (state == SCAN && scan_step == SCAN_COUNT && column_ready
         && (column_bad != (scan_error || scan_bad) || column_retry != (columns_last && column_bad && scan_retry)))
       $error("link_rx: count outcome taken at stage[7] differs at column_ready");
+`endif
+
+  // SCAN RECORDS
+  // The run, head and best-run registers are wide, so they are written from strobes registered at stage[7]
+  // and from a copy of SCAN_LOAD a clock late, not from the state decode. The lane's centre and trained are
+  // taken a clock after centre_done for the same reason. A strobe taken in the clock that the state leaves
+  // SCAN changes only records that the next SCAN_LOAD clears.
+  always_ff @(posedge link_clk) begin
+    count_good <= stage[7] && state == SCAN && scan_step == SCAN_COUNT && columns_last && !(scan_error || scan_bad);
+    count_bad <= stage[7] && state == SCAN && scan_step == SCAN_COUNT && columns_last && (scan_error || scan_bad)
+              && !scan_retry;
+    scan_loading <= state == SCAN && scan_step == SCAN_LOAD;
+    tap_write <= state == SCAN && scan_step == SCAN_CENTRE && centre_done && !eye_closed && !reset_local;
+    tap_lane <= scan_lane;
+
+    if (scan_loading) begin
+      run_length <= '0;
+      run_empty <= 1'b1;
+      best_length <= '0;
+      best_start <= '0;
+      head_done <= 1'b0;
+      head_total <= 8'd1;
+    end else if (count_bad) begin
+      run_length <= '0;
+      run_empty <= 1'b1;
+      if (!head_done) begin
+        head_done <= 1'b1;
+        head_total <= run_total;
+      end
+    end else if (count_good) begin
+      run_length <= run_total;
+      run_empty <= 1'b0;
+      if (run_empty) run_start <= {1'b0, tap};
+      if (run_beats_best) begin
+        best_length <= run_total;
+        best_start <= run_empty ? {1'b0, tap} : run_start;
+      end
+    end
+
+    if (tap_write) trained_tap[tap_lane] <= centre;
+    if (reset_local) trained <= 1'b0;
+    else if (tap_write && tap_lane == 2'd2) trained <= 1'b1;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge link_clk)
+    if (state == SCAN && scan_step == SCAN_COUNT && column_ready && columns_last && !column_retry
+        && (count_good != !column_bad || count_bad != column_bad))
+      $error("link_rx: count strobe taken at stage[7] differs at column_ready");
 `endif
 
   // DELAYF SEQUENCER
@@ -608,12 +662,6 @@ module link_rx
         case (scan_step)
           SCAN_LOAD: begin
             tap <= '0;
-            run_length <= '0;
-            run_empty <= 1'b1;
-            best_length <= '0;
-            best_start <= '0;
-            head_done <= 1'b0;
-            head_total <= 8'd1;
             run_addend <= 8'd1;
             scan_tried <= 1'b0;
             if (load_done) begin
@@ -647,23 +695,7 @@ module link_rx
               columns_left <= lfsr_before(SCAN_COLUMNS - 1);
               columns_last <= 1'b0;
             end else if (columns_last) begin
-              if (column_bad) begin
-                run_length <= '0;
-                run_empty <= 1'b1;
-                if (!head_done) begin
-                  head_done <= 1'b1;
-                  head_total <= run_total;
-                  scan_slip <= !run_empty || scan_tried;
-                end
-              end else begin
-                run_length <= run_total;
-                run_empty <= 1'b0;
-                if (run_empty) run_start <= {1'b0, tap};
-                if (run_beats_best) begin
-                  best_length <= run_total;
-                  best_start <= run_empty ? {1'b0, tap} : run_start;
-                end
-              end
+              if (column_bad && !head_done) scan_slip <= !run_empty || scan_tried;
               delay_request <= 1'b1;
               if (scan_end) begin
                 scan_step <= SCAN_CENTRE;
@@ -687,11 +719,8 @@ module link_rx
               delay_request <= 1'b1;
               delay_kind <= DELAY_ALL;
             end else if (last_lane) begin
-              trained_tap[2] <= centre;
-              trained <= 1'b1;
               state <= COMMA;
             end else begin
-              trained_tap[scan_lane] <= centre;
               scan_lane <= scan_lane + 2'd1;
               scan_step <= SCAN_LOAD;
               delay_request <= 1'b1;
@@ -803,7 +832,6 @@ module link_rx
       state <= START;
       delay_request <= 1'b1;
       delay_kind <= DELAY_ALL;
-      trained <= 1'b0;
       start_quarter <= '0;
       header_pending <= 1'b0;
       superframe_writing <= 1'b0;
