@@ -33,8 +33,8 @@ seed 1: posedge link_clk[2]: 7.39 ns (5.91 routing)
   last hop (106,55) -> (103,33), 1.60 ns
 seed 3: posedge link_clk[0]: 6.98 ns (5.50 routing)
   core.g_antenna[5].u_link_rx.state -> scan_end term -> head_total CE, last hop (113,51) -> (84,59), 2.10 ns
-seed 4: posedge link_clk[2]: 6.43 ns (5.49 routing)
-  core.g_antenna[3].u_link_rx.state -> last_lane term -> trained_tap CE, last hop (122,16) -> (98,64), 3.49 ns
+seed 4: posedge link_clk[0]: 7.05 ns (5.57 routing)
+  core.g_antenna[5].u_link_rx.state -> scan_end term -> head_total CE, last hop (106,55) -> (106,29), 1.42 ns
 seed 3: posedge eth_tx_clk: 9.15 ns
   mac.tx_buffer_ebr DOB3 (4.26 clock to output) -> mac.tx_fetched, 4.89 ns of routing from (26,22) to (124,11)
 seed 4: posedge cpu_clk: 17.82 ns (12.67 routing)
@@ -45,9 +45,10 @@ seed 4: posedge cpu_clk: 17.82 ns (12.67 routing)
 
 The receiver's pop, the timebase and the MAC's receive end are gone from the critical paths, and no seed's
 dp_clk path now starts in a receiver. What is left on link_clk is one pattern on three seeds: the clock enable of
-a wide eye-scan register (`best_start`, `head_total`, `trained_tap`) is decoded from the receiver's state in the
+a wide eye-scan register (`best_start`, `head_total`) is decoded from the receiver's state in the
 clock it is used, then routed to flops that placement spread across the receiver. Those records are now written
-from strobes registered a clock ahead (bc905a3). The transmit buffer of seed 3 was placed on the far side of the
+from strobes registered a clock ahead (bc905a3), and so is `trained_tap`, whose enable has the same form and
+came within 0.24 and 0.70 ns of the limit on seeds 4 and 1. The transmit buffer of seed 3 was placed on the far side of the
 die from the RGMII pins, and its word now passes one more register. The CPU's fetch loop through its 32 EBRs
 missed on seed 4 only; it has no fix in this round.
 
