@@ -1,4 +1,4 @@
-# Release checks of combiner_core: four-state run under Icarus, smoke test on the netlist, line coverage.
+# Release checks: four-state runs under Icarus, smoke test on the netlist, line coverage.
 RELEASE_BUILD := $(BUILD)/release
 RELEASE_CORE = $(filter-out %/combiner_top.sv,$(DESIGN_FILES))
 ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
@@ -235,3 +235,202 @@ $(COVERAGE_DIR)/tb_combiner: $(RELEASE_CORE) $(wildcard tb/top/*.sv)
 	@grep -q 'fatalOnError(false)' $(@D)/obj/Vtb_combiner__main.cpp && grep -q 'gotError() ? 1 : 0' $(@D)/obj/Vtb_combiner__main.cpp || \
 	  { echo "coverage: the generated main no longer has the expected lines"; exit 1; }
 	$(MAKE) -s -C $(@D)/obj -j $(COVERAGE_JOBS) -f Vtb_combiner.mk > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
+# LINE COVERAGE OF THE SHELL, CPU AND HOST PORT
+# The unit testbenches of the CPU, the MAC and the flash controller, the directed tests below and the
+# system testbench are built again with line coverage, each run writes its own file, and the files are merged
+# and counted as for the core. Every file of rtl/combiner.f outside combiner_core is counted.
+COVERAGE_HOST_RTL = $(filter rtl/cpu/% rtl/host/% %/combiner_top.sv %/reset_generator.sv %/clock_monitor.sv \
+  %/gray_pointer.sv %/gray_receiver.sv,$(DESIGN_FILES))
+COVERAGE_HOST_HASH = $(eval COVERAGE_HOST_HASH := $(shell scripts/content_hash.sh $(DESIGN_FILES) $(SIM_MODELS) \
+  $(ISA_TB_SOURCES) $(MAC_TEST_TB) $(FLASH_TB_SOURCES) $(SYSTEM_SOURCES) $(SYSTEM_C) $(wildcard tb/unit/top/*.sv) $(COVERAGE_DIRECTED_SOURCES) \
+  mk/release.mk | cut -c1-12))$(COVERAGE_HOST_HASH)
+COVERAGE_HOST_DIR = $(RELEASE_BUILD)/coverage-host-$(COVERAGE_HOST_HASH)
+COVERAGE_VERILATOR := verilator --main --exe --timing --coverage-line -Wno-fatal -Wno-lint -Wno-style
+
+# Verilates $(2) as top $(1) into $(COVERAGE_HOST_DIR)/$(1) with the options and sources $(3), and changes the
+# generated main so that $$fatal ends the run normally and the run still writes its coverage.
+define coverage_host_build
+	rm -rf $(COVERAGE_HOST_DIR)/$(1)
+	mkdir -p $(COVERAGE_HOST_DIR)/$(1)
+	$(COVERAGE_VERILATOR) --top-module $(2) --Mdir $(COVERAGE_HOST_DIR)/$(1)/obj -o ../$(2) $(3) \
+	  > $(COVERAGE_HOST_DIR)/$(1)/verilator.log 2>&1 || { tail -40 $(COVERAGE_HOST_DIR)/$(1)/verilator.log; exit 1; }
+	sed -i -e 's|^\( *\)contextp->commandArgs(argc, argv);|&\n\1contextp->fatalOnError(false);|' \
+	  -e 's|^\( *\)return 0;|\1return contextp->gotError() ? 1 : 0;|' $(COVERAGE_HOST_DIR)/$(1)/obj/V$(2)__main.cpp
+	grep -q 'fatalOnError(false)' $(COVERAGE_HOST_DIR)/$(1)/obj/V$(2)__main.cpp
+	$(MAKE) -s -C $(COVERAGE_HOST_DIR)/$(1)/obj -j $(COVERAGE_JOBS) -f V$(2).mk > $(COVERAGE_HOST_DIR)/$(1)/build.log 2>&1 \
+	  || { tail -40 $(COVERAGE_HOST_DIR)/$(1)/build.log; exit 1; }
+endef
+
+.PHONY: coverage-host coverage-host-isa coverage-host-mac coverage-host-flash coverage-host-system \
+  coverage-host-system-runs coverage-host-directed coverage-host-report watchdog-long
+
+# CPU
+# The lock-step runs of cpu-isa, on the images that isa-images builds. Each run writes coverage.dat in its folder.
+coverage-host-isa: release-check-tools isa-images
+	$(call coverage_host_build,isa,tb_cpu_isa,--timescale 1ns/1ps -GMEMORY_BYTES=$(ISA_MEMORY_BYTES) \
+	  -CFLAGS -I$(CURDIR)/tb/cpu $(ISA_RTL) tb/cpu/cpu_lockstep.sv tb/cpu/tb_cpu_isa.sv $(CURDIR)/tb/cpu/cpu_lockstep.c \
+	  $(CURDIR)/tb/cpu/rv32_iss.c)
+	$(MAKE) --no-print-directory -j$(COVERAGE_JOBS) -k -o $(COVERAGE_HOST_DIR)/isa/tb_cpu_isa isa-runs \
+	  ISA_TESTS_DIR=$(ISA_TESTS_DIR) ISA_SIM_DIR=$(COVERAGE_HOST_DIR)/isa > $(COVERAGE_HOST_DIR)/isa/runs.log 2>&1 || true
+	mkdir -p $(COVERAGE_HOST_DIR)/runs
+	@for name in $(ISA_RUN_NAMES); do \
+	  run=$(COVERAGE_HOST_DIR)/isa/runs-seed$(ISA_SEED)/$$name; \
+	  grep -q "^PASS tb_cpu_isa" $$run.log 2> /dev/null && echo 0 > $(COVERAGE_HOST_DIR)/runs/isa-$$name.rc \
+	    || echo 1 > $(COVERAGE_HOST_DIR)/runs/isa-$$name.rc; \
+	  cp $$run.log $(COVERAGE_HOST_DIR)/runs/isa-$$name.log 2> /dev/null || true; \
+	  cp $$run/coverage.dat $(COVERAGE_HOST_DIR)/runs/isa-$$name.dat 2> /dev/null || true; \
+	done
+
+# MAC
+# The two runs of mac-test, with the same arguments.
+coverage-host-mac: release-check-tools
+	$(call coverage_host_build,mac,tb_eth_mac,--no-sched-zero-delay -Wno-TIMESCALEMOD -Itb/unit/host $(MAC_TEST_RTL) \
+	  tb/unit/host/mdio_phy.sv tb/unit/host/tb_eth_mac.sv)
+	mkdir -p $(COVERAGE_HOST_DIR)/runs
+	-$(COVERAGE_HOST_DIR)/mac/tb_eth_mac +verilator+seed+1 +verilator+coverage+file+$(COVERAGE_HOST_DIR)/runs/mac-1.dat \
+	  > $(COVERAGE_HOST_DIR)/runs/mac-1.log 2>&1; echo $$? > $(COVERAGE_HOST_DIR)/runs/mac-1.rc
+	-$(COVERAGE_HOST_DIR)/mac/tb_eth_mac +verilator+seed+2 +rx_half=4002 +mdio_delay=290000 +access_gap=0 +skip_poll \
+	  +verilator+coverage+file+$(COVERAGE_HOST_DIR)/runs/mac-2.dat > $(COVERAGE_HOST_DIR)/runs/mac-2.log 2>&1; \
+	  echo $$? > $(COVERAGE_HOST_DIR)/runs/mac-2.rc
+	@for run in 1 2; do grep -q "^PASS tb_eth_mac" $(COVERAGE_HOST_DIR)/runs/mac-$$run.log || echo 1 > $(COVERAGE_HOST_DIR)/runs/mac-$$run.rc; done
+
+# FLASH CONTROLLER
+# flash-test runs under Icarus, which has no coverage, so the same testbench runs here under Verilator.
+coverage-host-flash: release-check-tools
+	$(call coverage_host_build,flash,tb_flash,-Wno-TIMESCALEMOD $(FLASH_TB_SOURCES))
+	mkdir -p $(COVERAGE_HOST_DIR)/runs $(COVERAGE_HOST_DIR)/flash/work
+	-$(COVERAGE_HOST_DIR)/flash/tb_flash +work=$(COVERAGE_HOST_DIR)/flash/work \
+	  +verilator+coverage+file+$(COVERAGE_HOST_DIR)/runs/flash.dat > $(COVERAGE_HOST_DIR)/runs/flash.log 2>&1; \
+	  echo $$? > $(COVERAGE_HOST_DIR)/runs/flash.rc
+	@grep -q "^tb_flash: PASS" $(COVERAGE_HOST_DIR)/runs/flash.log || echo 1 > $(COVERAGE_HOST_DIR)/runs/flash.rc
+
+# SYSTEM TESTBENCH
+# The sources and runs of system-sim, built here with coverage, which makes a run about half as slow again.
+COVERAGE_SYSTEM_TIMEOUT ?= 3600
+
+coverage-host-system: release-check-tools tb-vectors firmware
+	$(MAKE) --no-print-directory coverage-host-system-runs
+
+coverage-host-system-runs:
+	mkdir -p $(COVERAGE_HOST_DIR)/system-c
+	$(RISCV_PREFIX)nm $(FW_BUILD)/firmware.elf | awk '$$3 ~ /^fit_(measure|update|weights|acquire|poll|restore|restore_done)$$/ \
+	  { printf "+%s=%s\n", $$3, $$1 }' > $(COVERAGE_HOST_DIR)/system-c/fit_calls.args
+	test $$(wc -l < $(COVERAGE_HOST_DIR)/system-c/fit_calls.args) = 7
+	gcc -std=c99 -O2 -Wall -Wextra -Werror -ffp-contract=off -Ifw/fit -c -o $(COVERAGE_HOST_DIR)/system-c/fit_check.o \
+	  tb/system/fit_check.c
+	gcc -std=c99 -O2 -Wall -Wextra -Werror -ffp-contract=off -c -o $(COVERAGE_HOST_DIR)/system-c/fit.o fw/fit/fit.c
+	ar rcs $(COVERAGE_HOST_DIR)/system-c/fit_check.a $(COVERAGE_HOST_DIR)/system-c/fit_check.o \
+	  $(COVERAGE_HOST_DIR)/system-c/fit.o
+	$(call coverage_host_build,system,tb_system,--timescale 1ns/1fs -DFIRMWARE_HEX='"$(abspath $(FW_HEX))"' \
+	  -CFLAGS -I$(abspath tb/cpu) $(SYSTEM_FILES) tb/cpu/cpu_lockstep.c tb/cpu/rv32_iss.c \
+	  $(abspath $(COVERAGE_HOST_DIR)/system-c/fit_check.a))
+	mkdir -p $(COVERAGE_HOST_DIR)/runs
+	@for run in $(SYSTEM_RUNS); do \
+	  timeout $(COVERAGE_SYSTEM_TIMEOUT) $(COVERAGE_HOST_DIR)/system/tb_system +case=$${run%%--*} \
+	    +vectors=$(TB_BUILD)/vectors/$${run##*--} $$(cat $(COVERAGE_HOST_DIR)/system-c/fit_calls.args) \
+	    +verilator+coverage+file+$(COVERAGE_HOST_DIR)/runs/system-$$run.dat > $(COVERAGE_HOST_DIR)/runs/system-$$run.log 2>&1; \
+	  rc=$$?; grep -q "^[0-9]* passed, 0 failed$$" $(COVERAGE_HOST_DIR)/runs/system-$$run.log || rc=1; \
+	  echo $$rc > $(COVERAGE_HOST_DIR)/runs/system-$$run.rc; \
+	done
+
+# DIRECTED TESTS
+# The watchdog runs in register_block with the shell's CPU reset generator. Its count is shortened to
+# COVERAGE_WATCHDOG_CYCLES here, because the simulator takes about 20 minutes for the four periods of the full
+# count, which watchdog-long runs.
+COVERAGE_WATCHDOG_CYCLES ?= 600000
+WATCHDOG_SOURCES := rtl/common/fsc_pkg.sv rtl/top/reset_generator.sv rtl/top/register_block.sv tb/unit/top/tb_watchdog.sv
+COVERAGE_DIRECTED_SOURCES := $(WATCHDOG_SOURCES)
+
+coverage-host-directed: release-check-tools
+	$(call coverage_host_build,watchdog,tb_watchdog,--timescale 1ns/1ps -GWATCHDOG_CYCLES=$(COVERAGE_WATCHDOG_CYCLES) \
+	  $(WATCHDOG_SOURCES))
+	mkdir -p $(COVERAGE_HOST_DIR)/runs
+	-$(COVERAGE_HOST_DIR)/watchdog/tb_watchdog +verilator+coverage+file+$(COVERAGE_HOST_DIR)/runs/directed-watchdog.dat \
+	  > $(COVERAGE_HOST_DIR)/runs/directed-watchdog.log 2>&1; echo $$? > $(COVERAGE_HOST_DIR)/runs/directed-watchdog.rc
+	@grep -q "^PASS tb_watchdog" $(COVERAGE_HOST_DIR)/runs/directed-watchdog.log || \
+	  echo 1 > $(COVERAGE_HOST_DIR)/runs/directed-watchdog.rc
+
+WATCHDOG_LONG_DIR = $(RELEASE_BUILD)/watchdog-long
+
+watchdog-long: release-check-tools
+	rm -rf $(WATCHDOG_LONG_DIR)
+	mkdir -p $(WATCHDOG_LONG_DIR)
+	verilator --binary --timing -j $(COVERAGE_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module tb_watchdog --Mdir $(WATCHDOG_LONG_DIR)/obj -o ../tb_watchdog $(WATCHDOG_SOURCES) \
+	  > $(WATCHDOG_LONG_DIR)/verilator.log 2>&1 || { tail -40 $(WATCHDOG_LONG_DIR)/verilator.log; exit 1; }
+	$(WATCHDOG_LONG_DIR)/tb_watchdog | tee $(WATCHDOG_LONG_DIR)/run.log
+	grep -q "^PASS tb_watchdog" $(WATCHDOG_LONG_DIR)/run.log
+
+# REPORT
+# A run that failed or wrote no coverage fails the target unless COVERAGE_HOST_MISSES lists it, and a listed run
+# that passes fails it too, so the list is kept current. The figure counts lines as the core's does.
+# Under Verilator the MISO pull-up of tb_flash reads as 0, so its power-down check fails (units/flash.rst).
+COVERAGE_HOST_MISSES ?= flash
+COVERAGE_HOST_RUNS = $(addprefix isa-,$(ISA_RUN_NAMES)) mac-1 mac-2 flash directed-watchdog \
+  $(addprefix system-,$(SYSTEM_RUNS))
+
+coverage-host: coverage-host-isa coverage-host-mac coverage-host-flash coverage-host-directed coverage-host-system
+	$(MAKE) --no-print-directory coverage-host-report
+
+coverage-host-report:
+	@status=0; passed=0; failed=0; for run in $(COVERAGE_HOST_RUNS); do \
+	  rc=$$(cat $(COVERAGE_HOST_DIR)/runs/$$run.rc 2> /dev/null || echo missing); \
+	  test -s $(COVERAGE_HOST_DIR)/runs/$$run.dat || rc="$$rc, no coverage"; \
+	  case " $(COVERAGE_HOST_MISSES) " in *" $$run "*) listed=1;; *) listed=0;; esac; \
+	  if [ "$$rc" = 0 ]; then passed=$$((passed + 1)); \
+	    [ $$listed = 0 ] || { echo "coverage-host: $$run passes but is listed in COVERAGE_HOST_MISSES"; status=1; }; \
+	  else failed=$$((failed + 1)); echo "coverage-host: $$run FAIL ($$rc)$$([ $$listed = 1 ] && echo ', known miss')"; \
+	    [ $$listed = 1 ] || status=1; fi; \
+	done; echo "coverage-host: $$passed runs passed, $$failed failed"; \
+	[ $$status = 0 ] || { echo "coverage-host: FAIL, a run failed"; exit 1; }
+	verilator_coverage -write $(COVERAGE_HOST_DIR)/merged.dat \
+	  $(wildcard $(addprefix $(COVERAGE_HOST_DIR)/runs/,$(addsuffix .dat,$(COVERAGE_HOST_RUNS))))
+	verilator_coverage -write-info $(COVERAGE_HOST_DIR)/merged.info $(COVERAGE_HOST_DIR)/merged.dat
+	rm -rf $(COVERAGE_HOST_DIR)/annotated
+	verilator_coverage --annotate $(COVERAGE_HOST_DIR)/annotated --annotate-min 1 $(COVERAGE_HOST_DIR)/merged.dat > /dev/null
+	@$(call coverage_table,$(COVERAGE_HOST_DIR),$(COVERAGE_HOST_RTL))
+	@awk '{ hit += $$2; found += $$3 } END { exit (found > 0 && 100 * hit / found >= $(COVERAGE_TARGET)) ? 0 : 1 }' \
+	  $(COVERAGE_HOST_DIR)/counted.txt || { echo "coverage-host: FAIL, below the $(COVERAGE_TARGET)% target"; exit 1; }
+	@echo "coverage-host: PASS, at least $(COVERAGE_TARGET)% of the lines outside the core"
+
+# Per-file lines of the files $(2) from $(1)/merged.info into $(1)/table.txt, and the counted rows into
+# $(1)/counted.txt. Branches are left out, because the builds merged here place different branch points on a line.
+define coverage_table
+awk -F'[:,]' '/^SF:/ { file = $$2 } /^DA:/ { found[file]++; if ($$3 > 0) hit[file]++ } \
+  END { for (file in found) printf "%s %d %d\n", file, hit[file], found[file] }' $(1)/merged.info | sort > $(1)/lines.txt; \
+test -s $(1)/lines.txt || { echo "coverage: FAIL, no line in $(1)/merged.info"; exit 1; }; \
+rm -f $(1)/counted.txt; \
+printf '%-36s %8s %8s %8s\n' file covered lines percent | tee $(1)/table.txt; \
+for file in $(2); do \
+  row=$$(grep "^$$file " $(1)/lines.txt || true); \
+  if [ -z "$$row" ]; then printf '%-36s %8s %8s %8s  %s\n' $$file - - - "no coverage point"; continue; fi; \
+  echo "$$row" >> $(1)/counted.txt; set -- $$row; \
+  awk -v name=$$1 -v hit=$$2 -v found=$$3 'BEGIN { printf "%-36s %8d %8d %7.1f%%\n", name, hit, found, 100 * hit / found }'; \
+done | tee -a $(1)/table.txt; \
+test -s $(1)/counted.txt || { echo "coverage: FAIL, none of the files has a coverage point"; exit 1; }; \
+awk '{ hit += $$2; found += $$3 } END { printf "%-36s %8d %8d %7.1f%%\n", "total", hit, found, 100 * hit / found }' \
+  $(1)/counted.txt | tee -a $(1)/table.txt
+endef
+
+# WHOLE RTL
+# The core's runs and the runs above merged, every file of rtl/combiner.f counted.
+COVERAGE_RTL_DIR = $(RELEASE_BUILD)/coverage-rtl
+
+.PHONY: coverage-rtl coverage-rtl-report
+
+coverage-rtl: coverage coverage-host
+	$(MAKE) --no-print-directory coverage-rtl-report
+
+coverage-rtl-report:
+	@test -s $(COVERAGE_DIR)/merged.dat || { echo "coverage-rtl: FAIL, no merged core coverage, run make coverage"; exit 1; }
+	@test -s $(COVERAGE_HOST_DIR)/merged.dat || { echo "coverage-rtl: FAIL, no merged coverage-host data"; exit 1; }
+	rm -rf $(COVERAGE_RTL_DIR)
+	mkdir -p $(COVERAGE_RTL_DIR)
+	verilator_coverage -write $(COVERAGE_RTL_DIR)/merged.dat $(COVERAGE_DIR)/merged.dat $(COVERAGE_HOST_DIR)/merged.dat
+	verilator_coverage -write-info $(COVERAGE_RTL_DIR)/merged.info $(COVERAGE_RTL_DIR)/merged.dat
+	verilator_coverage --annotate $(COVERAGE_RTL_DIR)/annotated --annotate-min 1 $(COVERAGE_RTL_DIR)/merged.dat > /dev/null
+	@$(call coverage_table,$(COVERAGE_RTL_DIR),$(DESIGN_FILES))
+	@awk '{ hit += $$2; found += $$3 } END { exit (found > 0 && 100 * hit / found >= $(COVERAGE_TARGET)) ? 0 : 1 }' \
+	  $(COVERAGE_RTL_DIR)/counted.txt || { echo "coverage-rtl: FAIL, below the $(COVERAGE_TARGET)% target"; exit 1; }
+	@echo "coverage-rtl: PASS, at least $(COVERAGE_TARGET)% of the RTL's lines"
