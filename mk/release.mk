@@ -335,21 +335,36 @@ coverage-host-system-runs:
 	done
 
 # DIRECTED TESTS
-# The watchdog runs in register_block with the shell's CPU reset generator. Its count is shortened to
-# COVERAGE_WATCHDOG_CYCLES here, because the simulator takes about 20 minutes for the four periods of the full
-# count, which watchdog-long runs.
+# Each test prints PASS <top> when every check passed. The watchdog runs in register_block with the shell's CPU
+# reset generator, and its count is shortened to COVERAGE_WATCHDOG_CYCLES here, because the simulator takes
+# about 20 minutes for the four periods of the full count, which watchdog-long runs.
 COVERAGE_WATCHDOG_CYCLES ?= 600000
 WATCHDOG_SOURCES := rtl/common/fsc_pkg.sv rtl/top/reset_generator.sv rtl/top/register_block.sv tb/unit/top/tb_watchdog.sv
-COVERAGE_DIRECTED_SOURCES := $(WATCHDOG_SOURCES)
+CPU_FAULTS_SOURCES := $(CPU_RTL) tb/cpu/tb_cpu_faults.sv
+MAC_ERRORS_SOURCES := $(MAC_TEST_RTL) tb/unit/host/tb_eth_mac_errors.sv
+TOP_DECODE_SOURCES = $(DESIGN_FILES) $(SIM_MODELS) tb/sim_models/spi_flash.sv tb/unit/top/tb_top_decode.sv
+COVERAGE_DIRECTED_SOURCES = $(WATCHDOG_SOURCES) $(CPU_FAULTS_SOURCES) $(MAC_ERRORS_SOURCES) $(TOP_DECODE_SOURCES)
+COVERAGE_DIRECTED = watchdog cpu_faults eth_mac_errors top_decode
+
+# Runs test $(1) built as top $(2) with the arguments $(3)
+define coverage_host_run
+	-$(COVERAGE_HOST_DIR)/$(1)/$(2) $(3) +verilator+coverage+file+$(COVERAGE_HOST_DIR)/runs/directed-$(1).dat \
+	  > $(COVERAGE_HOST_DIR)/runs/directed-$(1).log 2>&1; echo $$? > $(COVERAGE_HOST_DIR)/runs/directed-$(1).rc
+	@grep -q "^PASS $(2)" $(COVERAGE_HOST_DIR)/runs/directed-$(1).log || echo 1 > $(COVERAGE_HOST_DIR)/runs/directed-$(1).rc
+endef
 
 coverage-host-directed: release-check-tools
+	mkdir -p $(COVERAGE_HOST_DIR)/runs
 	$(call coverage_host_build,watchdog,tb_watchdog,--timescale 1ns/1ps -GWATCHDOG_CYCLES=$(COVERAGE_WATCHDOG_CYCLES) \
 	  $(WATCHDOG_SOURCES))
-	mkdir -p $(COVERAGE_HOST_DIR)/runs
-	-$(COVERAGE_HOST_DIR)/watchdog/tb_watchdog +verilator+coverage+file+$(COVERAGE_HOST_DIR)/runs/directed-watchdog.dat \
-	  > $(COVERAGE_HOST_DIR)/runs/directed-watchdog.log 2>&1; echo $$? > $(COVERAGE_HOST_DIR)/runs/directed-watchdog.rc
-	@grep -q "^PASS tb_watchdog" $(COVERAGE_HOST_DIR)/runs/directed-watchdog.log || \
-	  echo 1 > $(COVERAGE_HOST_DIR)/runs/directed-watchdog.rc
+	$(call coverage_host_run,watchdog,tb_watchdog,)
+	$(call coverage_host_build,cpu_faults,tb_cpu_faults,$(CPU_FAULTS_SOURCES))
+	$(call coverage_host_run,cpu_faults,tb_cpu_faults,)
+	$(call coverage_host_build,eth_mac_errors,tb_eth_mac_errors,--no-sched-zero-delay -Wno-TIMESCALEMOD \
+	  $(MAC_ERRORS_SOURCES))
+	$(call coverage_host_run,eth_mac_errors,tb_eth_mac_errors,)
+	$(call coverage_host_build,top_decode,tb_top_decode,--timescale 1ns/1ps $(TOP_DECODE_SOURCES))
+	$(call coverage_host_run,top_decode,tb_top_decode,)
 
 WATCHDOG_LONG_DIR = $(RELEASE_BUILD)/watchdog-long
 
@@ -367,7 +382,7 @@ watchdog-long: release-check-tools
 # that passes fails it too, so the list is kept current. The figure counts lines as the core's does.
 # Under Verilator the MISO pull-up of tb_flash reads as 0, so its power-down check fails (units/flash.rst).
 COVERAGE_HOST_MISSES ?= flash
-COVERAGE_HOST_RUNS = $(addprefix isa-,$(ISA_RUN_NAMES)) mac-1 mac-2 flash directed-watchdog \
+COVERAGE_HOST_RUNS = $(addprefix isa-,$(ISA_RUN_NAMES)) mac-1 mac-2 flash $(addprefix directed-,$(COVERAGE_DIRECTED)) \
   $(addprefix system-,$(SYSTEM_RUNS))
 
 coverage-host: coverage-host-isa coverage-host-mac coverage-host-flash coverage-host-directed coverage-host-system
