@@ -88,6 +88,11 @@ module tb_watchdog;
   always @(posedge cpu_reset_request)
     if (!request_expected) check(1'b0, "cpu_reset_request that no step expects");
 
+  bit program_expected = 1'b0;
+
+  always @(negedge program_n)
+    if (!program_expected) check(1'b0, "PROGRAMN pulled low where no step expects it");
+
   // BUS
   // Driven just after a rising edge and held until the acknowledge, as the CPU's master does
   longint acknowledged_at;
@@ -196,6 +201,7 @@ module tb_watchdog;
     after_reset("after the expiry that followed the service");
 
     // Second expiry with no service pulls PROGRAMN instead
+    program_expected = 1'b1;
     wait (program_n === 1'b0);
     $display("second expiry: PROGRAMN low %0d cycles after the first expiry", cycle - expired_at);
     check(cycle - expired_at >= WATCHDOG_CYCLES - 2 && cycle - expired_at <= WATCHDOG_CYCLES + 2,
