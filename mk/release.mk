@@ -161,7 +161,8 @@ $(NETLIST_DIR)/tb_combiner: $(NETLIST_DIR)/primitives.txt $(wildcard tb/top/*.sv
 # LINE COVERAGE
 # Every run of the top testbench is run with line coverage and the results are merged. The generated main
 # is changed so that $$fatal ends the run normally, because a failing run must still write its coverage.
-# A line counts as covered when every coverage point that spans it was hit.
+# A line counts as covered when its count in the lcov output is nonzero. One block through it is enough, so an
+# arm never taken on a line that also holds a taken one does not show in the line figure.
 # Taken once when first needed, so that the runs find the binary that was built even while others edit the tree
 COVERAGE_HASH = $(eval COVERAGE_HASH := $(shell scripts/content_hash.sh $(RELEASE_CORE) $(wildcard tb/top/*.sv) \
   mk/tb.mk mk/release.mk))$(COVERAGE_HASH)

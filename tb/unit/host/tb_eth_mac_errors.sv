@@ -76,11 +76,14 @@ module tb_eth_mac_errors;
   endtask
 
   // BUS
+  // The request is raised after the next rising edge, or at once for an access in the current cycle
   task automatic bus_access(input logic write, input logic [17:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data);
+                            output logic [31:0] read_data, input bit at_once = 1'b0);
     int clocks;
-    @(posedge cpu_clk);
-    #1;
+    if (!at_once) begin
+      @(posedge cpu_clk);
+      #1;
+    end
     bus_request    = 1'b1;
     bus_write      = write;
     bus_address    = address;
@@ -287,6 +290,57 @@ module tb_eth_mac_errors;
     check(!word[31], "idle after the command");
     check(mdio_frames == 1 && mdio_last[15:0] == 16'h0A0A,
           $sformatf("%0d frames on MDIO, the last with data 0x%04h", mdio_frames, mdio_last[15:0]));
+
+    // eth_rx_rst raised with the first byte of a frame, then a read in the first cycle after its release
+    step = "eth_rx_rst at a frame start";
+    fork
+      send_line(with_preamble('{8'h55, 8'h55, 8'h55, 8'hD5}, frame(STATION, 9, 64)));
+      begin
+        @(posedge eth_rx_clk);
+        #2;
+        eth_rx_rst = 1'b1;
+        repeat (20) @(posedge eth_rx_clk);
+        #2;
+        eth_rx_rst = 1'b0;
+        @(negedge dut.rx_buffer_rst);
+        #1;
+        check(!dut.rx_buffer_rst, "receive buffer released");
+        bus_access(1'b0, RX_STATUS, 32'd0, status, 1'b1);
+      end
+    join
+    check(status[1:0] == 2'b10, $sformatf("RX_STATUS 0x%08h after the reset, reset seen and no frame", status));
+    expect_no_frame("frame cut by eth_rx_rst");
+    write_register(RX_RELEASE, 32'd0);
+    read_register(RX_STATUS, status);
+    check(status[1:0] == 2'b00, $sformatf("RX_STATUS 0x%08h after RX_RELEASE", status));
+    send_line(with_preamble('{8'h55, 8'hD5}, frame(STATION, 10, 80)));
+    expect_frame(10, 80);
+
+    // eth_rx_rst while a receive window read is in flight
+    step = "eth_rx_rst during a window read";
+    send_line(with_preamble('{8'h55, 8'hD5}, frame(STATION, 11, 64)));
+    wait_cpu(SETTLE_CYCLES);
+    fork
+      read_register(RX_WINDOW + 3, word);
+      begin
+        @(posedge cpu_clk);
+        #2;
+        eth_rx_rst = 1'b1;
+      end
+    join
+    $display("window read cut by eth_rx_rst: 0x%08h", word);
+    check(word[15:0] == {8'd11, 8'd0} || word == 32'd0,
+          $sformatf("window read cut by eth_rx_rst gives 0x%08h, the frame's word or zero", word));
+    read_register(RX_STATUS, status);
+    check(status[0] == 1'b0, $sformatf("RX_STATUS 0x%08h during eth_rx_rst", status));
+    read_register(RX_WINDOW + 3, word);
+    check(word == 32'd0, $sformatf("window reads 0x%08h during eth_rx_rst", word));
+    #100_000;
+    eth_rx_rst = 1'b0;
+    expect_no_frame("frame queued before eth_rx_rst");
+    write_register(RX_RELEASE, 32'd0);
+    send_line(with_preamble('{8'h55, 8'hD5}, frame(STATION, 12, 64)));
+    expect_frame(12, 64);
 
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures == 0) $display("PASS tb_eth_mac_errors");
