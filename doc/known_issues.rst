@@ -73,11 +73,21 @@ Release checks
 - The netlist smoke simulation has no timing and starts 346 set-type flops at one where the RTL simulation starts
   them at zero. yosys has no MULT18X18D model and its DP16KD model is a port list, so the check uses models
   written here (``tb/netlist``), each tested first.
-- ``make coverage`` gives 96.5% of the core's lines at 1e8687a. It leaves uncovered the receiver's lane-slip, closed-eye and loss-of-lock retraining, the
-  timebase's end of a second and an edge accepted at it (run only by ``make test-top-long``), a bridge or
-  accumulator access in flight when ``dp_rst`` rises, the bridge's time-out, a bank swap cut short by ``dp_rst``
-  and the bodies of two functions that Verilator inlines (``runs/2026-12-20-coverage.md``).
-- None of the four release checks runs in CI (10 to 100 minutes each).
+- ``make coverage`` gives 96.5% of the core's lines at 1e8687a and again at 3bf7b33 (2,540 of 2,633). It leaves
+  uncovered the receiver's lane-slip, closed-eye and loss-of-lock retraining, the timebase's end of a second and
+  an edge accepted at it (run only by ``make test-top-long``), a bridge or accumulator access in flight when
+  ``dp_rst`` rises, the bridge's time-out, a bank swap cut short by ``dp_rst`` and the bodies of two functions
+  that Verilator inlines (``runs/2026-12-20-coverage.md``). ``make coverage-host`` gives 99.7% of the lines
+  outside the core (782 of 784) and ``make coverage-rtl`` 97.3% of the whole RTL (3,326 of 3,417) at 3bf7b33
+  (``runs/2026-12-21-coverage-host.md``).
+- ``coverage-host`` counts one failing run, ``tb_flash`` under Verilator, whose power-down check fails there
+  because the MISO pull-up reads as 0. The same testbench passes under Icarus in ``make flash-test``, which has
+  no coverage.
+- ``combiner_top`` and ``cpu_hazard`` are mostly continuous assignments and instances, which have no line
+  coverage point, so the line figure says little about them. ``tb_top_decode`` checks the bus decoder, the flash
+  busy level and the RXC monitor of ``combiner_top`` by their effects. No branch or toggle figure is given
+  outside the core.
+- None of the release checks runs in CI (10 to 100 minutes each).
 
 Top-level testbench
 -------------------
@@ -94,6 +104,11 @@ Top-level testbench
   1e8687a (17,631 checks), and with the watchdog's length planted 1,000 cycles long it failed on the watchdog check
   (``runs/2026-12-21-second.md``). Its checks of ``TIME`` and the PPS counts at the end of the second were not seen
   to fail.
+- The watchdog's second expiry is run only in ``register_block`` with the shell's CPU reset generator
+  (``tb_watchdog``), at 60,000,000 cycles by ``make watchdog-long`` (21 minutes) and at 600,000 in
+  ``make coverage-host``. The first expiry gives ``cpu_rst``, the second PROGRAMN one period later, and a
+  ``WATCHDOG`` write between them starts the sequence again. No testbench of ``combiner_top`` or of the firmware
+  reaches a second expiry, because the device runs at about 30 us of device time a second in simulation.
 - The upper ``beam_shift`` positions (29 and above) give all-zero beams on the model's vectors, so the synthesis
   bank's requantization window there is checked only on zero and saturated results.
 
@@ -218,8 +233,6 @@ CPU and system testbench
   testbench for ``cpu_rst``.
 - Host traffic arriving back to back during a fit is not run in the system testbench; the bound rests on the
   loop's structure (``firmware.rst``).
-- Line coverage is measured on ``combiner_core`` only (``make coverage``). The CPU, MAC, flash controller and
-  ``combiner_top`` have no coverage figure.
 - The CPU marks a fetch of a word in the clock that it is stored as undefined, so firmware relies on FENCE.I for
   any such order. It never modifies its code. The CPU's 85 to 91 MHz out of context rely on ``cpu_hazard``
   keeping its own hierarchy in synthesis, which the whole-device flow does.

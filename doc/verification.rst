@@ -539,6 +539,108 @@ the slipped symbols as errors, which leaves less margin than the eye allows.
 ``make tb-icarus`` compiles the testbench and the design under Icarus 13 since 70ebab1, which wrote the
 constructs that Icarus rejected in equivalent forms.
 
+Line coverage
+-------------
+
+Line coverage is taken with Verilator's ``--coverage-line`` from the testbenches that already run each part of
+the RTL, merged with ``verilator_coverage`` and counted per file of ``rtl/combiner.f``. A line counts as covered
+when its count in the merged lcov output is nonzero. Every run writes its coverage even when it fails, and a
+failed run fails the target unless it is listed as a known miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Files counted
+   * - ``make coverage``
+     - the 27 runs of ``make test-top``
+     - the files of ``combiner_core``
+   * - ``make coverage-host``
+     - the 94 lock-step runs of ``make cpu-isa``, the two runs of ``make mac-test``, ``tb_flash`` under
+       Verilator, the ``short--system`` run of ``make system-sim`` and the directed tests below
+     - every file outside ``combiner_core``: ``rtl/cpu``, ``rtl/host``, ``combiner_top``, the reset
+       generators, clock monitors and Gray pointers
+   * - ``make coverage-rtl``
+     - both sets merged
+     - every file of ``rtl/combiner.f``
+
+``coverage-host`` builds each testbench again with coverage in its own folder, with the sources and arguments
+of its usual target. ``tb_flash`` runs under Icarus in ``make flash-test``, which has no coverage, so it runs
+here under Verilator, where the MISO pull-up reads as 0 and its power-down check fails. That run is the one
+known miss (``COVERAGE_HOST_MISSES``). Branch figures are given for the core only, because the builds merged
+by ``coverage-host`` place different branch points on the same line.
+
+Directed tests
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Level
+     - What is checked
+   * - ``tb/unit/top/tb_watchdog.sv``
+     - ``register_block`` with the shell's CPU ``reset_generator`` and the PROGRAMN drive of ``combiner_top``
+     - no request from an unarmed watchdog, the first expiry giving ``cpu_reset_request`` 16 cycles after it
+       and ``cpu_rst``, ``ERROR.watchdog`` kept through the reset and cleared by W1C, a ``WATCHDOG`` write after
+       the first expiry starting the sequence again (the next expiry resets the CPU), ``cpu_rst`` from
+       ``CPU_RESET`` neither disarming nor restarting the count, the second expiry with no write pulling
+       PROGRAMN one watchdog period after the first with no request, PROGRAMN held after a later write, an
+       access in the first cycle after every ``cpu_rst``
+   * - ``tb/cpu/tb_cpu_faults.sv``
+     - ``cpu_subsystem``
+     - fetch past the end of the memory, after JALR, after a forward branch and after a backward JAL below
+       address 0 (cause 4 at the fetched address), a misaligned word outside the map (cause 3 before 4), odd and
+       even halfword loads from the register bus (3 and 4), no register written by a JAL with a misaligned
+       target, a CSR instruction or a load outside the map, no retire and no access while halted, the fault
+       record kept through ``cpu_rst``, ``cpu_rst`` during a division and the restart from address 0
+   * - ``tb/unit/host/tb_eth_mac_errors.sv``
+     - ``eth_mac``
+     - a frame opened by the SFD alone and one with a two-byte preamble taken, a frame whose first byte is
+       neither preamble nor SFD and one with a broken preamble dropped, carrier ending in the preamble, RX_ER,
+       a runt and a bad FCS for another station dropped and not counted, ``TX_COMMIT`` of 0, 13, 1,515 and 2,047
+       bytes refused and one of 14 bytes sent, an ``MDIO_COMMAND`` written while busy ignored, ``eth_rx_rst``
+       raised with the first byte of a frame (``RX_STATUS`` read in the first cycle after the release shows the
+       reset and no frame, the cut frame never appears, the next one is taken) and raised during a receive
+       window read (the read is answered, the queued frame is lost)
+   * - ``tb/unit/top/tb_top_decode.sv``
+     - ``combiner_top`` with a program placed in the CPU's memory
+     - every access answered by exactly the slave of the address map and its read data passed on, at both
+       edges of the host-port block, the frame windows and the flash block, ``BOOT`` refused with
+       ``ERROR.flash_refused`` while the flash controller holds chip select, PROGRAMN low after ``BOOT`` with
+       the flash idle, ``eth_rx_rst`` raised within 1.5 us of RXC stopping and released no sooner than 1,024
+       ``cpu_clk`` and 1,024 RXC cycles after it returns
+
+The watchdog test runs with ``WATCHDOG_CYCLES`` of 600,000 in ``coverage-host``, and ``make watchdog-long`` runs
+it at the 60,000,000 cycles of the design.
+
+Figures
+~~~~~~~
+
+At 3bf7b33 (``runs/2026-12-21-coverage-host.md``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Lines covered
+     - Percent
+   * - ``combiner_core`` (``make coverage``)
+     - 2,540 of 2,633
+     - 96.5
+   * - outside the core (``make coverage-host``)
+     - 782 of 784
+     - 99.7
+   * - whole RTL (``make coverage-rtl``)
+     - 3,326 of 3,417
+     - 97.3
+
+The two lines left outside the core are the default arms of the MAC's receive and transmit state machines,
+which no encoding reaches. ``cpu_hazard`` and most of ``combiner_top`` are continuous assignments and instances,
+which carry no line coverage point, so ``combiner_top`` counts three lines and its decoder is checked by
+``tb_top_decode`` rather than by the figure.
+
 Not covered yet
 ---------------
 
