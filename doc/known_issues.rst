@@ -79,7 +79,7 @@ Release checks
   ``dp_rst`` rises, the bridge's time-out, a bank swap cut short by ``dp_rst`` and the bodies of two functions
   that Verilator inlines (``runs/2026-12-20-coverage.md``). ``make coverage-host`` gives 99.7% of the lines
   outside the core (782 of 784) and ``make coverage-rtl`` 97.3% of the whole RTL (3,326 of 3,417) at 3bf7b33
-  (``runs/2026-12-21-coverage-host.md``).
+  and a28ad64 (``runs/2026-12-21-coverage-host.md``).
 - ``coverage-host`` counts one failing run, ``tb_flash`` under Verilator, whose power-down check fails there
   because the MISO pull-up reads as 0. The same testbench passes under Icarus in ``make flash-test``, which has
   no coverage.
@@ -87,6 +87,9 @@ Release checks
   coverage point, so the line figure says little about them. ``tb_top_decode`` checks the bus decoder, the flash
   busy level and the RXC monitor of ``combiner_top`` by their effects. No branch or toggle figure is given
   outside the core.
+- A line counts as covered once any block through it has run, so an arm never taken on a line that also holds a
+  taken one does not lower the figure (``cpu_core.sv`` line 193 in the system run). The comment of
+  ``make coverage`` said until a28ad64 that every point on a line had to be hit.
 - None of the release checks runs in CI (10 to 100 minutes each).
 
 Top-level testbench
@@ -105,7 +108,7 @@ Top-level testbench
   (``runs/2026-12-21-second.md``). Its checks of ``TIME`` and the PPS counts at the end of the second were not seen
   to fail.
 - The watchdog's second expiry is run only in ``register_block`` with the shell's CPU reset generator
-  (``tb_watchdog``), at 60,000,000 cycles by ``make watchdog-long`` (21 minutes) and at 600,000 in
+  (``tb_watchdog``), at 60,000,000 cycles by ``make watchdog-long`` (18 minutes) and at 600,000 in
   ``make coverage-host``. The first expiry gives ``cpu_rst``, the second PROGRAMN one period later, and a
   ``WATCHDOG`` write between them starts the sequence again. No testbench of ``combiner_top`` or of the firmware
   reaches a second expiry, because the device runs at about 30 us of device time a second in simulation.

@@ -618,7 +618,7 @@ it at the 60,000,000 cycles of the design.
 Figures
 ~~~~~~~
 
-At 3bf7b33 (``runs/2026-12-21-coverage-host.md``):
+At 3bf7b33 and again at a28ad64 (``runs/2026-12-21-coverage-host.md``):
 
 .. list-table::
    :header-rows: 1

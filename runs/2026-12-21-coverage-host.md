@@ -15,7 +15,9 @@ usual target, and merges their runs with `verilator_coverage`:
 Lines are counted as `make coverage` counts them, a line being covered when its count in the merged lcov output
 is nonzero. `make coverage-rtl` merges the core's runs with these for the figure of the whole RTL. We ran
 `make coverage-rtl COVERAGE_JOBS=2` on a clean tree at 3bf7b33, in 29 minutes on two cores (11 for the core's
-27 runs, 12 for the system run), and again at a28ad64, which adds two reset steps to the MAC error test.
+27 runs, 12 for the system run), and again at a28ad64, which adds two reset steps to the MAC error test, in 25
+minutes on three cores. Both runs gave the figures below line for line. Every run passed except the known miss
+of `tb_flash` (101 of 102 runs, the core's 27 runs with 619,254 checks, the system run with 71).
 
 ## Figures
 
@@ -35,6 +37,9 @@ is nonzero. `make coverage-rtl` merges the core's runs with these for the figure
 | Outside the core | none | 774 (98.7%) | 782 (99.7%) | 784 |
 | `combiner_core` (`make coverage`) | 2,540 (96.5%) | 2,540 (96.5%) | 2,540 (96.5%) | 2,633 |
 | Whole RTL | none | | 3,326 (97.3%) | 3,417 |
+
+The middle column merges the runs of the existing testbenches alone, with the same RTL, from a development run at
+6cfe908 (the watchdog test among them, which adds nothing outside the core).
 
 ```
 rtl/host/eth_mac.sv                       313      315    99.4%
