@@ -434,6 +434,7 @@ endef
 COVERAGE_RTL_DIR = $(RELEASE_BUILD)/coverage-rtl
 
 .PHONY: coverage-rtl coverage-rtl-report
+release-checks: coverage-rtl
 
 coverage-rtl: coverage coverage-host
 	$(MAKE) --no-print-directory coverage-rtl-report
