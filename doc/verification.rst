@@ -565,10 +565,11 @@ failed run fails the target unless it is listed as a known miss.
      - both sets merged
      - every file of ``rtl/combiner.f``
 
-``coverage-host`` builds each testbench again with coverage in its own folder, with the sources and arguments
-of its usual target. ``tb_flash`` runs under Icarus in ``make flash-test``, which has no coverage, so it runs
-here under Verilator, where the MISO pull-up reads as 0 and its power-down check fails. That run is the one
-known miss (``COVERAGE_HOST_MISSES``). Branch figures are given for the core only, because the builds merged
+``make release-checks`` runs ``coverage-rtl``, and each target fails below 90% of its lines
+(``COVERAGE_TARGET``). ``coverage-host`` builds each testbench again with coverage in its own folder, with the
+sources and arguments of its usual target. ``tb_flash`` runs under Icarus in ``make flash-test``, which has no
+coverage, so it runs here under Verilator, where the MISO pull-up reads as 0 and its power-down check fails. That
+run is the one known miss (``COVERAGE_HOST_MISSES``). Branch figures are given for the core only, because the builds merged
 by ``coverage-host`` place different branch points on the same line.
 
 Directed tests
