@@ -270,8 +270,11 @@ that covers the row, with its commit and result, and says plainly what has not b
      - Fixed in RTL at bc709fe. Once armed, the watchdog stays armed through ``cpu_rst``, its expiry resets the
        CPU and starts the count again, and a second expiry with no ``WATCHDOG`` write between them pulls
        PROGRAMN, so the device reloads its RAM from flash. Open: a CRC of ``.text`` and ``.rodata`` at start.
-     - ``make test-top`` at bc709fe: the one-second case's first expiry and its CPU reset request, pass. Not run:
-       a second expiry in any testbench
+     - ``make test-top`` at bc709fe: the one-second case's first expiry and its CPU reset request, pass.
+       ``tb_watchdog`` (``make coverage-host``, and ``make watchdog-long`` at the full count) at 3bf7b33: the
+       first expiry resets the CPU, a write between expiries makes the next one a first one again, and a second
+       expiry with no write pulls PROGRAMN with no CPU reset, pass. Not run: a second expiry in
+       ``combiner_top`` with the firmware
    * - DR-26 CPU and host port RAMs
      - The specification runs the CPU from 32 KB and plans 20 RAMs for the CPU and host port. The firmware
        needs 55,168 bytes, so ``MEMORY_BYTES`` is 65,536 (32 DP16KD) and the MAC buffers take 4 more, 36 in

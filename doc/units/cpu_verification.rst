@@ -227,12 +227,13 @@ given through ``ISA_RTL_DIR``. Each planted fault was made in a further copy of 
 Not covered
 -----------
 
-- Fault-order cases where two causes apply, and fetch from outside RAM, which the interface leaves open.
+- Fault-order cases where two causes apply, which the interface leaves open. ``tb_cpu_faults`` (``make
+  coverage-host``) runs a fetch past the end of the memory, faults outside the map and the order that the core
+  takes, and checks that a faulting instruction writes no register.
 - ECALL and EBREAK encodings with nonzero rd or rs1, and FENCE encodings with reserved ``fm`` values.
 - TIMER_HIGH latching and counting across 2^32 clocks, and the timer's exact count since reset.
-- A register written by a faulting instruction. The registers are not on the trace and the check after the
-  fault starts from a reset, so only memory, bus and retire side effects are checked.
-- ``cpu_rst`` aimed at a divide in progress, and the watchdog. Apart from the bus case, a reset pulse falls
-  wherever the program happens to be.
+- In the lock-step suite, a register written by a faulting instruction (the registers are not on the trace) and
+  ``cpu_rst`` aimed at a divide in progress. Both are in ``tb_cpu_faults``. The watchdog is tested in
+  ``tb_watchdog`` with the register block and the shell's CPU reset generator.
 - Clocks per instruction. The testbench prints the clocks of each phase but has no bound.
 - A random program with timer loads, since the timer value would differ between core and host.

@@ -185,9 +185,9 @@ Open points
 - The runs are two-state (Verilator). Unknown values are looked for only in read data and the transmit enable.
   Icarus 13 cannot build this testbench, because it has no queues inside classes or arrays of queues, so there
   is no four-state run of the MAC here.
-- Line coverage of the MAC was not measured.
-- Not tested: ``TX_COMMIT`` lengths outside 14 to 1,514, a preamble shorter than seven bytes, errored frames
-  addressed to other stations, an ``MDIO_COMMAND`` write while busy, wrap of the other three counters and the
-  contents of window words past the frame. False carrier is only checked not to disturb the next frame, since
+- Line coverage of the MAC is 99.4% in ``make coverage-host`` (``runs/2026-12-21-coverage-host.md``), with
+  ``tb_eth_mac_errors`` adding refused ``TX_COMMIT`` lengths, preamble and start-of-frame cases, errored frames
+  addressed to other stations, an ``MDIO_COMMAND`` write while busy and ``eth_rx_rst`` at a frame start.
+- Not tested: wrap of the other three counters and the contents of window words past the frame. False carrier is only checked not to disturb the next frame, since
   the documents do not say whether it is counted.
 - ``tx_room`` holds ``eth_tx_clk`` low to keep frames in the buffer, which the device never does.
