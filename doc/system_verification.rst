@@ -67,3 +67,67 @@ The CI form (``short``) runs these steps in order.
        model's content equal to it, ``FLASH_CHECK`` equal to its CRC-32
    * - Boot
      - ``BOOT_PRIMARY`` answered, then PROGRAMN low
+
+Long runs
+---------
+
+``make system-long`` runs the firmware in the loop at the specification's shortest integration of 8,192 frames,
+outside CI. It builds ``tb/system/long/tb_system_long.sv`` and runs its two cases side by side, each of which is
+also a target of its own (``make system-long-acquire``, ``make system-long-rejoin``) with its scenario in
+``tests/cases/system_long_<case>.json`` and its log in the build folder. The device, the firmware image, the
+lock-step and the fit-call comparison are those of the system testbench. The stimulus differs, because a second
+of device time has to run in hours.
+
+- The digitizer samples come from ``tb/system/long/sky.c``, a DPI generator of the downlink of
+  ``model/signals.py``: QPSK at 1.25 Msym/s with root-raised-cosine pulses (roll-off 0.35) on a carrier at 0.13
+  of the sample rate, seen by each antenna at its own fractional delay and carrier phase in independent Gaussian
+  noise of 20 LSB rms per part, at -16 dB SNR over the band. Symbols and noise come from a counter-based hash of
+  the sample number, so the samples depend on the sample alone and not on the order of the calls, but they are
+  not the model's bits.
+- The links carry the samples numbered from the PPS, so all six antennas see one sky. With ``+clocks=shared``,
+  the setting of both cases, the six links take the device's own beam link clock and the PHY its transmit
+  clock. Both are locked to the station reference, as the digitizers are, and their edges are already events of
+  the device's PLLs. ``+clocks=own`` gives the links one clock of the testbench, and ``+clocks=separate`` gives
+  each link its own offset and phase as in the system testbench.
+- The PHY changes its receive data on the opposite RXC edge rather than 2 ns ahead of each edge. The device's
+  zero-hold DELAYG takes both alike.
+- ``tb/system/long/pll.sv`` replaces ``tb/sim_models/EHXPLLL.sv``. It gives exactly the edges that the shared
+  model gives under Icarus, and wakes only for the VCO cycles in which an output changes. Under Verilator 5.046
+  the shared model does not give those edges (``known_issues.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Start
+     - Run
+   * - ``acquire``
+     - first start of the firmware on a blank flash, ``FW_INTEGRATION_FRAMES`` 8,192 over UDP, links trained,
+       PPS, ``MODE`` 1 once every antenna is valid
+     - 31 acquisition steps, the admission of the other five at the boundary after them, and one more
+       integration of tracking
+   * - ``rejoin``
+     - ``MODE`` 2, the coarse delays and weights of the true geometry written over UDP and committed with every
+       antenna admitted, then ``MODE`` 0, so the firmware rebuilds its model from the hardware and tracks
+     - three integrations of tracking, then antenna 3's link clock stopped 2,048 frames into an integration for
+       50 ms and started again
+
+The checks read the device over UDP as a host would. Frame numbers, the applied masks, the accumulators'
+boundary and the commit's application are taken inside the device for timing only.
+
+- From the ``DELAY`` registers and the active bank's weight rows, each antenna's applied total delay (coarse
+  delay plus the slope of its weights across neighbouring channels) and its weights' phase at DC. Added to the
+  sky's geometric delay and carrier phase, these give each member's residual delay and carrier phase against the
+  members' mean. The bounds are 0.5 sample and 10 degrees.
+- The combining loss of the applied delays and weights, the mean over the signal's channels, weighted by its
+  raised-cosine spectrum, of ``|sum w_a e^(j psi_a)|^2 / (M sum |w_a|^2)`` for the M members, where ``psi_a`` is
+  the phase of antenna a's signal after its coarse delay. The bound is the requirements' 0.3 dB.
+- Every antenna admitted, and in ``rejoin`` the lost antenna admitted at most two integrations (16,384 frames)
+  after its first valid frame, with the other five the members in every poll of ``ADMIT`` during the outage.
+- ``FRAME_DROPS`` and ``COMMIT_MISSES`` zero, and every boundary that ends a whole integration followed by its
+  commit within C = 7.39 ms of the specification.
+- Every fit call equal to the host build's and every instruction equal to the simulator's.
+
+Before any fit, ``rejoin`` checks the checker itself on the weights that it wrote. They give residuals under
+0.002 sample and 0.1 degree and a loss under 0.0001 dB. With the checker's geometric delay of antenna 3 moved by
+2 samples in a copy, that check fails (``runs/2026-12-21-system-long.md``).

@@ -6,7 +6,7 @@ SYSTEM_LONG_C := tb/system/long/sky.c tb/system/fit_check.c fw/fit/fit.c fw/fit/
 # The PLL model of tb/system/long gives the shared model's edges under Verilator, which that one does not.
 SYSTEM_LONG_MODELS = $(filter-out %/EHXPLLL.sv,$(SIM_MODELS)) tb/system/long/pll.sv
 SYSTEM_LONG_FILES = $(SYSTEM_DESIGN) $(SYSTEM_LONG_MODELS) $(SYSTEM_LONG_SOURCES)
-SYSTEM_LONG_OPTIMIZE ?= -MAKEFLAGS OPT_FAST=-O2
+SYSTEM_LONG_OPTIMIZE ?= -MAKEFLAGS 'OPT_FAST=-O2 OPT_GLOBAL=-O2'
 SYSTEM_LONG_HASH = $(eval SYSTEM_LONG_HASH := $(shell echo '$(SYSTEM_LONG_OPTIMIZE)' | scripts/content_hash.sh \
   $(SYSTEM_LONG_FILES) $(SYSTEM_LONG_C) $(wildcard $(FW_HEX)) mk/system_long.mk - | cut -c1-12))$(SYSTEM_LONG_HASH)
 SYSTEM_LONG_BUILD = $(BUILD)/system_long/$(SYSTEM_LONG_HASH)
