@@ -244,7 +244,7 @@ $(COVERAGE_DIR)/tb_combiner: $(RELEASE_CORE) $(wildcard tb/top/*.sv)
 COVERAGE_HOST_RTL = $(filter rtl/cpu/% rtl/host/% %/combiner_top.sv %/reset_generator.sv %/clock_monitor.sv \
   %/gray_pointer.sv %/gray_receiver.sv,$(DESIGN_FILES))
 COVERAGE_HOST_HASH = $(eval COVERAGE_HOST_HASH := $(shell scripts/content_hash.sh $(DESIGN_FILES) $(SIM_MODELS) \
-  $(ISA_TB_SOURCES) $(MAC_TEST_TB) $(FLASH_TB_SOURCES) $(SYSTEM_SOURCES) $(SYSTEM_C) $(wildcard tb/unit/top/*.sv) $(COVERAGE_DIRECTED_SOURCES) \
+  $(ISA_TB_SOURCES) $(MAC_TEST_TB) $(FLASH_TB_SOURCES) $(SYSTEM_SOURCES) $(SYSTEM_INCLUDES) $(SYSTEM_C) $(wildcard tb/unit/top/*.sv) $(COVERAGE_DIRECTED_SOURCES) \
   mk/release.mk | cut -c1-12))$(COVERAGE_HOST_HASH)
 COVERAGE_HOST_DIR = $(RELEASE_BUILD)/coverage-host-$(COVERAGE_HOST_HASH)
 COVERAGE_VERILATOR := verilator --main --exe --timing --coverage-line -Wno-fatal -Wno-lint -Wno-style
@@ -324,7 +324,7 @@ coverage-host-system-runs:
 	ar rcs $(COVERAGE_HOST_DIR)/system-c/fit_check.a $(COVERAGE_HOST_DIR)/system-c/fit_check.o \
 	  $(COVERAGE_HOST_DIR)/system-c/fit.o
 	$(call coverage_host_build,system,tb_system,--timescale 1ns/1fs -DFIRMWARE_HEX='"$(abspath $(FW_HEX))"' \
-	  -CFLAGS -I$(abspath tb/cpu) $(SYSTEM_FILES) tb/cpu/cpu_lockstep.c tb/cpu/rv32_iss.c \
+	  -CFLAGS -I$(abspath tb/cpu) +incdir+tb/system $(SYSTEM_FILES) tb/cpu/cpu_lockstep.c tb/cpu/rv32_iss.c \
 	  $(abspath $(COVERAGE_HOST_DIR)/system-c/fit_check.a))
 	mkdir -p $(COVERAGE_HOST_DIR)/runs
 	@for run in $(SYSTEM_RUNS); do \

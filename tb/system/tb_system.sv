@@ -802,6 +802,9 @@ module tb_system;
     note($sformatf("PROGRAMN low %.1f us after the reply", ($realtime - replied) / 1000.0));
   endtask
 
+  `include "system_resets.svh"
+  `include "system_reload.svh"
+
   initial begin
     $timeformat(-6, 3, " us", 12);
     if (!$value$plusargs("case=%s", case_name)) case_name = "short";
@@ -810,11 +813,18 @@ module tb_system;
     read_vectors();
 
     #300us;
-    case_network();
-    case_hold();
-    case_tracking();
-    case_flash();
-    case_boot();
+    case (case_name)
+      "short": begin
+        case_network();
+        case_hold();
+        case_tracking();
+        case_flash();
+        case_boot();
+      end
+      "resets": case_resets();
+      "reload": case_reload();
+      default: $fatal(1, "unknown case %s", case_name);
+    endcase
 
     check(!lockstep_mismatch && lockstep_retired > 0,
           $sformatf("%0d instructions retired in lock-step with the simulator", lockstep_retired));
