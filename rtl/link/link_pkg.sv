@@ -30,10 +30,10 @@ package link_pkg;
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is its own reduction, because a running XOR is mapped as a chain of ten LUTs.
   function automatic logic [9:0] binary(input logic [9:0] value);
     logic [9:0] result;
-    result[9] = value[9];
-    for (int i = 8; i >= 0; i--) result[i] = result[i + 1] ^ value[i];
+    for (int i = 0; i < 10; i++) result[i] = ^(value >> i);
     return result;
   endfunction
 

@@ -363,12 +363,23 @@ module combiner_core
   logic        status_is_write;
   logic [1:0]  status_step;
   logic        status_write;
+  logic [5:0]  offset_select;
+  logic [5:0]  status_select [ANTENNAS];                // offsets 6 to 11, one-hot
 
   always_ff @(posedge dp_clk) begin
     status_antenna  <= dp_bus_address[6:4];
     status_offset   <= dp_bus_address[3:0];
     status_data     <= dp_bus_write_data[6:0];
     status_is_write <= dp_bus_write;
+  end
+
+  // Each receiver's word is chosen by a decoded copy of the offset placed beside it, registered with
+  // status_offset, because a shared offset and its decode took a whole dp_clk period across the device.
+  always_comb
+    for (int k = 0; k < 6; k++) offset_select[k] = dp_bus_address[3:0] == 4'(6 + k);
+
+  for (genvar a = 0; a < ANTENNAS; a++) begin : g_status_select
+    timing_copy #(.WIDTH(6)) copy (.clk(dp_clk), .d(offset_select), .q(status_select[a]));
   end
 
   assign status_write = status_step == 2'd1 && status_is_write;
@@ -386,16 +397,14 @@ module combiner_core
   always_ff @(posedge dp_clk) begin
     for (int a = 0; a < ANTENNAS; a++)
       if (status_held[a]) antenna_word[a] <= '0;
-      else case (status_offset)
-        4'd6:    antenna_word[a] <= {27'b0, status_source_locked[a], status_aligned[a], status_locked[a],
-                                     status_trained[a], status_clock_alive[a]};
-        4'd7:    antenna_word[a] <= {25'b0, link_events[a]};
-        4'd8:    antenna_word[a] <= {16'b0, code_error_count[a]};
-        4'd9:    antenna_word[a] <= {16'b0, crc_error_count[a]};
-        4'd10:   antenna_word[a] <= {16'b0, alignment_count[a]};
-        4'd11:   antenna_word[a] <= {9'b0, lane_tap[a][2], 1'b0, lane_tap[a][1], 1'b0, lane_tap[a][0]};
-        default: antenna_word[a] <= '0;
-      endcase
+      else antenna_word[a] <= {32{status_select[a][0]}} & {27'b0, status_source_locked[a], status_aligned[a],
+                                                           status_locked[a], status_trained[a], status_clock_alive[a]}
+                            | {32{status_select[a][1]}} & {25'b0, link_events[a]}
+                            | {32{status_select[a][2]}} & {16'b0, code_error_count[a]}
+                            | {32{status_select[a][3]}} & {16'b0, crc_error_count[a]}
+                            | {32{status_select[a][4]}} & {16'b0, alignment_count[a]}
+                            | {32{status_select[a][5]}} & {9'b0, lane_tap[a][2], 1'b0, lane_tap[a][1], 1'b0,
+                                                           lane_tap[a][0]};
     link_word <= status_antenna < 3'(ANTENNAS) ? antenna_word[status_antenna] : '0;
   end
 
