@@ -944,8 +944,21 @@ module link_rx
   end
 
   // DATAPATH SIDE
+  // The aligner takes its own copy of dp_rst, a clock late at both edges, because the shared reset crossed the
+  // die into its read decision within one clock. The copy also clears the sample output in the clock that the
+  // aligner's own registers are still to be cleared, so the output falls at the same edge as before.
+  logic        dp_rst_local;
+  logic [15:0] align_sample;
+  logic        align_valid;
+
+  timing_copy reset_copy (.clk(dp_clk), .d(dp_rst), .q(dp_rst_local));
+
+  assign rx_sample = dp_rst_local ? '0 : align_sample;
+  assign rx_valid = align_valid && !dp_rst_local;
+
   link_align #(.SECOND(SECOND)) align (
-    .dp_clk, .dp_rst, .sample_stb, .link_due, .time_valid, .rx_sample, .rx_valid,
+    .dp_clk, .dp_rst (dp_rst_local), .sample_stb, .link_due, .time_valid, .rx_sample (align_sample),
+    .rx_valid (align_valid),
     .write_gray, .read_gray, .fifo_read, .fifo_read_address, .fifo_read_data,
     .link_rst, .trained, .locked, .trained_tap, .alive_toggle(alive_divider[3]), .crc_toggle, .code_toggle,
     .overflow_toggle, .status_clock_alive, .status_trained, .status_locked, .status_aligned,
