@@ -122,6 +122,21 @@ run once. All six failed.
 | `register_block.sv` | `BOOT` taken while the flash is busy | `tb_top_decode` | fail, 3 checks: `ERROR 0x00000000 after BOOT with the flash busy`, `PROGRAMN released after the BOOT key with chip select held` |
 | `eth_mac.sv` | the receive reset never sets `RX_STATUS` bit 1 | `tb_eth_mac_errors` (a28ad64) | fail, 1 check: `RX_STATUS 0x00000000 after the reset, reset seen and no frame` |
 
+## Repeat at 4b34d60
+
+`make coverage-rtl` was run again at 4b34d60, whose RTL is that of bc905a3 (the eye scan's registered enables,
+the MAC's extra transmit register, the receivers' pop decision and the timebase's registered start). It took
+32 minutes beside four place-and-route seeds and two long simulations, and passed.
+
+| Part | Lines covered | Percent |
+|---|---|---|
+| core (`make coverage`, 27 runs) | 2,547 of 2,640 | 96.5% |
+| outside the core (`make coverage-host`, 101 runs passed, `tb_flash` the listed miss) | 789 of 791 | 99.7% |
+| whole RTL | 3,340 of 3,431 | 97.3% |
+
+The two uncovered lines outside the core are in `eth_mac.sv` (320 of 322). The RTL changes of 78ac229 and after
+were not measured.
+
 ## Failed or not checked
 
 - `tb_flash` fails its power-down check under Verilator, where the MISO pull-up reads as 0 (`units/flash.rst`).
