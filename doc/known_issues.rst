@@ -49,12 +49,13 @@ Whole device
   the time left. The other seeds fail on paths of the same kind in the timebase, a receiver's eye scan and the
   MAC's receive path, each with over 6 ns of routing at 55% LUT use.
 - The tenth run (``runs/2026-12-21-full-device-10.md``) found every sample-strobe copy merged into one register
-  by yosys despite ``(* keep *)``. The copies are now ``timing_copy`` blocks kept by the flow. Other
-  ``(* keep *)`` registers of the design (the output link's and synthesis bank's local resets, the corner turn's
-  lane addresses, the FFT stages' half flags) rely on the same attribute and may be merged as well; this was not
-  checked.
-- The CPU's cpu_clk limit is its instruction RAM to the next fetch address, 32 DP16KD spread along the EBR rows;
-  it closed at 68 to 81 MHz in run 11 but at 58 MHz on run 10's seed 1. No floorplan holds the RAM together.
+  by yosys despite ``(* keep *)``. Every register copy of the design is now a ``timing_copy`` block, which the
+  flow keeps, and run 12's netlist has each of its 84 copies as an instance of its own. A copy added later must
+  be a ``timing_copy`` too, because nothing checks for a merged ``(* keep *)`` register.
+- The CPU's cpu_clk limit is its instruction RAM to the next fetch address, 32 DP16KD spread along the EBR rows.
+  It closed at 64 to 70 MHz on all four seeds of run 13 but at 56.11 MHz on run 12's seed 4. No floorplan holds
+  the RAM together. A region for the CPU's cells raised seed 4 of run 12 to 87.67 MHz but lowered its dp_clk
+  from 120.80 to 110.22 MHz, so it was not adopted (``runs/2026-12-21-full-device-13.md``).
 - A whole-device run takes 60 to 70 minutes a seed on this machine, with 46,700 TRELLIS_COMB and 55,800 flops,
   18 to 24 minutes of it placement; the router needs up to 350,000 iterations to clear congestion.
 - Hold and crossing delays are from nextpnr's own timing model. nextpnr gives every I/O register a fixed
@@ -79,7 +80,9 @@ Release checks
   ``dp_rst`` rises, the bridge's time-out, a bank swap cut short by ``dp_rst`` and the bodies of two functions
   that Verilator inlines (``runs/2026-12-20-coverage.md``). ``make coverage-host`` gives 99.7% of the lines
   outside the core (782 of 784) and ``make coverage-rtl`` 97.3% of the whole RTL (3,326 of 3,417) at 3bf7b33
-  and a28ad64 (``runs/2026-12-21-coverage-host.md``).
+  and a28ad64. At 4b34d60 (RTL of bc905a3) the figures are 96.5% of the core (2,547 of 2,640), 99.7% outside it
+  (789 of 791) and 97.3% of the whole RTL (3,340 of 3,431) (``runs/2026-12-21-coverage-host.md``). The RTL
+  changes of 78ac229 and a882127 were not measured.
 - ``coverage-host`` counts one failing run, ``tb_flash`` under Verilator, whose power-down check fails there
   because the MISO pull-up reads as 0. The same testbench passes under Icarus in ``make flash-test``, which has
   no coverage.
