@@ -39,15 +39,14 @@ The requirements' unit table gives estimates. The device's resources and closure
 Whole device
 ------------
 
-- The eleventh whole-device run (``runs/2026-12-21-full-device-11.md``, 1e8687a) meets every clock with no hold
-  violation on seed 4 only. The committed seed 1 reaches 115.51 MHz on dp_clk, seed 2 119.72 MHz on dp_clk and
-  120.64 MHz on eth_rx_clk, seed 3 114.13 MHz on dp_clk and 125.66 MHz on link_clk[2]. The requirement that the
-  committed seed and one other close is not met.
-- The committed seed's limit is one receiver's FIFO pop decision and the head-age and window registers that
-  follow from it in the same clock, nine LUTs with 6.6 ns of routing (195 MHz out of context). The fix, taking
-  the pop decision from terms registered a clock ahead, was not made, because another whole-device run did not fit
-  the time left. The other seeds fail on paths of the same kind in the timebase, a receiver's eye scan and the
-  MAC's receive path, each with over 6 ns of routing at 55% LUT use.
+- The fourteenth whole-device run (``runs/2026-12-21-full-device-14.md``, fad1596, RTL of a882127) meets every
+  clock with no hold violation on the committed seed 1 and on seed 3, which is the requirement. Seed 1 keeps
+  only 0.2% on dp_clk (120.28 MHz), so a small change to the design can lose it. Seed 2 misses link_clk[0] by
+  0.4% on the eye scan's ``run_addend`` enable, and seed 4 misses dp_clk by 0.4% on a receiver's FIFO head and
+  eth_tx_clk by 11% on the transmit buffer EBR placed across the die from the RGMII pins.
+- Every path that limited a seed in runs 13 and 14 has 4.5 to 8 ns of routing in a period of 6.7 to 8.3 ns, at
+  56% LUT use. Each round of fixes has removed the paths of the last run and exposed others of the same kind,
+  so closure on a given seed cannot be predicted from the previous run.
 - The tenth run (``runs/2026-12-21-full-device-10.md``) found every sample-strobe copy merged into one register
   by yosys despite ``(* keep *)``. Every register copy of the design is now a ``timing_copy`` block, which the
   flow keeps, and run 12's netlist has each of its 84 copies as an instance of its own. A copy added later must
@@ -56,8 +55,8 @@ Whole device
   It closed at 64 to 70 MHz on all four seeds of run 13 but at 56.11 MHz on run 12's seed 4. No floorplan holds
   the RAM together. A region for the CPU's cells raised seed 4 of run 12 to 87.67 MHz but lowered its dp_clk
   from 120.80 to 110.22 MHz, so it was not adopted (``runs/2026-12-21-full-device-13.md``).
-- A whole-device run takes 60 to 70 minutes a seed on this machine, with 46,700 TRELLIS_COMB and 55,800 flops,
-  18 to 24 minutes of it placement; the router needs up to 350,000 iterations to clear congestion.
+- A whole-device run takes 30 to 55 minutes a seed on this machine, with 46,700 TRELLIS_COMB and 56,000 flops,
+  9 to 15 minutes of it placement. The router needs up to 390,000 iterations to clear congestion.
 - Hold and crossing delays are from nextpnr's own timing model. nextpnr gives every I/O register a fixed
   placeholder timing and skips the pad side, so the I/O paths are budgeted by hand in ``io_timing.rst``.
 - Data crossing through the elastic FIFO's EBR and the output crossing's LUT RAM is not timed by nextpnr. Their
