@@ -30,3 +30,11 @@ receive bits were the only source.
 The netlist smoke run did not build at 1e8687a, because the corner-turn drop monitor and the `drop` case of the
 top-level testbench refer to signals inside the corner turn, which the netlist wrapper does not have. Both are
 now left out of the netlist build (`-DNETLIST`, 0cfd2f6), and the smoke run relies on `FRAME_DROPS` there.
+
+## Repeat on the RTL of a882127
+
+`make four-state-top` was run again at 3508156, whose RTL is that of a882127 (the fourteenth whole-device run),
+and passed with the same figures as before: 26 signal groups, 6,966,151 samples and no unknown value over 3.5 ms,
+182,524 instructions retired with no halt and 17 frames sent by the MAC, in 80 minutes under Icarus beside other
+runs. `make io-check` passed at 0b18b46 with its six planted faults caught (`clock`, `bel`, `fabric`, `delay`,
+`zerohold`, `phase`).
