@@ -5,7 +5,8 @@ DEVICE_FLAGS := --85k --package CABGA756 --speed 8
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 FW_HEX ?= $(BUILD)/fw/firmware.hex
-FLOW_HASH = $(shell scripts/content_hash.sh rtl/combiner.f $(DESIGN_FILES) $(LPF) mk/flow.mk $(wildcard $(FW_HEX)))
+FLOORPLAN := scripts/floorplan.py
+FLOW_HASH = $(shell scripts/content_hash.sh rtl/combiner.f $(DESIGN_FILES) $(LPF) $(FLOORPLAN) mk/flow.mk $(wildcard $(FW_HEX)))
 SYN_DIR = $(BUILD)/syn/$(FLOW_HASH)
 
 # Clock periods in ns, for the crossing check
@@ -55,9 +56,10 @@ pnr: synth
 
 pnr-seed: $(SYN_DIR)/seed$(SEED)/combiner_top.bit
 
-$(SYN_DIR)/seed%/combiner_top.bit: $(SYN_DIR)/combiner_top.json $(LPF)
+$(SYN_DIR)/seed%/combiner_top.bit: $(SYN_DIR)/combiner_top.json $(LPF) $(FLOORPLAN)
 	mkdir -p $(dir $@)
 	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --seed $* --placer static \
+		--pre-place $(FLOORPLAN) \
 		--report $(dir $@)report.json --detailed-timing-report --write $(dir $@)routed.json \
 		--textcfg $(dir $@)combiner_top.config --log $(dir $@)pnr.log; echo $$? > $(dir $@)pnr.status
 	test -f $(dir $@)routed.json

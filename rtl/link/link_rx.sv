@@ -331,6 +331,11 @@ module link_rx
     tap_write <= state == SCAN && scan_step == SCAN_CENTRE && centre_done && !eye_closed && !reset_local;
     tap_lane <= scan_lane;
 
+    // The addend follows head_total through the last tap. head_total changes there only at that tap's own
+    // count strobe, after its last use.
+    if (scan_loading) run_addend <= 8'd1;
+    else if (scan_end) run_addend <= head_total;
+
     if (scan_loading) begin
       run_length <= '0;
       run_empty <= 1'b1;
@@ -365,6 +370,18 @@ module link_rx
     if (state == SCAN && scan_step == SCAN_COUNT && column_ready && columns_last && !column_retry
         && (count_good != !column_bad || count_bad != column_bad))
       $error("link_rx: count strobe taken at stage[7] differs at column_ready");
+
+  // The addend as the state decode set it, at SCAN_LOAD and at each counted column of the last tap
+  logic [7:0] decoded_addend;
+  logic [7:0] decoded_total;
+
+  always_ff @(posedge link_clk) begin
+    if (state == SCAN && scan_step == SCAN_LOAD) decoded_addend <= 8'd1;
+    else if (state == SCAN && scan_step == SCAN_COUNT && column_ready && scan_end) decoded_addend <= head_total;
+    decoded_total <= run_length + decoded_addend;
+    if ((count_good || count_bad) && run_total != decoded_total)
+      $error("link_rx: run total %0d differs from %0d of the decoded addend", run_total, decoded_total);
+  end
 `endif
 
   // DELAYF SEQUENCER
@@ -662,7 +679,6 @@ module link_rx
         case (scan_step)
           SCAN_LOAD: begin
             tap <= '0;
-            run_addend <= 8'd1;
             scan_tried <= 1'b0;
             if (load_done) begin
               scan_step <= SCAN_SETTLE;
@@ -682,7 +698,6 @@ module link_rx
             end
           end
           SCAN_COUNT: if (column_ready) begin
-            if (scan_end) run_addend <= head_total;
             columns_left <= lfsr_next(columns_left);
             columns_last <= columns_left == lfsr_before(1);
             if (scan_bad) scan_error <= 1'b1;
