@@ -44,6 +44,10 @@ Whole device
   only 0.2% on dp_clk (120.28 MHz), so a small change to the design can lose it. Seed 2 misses link_clk[0] by
   0.4% on the eye scan's ``run_addend`` enable, and seed 4 misses dp_clk by 0.4% on a receiver's FIFO head and
   eth_tx_clk by 11% on the transmit buffer EBR placed across the die from the RGMII pins.
+- Run 15 (``runs/2026-12-21-full-device-15.md``) tried a region for the MAC's transmit buffer EBRs and a
+  ``run_addend`` written from registered terms. eth_tx_clk closed on all four seeds and no seed failed on the
+  addend, but the committed seed missed dp_clk (109.06 MHz) on the corner turn's frame count, so neither change
+  is in the image. The transmit buffer of the image can again be placed across the die from its pins.
 - Every path that limited a seed in runs 13 and 14 has 4.5 to 8 ns of routing in a period of 6.7 to 8.3 ns, at
   56% LUT use. Each round of fixes has removed the paths of the last run and exposed others of the same kind,
   so closure on a given seed cannot be predicted from the previous run.
@@ -65,11 +69,11 @@ Whole device
 Release checks
 --------------
 
-- ``make four-state`` passes on the RTL of 1e8687a with 54 signals and 5,400,361 samples checked and no unknown
-  value, but it simulates ``combiner_core`` only, from a single reset, with no reset in mid-traffic and the link
-  clocks running steadily. ``make four-state-top`` runs ``combiner_top`` with the firmware for 3.5 ms of device
-  time under Icarus (about 90 minutes) and passes at f4f94f4, but from one reset, with an ARP request every
-  half millisecond as its only host traffic and no PHY on MDIO.
+- ``make four-state`` passes on the RTL of 1e8687a and of a882127 with 54 signals and 5,400,361 samples checked
+  and no unknown value, but it simulates ``combiner_core`` only, from a single reset, with no reset in mid-traffic
+  and the link clocks running steadily. ``make four-state-top`` runs ``combiner_top`` with the firmware for 3.5 ms
+  of device time under Icarus (about 90 minutes) and passes at f4f94f4 and at 3508156 (RTL of a882127), but from
+  one reset, with an ARP request every half millisecond as its only host traffic and no PHY on MDIO.
 - The netlist smoke simulation has no timing and starts 346 set-type flops at one where the RTL simulation starts
   them at zero. yosys has no MULT18X18D model and its DP16KD model is a port list, so the check uses models
   written here (``tb/netlist``), each tested first.
