@@ -36,5 +36,6 @@ now left out of the netlist build (`-DNETLIST`, 0cfd2f6), and the smoke run reli
 `make four-state-top` was run again at 3508156, whose RTL is that of a882127 (the fourteenth whole-device run),
 and passed with the same figures as before: 26 signal groups, 6,966,151 samples and no unknown value over 3.5 ms,
 182,524 instructions retired with no halt and 17 frames sent by the MAC, in 80 minutes under Icarus beside other
-runs. `make io-check` passed at 0b18b46 with its six planted faults caught (`clock`, `bel`, `fabric`, `delay`,
+runs. `make four-state` passed at 421f400 (the same RTL) with 54 signal groups, 5,400,361 samples and no unknown
+value, as at 1e8687a. `make io-check` passed at 0b18b46 with its six planted faults caught (`clock`, `bel`, `fabric`, `delay`,
 `zerohold`, `phase`).
