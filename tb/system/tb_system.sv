@@ -437,6 +437,13 @@ module tb_system;
       if (dut.cpu.retire_rd != 5'd0) shadow_registers[dut.cpu.retire_rd] = dut.cpu.retire_rd_data;
     end
 
+  // A call cut by cpu_rst never returns, so it is let go and the next entry is watched for.
+  always @(posedge dut.cpu_rst)
+    if (active_call >= 0) begin
+      note($sformatf("%s cut by cpu_rst", CALL_NAMES[active_call]));
+      active_call = -1;
+    end
+
   initial
     for (int call = 0; call < CALLS; call++)
       if (!$value$plusargs({CALL_NAMES[call], "=%h"}, call_entry[call]))
