@@ -71,13 +71,14 @@ module tb_system;
   int  sent_count [ANTENNAS];
   bit  sent_valid [ANTENNAS];
   int  restarts [ANTENNAS];
+  int  offset_ppm [ANTENNAS] = '{-75, -45, -15, 15, 45, 75};   // digitizer clocks, a case may change them
   string vector_dir;
 
   for (genvar a = 0; a < ANTENNAS; a++) begin : g_link
     logic link_clk;
 
     link_source #(.ANTENNA(a)) source (
-      .pps_time(pps_time), .first_count(first_count), .offset_ppm(30 * a - 75), .running(running[a]),
+      .pps_time(pps_time), .first_count(first_count), .offset_ppm(offset_ppm[a]), .running(running[a]),
       .stall(1'b0), .resync(resync[a]), .error_rate(0), .eye_window(1'b0),
       .delay_loadn(3'b111), .delay_move(3'b000), .delay_direction(3'b000), .delay_cflag(source_cflag[a]),
       .link_clk(link_clk), .link_q(source_q[a]),
