@@ -15,6 +15,8 @@ that reaches the device only through RGMII. It runs under Verilator 5 (``make sy
      - clocks, links on the pins, PHY and MDIO model, host, fit-call checker, cases
    * - ``tb/system/tb_net_pkg.sv``
      - Ethernet, ARP, IPv4, ICMP and UDP framing and the host protocol's requests
+   * - ``tb/system/system_resets.svh``
+     - the ``resets`` case: each reset alone in mid-traffic, and a flood of requests during a fit
    * - ``tb/system/fit_check.c``
      - the host build of ``fw/fit`` run on a copy of the CPU's RAM
    * - ``tb/cpu/cpu_lockstep.sv``, ``tb/cpu/rv32_iss.c``
@@ -67,6 +69,144 @@ The CI form (``short``) runs these steps in order.
        model's content equal to it, ``FLASH_CHECK`` equal to its CRC-32
    * - Boot
      - ``BOOT_PRIMARY`` answered, then PROGRAMN low
+
+Resets and host traffic
+-----------------------
+
+The ``resets`` case raises each reset of the host port and the CPU alone while the port is busy, and floods the
+port with requests through a whole fit. ``make system-cases SYSTEM_CASE_RUNS=resets--system`` runs it alone, and
+``make system-cases`` runs it beside ``reload``. Neither is in CI. It starts as ``short`` does, up to the first
+whole integration's stream packets in hold, and then writes ``MODE`` 0 and runs the steps below in order.
+
+The vectors of the ``system`` scenario hold 5.2 ms of samples after the PPS, and the case runs for well over
+100 ms. Whenever the links come near the end of the vectors, the testbench moves ``first_count`` on by 264
+superframes (202,752 samples). The digitizers then send the vectors again from their start under unchanged counts,
+so every antenna stays valid and a member. Only the first integration is compared with the model. The case also
+sets the digitizers' clocks to -3 to +2 ppm, locked to the station reference as in the field, in place of the
+-75 to +75 ppm of ``short``. At 75 ppm an antenna's sample count drifts past the elastic FIFO's margin some
+40 ms after it aligns, so it drops out, realigns and rejoins, which hides what the case checks (antennas 0 and
+1 had left the beam by 56 ms in a run with the default clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Stimulus
+     - What is checked
+   * - Tracking
+     - ``MODE`` 0, no host traffic
+     - a whole integration fitted and committed, and its boundary-to-``COMMIT`` time
+   * - Flood
+     - single-word ``READ`` requests of ``ID`` at the minimum inter-frame gap of 12 bytes (one every 672 ns),
+       from just after one commit until the commit of the next whole integration, so the boundary, the dump and
+       the fit all fall inside the flood
+     - that commit within C; every reply status 0 and ``ID``; every unanswered request refused by the MAC with
+       its receive buffer full, and ``MAC_COUNTS`` 7:0 moved by as many (modulo 256); 16 of them, spread over
+       the flood, answered on their retry; ``FRAME_DROPS`` 0, the members as before and every fit call equal to
+       the host build
+   * - ``eth_tx_rst``
+     - PLL 1 lock forced low 3 us into the 1,082-byte reply to a 256-word ``READ``, a ``READ`` sent during the
+       reset, and the lock released once firmware has read ``TX_STATUS`` without room. The line must have been
+       idle for 100 us first, so that the reply is the frame that is cut
+     - transmit enable low at once; the cut frame fails its FCS at the PHY and ``MAC_COUNTS`` 23:16 counts it;
+       the ``READ`` sent during the reset answered on its first attempt, ``TX_STATUS`` showing room within 1 us
+       of the release and ``TX_COMMIT`` taken after it; the cut reply's request answered on its retry
+   * - ``eth_rx_rst``
+     - RXC stopped 40 bytes into a ``WRITE`` (the rest of the frame lost, as with the cable pulled) and
+       started again 5 us later; a ``READ`` whose preamble starts in the first RXC cycle after the release
+     - ``eth_rx_rst`` raised by the clock monitor; the ``READ`` taken into the receive buffer; the ``WRITE``
+       dropped, and the ``READ`` dropped by firmware as the first frame after a receive reset; both answered on
+       their retry, and the written value read back
+   * - ``CPU_RESET``
+     - the key written over UDP with a ``READ`` queued behind it; the key's request sent again, starting in the
+       first RXC cycle after ``cpu_rst`` ends
+     - the reply before ``cpu_rst`` rises; the retry answered from the kept reply on its first attempt, with no
+       second ``cpu_rst``; the queued ``READ`` discarded and answered on its retry
+   * - Watchdog
+     - a ``WRITE`` answered, then the watchdog expired 20 bytes into a 16-word ``READ``; the ``WRITE`` sent
+       again with another value, starting in the first RXC cycle after ``cpu_rst`` ends
+     - ``cpu_rst`` with the ``READ`` still on the wire; the retried ``WRITE`` answered on its first attempt
+       from the kept reply and not run again; the ``READ`` discarded and answered on its retry;
+       ``ERROR.watchdog`` set and ``FAULT`` 0
+   * - After each CPU reset
+     - ``STREAM`` subscribed again, then hold, ``INTEGRATION_LENGTH`` 512, ``COMMIT`` and ``MODE`` 0
+     - the restarted firmware fits and commits; the next whole integration committed within C, with its stream
+       packets; ``FRAME_DROPS`` 0, the members as before, and ``COMMIT_MISSES`` 0 before each reset and at the
+       end
+   * - Whole case
+     - 
+     - every boundary that swaps out a whole integration while firmware tracks followed by its ``COMMIT``
+       within C; ``DUMP_STATUS`` counting as dropped exactly the boundaries met with the bank held; every fit
+       call equal to the host build and every instruction to the simulator's
+
+C is the specification's 7.39 ms from the boundary to the ``COMMIT`` write. At 512-frame integrations a fit
+and its stream hold the idle bank over about three boundaries, and the accumulators drop and count those
+integrations as specified. The check therefore applies to each integration that is swapped out with the bank
+free, and the dropped ones must equal the ``DUMP_STATUS`` count. A boundary is taken as ending a whole
+integration when it comes 0.9 to 1.1 integrations after the one before. Boundaries, commits, reset edges, bus
+accesses and the MAC's receive outcomes are taken inside the device for timing and counting only, and every
+register value that a check judges is read over UDP.
+
+Two things are shortened or forced, and the case says so where it does them.
+
+- The watchdog's full count is 60,000,000 ``cpu_clk`` cycles, one second, which would take about ten hours
+  of simulation here. The case forces ``register_block``'s ``watchdog_write`` low, so the firmware's service
+  writes no longer reach the watchdog, as if its loop had hung, and forces ``watchdog_count`` to 2 for one
+  clock. The watchdog then expires two clocks later in place of one second later. The expiry, the 16-cycle
+  request, ``cpu_rst`` and the restart are the RTL's own.
+- ``eth_tx_rst`` is raised by forcing the PLL 1 lock signal low until firmware has read ``TX_STATUS`` without
+  room. The PLL's clocks keep running, as they may not in a real loss of lock.
+
+The host's retry timeout is 4 ms here, as in ``short``, against the protocol's 50 ms. The two requests sent in
+the first cycle after a ``cpu_rst`` are given 25 ms, because the restart and the fit of the integration waiting
+in the bank take about 15 ms before firmware reads its first frame. With 10 ms the host sent the ``CPU_RESET``
+key's request a third time while the second still waited in the buffer. By then a queued ``READ`` had been
+answered and its reply kept in place of the key's, so the key was executed again and ``cpu_rst`` came twice,
+as the protocol's single kept reply allows.
+
+After a ``cpu_rst`` the first commit of the restarted firmware writes back the integration length that it keeps
+(208,334 frames from its first start), because the host wrote 512 frames directly in hold and firmware does not
+take lengths under 8,192. The case writes 512 again in hold before it times the next integration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Value
+   * - Boundary to ``COMMIT`` without host traffic
+     - 4.583 ms (4.665 ms at bc7dd41)
+   * - Boundary to ``COMMIT`` under the flood
+     - 4.679 ms (4.616 ms at bc7dd41), against C = 7.39 ms
+   * - Flood
+     - 10,358 requests in 6.96 ms, 153 answered, 10,205 refused by the MAC with its buffer full, 16 of those
+       answered on their retry
+   * - ``eth_tx_rst``
+     - lock low for 24 us, ``TX_STATUS`` with room 121 ns after the release and ``TX_COMMIT`` 2.6 us after it,
+       one cut frame, the cut reply's request answered on its second attempt
+   * - ``eth_rx_rst``
+     - released 25.4 us after RXC came back, the next frame taken, both requests answered on their second
+       attempt
+   * - ``CPU_RESET``
+     - reply 99 us before ``cpu_rst``, the key's request from the first cycle after the release answered from
+       the kept reply 16.5 ms later on its first attempt; the queued ``READ`` answered on its fifth and last
+       attempt, because the host's 4 ms timeout is short of the restart
+   * - After ``CPU_RESET``
+     - the restarted firmware's first commit 16.5 ms after ``cpu_rst`` rose, with ``INTEGRATION_LENGTH``
+       208,334; after 512 was written again, the next whole integration committed within C
+   * - Watchdog, at bc7dd41
+     - ``cpu_rst`` 4 ns after the forced expiry with 10 bytes of the ``READ`` still to go; ``ERROR`` 0x80 and
+       ``FAULT`` 0; the first commit 15.2 ms after ``cpu_rst``, and the next whole integration after 512 was
+       written again committed 3.916 ms after its boundary
+
+The case was run to its end at bc7dd41, in 94 min 40 s of wall time for 156.1 ms of device time, with 97
+checks passed and 9 failed. Each failure came from the testbench or its stimulus and is fixed in 6a7f687
+(``runs/2026-12-21-system-resets.md``). The run at 6a7f687 had reached 78.7 ms of device time
+when this note was written, after 53 minutes of wall time, with 33 checks of the case passed
+and 1 failed. The failure is a sign error in the testbench's ``MAC_COUNTS`` comparison (it read 221 against
+10,205 drops, which is 221 modulo 256). It was fixed after that run, and the fix has not been run.
+The run with ``+resets_plant``, which makes every expectation of the case wrong, had failed each of the
+34 checks of the case that it had reached. At about 95 minutes a run is far outside the twenty minutes
+of CI.
 
 Long runs
 ---------

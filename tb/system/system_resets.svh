@@ -452,7 +452,7 @@
                  $sformatf("flood: every one of %0d unanswered requests was refused by the MAC with its buffer full (%0d)",
                            dropped.size(), resets_receive_drops - drops_before));
     resets_read(RESETS_MAC_COUNTS, counts_after);
-    resets_check(8'(counts_after[7:0] - counts_before[7:0]) == expected(8'(dropped.size())),
+    resets_check(8'(counts_after[7:0] - counts_before[7:0]) == expected(dropped.size() % 256),
                  $sformatf("flood: MAC_COUNTS buffer-full drops moved by %0d, modulo 256 of %0d",
                            8'(counts_after[7:0] - counts_before[7:0]), dropped.size()));
 
