@@ -192,7 +192,11 @@ take lengths under 8,192. The case writes 512 again in hold before it times the 
        attempt, because the host's 4 ms timeout is short of the restart
    * - After ``CPU_RESET``
      - the restarted firmware's first commit 16.5 ms after ``cpu_rst`` rose, with ``INTEGRATION_LENGTH``
-       208,334; after 512 was written again, the next whole integration committed within C
+       208,334; after 512 was written again, the next whole integration committed 4.679 ms after its
+       boundary, 8 stream packets, ``ADMIT`` 0x3F3F3F, ``FRAME_DROPS`` and ``COMMIT_MISSES`` 0
+   * - Watchdog
+     - ``cpu_rst`` 3 ns after the forced expiry with 10 bytes of the ``READ`` still to go, released 17.4 us
+       later
    * - Watchdog, at bc7dd41
      - ``cpu_rst`` 4 ns after the forced expiry with 10 bytes of the ``READ`` still to go; ``ERROR`` 0x80 and
        ``FAULT`` 0; the first commit 15.2 ms after ``cpu_rst``, and the next whole integration after 512 was
@@ -200,12 +204,12 @@ take lengths under 8,192. The case writes 512 again in hold before it times the 
 
 The case was run to its end at bc7dd41, in 94 min 40 s of wall time for 156.1 ms of device time, with 97
 checks passed and 9 failed. Each failure came from the testbench or its stimulus and is fixed in 6a7f687
-(``runs/2026-12-21-system-resets.md``). The run at 6a7f687 had reached 78.7 ms of device time
-when this note was written, after 53 minutes of wall time, with 33 checks of the case passed
+(``runs/2026-12-21-system-resets.md``). The run at 6a7f687 had reached 92.7 ms of device time
+when this note was written, after 61 minutes of wall time, with 41 checks of the case passed
 and 1 failed. The failure is a sign error in the testbench's ``MAC_COUNTS`` comparison (it read 221 against
 10,205 drops, which is 221 modulo 256). It was fixed after that run, and the fix has not been run.
 The run with ``+resets_plant``, which makes every expectation of the case wrong, had failed each of the
-34 checks of the case that it had reached. At about 95 minutes a run is far outside the twenty minutes
+42 checks of the case that it had reached. At about 95 minutes a run is far outside the twenty minutes
 of CI.
 
 Long runs
