@@ -196,7 +196,10 @@ take lengths under 8,192. The case writes 512 again in hold before it times the 
        boundary, 8 stream packets, ``ADMIT`` 0x3F3F3F, ``FRAME_DROPS`` and ``COMMIT_MISSES`` 0
    * - Watchdog
      - ``cpu_rst`` 3 ns after the forced expiry with 10 bytes of the ``READ`` still to go, released 17.4 us
-       later
+       later; the ``WRITE`` from the first cycle after the release answered from the kept reply 16.5 ms later
+       on its first attempt and not run again; the ``READ`` answered on its fifth attempt; ``ERROR`` 0x80,
+       ``FAULT`` 0; the first commit 16.5 ms after ``cpu_rst``. The rest of the step and the whole-case
+       checks had not been reached when this note was written
    * - Watchdog, at bc7dd41
      - ``cpu_rst`` 4 ns after the forced expiry with 10 bytes of the ``READ`` still to go; ``ERROR`` 0x80 and
        ``FAULT`` 0; the first commit 15.2 ms after ``cpu_rst``, and the next whole integration after 512 was
@@ -204,12 +207,12 @@ take lengths under 8,192. The case writes 512 again in hold before it times the 
 
 The case was run to its end at bc7dd41, in 94 min 40 s of wall time for 156.1 ms of device time, with 97
 checks passed and 9 failed. Each failure came from the testbench or its stimulus and is fixed in 6a7f687
-(``runs/2026-12-21-system-resets.md``). The run at 6a7f687 had reached 92.7 ms of device time
-when this note was written, after 61 minutes of wall time, with 41 checks of the case passed
+(``runs/2026-12-21-system-resets.md``). The run at 6a7f687 had reached 107.9 ms of device time
+when this note was written, after 71 minutes of wall time, with 48 checks of the case passed
 and 1 failed. The failure is a sign error in the testbench's ``MAC_COUNTS`` comparison (it read 221 against
 10,205 drops, which is 221 modulo 256). It was fixed after that run, and the fix has not been run.
 The run with ``+resets_plant``, which makes every expectation of the case wrong, had failed each of the
-42 checks of the case that it had reached. At about 95 minutes a run is far outside the twenty minutes
+49 checks of the case that it had reached. At about 95 minutes a run is far outside the twenty minutes
 of CI.
 
 Long runs
