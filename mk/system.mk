@@ -1,6 +1,6 @@
 # System testbench: combiner_top with the shipping firmware, the host port, the flash and the digitizer links.
-SYSTEM_SOURCES := tb/cpu/cpu_lockstep.sv tb/top/tb_link_pkg.sv tb/top/tb_register_pkg.sv tb/top/link_source.sv tb/system/tb_net_pkg.sv \
-  tb/sim_models/spi_flash.sv tb/system/tb_system.sv
+SYSTEM_SOURCES := tb/cpu/cpu_lockstep.sv tb/top/tb_link_pkg.sv tb/top/tb_register_pkg.sv tb/top/link_source.sv tb/top/link_sink.sv \
+  tb/system/tb_net_pkg.sv tb/sim_models/spi_flash.sv tb/system/tb_system.sv
 SYSTEM_INCLUDES := tb/system/system_resets.svh tb/system/system_reload.svh
 SYSTEM_C := tb/system/fit_check.c fw/fit/fit.c fw/fit/fit.h tb/cpu/cpu_lockstep.c tb/cpu/rv32_iss.c tb/cpu/rv32_iss.h
 FW_HEX ?= $(BUILD)/fw/firmware.hex
