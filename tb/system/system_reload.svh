@@ -339,7 +339,7 @@ task automatic read_beam(input string label, output beam_state_t state);
     state.valid = value[13:8];
     for (int a = 0; a < ANTENNAS; a++) begin
       host_access(1'b0, WEIGHT_BASE + 1024 * a + 256 * status_before[1], 256, none, words, status);
-      check(status == 0, $sformatf("%s: weight rows of antenna %0d read, status %0d", label, a, status));
+      check(status == 0, $sformatf("%s: weight rows of antenna %0d read, status %0d", label, a + 1, status));
       for (int k = 0; k < 256; k++) rows[k] = status == 0 ? words[k][17:0] : 18'h10000;
       state.total[a] = real'(coarse[a]) + weight_slope_delay(rows);
     end
@@ -368,7 +368,7 @@ task automatic read_beam(input string label, output beam_state_t state);
   state.group_delay /= $countones(state.members) > 0 ? $countones(state.members) : 1;
   for (int a = 0; a < ANTENNAS; a++)
     note($sformatf("%s: antenna %0d %s, delay %0d + %.4f, aligned %.4f, nominal %08h, offset %08h, phase offset %04h",
-                   label, a, state.members[a] ? "member" : "out", int'($floor(state.total[a] + 0.5)),
+                   label, a + 1, state.members[a] ? "member" : "out", int'($floor(state.total[a] + 0.5)),
                    state.total[a] - $floor(state.total[a] + 0.5), state.aligned[a], state.nominal_delay[a],
                    state.offset_delay[a], state.offset_phase[a][15:0]));
   note($sformatf("%s: members %06b, valid %06b, group delay %.4f samples", label, state.members, state.valid,
@@ -482,6 +482,10 @@ task automatic case_reload();
   void'($value$plusargs("reload_fault=%s", reload_fault));
   if (reload_fault != "") note($sformatf("planted faults: %s", reload_fault));
   -> extend_samples;
+
+  // The digitizers run locked to the station reference here. Antenna 1's 75 ppm of the other cases drains its
+  // elastic FIFO in 43 ms, after which it realigns and loses its fits, so six would never be saved together.
+  foreach (offset_ppm[a]) offset_ppm[a] = 0;
 
   // CONVERGENCE
   reload_start("first start");

@@ -65,6 +65,7 @@ module tb_system;
   real pps_time = 0.5e9;
   int  first_count;
   bit  running [ANTENNAS] = '{default: 1'b1};
+  int  offset_ppm [ANTENNAS] = '{-75, -45, -15, 15, 45, 75};
   bit  resync [ANTENNAS] = '{default: 1'b0};
   logic [5:0] source_q [ANTENNAS];
   logic [2:0] source_cflag [ANTENNAS];
@@ -77,7 +78,7 @@ module tb_system;
     logic link_clk;
 
     link_source #(.ANTENNA(a)) source (
-      .pps_time(pps_time), .first_count(first_count), .offset_ppm(30 * a - 75), .running(running[a]),
+      .pps_time(pps_time), .first_count(first_count), .offset_ppm(offset_ppm[a]), .running(running[a]),
       .stall(1'b0), .resync(resync[a]), .error_rate(0), .eye_window(1'b0),
       .delay_loadn(3'b111), .delay_move(3'b000), .delay_direction(3'b000), .delay_cflag(source_cflag[a]),
       .link_clk(link_clk), .link_q(source_q[a]),
