@@ -43,7 +43,8 @@ Checks
 Cases
 -----
 
-The CI form (``short``) runs these steps in order.
+The CI form (``short``) runs the first six steps in order. The ``reload`` case runs the last four, outside CI
+(``Reload from flash`` below).
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +68,128 @@ The CI form (``short``) runs these steps in order.
        model's content equal to it, ``FLASH_CHECK`` equal to its CRC-32
    * - Boot
      - ``BOOT_PRIMARY`` answered, then PROGRAMN low
+   * - Converge (``reload``)
+     - the hold step with ``INTEGRATION_FRAMES`` 8,192 and the nominal delays written first, links trained, PPS,
+       ``MODE`` 0, tracking until the beam-state record in the flash model holds every antenna saved, one update
+       more; every antenna a member and aligned, the record equal to the nominal and offset registers, the output
+       latency
+   * - Reload (``reload``)
+     - ``BOOT_PRIMARY`` answered, PROGRAMN low, the reconfiguration model with antenna 6's link stopped
+   * - Restart (``reload``)
+     - ARP and ``ID``, ``BOOT_STATE`` 0 and ``FAULT`` 0, ``EPOCH_SECOND`` and the nominal delays written back, five
+       links trained, PPS, the restored commit applied, the 512-frame integration set in hold, ``MODE`` 0, antennas
+       1 to 5 admitted and antenna 6 neither valid nor admitted, one update more
+   * - Compare (``reload``)
+     - the offsets of antennas 1 to 5 unchanged, the members aligned, the group delay within 0.1 sample and the
+       output latency within one sample of their values before the reload, fit calls after the reload, every fit
+       call equal to the host build
+
+Reload from flash
+-----------------
+
+The ``reload`` case checks that the beam keeps its latency and group delay over a reload from flash, which
+``firmware.rst`` (Keeping the beam's latency over a reload) arranges through the beam-state record. It runs
+outside CI with ``make system-cases SYSTEM_CASE_RUNS=reload--system SYSTEM_TIMEOUT=9000``. The default time-out
+of a run is 1,500 s, and the case needs about 140 ms of device time, which at the 28 us a second seen with three
+runs side by side is about 85 minutes, with 8 minutes of build. It is therefore not a candidate for CI.
+
+The case converges the loop on the scenario, lets the firmware save its offsets after six fits in the beam and
+write the record, and reloads the device with ``BOOT_PRIMARY``. After the reload it acts as the host must: it
+writes ``EPOCH_SECOND`` and the nominal delays again and leaves the rest to the firmware, which restores the
+offsets from the record and rebuilds the beam by the empty-beam rule and the fits. Antenna 6's link is stopped
+during the reload and stays stopped.
+
+- The nominal delays are the scenario's coarse delays, so the saved offsets are the residuals that the fit
+  finds.
+- The scenario holds 5.2 ms of samples and the case needs up to 90 ms after each PPS, so each link repeats its
+  samples after the warm-up (202,752 samples a loop) up to 120 ms. The carrier's phase jumps once a loop, at
+  the same count on every antenna.
+- The links run at the station's frequency. At the -75 to +75 ppm of the other cases, antenna 1's elastic FIFO
+  drains 43 ms after alignment, and the antenna realigns and starts its six fits again.
+- The firmware takes no integration under 8,192 frames. The host therefore writes ``INTEGRATION_FRAMES`` 8,192
+  in hold and then the scenario's 512 frames to ``INTEGRATION_LENGTH``, which the firmware leaves alone from
+  then on. After the reload the same is done in hold once the restored commit has applied. The fit places its
+  weights' phase 4,096 frames ahead instead of 256, which moves them by its phase rate over the difference.
+
+Reconfiguration model
+~~~~~~~~~~~~~~~~~~~~~
+
+Simulation has no configuration engine, so the testbench models one when PROGRAMN falls in this case.
+
+- PLL 0's lock is forced low for 200 us, which holds every domain in reset as a lost reference does.
+- The state that only configuration resets (``specification.rst``, Configuration-only state) is written with
+  the value it had at 0.5 ns, at the start and again at the end of the 200 us: the register block's shadows,
+  transfer copy, commit toggles and their synchronizers, applied registers, nominal and offset registers,
+  watchdog, boot latch, error flags and drop count, the weight tables' bank select and handshake, the
+  accumulators' banks, stamps and schedule, the second of epoch with its PPS detector, the CPU's fault
+  registers and the MAC's station address and MDIO poll settings.
+- The CPU RAM is loaded again from the firmware image, and so is the instruction-set simulator's memory. The
+  register file and the weight RAM get their power-up contents.
+- The flash model keeps its contents. Its primary slot is blank, so the reload is taken to end in this image,
+  as the configuration engine's fallback to the golden copy would.
+
+The model does not reproduce the configuration time of a real part (tens of milliseconds), the pins released
+while it configures, a relock of the PLLs (their models run on in phase), the configuration engine's own flash
+reads, or the power-up contents of the other block RAMs and of the elastic and output FIFO pointers, which keep
+their values as over a loss of PLL 0.
+
+Checks and bounds
+~~~~~~~~~~~~~~~~~
+
+- The output latency is each data superframe's arrival at the framer's bits less the PPS less its count
+  field, over 100 us, as in the top-level testbench. It must lie between ``LATENCY`` and ``LATENCY`` + 16 and
+  agree within one sample before and after the reload. The specification keeps the count exact and lets the
+  wire timing move by at most 15 ns between resets, so one sample is what "constant to the sample" allows.
+- The group delay is the members' mean of applied total delay (coarse delay plus the weights' slope across
+  neighbouring channels, read over UDP as in the long runs) plus geometric delay, where the geometry is the
+  one that the scenario's weights undo. It must agree within 0.1 sample before and after the reload. The fit
+  holds the members' mean of ``delay - NOMINAL_DELAY - OFFSET_DELAY`` at zero, so with one member fewer the
+  beam moves by the spread of the saved offsets over the members (``fit.rst``, Common mode). The saved offsets
+  agree to the fit's noise of about 0.1 sample per fit (``fit.rst`` and DR-5 of ``design_review.rst``), so
+  0.1 sample is the fit's noise and the expected move is a fifth of it or less.
+- Every member lies within 0.5 sample of the members' mean, the bound of the long runs.
+- The offsets of antennas 1 to 5 read back bit for bit after the reload, antennas 1 to 5 are admitted and
+  antenna 6 is neither valid nor admitted.
+- The record in the flash model is valid, holds every antenna saved and the nominal and offset registers.
+- Every fit call, those of the restore after the reload included, equals the host build, and every
+  instruction equals the simulator's.
+
+Each antenna's delay and weight rows are read again when a commit could have changed the bank or the delay
+shadow during the read, which firmware writes at most 1.38 ms before its ``COMMIT``. The antennas of one
+snapshot can then come from neighbouring commits, each of which holds the group delay on its own.
+
+Results
+~~~~~~~
+
+The case has not yet run to its end. Three runs were started side by side at 768e9d5 (build 86f054197464),
+without a fault, with ``+reload_fault=nominal,pps,link`` and with ``+reload_fault=flash``. All three ran the
+convergence alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Device time
+     - Seen
+   * - 11.7 ms
+     - ``MODE`` 0 answered, the fit rebuilt from the hardware
+   * - 15.1 ms, then every 7.4 ms
+     - updates 1 to 8, every antenna a member throughout
+   * - 57.3 ms
+     - update 7, record saved with antennas 1, 3 and 5
+   * - 64.9 ms
+     - update 8, record with every antenna but antenna 2
+   * - 67.3 ms
+     - record in the sector at 0xFF4000 with every antenna saved (check passes; with ``flash`` planted it fails,
+       mask 00)
+   * - 74.5 to 82.6 ms
+     - first snapshot of the delays and weights, one weight read held 5.6 ms by a fit in progress
+
+That run's snapshot read all six antennas inside one window of 1.6 ms past the last delay read, which takes
+longer than the 7.4 ms between updates, so its check cannot pass. The per-antenna snapshot above replaced it
+after these runs. It builds, and it has not been run. The fault runs were stopped at 82 ms to free the cores
+for that build, so of the planted faults only ``flash`` has been seen to fail its check (the record check).
+The latency, group-delay, admission and offset checks have not yet been seen to pass or to fail.
+
 
 Long runs
 ---------

@@ -318,41 +318,32 @@ typedef struct {
   logic [31:0] offset_phase [ANTENNAS];
 } beam_state_t;
 
-// A snapshot is taken again if a commit could have moved the delays or the bank while it was read. Firmware
+// Each antenna's delay and rows are read again if a commit could have moved them during the read. Firmware
 // writes the DELAY shadows at most 288 frames (1.38 ms) before its COMMIT, so a bank that has not changed
-// 1.6 ms after the second read of the delays was the bank of those delays.
+// 1.5 ms after the delay was read was the bank of that delay. A snapshot of all six took longer than the
+// 7.4 ms between updates, so the antennas may come from neighbouring commits.
 task automatic read_beam(input string label, output beam_state_t state);
   logic [31:0] status_before, status_after, value, none [$], words [$];
-  logic [10:0] coarse [ANTENNAS], coarse_again [ANTENNAS];
   logic [17:0] rows [256];
   int status;
-  bit consistent = 0;
 
-  for (int attempt = 0; attempt < 4 && !consistent; attempt++) begin
-    reload_read(REG_COMMIT_STATUS, status_before);
-    for (int a = 0; a < ANTENNAS; a++) begin
-      reload_read(antenna_register(a, ANTENNA_DELAY), value);
-      coarse[a] = value[10:0];
-    end
-    reload_read(REG_ADMIT, value);
-    state.members = value[5:0];
-    state.valid = value[13:8];
-    for (int a = 0; a < ANTENNAS; a++) begin
+  reload_read(REG_ADMIT, value);
+  state.members = value[5:0];
+  state.valid = value[13:8];
+  for (int a = 0; a < ANTENNAS; a++) begin
+    bit consistent = 0;
+    for (int attempt = 0; attempt < 4 && !consistent; attempt++) begin
+      reload_read(REG_COMMIT_STATUS, status_before);
       host_access(1'b0, WEIGHT_BASE + 1024 * a + 256 * status_before[1], 256, none, words, status);
-      check(status == 0, $sformatf("%s: weight rows of antenna %0d read, status %0d", label, a + 1, status));
       for (int k = 0; k < 256; k++) rows[k] = status == 0 ? words[k][17:0] : 18'h10000;
-      state.total[a] = real'(coarse[a]) + weight_slope_delay(rows);
-    end
-    for (int a = 0; a < ANTENNAS; a++) begin
       reload_read(antenna_register(a, ANTENNA_DELAY), value);
-      coarse_again[a] = value[10:0];
+      #1.5ms;
+      reload_read(REG_COMMIT_STATUS, status_after);
+      consistent = status == 0 && !status_before[0] && !status_after[0] && status_before[1] == status_after[1];
     end
-    #1.6ms;
-    reload_read(REG_COMMIT_STATUS, status_after);
-    consistent = !status_before[0] && !status_after[0] && status_before[1] == status_after[1];
-    for (int a = 0; a < ANTENNAS; a++) consistent &= coarse[a] == coarse_again[a];
+    check(consistent, $sformatf("%s: delay and weight rows of antenna %0d read from one commit", label, a + 1));
+    state.total[a] = real'(value[10:0]) + weight_slope_delay(rows);
   end
-  check(consistent, $sformatf("%s: delays and weight rows read from one commit", label));
 
   for (int a = 0; a < ANTENNAS; a++) begin
     reload_read(antenna_register(a, ANTENNA_NOMINAL_DELAY), state.nominal_delay[a]);
