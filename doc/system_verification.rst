@@ -184,12 +184,30 @@ convergence alike.
    * - 74.5 to 82.6 ms
      - first snapshot of the delays and weights, one weight read held 5.6 ms by a fit in progress
 
-That run's snapshot read all six antennas inside one window of 1.6 ms past the last delay read, which takes
-longer than the 7.4 ms between updates, so its check cannot pass. The per-antenna snapshot above replaced it
-after these runs. It builds, and it has not been run. The fault runs were stopped at 82 ms to free the cores
-for that build, so of the planted faults only ``flash`` has been seen to fail its check (the record check).
-The latency, group-delay, admission and offset checks have not yet been seen to pass or to fail.
+The run without a fault went on past the convergence with the earlier snapshot and shows three faults of the
+case itself, none of them fixed and run again.
 
+- Its snapshot failed four times, as expected, and the delays it read had wandered far from the scenario:
+  antennas 1 to 6 at 101, 138, 341, 288, 47 and 153 samples against 0, 37, 150, 301, 72 and 255, with saved
+  offsets of up to 90 samples. The members' alignment check failed by 148.6 samples. The scenario's signal is a
+  single carrier, whose phase is the same in every channel it falls in, so the cross-spectra carry no delay
+  and the fit's delays walk while the carrier stays in phase. The group delay cannot be judged on this
+  stimulus. A wideband signal is needed, as in the long runs.
+- The output-latency check saw no data superframe in 100 us before the reload, for a cause not yet found.
+- After the reconfiguration the lock-step failed at the first store of s0 in crt0, because the testbench set
+  the register file to zero and the simulator kept its registers. The register file now keeps its contents,
+  which builds and has not been run.
+
+The reload itself ran: ``BOOT_PRIMARY`` was answered, PROGRAMN fell 99 us later, and after the model's 200 us
+the device answered ARP and ``ID`` 8 ms later, read ``BOOT_STATE`` 0 and ``FAULT`` 0, trained links 1 to 5 and
+not 6, applied the restored commit after the PPS and took the integration length in hold. The run was still
+going at the last commit.
+
+The per-antenna snapshot replaced the first one after these runs, and builds. The fault runs were stopped at
+82 ms to free the cores for that build, so of the planted faults only ``flash`` has been seen to fail its check
+(the record check). The latency, group-delay, admission and offset checks after the reload have not been seen
+to pass or to fail on a planted fault. The ``short`` case gives 71 passed and 0 failed on the final build
+(12 min 35 s).
 
 Long runs
 ---------

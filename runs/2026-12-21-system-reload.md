@@ -36,6 +36,24 @@ end of the case yet.
   updates at 512-frame integrations, so the check that one commit covers it cannot pass. Each antenna is now
   read on its own with the same guard. That change builds and has not been run.
 
+The run without a fault went on. Its snapshot check failed four times and then:
+
+```
+133255.000 us note: before: antenna 3 member, delay 341 + 0.3283, aligned 491.9283, nominal 00960000, offset 0059e0e4, phase offset 71d8
+133255.000 us FAIL: before: members aligned within 148.6141 sample of their mean (bound 0.50)
+133355.000 us FAIL: before: output latency 1000000000.00 to -1000000000.00 samples over 0 data superframes
+133660.966 us note: PROGRAMN low, configuration 1 starts
+cpu_lockstep: MISMATCH at retired instruction 6368098: store data
+141845.966 us pass: after reload: ARP reply from the device
+142357.966 us pass: after reload: links trained 011111, expected 011111
+```
+
+- The system scenario's signal is one carrier, which gives the fit no delay, so the delays walked by up to
+  90 samples while the carrier stayed in phase. The group delay needs a wideband stimulus. Not fixed.
+- No data superframe was decoded from the beam link in 100 us. Cause not found.
+- The testbench zeroed the RTL register file at configuration while the simulator kept its registers, and crt0
+  stores s0 before writing it. The register file is now left as it is. Builds, not run.
+
 ## Not run
 
 The end of the case, so the latency, group-delay, admission and offset checks after the reload, and the planted
