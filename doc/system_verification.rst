@@ -206,7 +206,7 @@ going at the last commit.
 The per-antenna snapshot replaced the first one after these runs, and builds. The fault runs were stopped at
 82 ms to free the cores for that build, so of the planted faults only ``flash`` has been seen to fail its check
 (the record check). The latency, group-delay, admission and offset checks after the reload have not been seen
-to pass or to fail on a planted fault. The ``short`` case gives 71 passed and 0 failed on the final build
+to pass or to fail on a planted fault. The ``short`` case gives 71 passed and 0 failed on the build of bcb6010
 (12 min 35 s).
 
 Long runs

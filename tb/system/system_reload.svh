@@ -52,11 +52,11 @@ end
 // resets is written with the value it had at 0.5 ns, before any clock edge. It is written again at the end of
 // CONFIGURATION_TIME, because the commit edge detectors and error flags act on the first writes while the
 // clocks run. The CPU RAM and the instruction-set simulator are then loaded again from the image, the weight RAM
-// and register file get their power-up contents, and the lock is released. The flash model keeps its contents.
-// Not modelled: the tens of milliseconds that a real part takes, its pins released while it configures, a relock
-// of the PLLs (their models run on in phase), the configuration engine's own flash reads, and the power-up
-// contents of the other EBRs and of the elastic and output FIFO pointers, which keep their values as over a loss
-// of PLL 0. The primary slot is blank, so the reload is taken to end in this image, as the golden fallback.
+// gets its power-up contents, and the lock is released. The flash model keeps its contents. Not modelled: the
+// register file's power-up zeros (the simulator keeps its registers, and crt0 stores s0 before writing it), the
+// tens of milliseconds that a real part takes, its pins released while it configures, a relock of the PLLs
+// (their models run on in phase), the configuration engine's own flash reads, and the power-up contents of the
+// other EBRs and of the elastic and output FIFO pointers, which keep their values as over a loss of PLL 0. The primary slot is blank, so the reload is taken to end in this image, as the golden fallback.
 event configuration_start;
 event configuration_end;
 bit   reload_armed = 1'b0;
@@ -158,9 +158,6 @@ for (genvar a = 0; a < ANTENNAS; a++) begin : g_configured_weights
   always @(configuration_end) dut.core.u_combiner.u_weight_table.g_table[a].table_ram = rows;
 end
 
-logic [31:0] configured_registers [32];
-initial #0.5ns configured_registers = dut.cpu.core.registers;
-
 import "DPI-C" function int rv32_load_hex(input chandle machine, input string path);
 
 task automatic reconfigure();
@@ -174,7 +171,6 @@ task automatic reconfigure();
   #(CONFIGURATION_TIME);
   $readmemh(`FIRMWARE_HEX, dut.cpu.memory.storage);
   check(rv32_load_hex(lockstep.handle, `FIRMWARE_HEX) == 0, "image loaded again into the instruction-set simulator");
-  dut.cpu.core.registers = configured_registers;
   active_call = -1;
   call_returned = 0;
   foreach (shadow_registers[i]) shadow_registers[i] = '0;
