@@ -200,8 +200,9 @@ case itself, none of them fixed and run again.
 
 The reload itself ran: ``BOOT_PRIMARY`` was answered, PROGRAMN fell 99 us later, and after the model's 200 us
 the device answered ARP and ``ID`` 8 ms later, read ``BOOT_STATE`` 0 and ``FAULT`` 0, trained links 1 to 5 and
-not 6, applied the restored commit after the PPS and took the integration length in hold. The run was still
-going at the last commit.
+not 6, applied the restored commit after the PPS and took the integration length in hold. Antennas 1 to 5
+were admitted and antenna 6 was neither valid nor admitted at 159.5 ms, 12 ms after ``MODE`` 0, with the
+lock-step already broken. The run was stopped there, at 170 ms of device time after 87 minutes.
 
 The per-antenna snapshot replaced the first one after these runs, and builds. The fault runs were stopped at
 82 ms to free the cores for that build, so of the planted faults only ``flash`` has been seen to fail its check
