@@ -65,7 +65,6 @@ module tb_system;
   real pps_time = 0.5e9;
   int  first_count;
   bit  running [ANTENNAS] = '{default: 1'b1};
-  int  offset_ppm [ANTENNAS] = '{-75, -45, -15, 15, 45, 75};
   bit  resync [ANTENNAS] = '{default: 1'b0};
   logic [5:0] source_q [ANTENNAS];
   logic [2:0] source_cflag [ANTENNAS];
