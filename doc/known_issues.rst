@@ -218,8 +218,10 @@ Firmware and host protocol
   kept reply, so the host must read ``BOOT_STATE`` before it retries.
 - The kept reply's check word is a rotate-and-XOR sum, not a CRC, and is verified only at start, to keep the
   time it adds to every request small.
-- The firmware's loop has not been timed on the core as a whole. Its boundary-to-commit time of 7.39 ms
-  (``firmware.rst``) is taken from instruction counts at the fit's measured 1.082 clocks per instruction.
+- The firmware's boundary-to-commit bound of 7.39 ms (``firmware.rst``) is taken from instruction counts at the
+  fit's measured 1.082 clocks per instruction. On the RTL core the worst time seen was 4.932 ms over seven
+  integrations of the long rejoin run and 4.679 ms under a flood of requests, neither of them the loop's worst
+  path.
 - A host write of ``MODE``, ``BOOT_PRIMARY``, ``CPU_RESET`` and the stream after a commit are outside the loop's
   time bound (``firmware.rst``).
 - The pin plan does not state the board's PHY address. A blank settings sector polls address 0.
@@ -227,21 +229,55 @@ Firmware and host protocol
 CPU and system testbench
 ------------------------
 
-- The system testbench runs the firmware at the 512-frame integrations of its scenario, not at the
-  specification's 8,192 to 208,334 frames. At the simulator's speed on this machine (about 23 us of device time a
-  second) one 8,192-frame integration takes about half an hour and an acquisition of 31 steps about 16 hours, so
-  the firmware-in-the-loop runs of acquisition to convergence and of a lost antenna's rejoin at 8,192 frames have
-  not been run. Convergence and rejoin rest on the closed-loop model runs, which call the same fit library, and
-  the system testbench shows the CPU's fit calls equal to the host build's.
-- The case that converges, reloads with antenna 6 absent and compares the beam's latency and group delay before
-  and after the reload is not written. The beam-state record that carries the offsets over a reload is tested in
-  ``make fw-test`` only.
-- In the system testbench no reset is raised in mid-traffic: ``cpu_rst`` from the watchdog and from
-  ``CPU_RESET``, ``eth_rx_rst`` and ``eth_tx_rst`` with the host port busy are covered only in the unit tests of
-  the MAC (``make mac-test``), the CPU (``make cpu-isa``) and the firmware (``make fw-test``), and in the core
-  testbench for ``cpu_rst``.
-- Host traffic arriving back to back during a fit is not run in the system testbench; the bound rests on the
-  loop's structure (``firmware.rst``).
+- The system testbench's CI case runs the firmware at the 512-frame integrations of its scenario. The
+  firmware-in-the-loop runs at 8,192 frames (``make system-long``) take one core each at 70 to 96 us of device
+  time a second. The rejoin case passed at d046677 in 56 minutes and the acquisition case in 4 hours 22 minutes,
+  each once, on one scenario and on the RTL of bc905a3 (``runs/2026-12-21-system-long.md``). The receiver and
+  status changes of 78ac229 and a882127 in the image have run in the CI cases and the core testbench but not in
+  the long runs. Only the rejoin case's checker was seen to fail on a planted fault. The long testbench repeats
+  about 110 lines of the system testbench's lock-step and fit-call checking and most of the PLL model, so a change
+  to one must be made in the other.
+- The long runs' sky is a DPI generator of the model's downlink, not the model's samples, and their links take
+  the device's own beam link clock (``doc/system_verification.rst``). The threaded Verilator build was slower
+  than the single-threaded one.
+- The ``reload`` case (``make system-cases SYSTEM_CASE_RUNS=reload--system SYSTEM_TIMEOUT=9000``, about 90
+  minutes) has not passed. It is a listed miss of ``make system-cases``, which is not in CI. Its one run to
+  170 ms, at 768e9d5, saved a beam-state record with every antenna, reloaded through the reconfiguration model
+  and admitted antennas 1 to 5 without antenna 6, but failed four checks and its lock-step. On the scenario's
+  single carrier the fit's delays walked by up to 90 samples (members 148.6 samples apart), because a carrier
+  carries no delay, so group delay across a reload cannot be judged on that stimulus. No data superframe was
+  decoded from the beam link in 100 us before the reload, for a cause not found, so the output latency across
+  a reload is not checked. Its per-antenna snapshot and the register file kept over reconfiguration build but
+  have not been run. Of its planted faults only ``flash`` has been seen to fail its check. The beam-state
+  record that carries the offsets over a reload is otherwise tested in ``make fw-test`` only.
+- The reconfiguration model of the ``reload`` case takes 200 us in place of the part's tens of milliseconds,
+  keeps the elastic and output FIFO pointers and every block RAM but the CPU's and the weight tables, and runs
+  the PLLs on in phase. In that case the fit assumes 8,192-frame integrations while the hardware integrates
+  512 frames, because the firmware takes no shorter length.
+- The firmware's delays walking on a narrowband signal, seen in the ``reload`` case, were not studied further.
+  The closed-loop model runs use wideband signals only.
+- The ``resets`` case (``make system-cases SYSTEM_CASE_RUNS=resets--system``, about 95 minutes) raises
+  ``eth_tx_rst``, ``eth_rx_rst`` and ``cpu_rst`` from ``CPU_RESET`` and from the watchdog, each in mid-traffic,
+  and floods requests through a fit. The watchdog count is forced to 2 cycles from expiry in place of 60,000,000,
+  ``eth_tx_rst`` comes from a forced PLL 1 lock with its clocks running, and the digitizers run at -3 to +2 ppm.
+  Its only run to the end, at bc7dd41, gave 97 checks passed and 9 failed, each in the testbench or its stimulus
+  and fixed since (``runs/2026-12-21-system-resets.md``). The run of the fixed case at 6a7f687 was stopped at
+  107.9 ms with 48 checks passed and 1 failed, a sign error of the testbench fixed after it. The case as committed
+  has not yet run to its end.
+- Under a flood of single-word ``READ`` requests at the minimum gap the boundary-to-commit time was 4.679 ms
+  (4.583 ms without), within C = 7.39 ms. The 256-word ``READ`` that the loop's bound is taken over was not
+  flooded, because a backlog of them does not drain between fits.
+- A ``cpu_rst`` drops the cross-spectrum subscription (it is in ``.bss``), so the host must send ``STREAM``
+  again, which ``host_protocol.rst`` does not say. After a ``cpu_rst`` the firmware's first commit writes back
+  its kept ``INTEGRATION_LENGTH``, undoing a length written directly in hold.
+- The restarted firmware first reads frames about 16.5 ms after ``cpu_rst``. A host that retries a
+  ``CPU_RESET`` after another of its requests has been answered gets a second CPU reset, as the single kept
+  reply allows.
+- The system testbench's links run at -75 to +75 ppm, at which an antenna's sample count drifts out of the
+  elastic FIFO's margin about 40 ms after it aligns, as a digitizer that has lost its lock would. The ``short``
+  case ends before that, and the longer cases set the links to within a few ppm.
+- The fit-call checker lets go of a call cut by ``cpu_rst``. No reset has landed inside a fit call in any run,
+  so that path has not run.
 - The CPU marks a fetch of a word in the clock that it is stored as undefined, so firmware relies on FENCE.I for
   any such order. It never modifies its code. The CPU's 85 to 91 MHz out of context rely on ``cpu_hazard``
   keeping its own hierarchy in synthesis, which the whole-device flow does.

@@ -349,12 +349,11 @@ take lengths under 8,192. The case writes 512 again in hold before it times the 
 
 The case was run to its end at bc7dd41, in 94 min 40 s of wall time for 156.1 ms of device time, with 97
 checks passed and 9 failed. Each failure came from the testbench or its stimulus and is fixed in 6a7f687
-(``runs/2026-12-21-system-resets.md``). The run at 6a7f687 had reached 107.9 ms of device time
-when this note was written, after 71 minutes of wall time, with 48 checks of the case passed
-and 1 failed. The failure is a sign error in the testbench's ``MAC_COUNTS`` comparison (it read 221 against
+(``runs/2026-12-21-system-resets.md``). The run at 6a7f687 was stopped at 107.9 ms of device time, after 71 minutes of wall time, with 48
+checks of the case passed and 1 failed. The failure is a sign error in the testbench's ``MAC_COUNTS`` comparison (it read 221 against
 10,205 drops, which is 221 modulo 256). It was fixed after that run, and the fix has not been run.
-The run with ``+resets_plant``, which makes every expectation of the case wrong, had failed each of the
-49 checks of the case that it had reached. At about 95 minutes a run is far outside the twenty minutes
+The run with ``+resets_plant``, which makes every expectation of the case wrong, was stopped at the same
+point and had failed each of the 49 checks of the case that it had reached. At about 95 minutes a run is far outside the twenty minutes
 of CI.
 
 Long runs

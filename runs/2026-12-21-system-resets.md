@@ -12,8 +12,8 @@ at the commit given, started by hand as `system-runs` starts it, with `+resets_p
 | before bc7dd41 | first build | stopped at start: Verilator's "Null pointer dereferenced" on a `wait` for a task's automatic variable inside `fork` | 0 | 0 |
 | before bc7dd41, framing made one process | resets | the flood's backlog of 256-word `READ`s never drained (9 of 68 buffered requests answered), so every later request waited behind it; stopped at 42 ms | 25 min | 42 ms |
 | bc7dd41 | resets | 97 passed, 9 failed, each listed below: the `eth_tx_rst` cut on a stream packet (1), antennas drifting out of the beam (3), the 10 ms retry after a `cpu_rst` and what followed from it (5) | 94 min 40 s | 156.1 ms |
-| 6a7f687 | resets | still running when this record was written: 48 checks of the case passed and 1 failed so far (the `MAC_COUNTS` sign error) | 71 min so far | 107.9 ms so far |
-| 6a7f687 | resets, `+resets_plant` | still running: each of the 49 checks of the case reached so far failed (0 passed) | 71 min so far | 107.9 ms so far |
+| 6a7f687 | resets | stopped at 107.9 ms: 48 checks of the case passed and 1 failed (the `MAC_COUNTS` sign error) | 71 min | 107.9 ms |
+| 6a7f687 | resets, `+resets_plant` | stopped at 107.9 ms: each of the 49 checks of the case reached failed (0 passed) | 71 min | 107.9 ms |
 
 ## Causes and fixes
 
