@@ -362,7 +362,7 @@ Long runs
 ``make system-long`` runs the firmware in the loop at the specification's shortest integration of 8,192 frames,
 outside CI. It builds ``tb/system/long/tb_system_long.sv`` and runs its two cases side by side, each of which is
 also a target of its own (``make system-long-acquire``, ``make system-long-rejoin``) with its scenario in
-``tests/cases/system_long_<case>.json`` and its log in the build folder. The device, the firmware image, the
+``tests/cases/system_long/<case>.json`` and its log in the build folder. The device, the firmware image, the
 lock-step and the fit-call comparison are those of the system testbench. The stimulus differs, because a second
 of device time has to run in hours.
 

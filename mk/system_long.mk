@@ -43,11 +43,11 @@ system-long: system-long-build
 
 $(addprefix system-long-,$(SYSTEM_LONG_CASES)): system-long-%: system-long-build
 	@run=$*; log=$(SYSTEM_LONG_BUILD)/$$run.log; \
-	test -f tests/cases/system_long_$$run.json || { echo "system-long: tests/cases/system_long_$$run.json is missing"; exit 1; }; \
+	test -f tests/cases/system_long/$$run.json || { echo "system-long: tests/cases/system_long/$$run.json is missing"; exit 1; }; \
 	arguments=$$($(PYTHON) -c 'import json, sys; c = json.load(open(sys.argv[1])); \
 	  print(" ".join(["+%s=%s" % (k, c[k]) for k in c if k not in ("description", "geometric", "phase")] + \
 	    ["+geometric%d=%s" % (a, v) for a, v in enumerate(c["geometric"])] + \
-	    ["+phase%d=%s" % (a, v) for a, v in enumerate(c["phase"])]))' tests/cases/system_long_$$run.json) || exit 1; \
+	    ["+phase%d=%s" % (a, v) for a, v in enumerate(c["phase"])]))' tests/cases/system_long/$$run.json) || exit 1; \
 	echo "system-long: $$run running, log in $$log"; \
 	timeout $(SYSTEM_LONG_TIMEOUT) $(SYSTEM_LONG_BUILD)/tb_system_long $$arguments $$(cat $(SYSTEM_LONG_BUILD)/fit_calls.args) \
 	  > $$log 2>&1; rc=$$?; \
