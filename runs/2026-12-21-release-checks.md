@@ -37,5 +37,6 @@ now left out of the netlist build (`-DNETLIST`, 0cfd2f6), and the smoke run reli
 and passed with the same figures as before: 26 signal groups, 6,966,151 samples and no unknown value over 3.5 ms,
 182,524 instructions retired with no halt and 17 frames sent by the MAC, in 80 minutes under Icarus beside other
 runs. `make four-state` passed at 421f400 (the same RTL) with 54 signal groups, 5,400,361 samples and no unknown
-value, as at 1e8687a. `make io-check` passed at 0b18b46 with its six planted faults caught (`clock`, `bel`, `fabric`, `delay`,
+value, as at 1e8687a, and `make netlist-smoke` passed at 421f400 with 15,318 checks on the netlist and on the
+RTL, reported line for line the same. `make io-check` passed at 0b18b46 with its six planted faults caught (`clock`, `bel`, `fabric`, `delay`,
 `zerohold`, `phase`).
