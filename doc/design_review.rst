@@ -65,7 +65,8 @@ that covers the row, with its commit and result, and says plainly what has not b
      - Every update removes the common-mode delay and phase and holds them at the members' nominal plus saved
        offsets (DR-14).
      - ``make common-mode-run`` at dc7c800: group delay within -0.017 to +0.072 sample over 66 integrations,
-       pass. Not run: a closed loop of 3,600 integrations
+       pass. Not run: a closed loop of 3,600 integrations. The system testbench's ``reload`` case, which compares
+       the group delay and latency across a reload, is written and has not passed (``known_issues.rst``)
    * - DR-6 One-side resets
      - After an odd number of commits a ``cpu_clk`` reset cleared the sending toggle and the ``dp_clk`` side
        applied reset values (every delay 0). A ``dp_clk`` reset cleared the active-bank bit. A ``cpu_clk``
@@ -236,8 +237,10 @@ that covers the row, with its commit and result, and says plainly what has not b
      - ``make fw-test`` at b5f1694: ``test_request_dropped_across_receive_reset`` on the fake MAC, with and
        without a frame of the same length after the reset, and ``test_udp_checksum_checked_when_present``,
        pass (the case without a following frame failed before the fix). ``make mac-smoke`` and ``make mac-test``
-       at f48eac0 check the bit after configuration, after ``eth_rx_rst`` and after a release. Not run: a request
-       cut by ``eth_rx_rst`` in the system testbench
+       at f48eac0 check the bit after configuration, after ``eth_rx_rst`` and after a release. The system
+       testbench's ``resets`` case at bc7dd41 cut a request by ``eth_rx_rst``, and it and the first request after
+       the release were answered on their retries (``runs/2026-12-21-system-resets.md``). The case as committed
+       has not run to its end
    * - DR-23 Host holds its own port in reset
      - A ``WRITE`` of 0x4 to ``RESET_CONTROL`` holds ``eth_rx_rst``. Firmware keeps writing ``WATCHDOG``, so no
        ``cpu_rst`` clears the register, and no request is received again until power is cycled or PLL 0
@@ -260,7 +263,11 @@ that covers the row, with its commit and result, and says plainly what has not b
        reply has drained, and keeps the last source, sequence number and reply in ``.noinit`` with a check
        word. Open: a retry from a second host whose reply is not the kept one is executed again.
      - ``make fw-test`` at b5f1694: ``test_retry_after_cpu_reset_acts_once`` (one commit) and
-       ``test_cpu_reset_answered_first_and_not_repeated``, pass (both failed before the fix)
+       ``test_cpu_reset_answered_first_and_not_repeated``, pass (both failed before the fix). In the system
+       testbench's ``resets`` case at 6a7f687 the retry sent in the first cycle after a ``CPU_RESET`` and after a
+       watchdog ``cpu_rst`` was answered from the kept reply and not run again. With a 10 ms retry time-out, a
+       retry that arrived during the restart, after another request of the same host, reset the CPU a second
+       time, as the single kept reply allows (``known_issues.rst``)
    * - DR-25 CPU halt that nothing recovers
      - ``cpu_rst`` disarms the watchdog and does not reload the RAM. A stray store into ``.text`` that makes
        crt0 or ``firmware_init`` fault before the first ``WATCHDOG`` write leaves the core halted for good, and
