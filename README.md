@@ -50,6 +50,8 @@ Build folders are named after a hash of their inputs' contents, so a stage is re
 | `make fit-count`, `make fit-compare`, `make fit-arithmetic` | fit instruction counts, bit-identity against an earlier build, exhaustive CORDIC check |
 | `make io-check` | I/O registers and delays of the routed device shell |
 | `make test-top-long` | the top-level testbench's one-second case |
+| `make system-long` | the firmware in the loop at 8,192-frame integrations: acquisition and rejoin (about 4.5 hours and 1 hour) |
+| `make system-cases` | the system testbench's resets and reload cases (about 95 minutes each; set `SYSTEM_TIMEOUT=9000`) |
 | `make analysis-ooc`, `make channel-ooc`, `make accum-ooc`, `make link-ooc` | units out of context at 160 MHz |
 | `make cpu-ooc`, `make mac-ooc`, `make flash-ooc` | CPU at 80 MHz, MAC and flash controller out of context |
 | `make cpu-fit` | the fit's slowest case on the RTL CPU, clocks per instruction |
@@ -59,43 +61,42 @@ Build folders are named after a hash of their inputs' contents, so a stage is re
 ## Status
 
 Figures come from the runs named beside them, recorded in `runs/`, on the commits given there. The RTL and the
-firmware of the commit that carries this README are those of 1e8687a, which the eleventh whole-device run
-exported; the commits after it change documents, records, tests, the flow's build hashes and a simulation model. Everything that
-is missed, failing, skipped or not built is in `doc/known_issues.rst`.
+firmware of the commit that carries this README are those of a882127, which the fourteenth whole-device run
+exported at fad1596. The commits after it change tests, documents and records. Everything that is missed, failing, skipped or not built is in `doc/known_issues.rst`.
 
 ### Met
 
 | Requirement | Figure | Run |
 |---|---|---|
+| Whole device closed at 120 MHz, every clock and hold met on the committed seed and one of three others | seeds 1 (committed) and 3 meet every clock with no hold violation: dp_clk 120.28 and 132.14 MHz, cpu_clk 66.16 and 66.27, slowest link 171.06 and 163.67; seeds 2 and 4 miss by 0.4% (link_clk[0], dp_clk) and seed 4 eth_tx_clk by 11%; 46,727 TRELLIS_COMB, 55,981 TRELLIS_FF, 151 DP16KD, 126 MULT18X18D | `make pnr-committed` at fad1596, `runs/2026-12-21-full-device-14.md` |
 | Analysis followed by synthesis: ripple under 0.1 dB, images 60 dB down | 0.0088 dB, -66.2 dB at P = 12, 18-bit coefficients | `make proto-run`, `runs/2026-12-20-prototype.md` |
 | Accumulators never overflow the longest integration | 34,133,442,560 of 34,359,738,367 at 208,334 frames, full scale | `make overflow-run`, `runs/2026-12-20-overflow.md` |
 | Convergence from acquisition within 0.3 dB of ideal combining | -0.006 to +0.001 dB over eight seeds, delays across the whole line, QPSK at -16 dB SNR per antenna; +0.002 and -0.001 dB on a 27 MHz downlink | `make convergence-run`, `make wideband-run`, `runs/2026-12-20-convergence.md`, `runs/2026-12-20-wideband.md` (closed-loop model, the fit library that the firmware runs) |
+| Acquisition with the firmware on the RTL CPU at 8,192-frame integrations | from a blank flash, every antenna admitted 35.553 integrations after the start, residuals within 0.142 sample and 0.69 degrees, 0.0003 dB from ideal combining, 0.0001 dB one integration later; 693 fit calls equal to the host build, every commit within 4.95 ms of its boundary | `make system-long-acquire` at d046677 (RTL of bc905a3), `runs/2026-12-21-system-long.md` |
 | Latency held across drops, rejoins and restarts (common mode) | group delay within -0.017 to +0.072 sample | `make common-mode-run`, `runs/2026-12-20-common-mode.md` (closed-loop model) |
-| A lost antenna rejoins within two integrations | at most 1.703 integrations at 8,192 frames, 1.508 at 208,334, in the closed-loop model; the firmware's boundary-to-commit time of 7.39 ms keeps the argument's margin at 11.0 ms | `make rejoin-run`, `make rejoin-longest-run`, `doc/specification.rst` |
+| A lost antenna rejoins within two integrations | at most 1.703 integrations at 8,192 frames, 1.508 at 208,334, in the closed-loop model; with the firmware on the RTL CPU at 8,192 frames, 1.582 integrations after a 50 ms outage, 0.0002 dB from ideal combining after it, every commit within 4.93 ms of its boundary | `make rejoin-run`, `make rejoin-longest-run`, `make system-long-rejoin` at d046677 (RTL of bc905a3), `runs/2026-12-21-system-long.md` |
 | Fit within its 5.4 ms allowance on the 60 MHz CPU | 283,797 instructions in 307,132 clocks on the RTL core (1.082 clocks per instruction, 5.12 ms) in the slowest case found | `make cpu-fit`, `runs/2026-12-21-cpu-cpi.md` |
 | CPU out of context a third faster than its clock | 85.68 to 91.02 MHz at 80 on six seeds, 2,845 TRELLIS_COMB, 32 DP16KD, 4 MULT18X18D | `make cpu-ooc`, `runs/2026-12-21-cpu-ooc.md` |
 | Every RV32IM instruction, hazard and fault, in lock-step with the instruction-set simulator | 94 tests and 4 reset runs pass on three bus seeds; seven planted core faults caught | `make cpu-isa`, `doc/units/cpu_verification.rst` |
-| Firmware on the RTL CPU (system testbench) | boot, ARP, ICMP, UDP reads and writes with the kept reply, a stream packet equal to the model, a dump, fit and commit with every fit call equal to the host build bit for bit, a flash page over UDP on the W25Q128JV model, PROGRAMN after BOOT_PRIMARY; 1,241,678 instructions in lock-step at 0cfd2f6 | `make system-sim` at 6baa51c, and in CI at 4285c9a and 0cfd2f6, `doc/system_verification.rst` |
-| Gigabit MAC: runts, long frames, RX_ER, bad FCS, full buffer, each Ethernet reset alone in mid-frame | two runs of 4,887 and 5,071 checks pass at 0cfd2f6 in CI; out of context 184 MHz receive, 190 MHz transmit, 160 MHz cpu_clk | `make mac-test`, `make mac-ooc`, `runs/2026-12-21-mac-ooc.md` |
+| Firmware on the RTL CPU (system testbench) | boot, ARP, ICMP, UDP reads and writes with the kept reply, a stream packet equal to the model, a dump, fit and commit with every fit call equal to the host build bit for bit, a flash page over UDP on the W25Q128JV model, PROGRAMN after BOOT_PRIMARY; 71 checks pass | `make system-sim` in CI, `doc/system_verification.rst` |
+| Gigabit MAC: runts, long frames, RX_ER, bad FCS, full buffer, each Ethernet reset alone in mid-frame | two runs of 4,887 and 5,071 checks pass in CI; out of context 184 MHz receive, 190 MHz transmit, 160 MHz cpu_clk | `make mac-test`, `make mac-ooc`, `runs/2026-12-21-mac-ooc.md` |
 | Accumulator handshake and pipeline model-checked | 9,147,165 and 202,538 states, no error; 14 planted faults caught | `make model`, `runs/2026-12-20-murphi.md` |
-| Bit-exact core against the model, with drifting clocks, errors, slips, stalls, lost links, each reset alone, the reset keys, PPS faults, one commit of weights, delays and admit mask, and a read across each `dp_rst` | 27 runs, 619,254 checks, no failure and no known miss | `make test-top` at bc709fe, and in CI at 4285c9a and 0cfd2f6, `doc/verification.rst` |
+| Bit-exact core against the model, with drifting clocks, errors, slips, stalls, lost links, each reset alone, the reset keys, PPS faults, one commit of weights, delays and admit mask, and a read across each `dp_rst` | 27 runs, 619,254 checks, no failure and no known miss | `make test-top` at a882127, and in CI, `doc/verification.rst` |
 | The one-second case, and its checks seen to fail | passes at 1e8687a with 17,631 checks; with the watchdog planted 1,000 cycles long it fails on the watchdog check (at aef75e2) | `make test-top-long`, `runs/2026-12-21-second.md` |
-| Four-state run shows no unknown control output after reset | core: no unknown value in 5,400,361 samples of 54 signal groups at 1e8687a; device with the firmware running: no unknown value in 6,966,151 samples of 26 signal groups over 3.5 ms at f4f94f4 (RTL of 1e8687a), 182,524 instructions retired, 17 frames sent | `make four-state`, `make four-state-top`, `runs/2026-12-21-release-checks.md` |
-| Smoke test on the synthesized netlist | 15,318 checks, the same as the RTL run line for line, core of 1e8687a | `make netlist-smoke` at 0cfd2f6, `runs/2026-12-21-release-checks.md` |
-| Every clock crossing listed, synchronized and bounded | 843 crossing nets on the routed device, no failure on any seed of runs 10 and 11 | `scripts/crossing_check.py` in each whole-device run |
+| Four-state run shows no unknown control output after reset | core: no unknown value in 5,400,361 samples of 54 signal groups at 421f400 (RTL of a882127); device with the firmware running: no unknown value in 6,966,151 samples of 26 signal groups over 3.5 ms at 3508156 (RTL of a882127), 182,524 instructions retired, 17 frames sent | `make four-state`, `make four-state-top`, `runs/2026-12-21-release-checks.md` |
+| Testbench line coverage of 90% of the RTL | 97.3% of the whole RTL (3,340 of 3,431 lines): 96.5% of the core, 99.7% outside it, at 4b34d60 (RTL of bc905a3) | `make coverage-rtl`, `runs/2026-12-21-coverage-host.md` |
+| Smoke test on the synthesized netlist | 15,318 checks, the same as the RTL run line for line, core of a882127 | `make netlist-smoke` at 421f400, `runs/2026-12-21-release-checks.md` |
+| Every clock crossing listed, synchronized and bounded | 843 crossing nets on the routed device, no failure on any seed of runs 10 to 14 | `scripts/crossing_check.py` in each whole-device run |
 | Every port has its pin, bank and I/O standard | 52 ports, 25 LVDS pairs in, 8 out, checked against the Trellis database | `make pins-check`, `doc/pinout.rst` |
-| Each external interface has a timing budget | nine budgets, every margin positive (RGMII receive hold 500 ps with the zero-hold delays) | `make io-budget` and `make io-check` at 5f2ea71, `doc/io_timing.rst` |
-| The image packs and the flash image builds | 2,277,995 bytes uncompressed in a 3 MB region, boot addresses and jump read back | `make flash-image` on seed 1 of runs 10 and 11, `runs/2026-12-21-full-device-11.md` |
+| Each external interface has a timing budget | nine budgets, every margin positive (RGMII receive hold 500 ps with the zero-hold delays); I/O cells of the routed shell checked, six planted faults caught | `make io-budget` at 5f2ea71, `make io-check` at 0b18b46, `doc/io_timing.rst` |
+| The image packs and the flash image builds | 2,277,995 bytes uncompressed in a 3 MB region, boot addresses and jump read back | `make flash-image` on seed 1 of run 14, `runs/2026-12-21-full-device-14.md` |
 
 ### Open
 
 | Requirement | Best figure | Where |
 |---|---|---|
-| Whole device closed at 120 MHz, every clock and hold met on the committed seed and one of three others | seed 4 meets every clock (dp_clk 123.24, cpu_clk 81.14, slowest link 152.77 MHz, no hold violation); the committed seed 1 reaches 115.51 MHz on dp_clk, seed 2 119.72 (and eth_rx_clk 120.64), seed 3 114.13 (and link_clk[2] 125.66); 46,735 TRELLIS_COMB, 151 DP16KD, 126 MULT18X18D | `make pnr-committed` at 1e8687a, `runs/2026-12-21-full-device-11.md` |
-| Firmware-in-the-loop acquisition and rejoin at 8,192-frame integrations | not run: one such integration takes about half an hour of simulation here, an acquisition about 16 hours | `doc/known_issues.rst` |
-| Latency and group delay kept over a reload from flash, in the testbench | not written; the beam-state record is tested in `make fw-test` only | `doc/known_issues.rst` |
-| Each reset alone in mid-traffic in the system testbench | covered in the unit tests of the MAC, CPU and firmware, not in the system testbench | `doc/known_issues.rst` |
-| Testbench line coverage of 90% of the RTL | 96.5% of the core's lines (2,540 of 2,633) at 1e8687a; the CPU, MAC, flash controller and shell have no figure | `make coverage`, `runs/2026-12-21-release-checks.md` |
+| Latency and group delay kept over a reload from flash, in the testbench | the `reload` case is written and has not passed: in its one run to 170 ms it saved a beam-state record with every antenna, reloaded and admitted antennas 1 to 5 without antenna 6, but its single-carrier stimulus lets the fit's delays walk, no beam superframe was decoded for the latency, and its lock-step broke at the restart (fixes built, not run) | `make system-cases`, `runs/2026-12-21-system-reload.md`, `doc/known_issues.rst` |
+| Each reset alone in mid-traffic, and host frames back to back during a fit, in the system testbench | the `resets` case raises `eth_tx_rst`, `eth_rx_rst` and `cpu_rst` from `CPU_RESET` and from the watchdog with the host port busy; at bc7dd41 97 checks passed and 9 failed, all faults of the testbench fixed since; under a flood of requests the commit came 4.679 ms after its boundary (7.39 ms bound); the case as committed has not run to its end | `make system-cases`, `runs/2026-12-21-system-resets.md`, `doc/known_issues.rst` |
 | Second beam | sized for, not built (a later release) | `doc/specification.rst` |
 
 The requirements' per-unit LUT, RAM and multiplier figures are estimates; the design's sizes against them are a
