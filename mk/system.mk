@@ -28,7 +28,7 @@ $(SYSTEM_BUILD)/tb_system:
 	gcc -std=c99 -O2 -Wall -Wextra -Werror -ffp-contract=off -Ifw/fit -c -o $(SYSTEM_BUILD)/fit_check.o tb/system/fit_check.c
 	gcc -std=c99 -O2 -Wall -Wextra -Werror -ffp-contract=off -c -o $(SYSTEM_BUILD)/fit.o fw/fit/fit.c
 	ar rcs $(SYSTEM_BUILD)/fit_check.a $(SYSTEM_BUILD)/fit_check.o $(SYSTEM_BUILD)/fit.o
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs --top-module tb_system +incdir+tb/system \
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs --top-module tb_system +incdir+tb/system $(SYSTEM_DEFINES) \
 	  -DFIRMWARE_HEX='"$(abspath $(FW_HEX))"' -CFLAGS -I$(abspath tb/cpu) --Mdir $(SYSTEM_BUILD)/obj -o ../tb_system \
 	  $(SYSTEM_FILES) tb/cpu/cpu_lockstep.c tb/cpu/rv32_iss.c $(abspath $(SYSTEM_BUILD)/fit_check.a) \
 	  > $(SYSTEM_BUILD)/build.log 2>&1 || { tail -40 $(SYSTEM_BUILD)/build.log; exit 1; }
@@ -49,9 +49,13 @@ system-runs:
 	  else echo "system-sim: $$run PASS"; fi; \
 	done; exit $$status
 
-# Resets in mid-traffic, host traffic during a fit, and a reload from flash, each a case of its own
+# Resets in mid-traffic, host traffic during a fit, and a reload from flash, each a case of its own, built
+# into a binary of their own
 SYSTEM_CASE_RUNS ?= resets--system reload--system
+SYSTEM_DEFINES ?=
+SYSTEM_CASES_BUILD = $(BUILD)/system-cases/$(SYSTEM_HASH)
 
 .PHONY: system-cases
-system-cases: system-build
-	$(MAKE) --no-print-directory system-runs SYSTEM_RUNS="$(SYSTEM_CASE_RUNS)"
+system-cases: tb-vectors firmware
+	$(MAKE) --no-print-directory system-binary SYSTEM_BUILD=$(SYSTEM_CASES_BUILD) SYSTEM_DEFINES=-DSYSTEM_CASES
+	$(MAKE) --no-print-directory system-runs SYSTEM_RUNS="$(SYSTEM_CASE_RUNS)" SYSTEM_BUILD=$(SYSTEM_CASES_BUILD)

@@ -810,8 +810,11 @@ module tb_system;
     note($sformatf("PROGRAMN low %.1f us after the reply", ($realtime - replied) / 1000.0));
   endtask
 
+  // The longer cases triple the build time, so only make system-cases compiles them.
+`ifdef SYSTEM_CASES
   `include "system_resets.svh"
   `include "system_reload.svh"
+`endif
 
   initial begin
     $timeformat(-6, 3, " us", 12);
@@ -829,8 +832,10 @@ module tb_system;
         case_flash();
         case_boot();
       end
+`ifdef SYSTEM_CASES
       "resets": case_resets();
       "reload": case_reload();
+`endif
       default: $fatal(1, "unknown case %s", case_name);
     endcase
 
