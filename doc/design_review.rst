@@ -239,8 +239,8 @@ that covers the row, with its commit and result, and says plainly what has not b
        pass (the case without a following frame failed before the fix). ``make mac-smoke`` and ``make mac-test``
        at f48eac0 check the bit after configuration, after ``eth_rx_rst`` and after a release. The system
        testbench's ``resets`` case at bc7dd41 cut a request by ``eth_rx_rst``, and it and the first request after
-       the release were answered on their retries (``runs/2026-12-21-system-resets.md``). The case as committed
-       has not run to its end
+       the release were answered on their retries, and the case as merged passed at 340ff69
+       (``runs/2026-12-21-system-resets.md``)
    * - DR-23 Host holds its own port in reset
      - A ``WRITE`` of 0x4 to ``RESET_CONTROL`` holds ``eth_rx_rst``. Firmware keeps writing ``WATCHDOG``, so no
        ``cpu_rst`` clears the register, and no request is received again until power is cycled or PLL 0

@@ -97,6 +97,9 @@ Release checks
   taken one does not lower the figure (``cpu_core.sv`` line 193 in the system run). The comment of
   ``make coverage`` said until a28ad64 that every point on a line had to be hit.
 - None of the release checks runs in CI (10 to 100 minutes each).
+- CI took 35 minutes at a84d7f1, against its aim of twenty, because the system testbench's build took 17 minutes
+  with the ``resets`` and ``reload`` cases compiled in. They are now compiled only into the binary of ``make
+  system-cases``. A whole CI run has not been timed since (``runs/2026-12-21-ci.md``).
 
 Top-level testbench
 -------------------
@@ -262,8 +265,8 @@ CPU and system testbench
   ``eth_tx_rst`` comes from a forced PLL 1 lock with its clocks running, and the digitizers run at -3 to +2 ppm.
   Its only run to the end, at bc7dd41, gave 97 checks passed and 9 failed, each in the testbench or its stimulus
   and fixed since (``runs/2026-12-21-system-resets.md``). The run of the fixed case at 6a7f687 was stopped at
-  107.9 ms with 48 checks passed and 1 failed, a sign error of the testbench fixed after it. The case as committed
-  has not yet run to its end.
+  107.9 ms with 48 checks passed and 1 failed, a sign error of the testbench fixed after it. The case as merged
+  passed at 340ff69 with 105 checks in 69 minutes.
 - Under a flood of single-word ``READ`` requests at the minimum gap the boundary-to-commit time was 4.679 ms
   (4.583 ms without), within C = 7.39 ms. The 256-word ``READ`` that the loop's bound is taken over was not
   flooded, because a backlog of them does not drain between fits.

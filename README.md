@@ -21,8 +21,10 @@ make ci
 tests, the CPU's instruction tests in lock-step with the instruction-set simulator, the MAC and flash tests, the
 top-level testbench of the core, the system testbench (the firmware on the RTL CPU, reached over RGMII), the pin
 plan check and the I/O budget sums, synthesizes the whole design with the firmware image and packs it for the
-device, and runs the planted faults of `tests/mutations.tsv`. It took 19 minutes from a fresh clone with an empty HOME at
-0cfd2f6. `build/` is expected to be a link to a folder under `/var/cache` on a development machine.
+device, and runs the planted faults of `tests/mutations.tsv`. It passed in 35 minutes from a fresh clone with an empty
+HOME at a84d7f1, where the system testbench's build took 17 minutes with its longer cases compiled in. Those cases
+are now built only by `make system-cases`, and a whole CI run has not been timed since (`runs/2026-12-21-ci.md`).
+`build/` is expected to be a link to a folder under `/var/cache` on a development machine.
 Build folders are named after a hash of their inputs' contents, so a stage is redone whenever an input changes.
 
 ## Layout
@@ -79,6 +81,7 @@ exported at fad1596. The commits after it change tests, documents and records. E
 | CPU out of context a third faster than its clock | 85.68 to 91.02 MHz at 80 on six seeds, 2,845 TRELLIS_COMB, 32 DP16KD, 4 MULT18X18D | `make cpu-ooc`, `runs/2026-12-21-cpu-ooc.md` |
 | Every RV32IM instruction, hazard and fault, in lock-step with the instruction-set simulator | 94 tests and 4 reset runs pass on three bus seeds; seven planted core faults caught | `make cpu-isa`, `doc/units/cpu_verification.rst` |
 | Firmware on the RTL CPU (system testbench) | boot, ARP, ICMP, UDP reads and writes with the kept reply, a stream packet equal to the model, a dump, fit and commit with every fit call equal to the host build bit for bit, a flash page over UDP on the W25Q128JV model, PROGRAMN after BOOT_PRIMARY; 71 checks pass | `make system-sim` in CI, `doc/system_verification.rst` |
+| Each reset alone in mid-traffic, and host frames back to back during a fit, in the system testbench | `eth_tx_rst`, `eth_rx_rst` and `cpu_rst` from `CPU_RESET` and from the watchdog (its count forced near expiry), each with the host port busy and a request in the first cycle after it, answered as the protocol says; under a flood of 10,358 requests at the minimum gap the commit came 4.679 ms after its boundary (4.583 ms without, 7.39 ms bound); 105 checks pass | `make system-cases SYSTEM_CASE_RUNS=resets--system` at 340ff69, `runs/2026-12-21-system-resets.md` |
 | Gigabit MAC: runts, long frames, RX_ER, bad FCS, full buffer, each Ethernet reset alone in mid-frame | two runs of 4,887 and 5,071 checks pass in CI; out of context 184 MHz receive, 190 MHz transmit, 160 MHz cpu_clk | `make mac-test`, `make mac-ooc`, `runs/2026-12-21-mac-ooc.md` |
 | Accumulator handshake and pipeline model-checked | 9,147,165 and 202,538 states, no error; 14 planted faults caught | `make model`, `runs/2026-12-20-murphi.md` |
 | Bit-exact core against the model, with drifting clocks, errors, slips, stalls, lost links, each reset alone, the reset keys, PPS faults, one commit of weights, delays and admit mask, and a read across each `dp_rst` | 27 runs, 619,254 checks, no failure and no known miss | `make test-top` at a882127, and in CI, `doc/verification.rst` |
@@ -96,7 +99,6 @@ exported at fad1596. The commits after it change tests, documents and records. E
 | Requirement | Best figure | Where |
 |---|---|---|
 | Latency and group delay kept over a reload from flash, in the testbench | the `reload` case is written and has not passed: in its one run to 170 ms it saved a beam-state record with every antenna, reloaded and admitted antennas 1 to 5 without antenna 6, but its single-carrier stimulus lets the fit's delays walk, no beam superframe was decoded for the latency, and its lock-step broke at the restart (fixes built, not run) | `make system-cases`, `runs/2026-12-21-system-reload.md`, `doc/known_issues.rst` |
-| Each reset alone in mid-traffic, and host frames back to back during a fit, in the system testbench | the `resets` case raises `eth_tx_rst`, `eth_rx_rst` and `cpu_rst` from `CPU_RESET` and from the watchdog with the host port busy; at bc7dd41 97 checks passed and 9 failed, all faults of the testbench fixed since; under a flood of requests the commit came 4.679 ms after its boundary (7.39 ms bound); the case as committed has not run to its end | `make system-cases`, `runs/2026-12-21-system-resets.md`, `doc/known_issues.rst` |
 | Second beam | sized for, not built (a later release) | `doc/specification.rst` |
 
 The requirements' per-unit LUT, RAM and multiplier figures are estimates; the design's sizes against them are a

@@ -14,6 +14,7 @@ at the commit given, started by hand as `system-runs` starts it, with `+resets_p
 | bc7dd41 | resets | 97 passed, 9 failed, each listed below: the `eth_tx_rst` cut on a stream packet (1), antennas drifting out of the beam (3), the 10 ms retry after a `cpu_rst` and what followed from it (5) | 94 min 40 s | 156.1 ms |
 | 6a7f687 | resets | stopped at 107.9 ms: 48 checks of the case passed and 1 failed (the `MAC_COUNTS` sign error) | 71 min | 107.9 ms |
 | 6a7f687 | resets, `+resets_plant` | stopped at 107.9 ms: each of the 49 checks of the case reached failed (0 passed) | 71 min | 107.9 ms |
+| 340ff69 | resets | 105 passed, 0 failed, the `MAC_COUNTS` check passing at 10,205 drops (221 modulo 256) | 69 min 23 s | 125.4 ms |
 
 ## Causes and fixes
 
@@ -42,4 +43,4 @@ at the commit given, started by hand as `system-runs` starts it, with `+resets_p
   length change) and would have counted it as never committed. It now opens only on a swap.
 - The check of `MAC_COUNTS` against the dropped requests compared an unsigned byte with a signed 8-bit cast of
   the count. It passed at 9,993 drops (9 modulo 256) and failed at 10,205 (221, which reads as -35). The count
-  is now taken modulo 256 as an integer. This fix came after the run at 6a7f687 and has not been run.
+  is now taken modulo 256 as an integer. This fix came after the run at 6a7f687 and passed in the run at 340ff69, the case as merged.

@@ -1,0 +1,27 @@
+# CI from a fresh clone
+
+Each run is `.ci/run` in a fresh clone of the commit given, with an empty HOME, on the development machine,
+with other runs beside it.
+
+| Commit | Result | Time | Other load |
+|---|---|---|---|
+| 6c26a5f | fail: `model-test`, four tests of `tests/model/test_vectors.py` | 34 min 51 s | the long acquisition case, a `resets` run, a system testbench build |
+| a84d7f1 | pass | 35 min 24 s | a `resets` run |
+
+At 6c26a5f the model's vector tests took every JSON file of `tests/cases` for a model scenario, and the two
+long-run scenarios added with `make system-long` carry settings that the model does not know:
+
+```
+E           ValueError: .../tests/cases/system_long_acquire.json: unknown settings ['carrier', 'case', 'clocks', ...
+FAILED tests/model/test_vectors.py::test_case_vectors[system_long_acquire] - ...
+```
+
+They moved to `tests/cases/system_long/` (a84d7f1), which the model's glob does not reach, and CI passed: the
+27 core runs with 619,254 checks, the system testbench's short case with 71 checks, the 8 planted faults,
+and synthesis and packing of the whole device.
+
+The run took 35 minutes against the twenty that CI aims at. Its longest chain was the system testbench: its
+Verilator build took 1,038 s, against 153 s at 4b34d60, because the `resets` and `reload` cases compiled into it,
+and then the 13-minute short case. The two cases now compile only into the binary of `make system-cases`
+(83efa37). The CI binary's build and short case were run again after that change
+(`make system-sim`: a 144-second build and 71 checks passed, 12 min 46 s in all), but a whole CI run was not.
