@@ -29,8 +29,9 @@ one grid point every four clocks, and the first grid frame that arrives starts t
 A change of ``integration_anchor`` or ``integration_length`` is seen in the clock after the timebase frame f
 starts, and the unit latches f from its ``frame`` input. The running integration then ends before combined
 frame f. The integration that starts at f runs to the anchor and is numbered all ones (-1), unless f is the
-anchor itself. If the stream stops over frame f (a ``dp_clk`` reset), the change takes effect at the second
-frame start after the stream resumes. Lateness is judged against the last frame that the unit decided, so a
+anchor itself. A change that a ``dp_clk`` reset meets, between the clock that applies it and combined frame f,
+takes effect at the first frame start after the stream resumes, wherever the restart falls in the epoch relative
+to f. Lateness is judged against the last frame that the unit decided, so a
 change made while the stream is stopped, whose frame is up to half an epoch behind that frame, takes effect at
 the first frame start after the stream resumes. An anchor up to half an epoch behind the stream is stepped forward along
 the new grid, and one further behind is taken as ahead and waited for.

@@ -60,7 +60,10 @@ swap pending on ``cpu_clk``. The swap itself crosses to ``dp_clk`` with the othe
 them. The table schedules the swap for the frame f that this ``frame_stb`` starts, so one ``COMMIT`` takes effect
 in one frame. The combiner
 then swaps banks at the first combined frame numbered f or later, compared modulo the epoch, so the new bank
-serves whole frames only and a frame number missed during a reset is no hazard. Four clocks after the swap the
+serves whole frames only. A swap that a ``dp_clk`` reset meets, in the clock of ``weight_swap`` or while it waits
+for frame f, is marked and taken by the first combined frame after the restart, whatever its number, because
+the restarted timebase can start anywhere in the epoch relative to f and the commit's admit changes already act
+from that frame. Four clocks after the swap the
 applied toggle returns to ``cpu_clk``, where ``weight_commit_pending`` falls. ``weight_active_bank`` is the bank
 select through two flops, and it changes before pending falls.
 

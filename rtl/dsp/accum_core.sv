@@ -252,16 +252,20 @@ module accum_core
 
   assign schedule_changed = integration_anchor != anchor_seen || integration_length != length_seen;
 
+  // A change that a dp_rst meets is late, so it acts at the first combined frame after the restart, whose
+  // number can lie anywhere in the epoch relative to change_frame.
   always_ff @(posedge dp_clk) begin
     if (schedule_changed) begin
       anchor_seen    <= integration_anchor;
       length_seen    <= integration_length;
       change_pending <= 1'b1;
-      change_late    <= 1'b0;
+      change_late    <= dp_rst;
       change_frame   <= frame;
     end else if (change_boundary) begin
       change_pending <= 1'b0;
       change_late    <= 1'b0;
+    end else if (dp_rst && change_pending) begin
+      change_late    <= 1'b1;
     end
 
     if (decision) begin

@@ -72,17 +72,20 @@ module combiner
 
   // FRAME COMPARISON
   // A bank swap scheduled for frame f is taken by the first frame numbered f or later (modulo the epoch)
-  // whose channel 0 arrives on ct_valid after the swap was armed. The comparison takes two stages ahead
+  // whose channel 0 arrives on ct_valid after the swap was armed, or by the first frame after a restart if a
+  // dp_rst met the swap. The comparison takes two stages ahead
   // of the weight read, and the swap decision is registered there too, so that the weight RAM's bank
   // address comes from flops and not through the frame start.
   localparam logic signed [FRAME_WIDTH:0] HALF_EPOCH = (FRAME_WIDTH+1)'(FRAMES_PER_EPOCH / 2);
 
   logic                        swap_armed;
+  logic                        swap_restart;
   logic [FRAME_WIDTH-1:0]      swap_frame;
 
   logic                        compare_valid;
   logic                        compare_frame_start;
   logic                        compare_armed;
+  logic                        compare_restart;
   logic signed [FRAME_WIDTH:0] frame_difference;
   logic [7:0]                  compare_channel;
   logic [FRAME_WIDTH-1:0]      compare_frame;
@@ -110,6 +113,7 @@ module combiner
       read_frame_start    <= compare_frame_start;
     end
     compare_armed    <= swap_armed;
+    compare_restart  <= swap_restart;
     frame_difference <= signed'({1'b0, in_frame}) - signed'({1'b0, swap_frame});
     compare_channel  <= in_channel;
     compare_frame    <= in_frame;
@@ -117,7 +121,8 @@ module combiner
     compare_sample   <= in_sample;
 
     read_take    <= !dp_rst && compare_valid && compare_frame_start && compare_armed &&
-                    (frame_difference >= 0 ? frame_difference < HALF_EPOCH : frame_difference < -HALF_EPOCH);
+                    (compare_restart ||
+                     (frame_difference >= 0 ? frame_difference < HALF_EPOCH : frame_difference < -HALF_EPOCH));
     read_channel <= compare_channel;
     read_frame   <= compare_frame;
     read_mask    <= compare_mask;
@@ -199,6 +204,7 @@ module combiner
     .dp_rst,
     .frame,
     .swap_armed,
+    .swap_restart,
     .swap_frame,
     .read_enable      (read_valid),
     .read_take        (read_take),

@@ -28,6 +28,7 @@ module weight_table
 
   // READ PORT (dp_clk)
   output logic                          swap_armed,
+  output logic                          swap_restart,     // a dp_rst met the swap, take it at the next frame
   output logic [FRAME_WIDTH-1:0]        swap_frame,
   input  logic                          read_enable,
   input  logic                          read_take,        // registered, this read is the first of the new bank
@@ -56,6 +57,7 @@ module weight_table
     applied_toggle   = 1'b0;
     bank_select      = 1'b0;
     swap_armed       = 1'b0;
+    swap_restart     = 1'b0;
     done_delay       = '0;
   end
 
@@ -72,14 +74,22 @@ module weight_table
 
   assign take = read_take && !dp_rst;
 
+  // A swap is armed whatever dp_rst is, because the register block has applied the rest of its commit. One
+  // that meets dp_rst is taken by the first combined frame after the restart, whose number can lie anywhere in
+  // the epoch relative to swap_frame, with the admit record that the restarted timebase writes.
   always_ff @(posedge dp_clk) begin
-    if (weight_swap && !swap_armed && !dp_rst) begin
+    if (weight_swap && !swap_armed) begin
       swap_armed <= 1'b1;
       swap_frame <= frame;
     end else if (take) begin
       swap_armed  <= 1'b0;
       bank_select <= !bank_select;
     end
+
+    if (dp_rst && (swap_armed || weight_swap))
+      swap_restart <= 1'b1;
+    else if (take)
+      swap_restart <= 1'b0;
 
     // the bank changes four clocks before the acknowledge, so cpu_clk never sees the acknowledge first
     done_delay <= {done_delay[2:0], take};

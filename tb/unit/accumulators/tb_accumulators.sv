@@ -250,6 +250,9 @@ module tb_accumulators;
 
   always @(posedge dp_rst) running = 1'b0;
 
+  // A change that dp_rst meets acts at the first frame start after the restart.
+  always @(posedge dp_clk) if (dp_rst && change_pending) change_late = 1'b1;
+
   // BOUNDARY MONITOR
   // Every frame start sent is decided once and in order, and it is a boundary exactly when the reference
   // takes one, so no boundary is missed or taken twice whatever the unit's internal latency. Frame starts
