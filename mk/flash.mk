@@ -54,12 +54,15 @@ flash-ooc: $(foreach seed,$(FLASH_SEEDS),$(FLASH_OOC)/seed$(seed).log)
 	! grep -l FAIL $(foreach seed,$(FLASH_SEEDS),$(FLASH_OOC)/summary_seed$(seed).txt)
 
 # FACTORY IMAGE
-# The default bitstream is the committed seed's from the whole-device run, made by the pnr target first.
+# The default bitstream is the committed seed's from the whole-device run, made by the pnr target first. The
+# seed's verdict is taken again from its own timing and crossing checks, and a bitstream outside a seed folder
+# has none, so it is refused.
 FLASH_BITSTREAM ?= $(SYN_DIR)/seed$(SEED)/combiner_top.bit
 FLASH_IMAGE_DIR = $(FLASH_BUILD)/image
 
 flash-image:
 	$(MAKE) --no-print-directory $(FLASH_BITSTREAM)
+	$(PYTHON) scripts/run_summary.py --committed $(dir $(FLASH_BITSTREAM)) $(dir $(FLASH_BITSTREAM))
 	mkdir -p $(FLASH_IMAGE_DIR)
 	$(PYTHON) scripts/flash_image.py build --bitstream $(FLASH_BITSTREAM) --output $(FLASH_IMAGE_DIR)/factory.bin \
 	  --work $(FLASH_IMAGE_DIR)/work

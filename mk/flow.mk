@@ -55,26 +55,37 @@ pnr: synth
 
 pnr-seed: $(SYN_DIR)/seed$(SEED)/combiner_top.bit
 
-$(SYN_DIR)/seed%/combiner_top.bit: $(SYN_DIR)/combiner_top.json $(LPF)
-	mkdir -p $(dir $@)
+# A seed's verdict takes its timing check, over every clock that the LPF constrains, and its crossing check.
+# Both run on a failed or stopped seed too, so that every seed is reported.
+$(SYN_DIR)/seed%/verdict.txt: $(SYN_DIR)/combiner_top.json $(LPF)
+	mkdir -p $(@D)
 	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --seed $* --placer static \
-		--report $(dir $@)report.json --detailed-timing-report --write $(dir $@)routed.json \
-		--textcfg $(dir $@)combiner_top.config --log $(dir $@)pnr.log; echo $$? > $(dir $@)pnr.status
-	test -f $(dir $@)routed.json
-	python3 scripts/placement_png.py $(dir $@)routed.json $(dir $@)placement.png > $(dir $@)placement_legend.txt
-	python3 scripts/timing_check.py --log $(dir $@)pnr.log --report $(dir $@)report.json \
-		--clocks dp_clk out_clk cpu_clk --summary $(dir $@)timing.txt || true
-	python3 scripts/crossing_check.py --report $(dir $@)report.json $(CLOCK_PERIODS) \
-		--out $(dir $@)crossings.txt > $(dir $@)crossing_check.txt || true
-	ecppack --compress --bootaddr 0 $(dir $@)combiner_top.config $@
+		--report $(@D)/report.json --detailed-timing-report --write $(@D)/routed.json \
+		--textcfg $(@D)/combiner_top.config --log $(@D)/pnr.log; echo $$? > $(@D)/pnr.status
+	test ! -f $(@D)/routed.json || \
+		python3 scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png > $(@D)/placement_legend.txt
+	python3 scripts/timing_check.py --log $(@D)/pnr.log --report $(@D)/report.json --lpf $(LPF) \
+		--netlist $(@D)/routed.json --clocks dp_clk out_clk cpu_clk --summary $(@D)/timing.txt > /dev/null || true
+	python3 scripts/crossing_check.py --report $(@D)/report.json $(CLOCK_PERIODS) \
+		--out $(@D)/crossings.txt > $(@D)/crossing_check.txt || true
+	python3 scripts/run_summary.py --limit $(PNR_TIME_LIMIT) --write-verdict $(@D)
 
-# Every seed is reported, one that failed or timed out too.
+# A seed whose verdict is not a pass is never packed. The verdict is kept, or make would delete it as an
+# intermediate file once the bitstream is made.
+.PRECIOUS: $(SYN_DIR)/seed%/verdict.txt
+$(SYN_DIR)/seed%/combiner_top.bit: $(SYN_DIR)/seed%/verdict.txt
+	head -n 1 $< | grep -qx PASS || { echo "seed $*: not packed, $$(tail -n +2 $<)"; exit 1; }
+	ecppack --compress --bootaddr 0 $(@D)/combiner_top.config $@
+
+# Every seed is reported, one that failed or timed out too. The run fails unless the committed seed and at
+# least one other seed pass.
 pnr-seeds: synth
 	$(MAKE) --no-print-directory pnr-seeds-run
 
 pnr-seeds-run:
 	$(MAKE) -k -j4 $(foreach seed,$(SEEDS),$(SYN_DIR)/seed$(seed)/combiner_top.bit) || true
-	python3 scripts/run_summary.py --limit $(PNR_TIME_LIMIT) $(foreach seed,$(SEEDS),$(SYN_DIR)/seed$(seed))
+	python3 scripts/run_summary.py --limit $(PNR_TIME_LIMIT) --committed seed$(SEED) \
+		$(foreach seed,$(SEEDS),$(SYN_DIR)/seed$(seed))
 
 # Whole-device runs from an export of the committed tree, so that uncommitted work never enters a record
 EXPORT = $(abspath $(BUILD))/export/$(shell git rev-parse --short HEAD)
@@ -85,10 +96,11 @@ pnr-committed:
 	mkdir -p $(EXPORT)
 	git archive HEAD | tar -x -C $(EXPORT)
 	git rev-parse HEAD > $(EXPORT)/COMMIT
-	$(MAKE) -C $(EXPORT) pnr-seeds BUILD=$(abspath $(BUILD)) SEEDS="$(SEEDS)"
+	$(MAKE) -C $(EXPORT) pnr-seeds BUILD=$(abspath $(BUILD)) SEEDS="$(SEEDS)" SEED=$(SEED)
 
 # Pass or fail of the committed seed
-timing: pnr
-	python3 scripts/timing_check.py --log $(SYN_DIR)/seed$(SEED)/pnr.log --report $(SYN_DIR)/seed$(SEED)/report.json \
-		--clocks dp_clk out_clk cpu_clk
-	python3 scripts/crossing_check.py --report $(SYN_DIR)/seed$(SEED)/report.json $(CLOCK_PERIODS)
+timing: synth
+	$(MAKE) --no-print-directory $(SYN_DIR)/seed$(SEED)/verdict.txt
+	cat $(SYN_DIR)/seed$(SEED)/timing.txt
+	tail -n 3 $(SYN_DIR)/seed$(SEED)/crossing_check.txt
+	python3 scripts/run_summary.py --limit $(PNR_TIME_LIMIT) --committed seed$(SEED) $(SYN_DIR)/seed$(SEED)

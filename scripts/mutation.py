@@ -105,6 +105,9 @@ OPERATORS = {
 }
 
 
+WINDOW = 40
+
+
 def eligible(path, text):
     stripped = text.strip()
     if not stripped or stripped.startswith(("//", "#", "import", "`", "parameter", "localparam", "\"\"\"")):
@@ -119,15 +122,16 @@ def eligible(path, text):
 def read_table():
     if not os.path.exists(TABLE):
         return []
-    lines = [line.rstrip("\n") for line in open(TABLE) if not line.startswith("#") and line.strip()]
-    if not lines or lines[0].split("\t") != FIELDS:
+    numbered = [(number, line.rstrip("\n")) for number, line in enumerate(open(TABLE), 1)
+                if not line.startswith("#") and line.strip()]
+    if not numbered or numbered[0][1].split("\t") != FIELDS:
         raise SystemExit(f"FAIL {TABLE} has no header line of {FIELDS}")
     rows = []
-    for line in lines[1:]:
+    for number, line in numbered[1:]:
         values = line.split("\t")
         if len(values) != len(FIELDS):
             raise SystemExit(f"FAIL unparsed line in {TABLE}: {line}")
-        rows.append(dict(zip(FIELDS, values)))
+        rows.append(dict(zip(FIELDS, values), table_line=number))
     return rows
 
 
@@ -176,13 +180,64 @@ def draw(args):
     return 0
 
 
+def git(*arguments):
+    completed = subprocess.run(["git", *arguments], capture_output=True, text=True)
+    return completed.stdout if completed.returncode == 0 else None
+
+
+def recorded_commit(row):
+    """The commit whose table last set this row, or None when the row is not committed yet."""
+    blame = git("blame", "--porcelain", "-L", f"{row['table_line']},{row['table_line']}", "--", TABLE)
+    if not blame:
+        return None
+    commit = blame.split(" ", 1)[0]
+    return None if set(commit) == {"0"} else commit
+
+
+def follow_line(commit, path, number):
+    """Line number in the working tree of line `number` of `path` at `commit`, or None if it was changed."""
+    diff = git("diff", "-U0", commit, "--", path)
+    if diff is None:
+        return None
+    shift = 0
+    for match in re.finditer(r"^@@ -(\d+)(?:,(\d+))? \+(\d+)(?:,(\d+))? @@", diff, re.MULTILINE):
+        old_start, old_count = int(match.group(1)), int(match.group(2) or 1)
+        new_count = int(match.group(4) or 1)
+        if old_count == 0:
+            if number <= old_start:
+                break
+        elif number < old_start:
+            break
+        elif number < old_start + old_count:
+            return None
+        shift += new_count - old_count
+    return number + shift
+
+
 def locate(lines, row):
-    number = int(row["line"]) - 1
-    for offset in range(0, 40):
-        for index in (number + offset, number - offset):
-            if 0 <= index < len(lines) and lines[index].strip() == row["original"]:
-                return index
-    return None
+    """Index of the row's line in the working tree and how it was found, or None and the reason."""
+    original = row["original"]
+    number = int(row["line"])
+    matches = [index for index, line in enumerate(lines) if line.strip() == original]
+    if not matches:
+        return None, f"'{original}' is nowhere in {row['file']}"
+
+    # A committed row is followed through the file's own history, so a repeated line keeps its place.
+    commit = recorded_commit(row)
+    if commit is not None:
+        followed = follow_line(commit, row["file"], number)
+        if followed is not None and followed - 1 in matches:
+            return followed - 1, "" if followed == number else f"followed from line {number} at {commit[:7]}"
+    elif number - 1 in matches:
+        return number - 1, ""
+
+    # Otherwise the text must be unique, nearby or in the whole file.
+    nearby = [index for index in matches if abs(index - (number - 1)) < WINDOW]
+    if len(nearby) == 1:
+        return nearby[0], f"moved from line {number}"
+    if len(matches) == 1:
+        return matches[0], f"moved from line {number}, found outside its window"
+    return None, f"'{original}' occurs {len(matches)} times in {row['file']} and none can be told to be line {number}"
 
 
 def run(args):
@@ -197,17 +252,25 @@ def run(args):
 
     def one(row):
         if row["note"].startswith("equivalent"):
-            return row, "equivalent", 0.0
+            reason = row["note"][len("equivalent"):].lstrip(":").strip()
+            return row, "equivalent" if reason else "UNPLACED, equivalent with no written reason", 0.0
+        if not os.path.exists(row["file"]):
+            return row, f"UNPLACED, {row['file']} does not exist", 0.0
         lines = open(row["file"]).read().split("\n")
-        index = locate(lines, row)
+        index, how = locate(lines, row)
         if index is None:
-            return row, "line gone", 0.0
+            return row, f"UNPLACED, {how}", 0.0
+        mutated = OPERATORS[row["operator"]](lines[index])
+        if mutated is None or mutated.strip() != row["mutated"]:
+            return row, f"UNPLACED, {row['operator']} on line {index + 1} does not give the recorded fault", 0.0
+        if how:
+            print(f"{row['id']} {row['file']}: {how}, now line {index + 1}", flush=True)
         work = tempfile.mkdtemp(prefix=f"mutant{row['id']}-", dir=args.workdir)
         for path in files:
             target = os.path.join(work, path)
             os.makedirs(os.path.dirname(target), exist_ok=True)
             shutil.copy2(os.path.join(source, path), target)
-        lines[index] = OPERATORS[row["operator"]](lines[index])
+        lines[index] = mutated
         with open(os.path.join(work, row["file"]), "w") as handle:
             handle.write("\n".join(lines))
         started = time.time()
@@ -230,13 +293,15 @@ def run(args):
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(one, rows))
 
+    # A row that cannot be placed fails the run. It leaves the table only by a change that gives its reason.
     caught = sum(1 for _, verdict, _ in results if verdict == "caught")
+    equivalent = sum(1 for _, verdict, _ in results if verdict == "equivalent")
     missed = [row for row, verdict, _ in results if verdict.startswith("MISSED")]
-    gone = [row for row, verdict, _ in results if verdict == "line gone"]
-    for row in gone:
-        print(f"{row['id']} {row['file']}: line gone")
-    print(f"{caught} passed, {len(missed)} failed")
-    return 1 if missed or caught == 0 else 0
+    unplaced = [(row, verdict) for row, verdict, _ in results if verdict.startswith("UNPLACED")]
+    for row, verdict in unplaced:
+        print(f"{row['id']} {row['file']}:{row['line']}: {verdict}")
+    print(f"{caught} caught, {equivalent} equivalent, {len(missed)} missed, {len(unplaced)} not placed")
+    return 1 if missed or unplaced or caught == 0 else 0
 
 
 def main():

@@ -48,7 +48,8 @@ def test_missing_report_fails(tmp_path):
     assert result.returncode == 1
 
 
-LOG = """Info: Max frequency for clock '$glbnet$dp_clk': {dp:.2f} MHz ({verdict} at 120.00 MHz)
+LOG = """Info: Routing complete.
+Info: Max frequency for clock '$glbnet$dp_clk': {dp:.2f} MHz ({verdict} at 120.00 MHz)
 Info: Max frequency for clock '$glbnet$cpu_clk': 90.00 MHz (PASS at 60.00 MHz)
 Info: Max delay posedge $glbnet$cpu_clk        -> posedge $glbnet$dp_clk : 2.10 ns
 {hold}
@@ -78,7 +79,10 @@ def test_timing_fails_on_a_slow_clock_a_hold_violation_or_a_cut_log(tmp_path):
     assert timing(tmp_path, finished=False).returncode == 1
 
 
-def summary(tmp_path, seeds):
+CROSSING_PASS = "crossings: 843, failures: 0\ncrossing check: PASS\n"
+
+
+def summary(tmp_path, seeds, crossing=CROSSING_PASS):
     folders = []
     for name, status, timing, log in seeds:
         folder = tmp_path / name
@@ -89,12 +93,13 @@ def summary(tmp_path, seeds):
             (folder / "timing.txt").write_text(timing)
         if log is not None:
             (folder / "pnr.log").write_text(log)
+        (folder / "crossing_check.txt").write_text(crossing)
         folders.append(folder)
     return subprocess.run([sys.executable, ROOT / "scripts/run_summary.py", "--limit", "150m", *folders],
                           capture_output=True, text=True)
 
 
-PASSING = "clock dp_clk: 137.06 MHz against 120.00 MHz PASS\ntiming: PASS\n"
+PASSING = "clock dp_clk: 137.06 MHz against 120.00 MHz PASS\ntiming check: PASS\n"
 ROUTING = ("Info:     319000 |    68992     239660 |  453   537 |       258|     436.26    3500.03|\n")
 
 
