@@ -4,7 +4,7 @@ I/O timing budgets
 The fast interfaces of ``combiner_top`` are registered in the I/O cells of their pins. Each link data pair
 passes a DELAYF into an IDDRX1F, the output links and RGMII transmit leave through ODDRX1F, and RGMII receive
 passes a zero-hold DELAYG into an IDDRX1F. The link clocks and RXC enter on their PCLK pins and reach their I/O registers over
-primary clocks. The PPS and the flash pins are sampled or driven by fabric flops.
+primary clocks. The PPS, the flash and the MDIO pins are sampled or driven by fabric flops.
 
 Below we budget each interface in picoseconds. Every figure that does not come from this design, the link
 format, the RGMII specification or a run is marked "assumed". A table of the form Figure, ps, Source adds its rows
@@ -363,13 +363,95 @@ exactly.
 MDIO and PROGRAMN
 -----------------
 
-MDC and MDIO are driven from the ``MDIO`` register (bits 0 to 2) and MDIO is read back through two flops, so their
-timing is set by the software that writes the register. IEEE 802.3 clause 22 asks for MDC high and low times of
-160 ns (a 400 ns period), MDIO setup and hold of 10 ns around the rising MDC edge at the PHY, and gives the PHY up
-to 300 ns from that edge to drive MDIO. One write changes MDC and MDIO on the same ``cpu_clk`` edge, so a write
-must set the data with MDC low and a later write raise MDC. Each edge must be held for at least 160 ns (10
-``cpu_clk`` cycles), and MDIO is read no earlier than 300 ns plus two cycles after MDC rises. A bus access can end
-within a clock or two, so firmware or the host times these gaps itself, for example with the CPU's cycle counter.
+``mdio_master`` runs the clause 22 frames of ``MDIO_COMMAND`` and of the ``MDIO_POLL`` link poll from flops on
+``cpu_clk``, so their timing is fixed by the design. MDC is ``cpu_clk`` / 24 (2.5 MHz), high for 12 cycles
+(200 ns) and low for 12, against the 160 ns minimum high and low times of IEEE 802.3 clause 22. The period is
+400 ns, exactly clause 22's minimum, because ``cpu_clk`` is 60 MHz from PLL 0 on the station reference. MDC, MDIO and its enable leave fabric flops without an I/O register, and nextpnr does not time their
+pins, so the flop-to-pin and pin-to-flop figures below are assumed.
+
+.. list-table:: MDC high and low time at the PHY
+   :header-rows: 1
+
+   * - Figure
+     - ps
+     - Source
+   * - 12 ``cpu_clk`` cycles
+     - +200,000
+     - ``mdio_master``
+   * - Rise and fall asymmetry of the driver and the board
+     - -5,000
+     - assumed
+   * - Clause 22 minimum high or low time
+     - -160,000
+     - IEEE 802.3 clause 22
+   * - Margin
+     - 35,000
+     - sum
+
+The master changes MDIO on the ``cpu_clk`` edge on which MDC falls, and the PHY samples it as MDC rises, so a
+written bit has half an MDC period of setup and the same of hold against clause 22's 10 ns.
+
+.. list-table:: MDIO write, setup at the PHY
+   :header-rows: 1
+
+   * - Figure
+     - ps
+     - Source
+   * - MDC low time, 12 ``cpu_clk`` cycles
+     - +200,000
+     - ``mdio_master``
+   * - MDIO flop to pin against MDC flop to pin
+     - -5,000
+     - assumed, not timed by nextpnr
+   * - Board skew, MDC against MDIO
+     - -1,000
+     - assumed
+   * - PHY setup
+     - -10,000
+     - IEEE 802.3 clause 22
+   * - Margin
+     - 184,000
+     - sum
+
+The hold side is the MDC high time and has the same margin.
+
+On a read the PHY drives each bit within 300 ns of the rising MDC edge at its pin, and the master takes the bit
+at the next rising edge through ``mdio_meta`` and a second flop. ``mdio_meta`` therefore samples the pin 22
+``cpu_clk`` cycles (366.7 ns) after the edge that raised MDC.
+
+.. list-table:: MDIO read, setup at ``mdio_meta``
+   :header-rows: 1
+
+   * - Figure
+     - ps
+     - Source
+   * - Edge that raises MDC to the ``mdio_meta`` sample, 22 ``cpu_clk`` cycles
+     - +366,667
+     - ``mdio_master``
+   * - ``cpu_clk`` flop to the MDC pin
+     - -6,000
+     - assumed, not timed by nextpnr
+   * - Board, MDC to the PHY
+     - -300
+     - assumed
+   * - PHY clock-to-output from the rising MDC edge
+     - -300,000
+     - IEEE 802.3 clause 22
+   * - Board, MDIO back
+     - -300
+     - assumed
+   * - MDIO input buffer and route to ``mdio_meta``
+     - -6,000
+     - assumed, not timed by nextpnr
+   * - Flop setup
+     - -200
+     - assumed
+   * - Margin
+     - 53,867
+     - sum
+
+The PHY may change the bit as soon as it sees the next rising edge, 400 ns after the previous one, so with no
+delay at all in either direction the sample still comes 33 ns before the change.
 
 ``BOOT`` pulls PROGRAMN low and keeps it low until the device reconfigures, far longer than any minimum pulse,
 so PROGRAMN has no budget.

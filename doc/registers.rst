@@ -101,14 +101,15 @@ Global registers
      - 19:0 frame number, 0 to 624,999
    * - 0x015
      - ``ADMIT_SET``
-     - W commit
+     - W commit (reads return zero)
      - 0
      - 5:0 antennas to admit
    * - 0x016
      - ``ADMIT_CLEAR``
-     - W commit
+     - W commit (reads return zero)
      - 0
-     - 5:0 antennas to remove, a bit set in both registers is removed
+     - 5:0 antennas to remove, a bit set in both registers is removed. A write to either register adds its
+       bits to those written since the last ``COMMIT``, which applies them once and empties both
    * - 0x017
      - ``ADMIT``
      - RO bridge
@@ -118,7 +119,8 @@ Global registers
      - ``EPOCH_SECOND``
      - RW bridge kept
      - 0
-     - 1:0 second of the epoch that the next PPS starts (read: the current one), 0 to 2
+     - 1:0 written: the second of the epoch that the next PPS starts, 0 to 2 (3 is ignored). Read: the current
+       second (``specification.rst``, Timebase)
    * - 0x019
      - ``TIME``
      - RO bridge
@@ -195,7 +197,8 @@ Antenna a (0 to 5) has 16 words at 0x100 + 16 a. Offsets are given below.
      - W1C bridge
      - 0
      - 0 clock lost, 1 lock lost, 2 count mismatch, 3 FIFO overflow, 4 FIFO underflow, 5 idle superframe
-       (the antenna aligns again on the next data superframe), 6 admit cleared by a loss
+       (the antenna aligns again on the next data superframe), 6 valid lost at a combined frame (its admit bit
+       is cleared if set)
    * - 8
      - ``CODE_ERRORS``
      - RO bridge

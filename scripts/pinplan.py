@@ -391,7 +391,10 @@ def write_rst(plan, path):
     text += table(["Clock", "Constraint", "MHz", "Source"],
                   [[f"``{name}``", kind.lower(), str(mhz), source] for name, kind, mhz, source in CLOCKS])
 
-    text += ["Pins", "----", ""]
+    text += ["Pins", "----", "",
+             "Lane l of input link a is ``link_data_p[3 a + l]``, and lane l of the beam and reserved links is",
+             "``beam_data_p[l]`` and ``aux_data_p[l]``.",
+             ""]
     rows = []
     for entry in plan:
         rows.append([f"``{entry['port']}``", entry["pin"], entry["pin_n"] or "", entry["site"],

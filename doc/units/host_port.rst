@@ -44,7 +44,10 @@ Buffers
 Each buffer is 1,024 words of 32 bits in two DP16KD (4,096 bytes). A frame is stored as a length word (bits
 10:0, the length in bytes without the FCS) followed by its bytes, four to a word, the first byte in bits 7:0.
 A frame of L bytes takes 1 + ceil(L / 4) words, so the longest frame (1,514 bytes) takes 380 words and a
-60-byte frame 16. Either buffer holds two of the longest frames or 64 frames of 60 bytes.
+60-byte frame 16. Either buffer holds two of the longest frames. The receive buffer holds 63 frames of 60 bytes,
+because its room keeps one word in hand (below), so of 80 back-to-back 60-byte frames with no release 63 are
+published and 17 counted in ``MAC_COUNTS`` 7:0. The transmit buffer takes 64, because ``TX_COMMIT`` may fill it
+to the last word.
 
 Each buffer has one write pointer published by the writing side and one release pointer returned by the
 reading side, both 11 bits (10 address bits and a wrap bit). The published pointer follows its target one
