@@ -142,6 +142,12 @@ Global registers
      - 0
      - 15:0 frames that the corner turn completed while it was still reading the previous frame and so dropped,
        holding at 65,535
+   * - 0x01D
+     - ``ADMIT_LOST``
+     - W1C bridge kept
+     - 0
+     - 5:0 ``valid_i`` fell at a combined frame since the bit was last cleared, admitted or not. Firmware owns
+       it and clears it at each fit (``firmware.rst``), so a host reads ``LINK_EVENTS`` bit 6 instead
 
 Antenna registers
 -----------------

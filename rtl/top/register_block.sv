@@ -118,7 +118,7 @@ module register_block
   assign accumulator_space = bus_address[17:8] == 10'h002;
   assign bank_space        = bus_address[17:14] == 4'b1000 || bus_address[17:13] == 5'b10010;
   assign weight_space      = bus_address[17:12] == 6'b010000 || bus_address[17:11] == 7'b0100010;
-  assign bridge_space      = (global_space && global_offset >= 8'h17 && global_offset <= 8'h1C) ||
+  assign bridge_space      = (global_space && global_offset >= 8'h17 && global_offset <= 8'h1D) ||
                              antenna_bridge || accumulator_space || (bank_space && bus_address[1:0] == 2'd0);
 
   // WEIGHT WINDOW
@@ -563,18 +563,25 @@ module register_block
   assign dp_bus_write_data = bridge_data_meta;
 
   // GLOBAL dp_clk REGISTERS
-  // The drop count is kept through dp_rst, so firmware can still read it after a reset.
+  // The drop count and the lost mask are kept through dp_rst, so firmware can still read them after a reset.
   logic [15:0] frame_drops = '0;
-
-  always_ff @(posedge dp_clk)
-    if (frame_dropped && frame_drops != 16'hFFFF)
-      frame_drops <= frame_drops + 16'd1;
-
+  logic [ANTENNAS-1:0] admit_lost = '0;                 // valid_i fell since firmware last cleared the bit
   logic dp_local_write;
   logic [1:0] pps_second_last;
   logic [31:0] pps_seconds;
 
   assign dp_local_write = bridge_active && dp_local_hit && bridge_write_meta;
+
+  always_ff @(posedge dp_clk) begin
+    if (frame_dropped && frame_drops != 16'hFFFF)
+      frame_drops <= frame_drops + 16'd1;
+
+    // a fall in the clock of the clear keeps its bit
+    if (dp_local_write && bridge_address_meta[7:0] == 8'h1D)
+      admit_lost <= (admit_lost & ~bridge_data_meta[ANTENNAS-1:0]) | admit_drop;
+    else
+      admit_lost <= admit_lost | admit_drop;
+  end
 
   always_comb begin
     dp_local_data = '0;
@@ -585,6 +592,7 @@ module register_block
       8'h1A: dp_local_data = {pps_early_count, pps_missing_count};
       8'h1B: dp_local_data = pps_seconds;
       8'h1C: dp_local_data = {16'b0, frame_drops};
+      8'h1D: dp_local_data = {26'b0, admit_lost};
       default: ;
     endcase
   end

@@ -25,6 +25,7 @@ package tb_register_pkg;
   localparam logic [17:0] REG_PPS_COUNTS          = 18'h0001A;   // 15:0 missing, 31:16 misplaced
   localparam logic [17:0] REG_PPS_SECONDS         = 18'h0001B;
   localparam logic [17:0] REG_FRAME_DROPS         = 18'h0001C;
+  localparam logic [17:0] REG_ADMIT_LOST          = 18'h0001D;
 
   localparam logic [31:0] ID_VALUE                = 32'h4B465343;
   localparam logic [31:0] CPU_RESET_KEY           = 32'h52534554;
