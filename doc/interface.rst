@@ -346,10 +346,17 @@ the last ``dp_rst``, and every sample that is not marked is sent as zero. The bi
 after the first marked sample and falls with the superframe after the last. c4 bit 0 is ``time_valid`` at
 release. Beam sample t must be written at a ``free_count`` from t to
 t + ``OUTPUT_DELAY`` - 1. A superframe cut short by a missing sample carries an invalid code in place of each
-remaining sample symbol, and its check byte is inverted if it is still to be sent. When the timebase starts or
-restarts on a PPS, and after ``out_rst``, the framers move their schedule to the first released superframe start
-unless it already falls there, and the superframe in progress is cut short in the same way. At the first PPS
-after a reset that superframe is idle. The reserved link carries the beam's counts with the data-valid bit clear.
+remaining sample symbol, and its check byte is inverted if it is still to be sent. Its control columns are sent
+as usual. When the timebase starts or restarts on a PPS, and after ``out_rst``, the framers move their schedule
+to the first released superframe start unless it already falls there, and the superframe in progress is cut
+short in the same way. At the first PPS after a reset that superframe is idle. After ``out_rst`` both framers
+start their own schedule at frame 0, so they send up to one frame without a comma (a symbol of zeros, then eight
+of D0.0, about 300 ns) and then idle superframes. Their first comma is the K28.1 of frame 1 unless the move comes
+first. At a restart of the counts on a misplaced PPS the words released before it are still sent, the
+superframe in progress on both links is cut where its samples end or where the first superframe of the new counts
+starts, and every column between the two is an invalid code, control columns included, so no superframe lies
+between them. The reserved
+link carries the beam's counts with the data-valid bit clear.
 
 Register bus
 ------------
@@ -451,8 +458,13 @@ Contention
      - dropped with ``ERROR.weight_refused``. Reads of either bank are always served.
    * - CPU weight write and combiner read in the same clock
      - never the same row, because the CPU writes only the bank that the combiner is not reading
-   * - ``ADMIT_SET`` for antenna i in a commit applied at the frame where ``valid_i`` falls
-     - the hardware's clear wins, the antenna stays out
+   * - ``ADMIT_SET`` for antenna i in a commit applied at combined frame m to m + 2, where ``valid_i`` falls at
+       combined frame m
+     - the hardware's clear wins, the antenna stays out. Combined frame m reaches the combiner during timebase
+       frame m + 2, and its fall clears the bit in the applied mask and in every recorded frame mask
+   * - ``ADMIT_SET`` for antenna i in a commit applied after the fall, at combined frame m + 3 or later
+     - the set wins. The antenna is admitted but is not a member while ``valid_i`` is low, and it becomes a
+       member at the first frame in which ``valid_i`` is high again
    * - Bit set in both ``ADMIT_SET`` and ``ADMIT_CLEAR``
      - cleared
    * - ``W1C`` write and a new event on the same bit in the same clock
@@ -520,8 +532,8 @@ first clock after a release is part of the contract and is tested for each reset
        has reached ``dp_clk``.
    * - ``out_rst``
      - ``beam_q`` and ``aux_q`` zero, forwarded clocks running
-     - the framers rephase on the next superframe start that arrives from ``dp_clk`` through the output FIFO and
-       send idle superframes until then
+     - the framers rephase on the next superframe start that arrives from ``dp_clk`` through the output FIFO.
+       They send up to one frame of D0.0, then idle superframes until then
    * - ``eth_rx_rst``
      - frames from the PHY dropped, ``RX_STATUS`` shows none, the receive window reads zero
      - the receiver takes the first frame whose preamble starts after the release
@@ -660,9 +672,13 @@ that it refuses during ``dp_rst`` and must set ``ERROR.dp_access`` as the regist
        ``integration_length``
      - ``dp_clk``
      - applied commit registers, outside ``dp_rst``, reset only by configuration
-   * - ``admit_drop``, ``frame_valid_mask``, ``frame_member_mask``
+   * - ``admit_drop``
      - ``dp_clk``
-     - a lost antenna's admit bit cleared, and the masks read in ``ADMIT``
+     - one clock at each combined frame in which ``valid_i`` falls, admitted or not. It clears the antenna's bit
+       of ``admit_mask`` and sets ``LINK_EVENTS`` bit 6
+   * - ``frame_valid_mask``, ``frame_member_mask``
+     - ``dp_clk``
+     - the masks of the last combined frame, read in ``ADMIT``
    * - ``frame_dropped``
      - ``dp_clk``
      - one clock, the corner turn dropped a frame, counted in ``FRAME_DROPS``

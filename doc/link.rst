@@ -7,6 +7,11 @@ read side ``link_align``), the output link (``output_link`` with two ``link_fram
 (``encoder_8b10b``, ``decoder_8b10b``). The link format, the stream ports and the fixed latencies are those of
 ``interface.rst``.
 
+The encoder is combinational. It takes ``data``, ``control`` (K28.y or K.x.7) and ``disparity_in`` and gives
+``symbol`` and ``disparity_out``. ``symbol`` is ``{a, b, c, d, e, i, f, g, h, j}``, so bit a is bit 9
+and is sent first, and ``disparity_in`` and ``disparity_out`` are high for a positive running disparity. The
+decoder takes its symbol and running disparity in the same form.
+
 Design
 ------
 
@@ -155,7 +160,8 @@ Output link
 
 The synthesis bank writes beam sample t into a 2,048-word buffer at ``beam_time[10:0]`` with bit 11 as a lap bit.
 At every strobe the buffer is read at ``free_count - OUTPUT_DELAY``. A superframe starts at each released slot
-whose ``epoch_count`` is a multiple of 48 (the epoch holds exactly 2,500,000 superframes), and its count field
+whose ``epoch_count`` is a multiple of 48 (the epoch holds exactly 2,500,000 superframes), which the timebase
+marks with ``superframe_stb`` from the same frame offset as ``frame_stb``, and its count field
 is that slot's ``sec_count`` less ``LATENCY`` modulo 40,000,000. Its data-valid bit is set when the timebase has
 time and the first sample was written after the last ``dp_rst``. The released words cross to ``out_clk`` in a
 16-word LUT-RAM FIFO with Gray pointers, and the count and flags of the superframe are held in a register that the
@@ -169,6 +175,36 @@ progress is cut short. A sample missing in a data superframe cuts it: its remain
 invalid code and its check byte is inverted if not yet sent. After a ``dp_rst`` the released stream stops, so
 the superframe on the wire is cut once, and the beam framer sends idle superframes on the same schedule and
 resumes without moving it, because the timebase returns in the same phase. The reserved link sends idle superframes with the same counts on the same schedule.
+
+A restart of the counts on a misplaced PPS passes through no ``dp_rst``. The release stops when ``time_valid``
+falls in the restart's countdown and resumes at the first superframe start of the new counts, which comes 0, 32
+or 16 samples after the restart in seconds 0, 1 and 2 (40,000,000 is 16 modulo 48). The first word released
+after the stop is marked in an 18th bit of the FIFO. A second 16 x 2 LUT RAM, written with the same pointer,
+holds the start and mark bits of each word, and the ``out_clk`` side reads it at the write pointer, so it sees
+them as each word arrives and not only at the head. If the release was running, the fall also flips a toggle
+that reaches ``out_clk`` through two flops, ahead of the marked word. While the restart is held the framers
+
+- send the words of the old counts in order, so a superframe whose samples were all released is sent whole,
+- start the next superframe of the old counts only if its start word has arrived, and cut it where its samples
+  run out, like a superframe that was in progress at the restart,
+- send every column as an invalid code, control columns included, from the end of the cut superframe until the
+  marked start arrives, where an idle superframe would otherwise go,
+- take no unmarked start, so that a late word of the old counts cannot start a superframe, and
+- time the marked start as it arrives, cut the superframe in progress if it is still being sent, move the
+  schedule to the start unless it already falls there, and drop the words ahead of it one a clock.
+
+At most one superframe is disturbed, and the next one is the first of the new counts. A cut superframe keeps its
+control columns and inverts its check byte, and only its remaining sample columns are invalid codes. Where the
+move cuts it short, its remaining columns are not sent at all. A hold that sees no start for a whole superframe
+is given up and idle superframes follow.
+
+In second 0 the new start arrives while the cut superframe is still being sent. The new counts are offset from
+the old ones by a whole number of ``dp_clk`` cycles, which is not a whole number of symbols, so the move shifts
+the symbol boundary by up to four clocks. A receiver that stays locked to the old boundary misses the first
+superframe of the new counts and finds the next one.
+
+Outside a restart, a cut superframe (for a missing sample) drops the words and takes the next start in phase,
+so a single missing sample costs one superframe.
 
 Ports and status
 ----------------
@@ -188,6 +224,9 @@ Ports and status
    * - ``sample_stb`` to ``time_valid``
      -
      - as in ``interface.rst``
+   * - ``superframe_stb``
+     - 1
+     - with ``sample_stb`` where ``epoch_count`` is a multiple of 48, for ``output_link``
    * - ``link_due``
      - 26
      - count of the sample that the link receivers release at the next strobe, to every ``link_rx``
@@ -311,6 +350,15 @@ Every first register of a crossing ends in ``_meta`` and samples its source regi
      - ``out_clk``
      - superframe count, data-valid and time flags
      - held for 48 slots, captured in ``tag_hold_meta`` two clocks before use
+   * - ``dp_clk``
+     - ``out_clk``
+     - restart of the counts
+     - toggle, two flops, edge detect
+   * - ``dp_clk``
+     - ``out_clk``
+     - start and mark bits of each released word
+     - 16 x 2 LUT RAM beside the FIFO, captured in ``flags_meta`` at the next word to arrive and used only once
+       the synchronized write pointer has passed that word
 
 Resets
 ------

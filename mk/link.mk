@@ -46,7 +46,7 @@ LINK_RX_SIM := $(LINK_BUILD)/sim-rx-$(call link_hash,$(LINK_RX_SOURCES))
 LINK_EYE_SOURCES := $(LINK_PKG) $(LINK_RX_RTL) $(LINK_MODEL_TB) tb/unit/link/tb_link_eye.sv
 LINK_EYE_SIM := $(LINK_BUILD)/sim-eye-$(call link_hash,$(LINK_EYE_SOURCES))
 LINK_OUT_SOURCES := $(LINK_PKG) $(LINK_TIMEBASE_RTL) $(LINK_RX_RTL) $(LINK_OUT_RTL) tb/unit/link/delay_model.sv \
-  tb/unit/link/tb_output_link.sv
+  tb/top/tb_link_pkg.sv tb/unit/link/tb_output_link.sv
 LINK_OUT_SIM := $(LINK_BUILD)/sim-out-$(call link_hash,$(LINK_OUT_SOURCES))
 
 $(LINK_CODE_SIM)/tb:

@@ -13,7 +13,7 @@ module output_link
   input  logic        sample_stb,
   input  logic [25:0] sec_count,
   input  logic [31:0] free_count,
-  input  logic        frame_stb,
+  input  logic        superframe_stb,
   input  logic        time_valid,
   input  logic        beam_valid,
   input  logic [15:0] beam_sample,
@@ -69,22 +69,23 @@ module output_link
     buffer_data <= buffer_read;
   end
 
-  // SUPERFRAME PHASE AND TAG AT RELEASE
+  // SUPERFRAME START AND TAG AT RELEASE
   // Superframes start where epoch_count is a multiple of 48, so their phase survives every reset.
-  logic [5:0]  superframe_phase;
-  logic        phase_known;
+  logic        releasing;
+  logic        move_toggle = 1'b0;                       // flips when a restart stops the release
   logic        superframe_start;
   logic        superframe_valid;
   logic        release_stb;
   logic        release_write;                            // the released word reaches the crossing
   logic        release_start;
+  logic        release_first;                             // the first word released after a stop
   logic        release_lap;
   logic [25:0] tag;
   logic [27:0] tag_hold;                                  // {time, valid, tag}, held for a superframe
   logic        previous_good;                             // the sample released before this one was valid
   logic        superframe_good;
 
-  assign superframe_start = sample_stb && (frame_stb || (phase_known && superframe_phase == 6'd47));
+  assign superframe_start = sample_stb && superframe_stb;
   // At a superframe start buffer_data still holds the sample released before it, so the data-valid bit is
   // that sample's beam_valid. The bit then falls a sample late and rises a superframe late, and a sample
   // whose own beam_valid is clear is sent as zero.
@@ -93,20 +94,26 @@ module output_link
   assign tag = sec_count >= 26'(TAG_LATENCY) ? sec_count - 26'(TAG_LATENCY)
                                              : sec_count + 26'(SECOND - TAG_LATENCY);
 
+  // A restart on a PPS drops time_valid for its countdown without a dp_rst. The release then stops until the
+  // first superframe start of the new counts, and the toggle tells the framers to hold for it.
+  always_ff @(posedge dp_clk) begin
+    if (releasing && !time_valid && !dp_rst) move_toggle <= !move_toggle;
+  end
+
   always_ff @(posedge dp_clk) begin
     if (dp_rst) begin
-      phase_known <= 1'b0;
+      releasing <= 1'b0;
       started <= 1'b0;
       release_stb <= 1'b0;
       release_write <= 1'b0;
       superframe_valid <= 1'b0;
       tag_hold <= '0;
     end else begin
-      release_stb <= sample_stb && time_valid && (phase_known || frame_stb);
+      release_stb <= sample_stb && time_valid && (releasing || superframe_start);
       release_write <= release_stb;
+      if (!time_valid) releasing <= 1'b0;
+      else if (superframe_start) releasing <= 1'b1;
       if (sample_stb) begin
-        superframe_phase <= superframe_start ? 6'd0 : superframe_phase + 6'd1;
-        if (frame_stb) phase_known <= time_valid;
         // The start point is the first sample that the synthesis bank marks valid, because after a dp_rst
         // its beam_time still holds the time from before the reset until it writes again.
         if (!started && beam_valid) begin
@@ -115,6 +122,7 @@ module output_link
         end
         release_written <= started && $signed(release_time - first_time) >= 0;
         release_start <= superframe_start;
+        release_first <= superframe_start && !releasing;
         release_lap <= release_time[11];
         if (superframe_start) begin
           superframe_valid <= superframe_good;
@@ -126,8 +134,10 @@ module output_link
 
   // CROSSING TO OUT_CLK
   // Sixteen words of distributed RAM with Gray pointers; neither pointer is reset, so a reset of one
-  // side never shows the other a word that was not written.
-  logic [16:0] crossing [16];                            // {superframe start, sample}
+  // side never shows the other a word that was not written. The first word after a restart is marked, so the
+  // out_clk side can tell it from a late word of the old counts.
+  logic [17:0] crossing [16];                            // {first after a stop, superframe start, sample}
+  logic [1:0]  crossing_flags [16];                      // the same two flags, read as each word arrives
   logic [4:0]  write_pointer = '0;
   logic [4:0]  write_gray = '0;
   logic [4:0]  read_gray = '0;
@@ -157,7 +167,8 @@ module output_link
     read_gray_meta <= read_gray;
     read_gray_sync <= read_gray_meta;
     if (release_write && !dp_rst && !crossing_full) begin
-      crossing[write_pointer[3:0]] <= {release_start, release_sample};
+      crossing[write_pointer[3:0]] <= {release_first, release_start, release_sample};
+      crossing_flags[write_pointer[3:0]] <= {release_first, release_start};
       write_pointer <= write_pointer + 5'd1;
     end
     write_gray <= gray5(write_pointer);
@@ -167,11 +178,23 @@ module output_link
   logic [4:0]  write_gray_meta = '0;
   logic [4:0]  write_gray_sync = '0;
   logic [4:0]  read_pointer = '0;
-  logic [16:0] head_meta;
+  logic [17:0] head_meta;
   logic        available;
   logic        pop;
   logic        popped;
   logic [27:0] tag_hold_meta;
+  logic        move_meta = 1'b0;
+  logic        move_sync = 1'b0;
+  logic        move_seen = 1'b0;
+  logic        move_event;
+  logic        flushing;                                 // the words before the new start are dropped
+  logic [4:0]  flush_end;
+  logic [4:0]  written;
+  logic [4:0]  written_seen = '0;
+  logic        fresh_mark;                               // the word at fresh_index has just arrived, marked
+  logic        fresh_start;                              // or unmarked with a superframe start
+  logic [4:0]  fresh_index;
+  logic [1:0]  flags_meta;                               // flags at written_seen, read every clock
 
   always_ff @(posedge out_clk) begin
     write_gray_meta <= write_gray;
@@ -180,7 +203,18 @@ module output_link
     available <= read_pointer != binary5(write_gray_sync);
     if (pop) read_pointer <= read_pointer + 5'd1;
     read_gray <= gray5(read_pointer);
+    move_meta <= move_toggle;
+    move_sync <= move_meta;
+    move_seen <= move_sync;
+    flags_meta <= crossing_flags[written_seen[3:0]];
+    fresh_mark <= written != written_seen && flags_meta[1];
+    fresh_start <= written != written_seen && flags_meta == 2'b01;
+    fresh_index <= written_seen;
+    if (written != written_seen) written_seen <= written_seen + 5'd1;
   end
+
+  assign move_event = move_sync != move_seen;
+  assign written = binary5(write_gray_sync);
 
   // SCHEDULE
   logic [4:0] phase;                                     // one-hot clock of the symbol
@@ -221,6 +255,15 @@ module output_link
   logic        data_ready;                               // a superframe start has arrived in phase
   logic        sending;                                  // this superframe carries beam samples
   logic        cut;
+  logic        aux_cut;                                  // the reserved superframe is cut by a restart
+  logic        moving;                                   // a restart was seen, its first start not yet taken
+  logic        blank;                                    // no superframe, every column an invalid code
+  logic        blank_next;
+  logic        waiting;                                  // words are dropped until a start arrives
+  logic        arrival_open;                             // waiting and no restart held, a clock late
+  logic        start_seen;                               // a superframe start arrived for the next column 0
+  logic        take;                                     // the first start of the new counts arrives
+  logic        begin_next;                               // the next superframe carries beam samples
   logic        was_empty;
   logic        arrival;
   logic        in_phase;
@@ -233,6 +276,7 @@ module output_link
   logic [7:0]  aux_byte [LANES];
   logic        control;
   logic        corrupt;
+  logic        aux_corrupt;
   logic        load;
   logic [7:0]  beam_crc, aux_crc;
   logic        prepare;
@@ -257,7 +301,11 @@ module output_link
 
   assign prepare = phase[3];
   assign load = phase[4];
-  assign arrival = !sending && available && !popped && head_meta[16] && was_empty;
+  assign waiting = !data_ready && (!sending || cut);
+  assign arrival = arrival_open && available && !popped && head_meta[16] && was_empty;
+  assign take = moving && fresh_mark;
+  assign begin_next = data_ready && (!moving || start_seen);
+  assign blank_next = next_control && upcoming_frame == 2'd0 ? moving && !begin_next && !blank : blank;
   assign pop_ok = available && !popped && head_meta[16] == start_slot;
   assign pop_fail = pop_slot && !pop_ok;
   // Prepared ahead, from values that hold for the last column of a superframe. in_phase is taken from the
@@ -265,7 +313,7 @@ module output_link
   // The pop slots are decided a clock before the pops at clocks 1 and 3 of a symbol.
   always_ff @(posedge out_clk) begin
     in_phase <= position >= 8'(REPHASE_POSITION - 3) && position <= 8'(REPHASE_POSITION - 1);
-    pop_slot <= sending && !cut && ((phase[0] && next_column != 4'd0 && next_column[0])
+    pop_slot <= sending && !cut && !take && ((phase[0] && next_column != 4'd0 && next_column[0])
                                     || (phase[2] && upcoming_column != 4'd0));
     start_slot <= phase[0] && next_column == 4'd1 && frame == 2'd0;
     upcoming_column <= next_column;
@@ -281,14 +329,20 @@ module output_link
     next_time <= data_ready && tag_hold_meta[27];
   end
 
-  // The rephase leaves out out_reset, which takes priority in the schedule anyway.
-  assign rephase = !pop_slot && !sending && !data_ready && !in_phase && arrival;
+  // The rephase leaves out out_reset, which takes priority in the schedule anyway. The first start after a
+  // restart is timed as it arrives rather than at the head, because words of the old counts may still be ahead
+  // of it, and it cuts short the superframe in progress.
+  assign rephase = !in_phase && ((!pop_slot && arrival) || take);
 
+  // Once the new start is taken, the words ahead of it are dropped one a clock, so that it is at the head
+  // before its first pop. The pointer still moves one step a clock. While a restart is held, only the words
+  // of the old counts are dropped.
   always_comb begin
     pop = 1'b0;
     if (!out_reset) begin
-      if (pop_slot) pop = pop_ok;
-      else if (!sending && !data_ready && !arrival) pop = available && !popped;
+      if (flushing) pop = read_pointer != flush_end;
+      else if (pop_slot) pop = pop_ok;
+      else if (waiting && !arrival) pop = available && !popped && !(moving && head_meta[17]);
     end
   end
 
@@ -304,8 +358,11 @@ module output_link
     endcase
   endfunction
 
+  // arrival_open is a clock late, to keep the rephase short. It is late only when it closes: a restart closes it
+  // at move_event, and after an arrival was_empty is low for the next clock.
   always_ff @(posedge out_clk) begin
     popped <= pop;
+    arrival_open <= waiting && !moving && !flushing && !move_event && !out_reset;
     if (!popped) was_empty <= !available;
     if (phase[4] && column == 4'd7 && frame == 2'd3) tag_hold_meta <= tag_hold;
 
@@ -321,7 +378,7 @@ module output_link
         aux_control[1] <= control_byte({upcoming_frame, 1'b0}, count, 1'b0, time_known);
         if (upcoming_frame == 2'd3) begin
           beam_control[2] <= crc8(beam_crc, 8'd0) ^ (cut ? 8'hff : 8'h00);
-          aux_control[2] <= crc8(aux_crc, 8'd0);
+          aux_control[2] <= crc8(aux_crc, 8'd0) ^ (aux_cut ? 8'hff : 8'h00);
         end else begin
           beam_control[2] <= control_byte({upcoming_frame, 1'b1}, count, count_valid, time_known);
           aux_control[2] <= control_byte({upcoming_frame, 1'b1}, count, 1'b0, time_known);
@@ -333,6 +390,11 @@ module output_link
       data_ready <= 1'b0;
       sending <= 1'b0;
       cut <= 1'b0;
+      aux_cut <= 1'b0;
+      moving <= 1'b0;
+      blank <= 1'b0;
+      flushing <= 1'b0;
+      start_seen <= 1'b0;
       count <= '0;
       count_valid <= 1'b0;
       time_known <= 1'b0;
@@ -340,7 +402,10 @@ module output_link
       popped <= 1'b0;
       was_empty <= 1'b0;
     end else begin
-      if (arrival && !data_ready && !sending) data_ready <= 1'b1;
+      if (arrival) begin
+        data_ready <= 1'b1;
+        moving <= 1'b0;
+      end
 
       // Column bytes, gathered a clock before they are prepared. Only the second sample of an odd column
       // arrives at the prepare clock itself, because its pop comes two clocks before.
@@ -364,17 +429,26 @@ module output_link
 
       // Column bytes, ready one clock before the framers load them
       if (prepare) begin
-        control <= next_control;
-        corrupt <= (cut || pop_fail) && !next_control;
+        control <= next_control && !blank_next;
+        corrupt <= blank_next || ((cut || pop_fail) && !next_control);
+        aux_corrupt <= blank_next || (aux_cut && !next_control);
         for (int l = 0; l < LANES; l++) begin
           beam_byte[l] <= beam_next[l];
           aux_byte[l] <= aux_next[l];
         end
         if (head_to_lane2) beam_byte[2] <= head_meta[15:8];
         if (!next_control && upcoming_column[0]) held_byte <= head_meta[7:0];
+        // After a restart a superframe of the old counts starts only if its start word has arrived, and then
+        // its missing samples cut it. Otherwise no superframe starts until the first start of the new counts
+        // arrives. The hold is given up after one superframe, because that start always comes sooner.
         if (next_control && upcoming_frame == 2'd0) begin
-          sending <= data_ready;
+          sending <= begin_next;
+          if (!begin_next) data_ready <= 1'b0;
           cut <= 1'b0;
+          aux_cut <= 1'b0;
+          blank <= blank_next;
+          start_seen <= 1'b0;
+          if (blank) moving <= 1'b0;
           count <= next_count;
           count_valid <= next_valid;
           time_known <= next_time;
@@ -384,12 +458,29 @@ module output_link
       // Odd columns take their first sample two clocks early
       if (phase[1] && upcoming_column[0]) first_sample <= head_meta[15:0];
 
-      // A missing sample cuts the superframe, and the beam waits for the next start in phase
+      if (fresh_start) start_seen <= 1'b1;
+
+      // A missing sample cuts the superframe, and the beam waits for the next start in phase. After a restart
+      // the words of the old counts are still sent in order, so the superframe in progress is cut on both
+      // links where its samples run out, or where the first start of the new counts arrives.
+      if (move_event) moving <= 1'b1;
       if (pop_fail) begin
         cut <= 1'b1;
         data_ready <= 1'b0;
-        cut_count <= cut_count + 16'd1;
+        if (moving) aux_cut <= 1'b1;
       end
+      if (flushing && read_pointer == flush_end) flushing <= 1'b0;
+      if (take) begin
+        data_ready <= 1'b1;
+        moving <= 1'b0;
+        flushing <= 1'b1;
+        flush_end <= fresh_index;
+        if (sending) begin
+          cut <= 1'b1;
+          aux_cut <= 1'b1;
+        end
+      end
+      if ((pop_fail || (take && sending)) && !cut) cut_count <= cut_count + 16'd1;
     end
   end
 
@@ -424,7 +515,7 @@ module output_link
   );
 
   link_framer aux_framer (
-    .out_clk, .out_rst(aux_reset), .load, .column_byte(aux_byte), .control, .corrupt(1'b0), .q(aux_q)
+    .out_clk, .out_rst(aux_reset), .load, .column_byte(aux_byte), .control, .corrupt(aux_corrupt), .q(aux_q)
   );
 
 endmodule

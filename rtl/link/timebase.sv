@@ -17,6 +17,7 @@ module timebase
   output logic [26:0] epoch_count,
   output logic [31:0] free_count,
   output logic        frame_stb,
+  output logic        superframe_stb,                    // epoch_count is a multiple of 48 at this strobe
   output logic [19:0] frame,
   output logic        time_valid,
   output logic [25:0] link_due,                          // link sample due at the next strobe, for the receivers
@@ -27,6 +28,8 @@ module timebase
   output logic [15:0] pps_early_count
 );
 
+  localparam int SUPERFRAME_SAMPLES = 48;               // of the output link
+
   // SLOT STATE
   logic [1:0]  slot_clock;                               // clocks since sample_stb
   logic [2:0]  start_countdown;
@@ -35,6 +38,7 @@ module timebase
   logic        second_penult;                            // sec_count is the last but one
   logic [7:0]  frame_offset;                             // epoch_count mod 192
   logic        offset_last;                              // frame_offset is the last of a frame, a clock late
+  logic        superframe_last;                          // and the last of an output superframe
   logic        pps_window;
   logic        pps_seen;
   logic        pps_misplaced;
@@ -107,6 +111,14 @@ module timebase
     endcase
   endfunction
 
+  function automatic logic superframe_base(input logic [1:0] index);
+    case (index)
+      2'd1:    return SECOND % SUPERFRAME_SAMPLES == 0;
+      2'd2:    return 2 * SECOND % SUPERFRAME_SAMPLES == 0;
+      default: return 1'b1;
+    endcase
+  endfunction
+
   // LINK SAMPLE DUE
   // The count of the sample that every link receiver releases at the next strobe, sec_count + 2 -
   // DUE_LATENCY of the current slot. It is prepared from the previous slot's sec_count in two steps and
@@ -126,10 +138,14 @@ module timebase
   always_ff @(posedge dp_clk) begin
     start <= !dp_rst && start_countdown == 3'd2;
     offset_last <= frame_offset == 8'(FRAME_ADVANCE - 1);
+    superframe_last <= 1'b0;
+    for (int k = 1; k <= FRAME_ADVANCE / SUPERFRAME_SAMPLES; k++)
+      if (frame_offset == 8'(k * SUPERFRAME_SAMPLES - 1)) superframe_last <= 1'b1;
   end
 
   initial begin
     if (START_DELAY < 3 || START_DELAY > 8) $fatal(1, "timebase needs START_DELAY from 3 to 8");
+    if (FRAME_ADVANCE % SUPERFRAME_SAMPLES != 0) $fatal(1, "timebase needs superframes within a frame");
   end
 
   always_ff @(posedge dp_clk) begin
@@ -138,6 +154,7 @@ module timebase
       start_countdown <= '0;
       sample_stb <= 1'b0;
       frame_stb <= 1'b0;
+      superframe_stb <= 1'b0;
       sec_count <= '0;
       epoch_count <= '0;
       free_count <= '0;
@@ -154,6 +171,7 @@ module timebase
     end else begin
       sample_stb <= 1'b0;
       frame_stb <= 1'b0;
+      superframe_stb <= 1'b0;
 
       // Lock at the first edge, and again at the second of two misplaced edges in a row
       if (pps_edge && (!time_valid || relock) && start_countdown == '0) begin
@@ -167,6 +185,7 @@ module timebase
         sample_stb <= 1'b1;
         link_due <= due_upcoming;
         frame_stb <= offset_base(second) == '0;
+        superframe_stb <= superframe_base(second);
         slot_clock <= '0;
         sec_count <= '0;
         second_end <= 1'b0;
@@ -193,11 +212,13 @@ module timebase
           frame <= frame_base(second);
           frame_offset <= offset_base(second);
           frame_stb <= offset_base(second) == '0;
+          superframe_stb <= superframe_base(second);
         end else begin
           sec_count <= sec_count + 26'd1;
           second_end <= sec_count == 26'(SECOND - 2);
           second_penult <= sec_count == 26'(SECOND - 3);
           epoch_count <= epoch_count + 27'd1;
+          superframe_stb <= superframe_last;
           if (offset_last) begin
             frame_offset <= '0;
             frame <= frame + 20'd1;

@@ -39,7 +39,7 @@ module combiner_core
 );
 
   // TIMEBASE
-  logic                   tb_sample_stb, tb_frame_stb, tb_time_valid;
+  logic                   tb_sample_stb, tb_frame_stb, tb_superframe_stb, tb_time_valid;
   logic [25:0]            tb_sec_count;
   logic [26:0]            tb_epoch_count;
   logic [31:0]            tb_free_count;
@@ -52,7 +52,8 @@ module combiner_core
   timebase u_timebase (
     .dp_clk, .dp_rst, .pps, .epoch_write, .epoch_second,
     .sample_stb (tb_sample_stb), .sec_count (tb_sec_count), .epoch_count (tb_epoch_count),
-    .free_count (tb_free_count), .frame_stb (tb_frame_stb), .frame (tb_frame), .time_valid (tb_time_valid),
+    .free_count (tb_free_count), .frame_stb (tb_frame_stb), .superframe_stb (tb_superframe_stb), .frame (tb_frame),
+    .time_valid (tb_time_valid),
     .link_due (tb_link_due), .pps_second, .pps_seconds (), .pps_missing_count, .pps_early_count
   );
 
@@ -63,6 +64,7 @@ module combiner_core
   typedef struct packed {
     logic                   sample_stb;
     logic                   frame_stb;
+    logic                   superframe_stb;
     logic                   time_valid;
     logic [25:0]            sec_count;
     logic [26:0]            epoch_count;
@@ -84,6 +86,7 @@ module combiner_core
   always_comb begin
     time_source.sample_stb  = tb_sample_stb;
     time_source.frame_stb   = tb_frame_stb;
+    time_source.superframe_stb = tb_superframe_stb;
     time_source.time_valid  = tb_time_valid;
     time_source.sec_count   = tb_sec_count;
     time_source.epoch_count = tb_epoch_count;
@@ -292,7 +295,8 @@ module combiner_core
 
   output_link u_output_link (
     .dp_clk, .dp_rst, .sample_stb (time_output.sample_stb), .sec_count (time_output.sec_count),
-    .free_count (time_output.free_count), .frame_stb (time_output.frame_stb), .time_valid (time_output.time_valid),
+    .free_count (time_output.free_count), .superframe_stb (time_output.superframe_stb),
+    .time_valid (time_output.time_valid),
     .beam_valid, .beam_sample, .beam_time,
     .out_clk, .out_rst, .beam_q, .aux_q, .status_sending, .cut_count
   );

@@ -391,6 +391,49 @@ task automatic case_schedule_change_in_reset();
   wait_frames(2 * 16 + 6);
 endtask
 
+// A schedule change applied at timebase frame f, with dp_rst 15 clocks later, before combined frame f, and the
+// stream resuming far from f: just over half an epoch after it, then 197 frames before it. The new schedule must
+// start at the first frame after the restart, with a short integration up to the new anchor, and not wait for
+// the frame number to come round to f.
+task automatic case_schedule_change_across_restart();
+  int     jumps [2] = '{312_600, -197};
+  stamp_t stamp;
+  test_name = "schedule_change_across_restart";
+  foreach (jumps[i]) begin
+    int change_at, restart, anchor, length;
+    wait (cb_valid && cb_channel == 8'd2);
+    @(posedge dp_clk);
+    #1;
+    change_at = int'(frame);
+    restart = wrap(change_at + jumps[i]);
+    anchor = wrap(restart + 6);
+    length = 8 + 4 * i;
+    change_pending = 1'b1;
+    change_late = 1'b0;
+    change_frame = change_at;
+    change_anchor = anchor;
+    change_length = length;
+    integration_anchor <= FRAME_WIDTH'(anchor);
+    integration_length <= 18'(length);
+    repeat (14) @(posedge dp_clk);
+    pulse_dp_reset(200, wrap(restart - next_frame));
+    check(next_frame == restart, $sformatf("stream resumes at frame %0d, %0d intended", next_frame, restart));
+    while (int'(cb_frame) != wrap(anchor + 1)) @(posedge dp_clk);
+    repeat (4) @(posedge cpu_clk);
+    expect_accepted(1'b1, 8, stamp);
+    check(stamp.number == -1 && stamp.first_frame == restart && stamp.frames == 6,
+          $sformatf("change at frame %0d, restart at %0d: first integration %0d from frame %0d, %0d frames",
+                    change_at, restart, stamp.number, stamp.first_frame, stamp.frames));
+    wait_frames(length + 2);
+    expect_accepted(1'b1, 8, stamp);
+    check(stamp.number == 0 && stamp.first_frame == anchor && stamp.frames == length,
+          $sformatf("change at frame %0d, restart at %0d: integration %0d from frame %0d, %0d frames, anchor %0d",
+                    change_at, restart, stamp.number, stamp.first_frame, stamp.frames, anchor));
+  end
+  set_schedule(wrap(int'(frame) + 3), 16);
+  wait_frames(2 * 16 + 6);
+endtask
+
 // The stream jumps to the end of the epoch during dp_rst and a schedule anchored there runs across the wrap
 // from frame 624,999 to frame 0.
 task automatic case_epoch_wrap();
@@ -442,5 +485,6 @@ task automatic run_cases();
   case_short_frames();
   case_schedule_change();
   case_schedule_change_in_reset();
+  case_schedule_change_across_restart();
   case_epoch_wrap();
 endtask

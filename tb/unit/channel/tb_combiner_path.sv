@@ -150,6 +150,8 @@ module tb_combiner_path;
   int                  timebase_frame = FIRST_FRAME + FRAME_LEAD - 1;
   logic [ANTENNAS-1:0] expected_drops [$];
   time                 last_frame_stb;
+  bit                  armed_over_reset = 1'b0;   // a dp_rst met the armed swap, the next frame takes it
+  int                  frame_jump = 0;            // frames skipped at the next frame start
 
   // ANALYSIS BANK STIMULUS AND TIMEBASE
   // Every 576 clocks each bank gives antenna 0's 256 points and then antenna 1's in bit-reversed order,
@@ -168,7 +170,8 @@ module tb_combiner_path;
     frame_stb = 1'b0;
     if (slot == 575) begin
       slot = 0;
-      frame_number = frame_after(frame_number, 1);
+      frame_number = frame_after(frame_number, 1 + frame_jump);
+      frame_jump = 0;
       timebase_frame = frame_after(frame_number, FRAME_LEAD);
       for (int i = 0; i < ANTENNAS; i++)
         for (int k = 0; k < CHANNELS; k++)
@@ -238,8 +241,9 @@ module tb_combiner_path;
         // frame start in the combiner
         mask = mask_store[ct_frame % 8];
         fall = previous_known ? previous_valid & ~mask : '0;
-        if (armed && frame_reached(int'(ct_frame), armed_frame)) begin
+        if (armed && (armed_over_reset || frame_reached(int'(ct_frame), armed_frame))) begin
           armed = 1'b0;
+          armed_over_reset = 1'b0;
           model_bank = 1 - model_bank;
           swaps++;
         end
@@ -473,6 +477,49 @@ module tb_combiner_path;
     repeat (count * 576) @(negedge dp_clk);
   endtask
 
+  // SWAP ACROSS dp_rst
+  // A swap is requested just after a frame_stb, so that the next one, of frame f, applies it. dp_rst is raised
+  // a quarter clock after the falling edge offset + 1 clocks after that frame_stb, so at offset 0 it is high at
+  // the rising edge where the weight table takes weight_swap. A swap armed when dp_rst rises must be taken by
+  // the first combined frame after the release, whatever its number, and one that dp_rst stopped before frame f
+  // is applied at the first frame_stb after the release. The timebase restarts jump frames on.
+  task automatic swap_across_reset(input int offset, input int hold_clocks, input int jump,
+                                   input logic [ANTENNAS-1:0] set, input logic [ANTENNAS-1:0] clear);
+    time applying;
+    time reset_at;
+    int  swaps_before;
+    if (weight_commit_pending) begin
+      fail($sformatf("dp_rst %0d clocks from weight_swap: the last swap is still pending", offset));
+      return;
+    end
+    wait_frames(1);
+    write_shadow(10);
+    @(negedge dp_clk);
+    while (!frame_stb) @(negedge dp_clk);
+    if (set != '0 || clear != '0) admit(set, clear, 1);
+    request_swap($time);
+    applying = last_frame_stb + 576 * DP_PERIOD;
+    if ($time >= applying) fail("swap requested too late for the next frame_stb");
+    reset_at = offset >= -1 ? applying + time'(1 + offset) * DP_PERIOD : applying - time'(-1 - offset) * DP_PERIOD;
+    while ($time < reset_at) @(negedge dp_clk);
+    #(DP_PERIOD / 4);
+    if (offset == 0 && !weight_swap) fail("weight_swap low in the clock of the dp_rst at offset 0");
+    dp_rst = 1'b1;
+    if (offset < 0 && armed) begin
+      armed = 1'b0;
+      request_open = 1'b1;
+    end
+    if (armed) armed_over_reset = 1'b1;
+    frame_jump = jump;
+    swaps_before = swaps;
+    repeat (hold_clocks) @(negedge dp_clk);
+    dp_rst = 1'b0;
+    wait_swap_done();
+    if (swaps != swaps_before + 1 || int'(weight_active_bank) != model_bank)
+      fail($sformatf("dp_rst %0d clocks from weight_swap: %0d swaps, active bank %0d, expected %0d", offset,
+                     swaps - swaps_before, weight_active_bank, model_bank));
+  endtask
+
   // SEQUENCE
   initial begin
     int seed;
@@ -583,6 +630,16 @@ module tb_combiner_path;
     wait_swap_done();
     wait_frames(3);
 
+    // dp_rst from three clocks before the clock of weight_swap to three after, the clock itself last
+    for (int step = 0; step < 7; step++)
+      swap_across_reset(step < 3 ? step - 3 : step < 6 ? step - 2 : 0, 23, 0, '0, '0);
+
+    // A swap and an admit change applied at frame f, dp_rst 15 clocks later, and the timebase restarting just
+    // over half an epoch past f: the new weights and mask must act together from the first frame after it.
+    swap_across_reset(15, 3 * 576, FRAMES_PER_EPOCH / 2 + 100, 6'b000100, 6'b010001);
+    admit('1, '0, 1);
+    wait_frames(3);
+
     if (int'(weight_active_bank) != model_bank)
       fail($sformatf("active bank %0d, expected %0d", weight_active_bank, model_bank));
     if (frames_checked < 60)
@@ -601,7 +658,7 @@ module tb_combiner_path;
   end
 
   initial begin
-    #(2_000_000_000);
+    #(4_000_000_000);
     $fatal(1, "FAIL tb_combiner_path: time-out");
   end
 

@@ -2,7 +2,7 @@
 module tb_timebase;
   import fsc_pkg::*;
 
-  localparam int SECOND = 9600;                          // scaled second, 3 SECOND a multiple of 192
+  localparam int SECOND = 9664;                          // scaled second, 64 mod 192 and 16 mod 48 as the real one
   localparam int CLOCKS = 3 * SECOND;
   localparam int SECONDS = 16;
   localparam int NONE = 1_000_000;
@@ -17,6 +17,7 @@ module tb_timebase;
   logic [26:0] epoch_count;
   logic [31:0] free_count;
   logic        frame_stb;
+  logic        superframe_stb;
   logic [19:0] frame;
   logic        time_valid;
   logic [1:0]  pps_second;
@@ -80,10 +81,13 @@ module tb_timebase;
           fail($sformatf("epoch_count %0d after %0d", epoch_count, last_epoch));
         if (32'(frame) != 32'(epoch_count) / FRAME_ADVANCE) fail("frame wrong");
         if (frame_stb != (32'(epoch_count) % FRAME_ADVANCE == 0)) fail("frame_stb wrong");
+        if (superframe_stb != (32'(epoch_count) % 48 == 0))
+          fail($sformatf("superframe_stb %0d at epoch_count %0d", superframe_stb, epoch_count));
         if (have_last && !epoch_jump_allowed && clock_count - last_stb != 3) fail("strobe period not 3 while locked");
       end
     end
     if (!dp_rst && !sample_stb && frame_stb) fail("frame_stb without sample_stb");
+    if (!dp_rst && !sample_stb && superframe_stb) fail("superframe_stb without sample_stb");
     if (!dp_rst && sample_stb && !time_valid) fail("sample_stb before the counts follow the PPS");
   end
 
