@@ -8,7 +8,7 @@ from . import bank, params
 from .combiner import Accumulator, combine, weights_from_words
 from .signals import Sky
 
-LIBRARY = pathlib.Path(os.environ.get("FIT_LIBRARY", params.ROOT / "build" / "fit" / "libfit.so"))
+LIBRARY = pathlib.Path(os.environ.get("FIT_LIBRARY", params.BUILD / "fit" / "libfit.so"))
 
 A = params.ANTENNAS
 N = params.CHANNELS

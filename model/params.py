@@ -1,7 +1,10 @@
+import os
 import pathlib
 import re
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
+# Build folder of the make call that runs the tests, relative to the checkout unless absolute
+BUILD = ROOT / os.environ.get("BUILD", "build")
 PACKAGE_FILE = ROOT / "rtl" / "common" / "fsc_pkg.sv"
 COEF_FILE = ROOT / "rtl" / "common" / "proto_coef.hex"
 

@@ -16,7 +16,9 @@ from rv32 import Elf, Rv32im  # noqa: E402
 from test_fit import spectrum  # noqa: E402
 from test_rv32 import A, ALLOWANCE, N, WIDE_BAND, run_both, tracking_case  # noqa: E402
 
-BUILD = ROOT / "build" / "fit" / "rv32"
+from model import params  # noqa: E402
+
+BUILD = params.BUILD / "fit" / "rv32"
 CLOCK = 60e6
 
 

@@ -287,7 +287,7 @@ def test_rv32im_build_links():
     assert shutil.which("riscv64-unknown-elf-gcc"), "riscv64-unknown-elf-gcc is missing"
     result = subprocess.run(["make", "-s", "fit-rv32"], cwd=cl.params.ROOT, capture_output=True, text=True)
     assert result.returncode == 0, result.stderr
-    elf = cl.params.ROOT / "build" / "fit" / "rv32" / "fit.elf"
+    elf = cl.params.BUILD / "fit" / "rv32" / "fit.elf"
     header = elf.read_bytes()[:20]
     assert header[:4] == b"\x7fELF" and header[4] == 1 and int.from_bytes(header[18:20], "little") == 243
 

@@ -29,7 +29,7 @@ def simulator():
     assert shutil.which("riscv64-unknown-elf-gcc"), "riscv64-unknown-elf-gcc is missing"
     result = subprocess.run(["make", "-s", "fit-rv32"], cwd=cl.params.ROOT, capture_output=True, text=True)
     assert result.returncode == 0, result.stderr
-    elf = Elf(cl.params.ROOT / "build" / "fit" / "rv32" / "harness.elf")
+    elf = Elf(cl.params.BUILD / "fit" / "rv32" / "harness.elf")
     address, size = elf.symbols["io"]
     assert size == ctypes.sizeof(Harness), "harness layout differs between C and the test"
     machine = Rv32im(elf)

@@ -11,7 +11,9 @@ import pytest
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 if str(ROOT) not in sys.path:
     sys.path.insert(0, str(ROOT))
-HOST = ROOT / "build" / "fw" / "host"
+from model.params import BUILD  # noqa: E402
+
+HOST = BUILD / "fw" / "host"
 
 DEVICE_MAC = bytes.fromhex("024B46534300")
 DEVICE_IP = bytes([192, 168, 10, 2])

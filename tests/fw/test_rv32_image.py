@@ -7,13 +7,13 @@ import zlib
 import numpy as np
 import pytest
 
-from conftest import DEVICE_IP, HOST_IP, HOST_MAC, ROOT, ethernet, fake_library, request, udp_frame, udp_payload
+from conftest import BUILD, DEVICE_IP, HOST_IP, HOST_MAC, ROOT, ethernet, fake_library, request, udp_frame, udp_payload
 
 sys.path.insert(0, str(ROOT / "tests" / "fit"))
 from rv32 import Elf, Rv32im  # noqa: E402
 from test_rv32 import tracking_case  # noqa: E402
 
-IMAGE = ROOT / "build" / "fw" / "firmware.elf"
+IMAGE = BUILD / "fw" / "firmware.elf"
 BUS, TIMER = 0x10000000, 0x20000000
 RX_STATUS, COMMIT, DUMP = 0x022, 0x010, 0x200
 
@@ -173,7 +173,7 @@ def test_image_runs_and_matches_the_host_build(fake, device):
     for address, count in end.items():
         name = elf.function_at(address) or "?"
         functions[name] = functions.get(name, 0) + count - start.get(address, 0)
-    report = ROOT / "build" / "fw" / "paths.txt"
+    report = BUILD / "fw" / "paths.txt"
     lines = [f"{name}: {count:,} instructions" for name, count, _ in marks.events]
     lines += ["dump hold to commit, by function:"]
     lines += [f"    {name}: {count:,}" for name, count in sorted(functions.items(), key=lambda item: -item[1]) if count]
