@@ -142,23 +142,27 @@ Fitting loop
 1. Clear ``ERROR.dp_access``, write ``DUMP`` = 1 and read the stamp. A stamp without bit 31 is released.
 2. For each antenna, read its 256 entries (words 0 to 3, word 0 first) and call ``fit_measure``.
 3. Read ``STAMP_INTEGRATION`` again. If it changed or ``ERROR.dp_access`` is set, release and drop the dump.
-4. Read ``ADMIT`` and ``TIME``, take the apply frame as the current frame plus 288, and call
-   ``fit_update`` with the stamp, ``ADMIT`` 5:0 and ``ADMIT`` 13:8 (``valid_i`` of the last combined frame).
+4. Write 0x3F to ``ADMIT_LOST``, read ``ADMIT`` and ``TIME``, take the apply frame as the current frame plus
+   288, and call ``fit_update`` with the stamp, ``ADMIT`` 5:0 and ``ADMIT`` 13:8 (``valid_i`` of the last
+   combined frame).
    The nominal delays and phases are read from their registers before the call.
 5. If it returns a commit, wait until no commit is pending, write ``fit_weights`` of every antenna in
-   ``weights_mask`` to the shadow bank, write every ``DELAY``, both ``ADMIT_SET`` and ``ADMIT_CLEAR`` (the admit
-   shadows are applied by every commit, so a stale value must never stay there), ``INTEGRATION_ANCHOR`` when
-   the commit moves it, ``INTEGRATION_LENGTH`` when the host changed it, and the offsets of newly saved
-   antennas.
-6. Wait for the frame before the apply frame and write ``COMMIT`` = 1 while at most 144 of its 192 samples have
-   passed, so the hardware applies it at exactly the frame that the fit assumed. A commit that would come late
-   is written at once and counted in ``COMMIT_MISSES``.
-7. Send the cross-spectrum packets of the subscribed antennas by reading the held bank again, then write
+   ``weights_mask`` to the shadow bank, and write every ``DELAY``, ``INTEGRATION_ANCHOR`` when the commit moves
+   it, ``INTEGRATION_LENGTH`` when the host changed it, and the offsets of newly saved antennas.
+6. Wait for the frame before the apply frame. Read ``ADMIT_LOST`` and ``ADMIT``, write ``ADMIT_SET`` and
+   ``ADMIT_CLEAR`` (both on every commit, less the antennas held out as the next section describes), and
+   write ``COMMIT`` = 1 while at most 144 of the frame's 192 samples have passed, so the hardware applies it at
+   exactly the frame that the fit assumed. A commit that would come late is written at once and counted in
+   ``COMMIT_MISSES``.
+7. If the commit newly admits an antenna, check it once the apply frame has passed (next section).
+8. Send the cross-spectrum packets of the subscribed antennas by reading the held bank again, then write
    ``DUMP`` = 2.
 
-Between boundaries, every millisecond, the loop reads ``ADMIT`` and calls ``fit_poll`` when no antenna is a
-member, with the same apply rule. In acquisition it retries ``fit_acquire`` until an antenna is valid. These
-are exactly the calls of ``model/closedloop.py``, in its order and with its masks.
+Between boundaries, every millisecond, the loop clears ``ADMIT_LOST``, reads ``ADMIT`` and calls ``fit_poll``
+when no antenna is a member, with the same apply rule. In acquisition it retries ``fit_acquire``, with the same
+clear and reading, until an antenna is valid. These are exactly the calls of ``model/closedloop.py``, in its
+order and with its masks. The model does not hold an antenna out of a commit as the next section does, so the
+two agree only while no antenna is lost between a fit and its commit.
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +182,92 @@ are exactly the calls of ``model/closedloop.py``, in its order and with its mask
 
 A write of 0 from hold or acquisition rebuilds the model from what the hardware applies, as after a
 ``cpu_rst``.
+
+Antennas lost before their commit
+---------------------------------
+
+The hardware clears an antenna's admit bit when its ``valid_i`` falls, but an ``ADMIT_SET`` applied after the
+fall admits it again (``interface.rst``, Contention). The antenna is then no member while ``valid_i`` is low,
+and it becomes one as soon as it returns. A commit is written 288 frames after the ``ADMIT`` reading of its
+fit, so an antenna lost and back in that time would rejoin Z on weights fitted before the loss. Firmware keeps
+it out with ``ADMIT_LOST``, which gains a bit at every fall of ``valid_i`` and keeps it until firmware writes a
+one to it.
+
+- Every fit (``fit_update``, ``fit_poll`` or ``fit_acquire``) writes 0x3F to ``ADMIT_LOST`` just before the
+  ``ADMIT`` reading that it is based on. A fall in the clock of the clear keeps its bit, and a fall just before
+  it shows as invalid in that reading, so no fall is missed between the two.
+- In the frame before the apply frame, firmware reads ``ADMIT_LOST`` and then ``ADMIT``. An antenna that the
+  commit would newly admit is held out if its ``ADMIT_LOST`` bit is set or ``ADMIT`` 13:8 shows it invalid. It
+  is left out of ``ADMIT_SET`` and put into ``ADMIT_CLEAR``. Both shadows add up every write until ``COMMIT``
+  empties them, so they are written only after these readings.
+- A fall after these readings still lets the commit's set win. For a commit that newly admits an antenna,
+  firmware waits until ``TIME`` shows the second frame after the one in which ``COMMIT`` was written and until
+  ``COMMIT_STATUS`` shows no commit pending. It then reads ``ADMIT_LOST`` and ``ADMIT`` and clears every
+  antenna of that set that is admitted and either lost since the fit or not valid, with ``ADMIT_CLEAR`` and
+  ``COMMIT`` = 0, which swaps no weights.
+
+Held out or cleared, the antenna is also removed from the fit state's ``admitted`` mask, and since the applied mask
+no longer holds it, the next boundary fits it as a returning antenna with fresh weights. The weights and delays
+of the commit are written as fitted. A dip of any length between the fit's reading and ``COMMIT`` is caught,
+including one of 16 frames (a superframe that fails its checks) during the fit's computation or the weight
+writes, where firmware reads nothing.
+
+"Newly" means not admitted at the fit's reading. The acquisition reference, which every step sets again, and
+members that fall are left to the hardware's own clear, and a member that fell is never added to
+``ADMIT_CLEAR``. A ``dp_clk`` reset makes every ``valid_i`` low without a fall and sets no bit of
+``ADMIT_LOST``, and the beam must come back on the kept admit mask. An antenna that the commit newly admits
+across a reset is held out only if ``ADMIT`` still shows it invalid in the frame before the apply frame
+(``valid_i`` is low for at least 5,120 slots after the reset, the delay line's refill and one FIR window).
+Otherwise it joins on its fit like the kept members. A clear of ``ADMIT_LOST`` refused during a reset leaves
+older bits set, which can only hold an antenna back until the next fit.
+
+How soon ``valid_i`` can rise
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clearing commit works because ``valid_i`` cannot rise again within a few frames of a fall, whatever the
+cause of the loss. The bound comes from the analysis bank and the combiner.
+
+- ``analysis_bank.sv`` (window validity) counts consecutive valid delay-line slots per antenna. One slot with
+  ``dl_valid`` low clears the count, the count saturates at ``PROTOTYPE_LENGTH`` = 3,072, and a frame is valid
+  only when the count reads 3,072 at its ``frame_stb``. A frame is therefore valid only if its whole window of
+  3,072 slots follows the last invalid slot.
+- If analysis frame m is the first invalid one, its invalid slot lies among the 192 newest of its window,
+  because frame m - 1 was valid. The window of frame m + k ends 192 k slots later, so it clears that slot only
+  when 192 k >= 3,072 - 191, that is k >= 16 (15 frames move the window by only 2,880 slots).
+- ``corner_turn.sv`` passes ``an_frame_valid`` unchanged as ``ct_valid_mask``, and ``combiner.sv`` (admission)
+  compares it frame by frame. ``valid_i`` is thus low in combined frames m to m + 15 and can be high again from
+  combined frame m + 16 at the earliest. This holds even for one code error, after which the receiver aligns
+  again on the next superframe.
+
+The combiner takes combined frame j's admit bit from the record of timebase frame j, and combined frame m starts
+840 ``dp_clk`` cycles after the ``frame_stb`` of timebase frame m + 1 (318 to the first analysis point, 512
+points, 7 in the corner turn and 3 combiner stages), which is cycle 264 of timebase frame m + 2 out of 576. The
+timeline of the latest fall that the last readings can miss, for a commit applied at frame f, is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Timebase frame
+   * - Last ``ADMIT_LOST`` and ``ADMIT`` readings, ``COMMIT`` = 1
+     - f - 1, at most 144 samples in
+   * - Fall of combined frame f - 3 seen in ``ADMIT`` 13:8
+     - f - 1, cycle 264
+   * - Commit applied, the antenna admitted again while invalid
+     - f
+   * - ``TIME`` shows frame f + 1, the check starts
+     - f + 1
+   * - Weight swap done at combined frame f, pending falls, ``ADMIT_LOST`` and ``ADMIT`` read, ``ADMIT_CLEAR``
+       and ``COMMIT`` = 0 written
+     - f + 2, from cycle 268 on
+   * - Clearing commit applied
+     - f + 3
+   * - Earliest combined frame with ``valid_i`` high again
+     - f + 13
+
+Combined frames f to f + 2 carry the admit bit but are invalid, so the antenna is never a member. The clearing
+commit could apply as late as frame f + 13, which leaves 10 frames (48 us) of margin. A fall of combined frame
+f - 2 or later is seen after the ``frame_stb`` of f, and the hardware's clear then wins.
 
 Time bound
 ----------
@@ -216,6 +306,15 @@ The lead covers ``fit_weights`` (52,614 instructions), 1,536 weight writes and t
 because the closed-loop model schedules every commit at that distance from the update, and ``test_fit_loop.py``
 compares the firmware with it call for call. The loop pass is not shortened either, since it is one request
 and one flash step, each bounded.
+
+The hold-back costs one bridge write before the fit's reading (the clear of ``ADMIT_LOST``) and two bridge
+reads in the frame before the apply frame, each at most 24 clocks. The clear adds 0.4 us to the time from the
+boundary to ``COMMIT``, which stays 7.39 ms, and the two reads add 48 clocks (0.8 us) to the work of the lead,
+which leaves about 16,900 of its clocks to spare. The reads and the two admit writes come before the final
+``TIME`` reading, so ``COMMIT`` follows that reading at once. Nothing is read during the weight writes, and the
+wait reads only ``TIME``. The fit itself (F, 5.12 ms of the specification's 5.4 ms, ``fit.rst``) is the fit
+library's and does not change. The check after a commit that newly admits an antenna delays the stream and the
+release by about 15 us, and the clear at every millisecond's poll costs one bridge write.
 
 The specification's R + D + F of 7.4 ms leaves out the lead and the loop pass. With them, and the
 specification's R of 1.3 ms, a returning antenna is committed 8.7 ms after its return (9.7 ms when every
@@ -299,6 +398,11 @@ both ``.noinit`` blocks across.
        the timer at 0x2000_0000: a start from a beam-state record, a dump and fit of six antennas, an ARP
        request and a 256-word ``READ``. Its commits, every weight row and the frames it sends must equal the
        host build's on the same inputs
+   * - ``test_admission.py``
+     - with the fake bus's admission model (the admit shadows, the applied mask, ``ADMIT_LOST`` and ``valid_i``
+       windows), a commit of a boundary, a poll and an acquisition step with an antenna lost between its fit
+       and ``COMMIT``, in the wait, during the weight writes, in short dips between any two readings and after
+       the last reading
 
 Faults were planted one at a time in the sources, run and removed.
 
@@ -327,6 +431,8 @@ Faults were planted one at a time in the sources, run and removed.
      - ``test_udp_checksum_checked_when_present`` fails
    * - the kept reply's check word not verified at start
      - ``test_damaged_kept_reply_not_used`` fails
+   * - ``ADMIT_LOST`` left out of the hold-back in the frame before the apply frame
+     - 20 of the 24 cases of ``test_admission.py`` fail, every loss and return before ``COMMIT`` among them
 
 The cases added with the fixes for the flash, host port and reset findings (``design_review.rst``) were run on
 the firmware before the fixes, and the eleven that existed then failed there. The UDP checksum case and the
@@ -356,7 +462,12 @@ integration branch before the fixes gives the same result, so the failure is not
      - 6,490 us
      - 1,170,940
 
-Not tested: the image on the RTL core beyond the system testbench's smoke case, the loop's cycle counts on it, the real MAC and flash
+``ADMIT_LOST`` itself is checked on the RTL by the ``admit_lost`` case of the top-level testbench.
+
+Not tested: the hold-back and the clearing commit on the RTL core (the system testbench loses no antenna
+between a fit and its commit), a bit of ``ADMIT_LOST`` left from before a fit (with the clear at the fit
+removed, ``make fw-test`` still passes), the image on the RTL core beyond the system testbench's smoke case,
+the loop's cycle counts on it, the real MAC and flash
 controller (the fake answers every access at once), ``RX_STATUS`` bit 1 on the MAC's RTL, a ``cpu_rst`` in
 the middle of a dump, a ``cpu_rst`` in the middle of a request's execution, the restart from the beam-state
 record through a closed-loop run, and the ``FLASH_CHECK`` duration.

@@ -60,9 +60,21 @@ that edge and every third clock after, and raises ``time_valid``. Later PPS edge
 
 Frames are counted within a three-second epoch because a second holds 40,000,000 / 192 = 208,333.33 frames, and
 only three seconds hold a whole number (625,000). The two-bit second-of-epoch counter and the PPS edge detector
-that advances it are outside ``dp_rst`` (they are reset only by configuration), so after a ``dp_clk`` reset the
-timebase restarts at the next PPS with the same frame grid as before. After configuration the counter starts at
-zero. The host may set it with ``EPOCH_SECOND`` if it wants the frame grid tied to UTC.
+that advances it are outside ``dp_rst`` (they are reset only by configuration). Every edge that the timebase
+takes advances the second, the one that starts or restarts the counts included, and so does every missing edge
+that the running counts fill in. During a ``dp_rst`` every edge is taken, so after a ``dp_clk`` reset of any
+length the timebase restarts at the next PPS with the same frame grid as before.
+
+After configuration the counter reads 0, so the first PPS starts second 1 unless ``EPOCH_SECOND`` has been
+written. The host may set it with ``EPOCH_SECOND`` if it wants the frame grid tied to UTC. The grid then holds
+except in two cases, after which such a host writes ``EPOCH_SECOND`` again.
+
+- During a PLL 0 loss ``dp_clk`` stops and the PPS edges of the loss are not counted, so the timebase restarts
+  behind the station's seconds by their number modulo 3.
+- When the PPS moves, the second that starts at the restarting edge takes the number that the old grid would
+  have given its next second. A PPS that moved earlier therefore keeps the numbering, and one that moved later
+  by less than a second skips a number, because the running counts have just filled in the missing edge at the
+  old place.
 
 The timebase reaches the units through one register stage, copied for each region of the device (the two
 link sides, each analysis bank with its two delay lines, the channel side and the output side), so that no count
@@ -166,7 +178,8 @@ three-multiplier form give 2,304 products per frame, of which the beam uses 1,53
 
 ``member_i`` of a frame is ``admit_i`` and ``valid_i`` of that frame, and the mask travels with the channel
 stream. The hardware clears ``admit_i`` at the first frame in which ``valid_i`` falls after being set, so an
-antenna that returns never rejoins Z on weights from before its loss. Only a firmware write sets it again.
+antenna that returns does not rejoin Z on weights from before its loss. Only a firmware write sets it again, and
+one applied after the fall admits the antenna again (``interface.rst``, Contention).
 After a ``dp_clk`` reset the comparison starts afresh, so a ``dp_clk`` reset alone keeps the admit mask.
 
 Cross-spectrum accumulators
@@ -261,7 +274,10 @@ host port take 36 DP16KD.
 - Admission. A returning antenna is fitted at a boundary only if its ready-frame count in that integration is at
   least half the integration length, otherwise at the next boundary. It is admitted with the fresh weights only
   if it is valid when the fit runs. An antenna lost late in an integration can have enough ready frames from
-  before the loss, and admitting it then would let it rejoin Z on those weights when it returns.
+  before the loss, and admitting it then would let it rejoin Z on those weights when it returns. An antenna
+  lost between its fit and the commit 288 frames later would be admitted again by that commit
+  (``interface.rst``, Contention), so firmware keeps every antenna that it sees invalid in that time out of the
+  beam (``firmware.rst``).
 - Empty beam. When Z has no members, firmware admits the first antenna that becomes valid on its last committed
   weights (or the host's nominal delay and phase) as the reference, without a fit, and fits the others against
   it. Everything then rejoins within two integrations.
@@ -743,8 +759,8 @@ bank swap short.
      - beam stops, ``out_rst`` follows so the output data lanes send zeros, bridge accesses refused with an
        error, commits held in ``dp_clk`` until the first ``frame_stb`` after it. Words that the links write
        meanwhile are dropped by the read side as late.
-     - timebase at the next PPS on the same epoch, antennas realign, refill and return on the kept admit mask
-       and weights, integration in progress lost, L unchanged
+     - timebase at the next PPS, on the same epoch when ``dp_clk`` ran through the reset, antennas realign,
+       refill and return on the kept admit mask and weights, integration in progress lost, L unchanged
    * - ``cpu_rst``
      - ``WATCHDOG`` expiry, ``CPU_RESET``, PLL 0 loss
      - CPU core, bus slaves' state machines, both ends of the accumulators' crossing and the hold, flash
@@ -773,7 +789,8 @@ bank swap short.
      - every domain, the links and ``eth_rx`` included because the other ends of their crossings are in reset
      - everything stops, the kept state survives
      - each domain released 1,024 cycles after relock (links and ``eth_rx`` once their clocks are seen again),
-       then as for each reset above
+       then as for each reset above. The PPS edges of the loss are not counted, so the epoch second falls
+       behind by their number modulo 3 and a host that ties the frame grid to UTC writes ``EPOCH_SECOND`` again
 
 A cpu reset never cuts a transmit frame, because the transmitter starts a frame only after firmware has written
 all of it and published it (store and forward). The transmitter's read pointer is never reset alone.
@@ -781,7 +798,7 @@ all of it and published it (store and forward). The transmitter's read pointer i
 The shell (``combiner_top``) raises ``out_rst`` whenever ``dp_rst`` is asserted, so in the device the output
 lanes send zeros through a ``dp_clk`` reset and the downstream receiver relocks on the idle superframes that
 follow. The core can still be driven with ``dp_rst`` alone, as the testbench does. The beam link then keeps its
-schedule. It cuts the one superframe in flight, whose remaining sample symbols go out as an invalid code with an
+schedule. It cuts the one superframe in flight, whose remaining symbols go out as an invalid code with an
 inverted check byte so that the downstream receiver discards it, and sends idle superframes until the released
 stream returns after the next PPS. The ``reset_dp_alone`` case checks that exactly one superframe is cut.
 

@@ -8,6 +8,7 @@
 #define FRAME_SAMPLES 192u
 #define COMMIT_LEAD 288u                    // frames from fit_update to the commit, 1.38 ms
 #define COMMIT_LATEST 144u                  // last sample of the frame before the apply frame at which COMMIT is written
+#define ADMIT_CHECK_FRAMES 2u               // frames from the COMMIT write to the check of its admissions
 #define POLL_CYCLES 60000u                  // empty-beam poll, 1 ms
 #define PENDING_WAIT_CYCLES 120000u
 #define KEPT_MAGIC 0x4B464B50u
@@ -130,9 +131,45 @@ static void write_weights(int antenna, uint32_t bank, const uint32_t *values)
     bus_write(base + (uint32_t)k, values[k]);
 }
 
-// Weights, delays and admit changes go into the shadows now, and COMMIT is written in the frame before
-// apply_frame so that the hardware applies it exactly where the fit assumed.
-static void apply_commit(uint32_t apply_frame, uint32_t started)
+// ADMIT_LOST is cleared just before the ADMIT reading that a fit is based on, so that a loss of valid_i
+// from then to the commit leaves its bit even if the antenna is back by the time firmware looks
+static uint32_t read_admit_for_fit(void)
+{
+  bus_write(REG_ADMIT_LOST, 0x3Fu);
+  return bus_read(REG_ADMIT);
+}
+
+// A fall of valid_i after the last reading before COMMIT still lets the commit's set win, so such an antenna
+// is admitted while invalid. It is cleared by a commit without a swap, which applies long before a whole
+// analysis window can make it valid again.
+static void clear_admitted_invalid(uint32_t joining, uint32_t written_frame)
+{
+  uint32_t start = timer_low();
+
+  for (;;) {
+    uint32_t valid;
+    uint32_t now = read_frame(0, &valid);
+    if (!valid || timer_low() - start >= PENDING_WAIT_CYCLES)
+      return;
+    if (frame_diff(now, written_frame) >= (int32_t)ADMIT_CHECK_FRAMES)
+      break;
+  }
+  wait_commit_idle();
+
+  uint32_t lost = bus_read(REG_ADMIT_LOST);
+  uint32_t admit = bus_read(REG_ADMIT);
+  uint32_t stray = joining & admit & (lost | ~(admit >> 8)) & 0x3Fu;
+  if (!stray)
+    return;
+  bus_write(REG_ADMIT_CLEAR, stray);
+  bus_write(REG_COMMIT, 0);
+  state.admitted &= ~stray;
+}
+
+// Weights and delays go into the shadows now and the admit changes after the wait, and COMMIT is written in
+// the frame before apply_frame so that the hardware applies it exactly where the fit assumed. fit_admit is the
+// ADMIT reading that the fit was based on.
+static void apply_commit(uint32_t apply_frame, uint32_t started, uint32_t fit_admit)
 {
   wait_commit_idle();
   uint32_t shadow = ((bus_read(REG_COMMIT_STATUS) >> 1) & 1u) ^ 1u;
@@ -146,9 +183,6 @@ static void apply_commit(uint32_t apply_frame, uint32_t started)
   for (int a = 0; a < FIT_ANTENNAS; a++)
     bus_write(REG_ANTENNA(a, ANTENNA_DELAY), commit.delay[a]);
 
-  // the admit shadows are applied by every commit, so both are always written
-  bus_write(REG_ADMIT_SET, commit.admit_set);
-  bus_write(REG_ADMIT_CLEAR, commit.admit_clear);
   if (commit.anchor_valid)
     bus_write(REG_INTEGRATION_ANCHOR, commit.anchor);
   if (integration_written != integration_frames) {
@@ -166,23 +200,36 @@ static void apply_commit(uint32_t apply_frame, uint32_t started)
   if (started)
     fit_cycles = timer_low() - started;
 
-  // wait for the frame before apply_frame, early enough that the request reaches dp_clk within it
-  for (;;) {
-    uint32_t position, valid;
-    uint32_t now = read_frame(&position, &valid);
-    int32_t ahead = frame_diff(apply_frame, now);
-    if (ahead <= 0 || !valid) {
-      commit_misses++;
-      break;
-    }
-    if (ahead == 1 && position < COMMIT_LATEST)
-      break;
-    if (ahead > (int32_t)COMMIT_LEAD + 2) {
-      commit_misses++;
-      break;
-    }
+  uint32_t position, valid, now;
+  int32_t ahead;
+
+  // wait for the frame before apply_frame
+  do {
+    now = read_frame(&position, &valid);
+    ahead = frame_diff(apply_frame, now);
+  } while (valid && ahead > 1 && ahead <= (int32_t)COMMIT_LEAD + 2);
+
+  // An antenna that the commit would admit is held out if valid_i fell since the fit or is low now. The admit
+  // shadows add up every write until COMMIT, so they are written only after these readings.
+  uint32_t joining = commit.admit_set & ~fit_admit & 0x3Fu;
+  uint32_t lost = bus_read(REG_ADMIT_LOST);
+  uint32_t admit = bus_read(REG_ADMIT);
+  uint32_t held = joining & (lost | ~(admit >> 8));
+  bus_write(REG_ADMIT_SET, commit.admit_set & ~held);
+  bus_write(REG_ADMIT_CLEAR, commit.admit_clear | held);
+
+  // COMMIT early enough in that frame that the request reaches dp_clk within it, else at once
+  if (valid && ahead == 1) {
+    now = read_frame(&position, &valid);
+    ahead = frame_diff(apply_frame, now);
   }
+  if (!valid || ahead != 1 || position >= COMMIT_LATEST)
+    commit_misses++;
   bus_write(REG_COMMIT, 1);
+  state.admitted &= ~held;
+  if (joining & ~held)
+    clear_admitted_invalid(joining & ~held, now);
+
   kept_store();
   if (commit.saved_mask)
     beam_record_save();
@@ -254,12 +301,12 @@ static void dump_and_fit(void)
     return;
   }
 
-  uint32_t admit = bus_read(REG_ADMIT);
+  uint32_t admit = fitting ? read_admit_for_fit() : bus_read(REG_ADMIT);
   if (fitting) {
     refresh_config();
     uint32_t apply_frame = frame_add(read_frame(0, 0), COMMIT_LEAD);
     if (fit_update(&state, &stamp, admit & 0x3Fu, (admit >> 8) & 0x3Fu, apply_frame, &commit))
-      apply_commit(apply_frame, started);
+      apply_commit(apply_frame, started, admit);
     if (mode_register == MODE_ACQUIRE && state.mode == FIT_TRACK)
       mode_register = MODE_TRACK;
   }
@@ -322,7 +369,7 @@ static void restore_from_record(const struct beam_record *record)
   commit.admit_clear = (1u << FIT_ANTENNAS) - 1;
   for (int a = 0; a < FIT_ANTENNAS; a++)
     commit.delay[a] = (uint32_t)(state.antenna[a].history[0].delay + 0x8000) >> 16;
-  apply_commit(frame_add(read_frame(0, 0), COMMIT_LEAD), 0);
+  apply_commit(frame_add(read_frame(0, 0), COMMIT_LEAD), 0, bus_read(REG_ADMIT));
 }
 
 static void start_acquisition(void)
@@ -330,14 +377,14 @@ static void start_acquisition(void)
   uint32_t valid;
 
   read_frame(0, &valid);
-  uint32_t admit = bus_read(REG_ADMIT);
+  uint32_t admit = read_admit_for_fit();
   if (!valid || !((admit >> 8) & 0x3Fu))
     return;
   refresh_config();
   uint32_t apply_frame = frame_add(read_frame(0, 0), COMMIT_LEAD);
   fit_acquire(&state, (admit >> 8) & 0x3Fu, apply_frame, &commit);
   if (state.mode == FIT_ACQUIRE)
-    apply_commit(apply_frame, 0);
+    apply_commit(apply_frame, 0, admit);
 }
 
 void beam_init(int warm)
@@ -394,13 +441,13 @@ void beam_step(void)
   if (state.mode != FIT_TRACK)
     return;
 
-  uint32_t admit = bus_read(REG_ADMIT);
+  uint32_t admit = read_admit_for_fit();
   if ((admit >> 16) & 0x3Fu)
     return;
   refresh_config();
   uint32_t apply_frame = frame_add(read_frame(0, 0), COMMIT_LEAD);
   if (fit_poll(&state, admit & 0x3Fu, (admit >> 16) & 0x3Fu, (admit >> 8) & 0x3Fu, apply_frame, &commit))
-    apply_commit(apply_frame, 0);
+    apply_commit(apply_frame, 0, admit);
 }
 
 // HOST ACCESS

@@ -21,6 +21,7 @@
 #define REG_ADMIT 0x017u
 #define REG_TIME 0x019u
 #define REG_PPS_SECONDS 0x01Bu
+#define REG_ADMIT_LOST 0x01Du
 
 #define BOOT_KEY 0x424F4F54u
 #define CPU_RESET_KEY 0x52534554u

@@ -12,7 +12,8 @@ TB_RUNS ?= smoke--smoke smoke--short_integration smoke--tb_smoke drift--tb_smoke
   commit_reset--tb_smoke reset_cpu--tb_smoke reset_out--tb_smoke reset_dp--tb_smoke reset_dp_alone--tb_smoke \
   errors--tb_rejoin slip--tb_rejoin stall--tb_rejoin loss--tb_rejoin reset_link--tb_rejoin \
   keys--tb_smoke cpu_key--tb_smoke boot_busy--tb_smoke control_dp--tb_smoke control_out--tb_smoke \
-  control_link--tb_rejoin pps--tb_smoke first_pps--tb_smoke reset_dp_read--tb_smoke drop--tb_smoke loss_all--tb_rejoin commit_all--tb_commit
+  control_link--tb_rejoin pps--tb_smoke first_pps--tb_smoke reset_dp_read--tb_smoke drop--tb_smoke loss_all--tb_rejoin commit_all--tb_commit \
+  swap_reset--tb_smoke swap_hold--tb_swap admit_lost--short_integration
 # The second run crosses the end of the first second and the watchdog's expiry, about 1 s of simulated time,
 # so it is left out of CI and run by test-top-long.
 TB_LONG_RUNS ?= second--tb_smoke

@@ -455,6 +455,7 @@ module tb_combiner;
   int  beam_gaps = 0;
   bit  beam_gaps_allowed = 0;                // reset cases stop the beam
   bit  replay_pass = 0;                      // set once the second is replayed after a dp_clk reset
+  bit  replay_only = 0;                      // the vectors hold the beam of the replay, not of the first pass
   realtime framing_grace_until = 0.0;         // superframes cut by an output reset are not checked
   realtime link_checks_until = 1.0e12;        // output superframes after this are not checked at all
   realtime cut_window_until = 0.0;            // a dp_rst alone may cut one superframe in this window
@@ -548,6 +549,7 @@ module tb_combiner;
     if (latency_now < latency_low) latency_low = latency_now;
     if (latency_now > latency_high) latency_high = latency_now;
     latency_samples++;
+    if (replay_only && !replay_pass) return;
 
     for (int s = 0; s < SUPERFRAME_SAMPLES; s++) begin
       tag = wrap_count(longint'(sf.count) + s);
@@ -1322,6 +1324,311 @@ module tb_combiner;
     check(value[31], $sformatf("dp_rst sweep: time valid after the PPS, TIME %08h", value));
   endtask
 
+  // SWAP COMMITS ACROSS dp_rst
+  // The register block's frame_stb is recorded by dp_clk edge, so that a reset can be placed a given number
+  // of clocks from the one in which a commit is applied. Edge n is the edge at which dp_edges reads n.
+  localparam int EPOCH_FRAMES = fsc_pkg::FRAMES_PER_EPOCH;
+
+  longint dp_edges = 0;
+  longint applied_edge = -1;                  // last edge at which the register block saw frame_stb
+  int     applied_frame = -1;
+
+  always @(posedge dp_clk) dp_edges <= dp_edges + 1;
+
+  // The netlist keeps none of the signals that these cases watch, so they are built for the RTL only.
+`ifndef NETLIST
+  always @(posedge dp_clk)
+    if (dut.u_register_block.frame_stb) begin
+      applied_edge <= dp_edges;
+      applied_frame <= int'(dut.u_register_block.frame);
+    end
+
+  task automatic wait_edge(input longint edge_number);
+    while (dp_edges < edge_number) @(posedge dp_clk);
+  endtask
+
+  // Both shell resets are raised between dp_clk edges and dp_rst is released on dp_clk, followed by an
+  // access in the first cpu_clk cycle after the release.
+  task automatic raise_dp_reset(input realtime length);
+    framing_grace_until = $realtime + length + 2.0e4;
+    out_rst = 1'b1;
+    dp_rst = 1'b1;
+    #(length);
+    lock_bus();
+    @(posedge dp_clk);
+    dp_rst <= 1'b0;
+    @(posedge cpu_clk);
+    access_after_release("dp_rst");
+    unlock_bus();
+    repeat (1024) @(posedge out_clk);
+    out_rst <= 1'b0;
+  endtask
+
+  task automatic clear_errors();
+    write_register(REG_ERROR, 32'hFF);
+  endtask
+
+  task automatic check_no_refusal(input string what);
+    logic [31:0] value;
+    read_register(REG_ERROR, value);
+    check(!value[ERROR_WEIGHT_REFUSED] && !value[ERROR_COMMIT_REFUSED], $sformatf("%s: ERROR %08h", what, value));
+  endtask
+
+  // A few rows of the shadow bank, written again with the values that the vectors give them
+  task automatic write_shadow_rows(input int bank);
+    for (int a = 0; a < ANTENNAS; a += 2)
+      for (int k = a; k < 256; k += 97)
+        write_register(WEIGHT_BASE + 18'(1024 * a + 256 * bank + k), 32'(weight_rows[1024 * a + 256 * bank + k]));
+  endtask
+
+  // The second of the vectors starts again at the next PPS, and COMMIT_STATUS is polled from then until pending
+  // falls. A commit applied before the reset must take effect in the first combined frame after the restart. One
+  // that waited through the reset is applied at the first frame_stb after it, frame f of COMMIT_STATUS, and
+  // takes effect in the first combined frame numbered f or later. Pending must fall in that frame, with the
+  // other bank active.
+  task automatic restart_with_swap(input string what, input int bank_before, input bit applied_before);
+    logic [31:0] value;
+    realtime     restart_at;
+    realtime     cleared_at = 0.0;
+    realtime     polled_at;
+    realtime     combined_at [$];
+    int          combined_frame [$];
+    int          expected = -1;
+    int          applied;
+    string       frames = "";
+    write_register(REG_EPOCH_SECOND, 32'h0);
+    restart_at = $realtime + 5us;
+    fork
+      while ($realtime < restart_at + 150us && (cleared_at == 0.0 || $realtime < cleared_at + 10us)) begin
+        @(posedge dp_clk);
+        if ($realtime > restart_at && dut.cb_valid && dut.cb_channel == 8'd0) begin
+          combined_at.push_back($realtime);
+          combined_frame.push_back(int'(dut.cb_frame));
+        end
+      end
+      begin
+        do begin
+          read_register(REG_COMMIT_STATUS, value);
+          polled_at = $realtime;
+        end while (value[0] && polled_at < restart_at + 150us);
+        if (!value[0]) cleared_at = polled_at;
+      end
+      begin
+        replay_pass = 1;
+        send_pps(restart_at);
+      end
+    join
+    applied = int'(value[27:8]);
+    foreach (combined_frame[i])
+      if (expected < 0 && (applied_before ||
+                           (combined_frame[i] - applied + EPOCH_FRAMES) % EPOCH_FRAMES < EPOCH_FRAMES / 2))
+        expected = i;
+    foreach (combined_frame[i]) if (i < 3) frames = {frames, $sformatf(" %0d", combined_frame[i])};
+    note($sformatf("%s: combined frames%s after the restart at %0t, pending cleared at %0t, COMMIT_STATUS %08h",
+                   what, frames, restart_at, cleared_at, value));
+    check(!value[0], $sformatf("%s: commit still pending 150 us after the restart, COMMIT_STATUS %08h", what, value));
+    check(expected >= 0, $sformatf("%s: no combined frame of the commit (frame %0d) within 150 us of the restart",
+                                   what, applied));
+    if (!value[0] && expected >= 0)
+      check(cleared_at >= combined_at[expected] - 0.2e3 &&
+            cleared_at <= combined_at[expected] + FRAME * SAMPLE_PERIOD_NS,
+            $sformatf("%s: pending cleared at %0t, combined frame %0d starts at %0t", what, cleared_at,
+                      combined_frame[expected], combined_at[expected]));
+    check(value[1] != 1'(bank_before), $sformatf("%s: bank %0d active after the swap, %0d before", what, value[1],
+                                                 bank_before));
+  endtask
+
+  // A later swap COMMIT with weight writes must be accepted and applied.
+  task automatic swap_commit(input string what);
+    logic [31:0] value;
+    clear_errors();
+    read_register(REG_COMMIT_STATUS, value);
+    write_shadow_rows(1 - int'(value[1]));
+    write_register(REG_COMMIT, 32'h1);
+    check_no_refusal(what);
+    wait_commit(what);
+  endtask
+
+  // A swap COMMIT is applied at frame f and dp_rst is raised from three clocks before the clock in which the
+  // register block drives weight_swap to three after it. Both banks hold the same weights, so the replayed
+  // second must match the vectors whatever bank serves it. The clock of weight_swap is left to the end, so
+  // that a swap lost there does not hide the others.
+  task automatic case_swap_reset();
+    int          offsets [7] = '{-3, -2, -1, 1, 2, 3, 0};
+    int          frame;
+    int          bank_before;
+    longint      swap_edge;
+    logic [31:0] value;
+    string       what;
+    dumps_enabled = 0;
+    wait (!dump_active);
+    wait_count(fault_time + latency);
+    beam_gaps_allowed = 1;
+    foreach (offsets[i]) begin
+      what = $sformatf("dp_rst %0d clocks from weight_swap", offsets[i]);
+      clear_errors();
+      read_register(REG_COMMIT_STATUS, value);
+      bank_before = int'(value[1]);
+      write_shadow_rows(1 - bank_before);
+      frame = count_now() / FRAME + 2;
+      wait_count(FRAME * frame - FRAME / 2);
+      write_register(REG_COMMIT, 32'h1);
+      check_no_refusal({what, ", the COMMIT"});
+      check(applied_frame == frame - 1, $sformatf("%s: COMMIT for frame %0d written in frame %0d", what, frame,
+                                                 applied_frame));
+
+      // weight_swap is high from edge swap_edge, and the weight table takes it at the next edge.
+      swap_edge = applied_edge + 3 * FRAME;
+      wait_edge(swap_edge + offsets[i]);
+      #1.3ns;
+      if (offsets[i] == 0) check(dut.weight_swap === 1'b1, $sformatf("%s: weight_swap low at dp_rst", what));
+      raise_dp_reset(3us);
+      restart_with_swap(what, bank_before, offsets[i] >= 0);
+      swap_commit({what, ", the next swap"});
+    end
+  endtask
+
+  // A swap COMMIT with new weights and an admit change is applied at frame f. dp_rst rises 15 clocks later and
+  // is held over two PPS edges, and the second restarts at frame 0, well before f. The vectors hold the beam of
+  // the new weights and mask, which the replay must match from its first frame.
+  task automatic case_swap_hold();
+    int          frame = 60;
+    int          mask = int'(param("commit_admit_mask"));
+    logic [31:0] value;
+    replay_only = 1;
+    beam_gaps_allowed = 1;
+    dumps_enabled = 0;
+    wait (!dump_active);
+    read_register(REG_COMMIT_STATUS, value);
+    check(value[1] == 1'b1, $sformatf("bank 1 active before the swap, COMMIT_STATUS %08h", value));
+    load_weights(0);
+    write_register(REG_ADMIT_SET, 32'(mask));
+    write_register(REG_ADMIT_CLEAR, 32'(~mask & 63));
+    check(count_now() < FRAME * frame - FRAME / 2, $sformatf("swap registers written by count %0d, after frame %0d",
+                                                           count_now(), frame));
+    clear_errors();
+    wait_count(FRAME * frame - FRAME / 2);
+    write_register(REG_COMMIT, 32'h1);
+    check_no_refusal("swap COMMIT");
+
+    wait (applied_frame == frame);
+    wait_edge(applied_edge + 15);
+    #1.3ns;
+    fork
+      begin
+        pps_pulse($realtime + 10us);
+        pps_pulse($realtime + 10us);
+      end
+      raise_dp_reset(30us);
+    join
+    restart_with_swap("dp_rst held over two PPS edges", 1, 1);
+    read_register(REG_ADMIT, value);
+    check(value[5:0] == 6'(mask), $sformatf("ADMIT %08h after the restart, mask %02h", value, mask));
+    admit_mask = mask;
+  endtask
+`endif
+
+  // ADMIT_LOST
+  // Antenna 4 is fitted but not admitted in these vectors and antenna 1 is admitted. Both links are stopped
+  // and stay down, so no further fall can change their bits while the clears are checked. The case forces a
+  // signal inside the core and is built for the RTL only.
+`ifndef NETLIST
+  localparam int LOST_IDLE = 4;
+  localparam int LOST_MEMBER = 1;
+
+  task automatic check_admit_lost(input logic [5:0] expected, input string when);
+    logic [31:0] value;
+    read_register(REG_ADMIT_LOST, value);
+    check(value == 32'(expected), $sformatf("ADMIT_LOST %08h %s, expected %02h", value, when, expected));
+  endtask
+
+  task automatic wait_invalid(input int mask);
+    logic [31:0] admit;
+    realtime     limit = $realtime + 100us;
+    do begin
+      #1us;
+      read_register(REG_ADMIT, admit);
+    end while ((admit[13:8] & 6'(mask)) != 0 && $realtime < limit);
+    check((admit[13:8] & 6'(mask)) == 0, $sformatf("valid_i of %02h low within 100 us, ADMIT %08h", mask, admit));
+  endtask
+
+  // The clear of antenna 4 is written while the register block's admit_drop input is forced for that antenna
+  // in the same dp_clk cycle, as a fall coinciding with the clear would raise it. The antenna is out of the beam
+  // and its link is down, so the pulse changes nothing else. It is forced low for one more cycle before the
+  // release, because Verilator can keep a released signal at its forced value until the driver assigns it
+  // again, which would lengthen the pulse to two cycles.
+  task automatic clear_with_fall();
+    bit placed = 0;
+    fork
+      begin
+        for (int n = 0; n < 4000 && !placed; n++) begin
+          @(negedge dp_clk);
+          if (dut.u_register_block.dp_local_write && dut.u_register_block.bridge_address_meta[7:0] == 8'h1D) begin
+            force dut.u_register_block.admit_drop = 6'(1 << LOST_IDLE);
+            placed = 1;
+            @(negedge dp_clk);
+            force dut.u_register_block.admit_drop = '0;
+            @(negedge dp_clk);
+            release dut.u_register_block.admit_drop;
+          end
+        end
+      end
+      write_register(REG_ADMIT_LOST, 32'(1 << LOST_IDLE));
+    join
+    check(placed, "ADMIT_LOST clear seen in the register block");
+    check_admit_lost(6'(1 << LOST_IDLE | 1 << LOST_MEMBER), "after a clear in the clock of a fall");
+  endtask
+
+  task automatic case_admit_lost();
+    logic [31:0] value;
+    wait_count(fault_time);
+    dumps_enabled = 0;
+    wait (!dump_active);
+    read_register(REG_ADMIT, value);
+    check(value[13:8] == 6'h3F && value[5:0] == 6'(admit_mask),
+          $sformatf("every antenna valid before the losses, ADMIT %08h", value));
+    check_admit_lost(6'h00, "after configuration");
+
+    // loss of an antenna out of the beam, then of a member
+    running[LOST_IDLE] = 1'b0;
+    note($sformatf("link %0d clock stopped", LOST_IDLE));
+    wait_invalid(1 << LOST_IDLE);
+    check_admit_lost(6'(1 << LOST_IDLE), "after the loss of an antenna out of the beam");
+    start_fault(LOST_MEMBER, count_now(), count_now() + 100, "lost link");
+    running[LOST_MEMBER] = 1'b0;
+    note($sformatf("link %0d clock stopped", LOST_MEMBER));
+    wait_invalid(1 << LOST_MEMBER);
+    read_register(REG_ADMIT, value);
+    check(!value[LOST_MEMBER], $sformatf("antenna %0d out of the beam after its loss, ADMIT %08h", LOST_MEMBER, value));
+    check_admit_lost(6'(1 << LOST_IDLE | 1 << LOST_MEMBER), "after the loss of a member");
+
+    // clears
+    clear_with_fall();
+    write_register(REG_ADMIT_LOST, 32'(1 << LOST_IDLE));
+    check_admit_lost(6'(1 << LOST_MEMBER), "after a clear of antenna 4");
+    write_register(REG_ADMIT_LOST, 32'h21);
+    check_admit_lost(6'(1 << LOST_MEMBER), "after a clear of bits that were not set");
+  endtask
+
+  // Every link is stopped once the beam is over, and the mask must then come through a dp_rst unchanged
+  task automatic admit_lost_reset();
+    logic [31:0] held;
+    logic [31:0] value;
+    link_checks_until = $realtime;
+    beam_gaps_allowed = 1;
+    for (int a = 0; a < ANTENNAS; a++) running[a] = 1'b0;
+    wait_invalid(63);
+    read_register(REG_ADMIT_LOST, held);
+    note($sformatf("every link stopped, ADMIT_LOST %08h before dp_rst", held));
+    check(held[LOST_MEMBER] && held[31:6] == 0, $sformatf("ADMIT_LOST %08h before dp_rst", held));
+    raise_dp_reset(3us);
+    read_register(REG_ADMIT_LOST, value);
+    check(value == held, $sformatf("ADMIT_LOST %08h after dp_rst, %08h before", value, held));
+    write_register(REG_ADMIT_LOST, 32'h3F);
+    check_admit_lost(6'h00, "after a clear of every bit");
+  endtask
+`endif
+
   // CORNER TURN DROPS
   // Every run fails on a dropped frame unless the case provokes one.
   int drops_seen = 0;
@@ -1921,6 +2228,11 @@ module tb_combiner;
       "reset_out":     case_reset_out();
       "commit_reset":  case_commit_reset();
       "commit_all":    case_commit_all();
+`ifndef NETLIST
+      "swap_reset":    case_swap_reset();
+      "swap_hold":     case_swap_hold();
+      "admit_lost":    case_admit_lost();
+`endif
       "hold":          case_hold();
       "drop":          case_drop();
       "keys":          case_keys();
@@ -1946,6 +2258,10 @@ module tb_combiner;
       "boot_busy": boot_refused();
       "pps":    pps_restart();
       "second": second_wrap();
+`ifndef NETLIST
+      "swap_reset", "swap_hold": swap_commit("swap COMMIT after the run");
+      "admit_lost": admit_lost_reset();
+`endif
       default: ;
     endcase
     finish();

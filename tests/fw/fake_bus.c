@@ -5,6 +5,8 @@
 
 #define WORDS 0x40000u
 #define SAMPLES_PER_EPOCH 120000000u
+#define FRAME_SAMPLES 192u
+#define EPOCH_FRAMES 625000u
 
 static uint32_t registers[WORDS];
 static uint32_t weights[6][2][256];
@@ -36,6 +38,45 @@ static struct fake_commit commits[FAKE_COMMITS];
 static uint32_t commit_count, boot_writes, boot_after, boot_room, watchdog_writes;
 static uint32_t cpu_reset_writes, cpu_reset_after;
 
+// ADMISSION
+// Off unless a test turns it on, so ADMIT then reads what fake_set left there
+#define ADMIT_WINDOWS 8
+#define ADMIT_QUEUE 4
+#define COMBINED_LAG 2u                    // timebase frames from a combined frame to its valid_i in ADMIT
+#define CPU_FRAME_CLOCKS 288u              // cpu_clk cycles in one frame
+enum { COUNT_FRAMES, COUNT_WEIGHT_WRITES, COUNT_COMMITS, COUNT_ADMIT_READS, COUNT_TIME_READS, COUNT_KINDS };
+struct valid_window {
+  uint32_t mask;
+  uint32_t start_kind, start;             // low once this counter has reached start
+  uint32_t end_kind, end;                 // and until this one reaches end
+};
+static struct valid_window windows[ADMIT_WINDOWS];
+static uint32_t window_count;
+static uint32_t admit_model, admit_mask, admit_valid, admit_previous, admit_frame;
+static uint32_t counters[COUNT_KINDS];
+static uint32_t queued, queue_frame[ADMIT_QUEUE], queue_set[ADMIT_QUEUE], queue_clear[ADMIT_QUEUE];
+static uint32_t admit_record[8];           // applied mask of each timebase frame, as the combiner keeps it
+static uint32_t member_frames[6], admitted_invalid_frames[6];
+struct valid_dip {
+  uint32_t mask, kind, count;             // fires before the count-th access of kind
+  uint32_t after;                         // or at the first access after it
+  uint32_t low, high;                     // frames with valid_i low, then high, passed at once
+  uint32_t armed, fired;
+  uint32_t start, end;                    // frame counts of the low frames once fired
+};
+static struct valid_dip dip;
+
+// ACCESS LOG
+#define LOG_ENTRIES 131072u
+struct fake_access {
+  uint32_t address;
+  uint32_t value;
+  uint32_t sample;                        // epoch sample at the access
+  uint32_t write;
+};
+static struct fake_access access_log[LOG_ENTRIES];
+static uint32_t log_on, log_count;
+
 void fake_reset(void)
 {
   memset(registers, 0, sizeof registers);
@@ -62,6 +103,9 @@ void fake_reset(void)
   selected_busy = busy_commands = 0;
   commit_count = boot_writes = boot_after = boot_room = watchdog_writes = 0;
   cpu_reset_writes = cpu_reset_after = 0;
+  admit_model = window_count = queued = 0;
+  dip.armed = dip.fired = 0;
+  log_on = log_count = 0;
   registers[REG_INTEGRATION_LENGTH] = 208334;
   registers[REG_MDIO_POLL] = 0x100;
 }
@@ -130,6 +174,113 @@ static void spi_release(void)
   spi_count = 0;
 }
 
+// ADMISSION MODEL
+
+static uint32_t valid_at(uint32_t frames)
+{
+  uint32_t valid = admit_valid;
+
+  for (uint32_t n = 0; n < window_count; n++) {
+    const struct valid_window *w = &windows[n];
+    uint32_t start = w->start_kind == COUNT_FRAMES ? frames : counters[w->start_kind];
+    uint32_t end = w->end_kind == COUNT_FRAMES ? frames : counters[w->end_kind];
+    if (start >= w->start && end < w->end)
+      valid &= ~w->mask;
+  }
+  if (dip.fired && frames >= dip.start && frames < dip.end)
+    valid &= ~dip.mask;
+  return valid;
+}
+
+static void admit_observe(uint32_t valid)
+{
+  uint32_t fall = admit_previous & ~valid;
+
+  admit_mask &= ~fall;
+  registers[REG_ADMIT_LOST] |= fall;
+  for (int n = 0; n < 8; n++)
+    admit_record[n] &= ~fall;
+  admit_previous = valid;
+}
+
+static uint32_t admit_members(void)
+{
+  return admit_record[(admit_frame + EPOCH_FRAMES - COMBINED_LAG) % 8u] & admit_previous;
+}
+
+// Frame by frame as the register block and combiner do. The windows give valid_i as ADMIT reports it, which is
+// that of the combined frame COMBINED_LAG behind the timebase. Its fall clears the applied mask and every
+// recorded frame at once, so a set applied up to that frame loses and a later one wins.
+static void admit_track(void)
+{
+  uint32_t now = epoch_sample / FRAME_SAMPLES;
+
+  if (!admit_model)
+    return;
+  admit_observe(valid_at(counters[COUNT_FRAMES]));
+  while (admit_frame != now) {
+    admit_frame = (admit_frame + 1) % EPOCH_FRAMES;
+    counters[COUNT_FRAMES]++;
+    for (uint32_t n = 0; n < queued;) {
+      if (queue_frame[n] != admit_frame) {
+        n++;
+        continue;
+      }
+      admit_mask = (admit_mask | queue_set[n]) & ~queue_clear[n];
+      queued--;
+      queue_frame[n] = queue_frame[queued];
+      queue_set[n] = queue_set[queued];
+      queue_clear[n] = queue_clear[queued];
+    }
+    admit_observe(valid_at(counters[COUNT_FRAMES]));
+    admit_record[admit_frame % 8u] = admit_mask;
+    uint32_t members = admit_members();
+    for (int a = 0; a < 6; a++) {
+      if (members & (1u << a))
+        member_frames[a]++;
+      if (admit_mask & ~admit_previous & (1u << a))
+        admitted_invalid_frames[a]++;
+    }
+  }
+}
+
+static uint32_t admit_value(void)
+{
+  return admit_mask | admit_previous << 8 | admit_members() << 16;
+}
+
+// Time stands still between bus accesses, so a dip that falls while the CPU computes is passed here in one go,
+// just before the access that follows it
+static void dip_check(uint32_t kind)
+{
+  if (!admit_model || !dip.armed)
+    return;
+  if (dip.kind == COUNT_FRAMES || dip.after) {
+    if (counters[dip.kind] < dip.count)
+      return;
+  } else if (kind != dip.kind || counters[kind] + 1 != dip.count) {
+    return;
+  }
+  dip.armed = 0;
+  dip.fired = 1;
+  dip.start = counters[COUNT_FRAMES] + 1;
+  dip.end = dip.start + dip.low;
+  epoch_sample = (epoch_sample + (dip.low + dip.high) * FRAME_SAMPLES) % SAMPLES_PER_EPOCH;
+  cycles += (dip.low + dip.high) * CPU_FRAME_CLOCKS;
+  admit_track();
+}
+
+static void log_access(uint32_t address, uint32_t value, uint32_t write)
+{
+  if (!log_on || log_count >= LOG_ENTRIES)
+    return;
+  access_log[log_count].address = address;
+  access_log[log_count].value = value;
+  access_log[log_count].sample = epoch_sample;
+  access_log[log_count].write = write;
+  log_count++;
+}
+
 // BUS
 
 static uint32_t read_time(void)
@@ -141,7 +292,7 @@ static uint32_t read_time(void)
   return value;
 }
 
-uint32_t bus_read(uint32_t address)
+static uint32_t bus_read_register(uint32_t address)
 {
   cycles += 4;
   if (address >= WEIGHT_BASE && address < WEIGHT_END) {
@@ -204,7 +355,7 @@ uint32_t bus_read(uint32_t address)
   }
 }
 
-void bus_write(uint32_t address, uint32_t value)
+static void bus_write_register(uint32_t address, uint32_t value)
 {
   cycles += 4;
   if (address >= WEIGHT_BASE && address < WEIGHT_END) {
@@ -226,6 +377,10 @@ void bus_write(uint32_t address, uint32_t value)
   switch (address) {
   case REG_ERROR:
     registers[REG_ERROR] &= ~value;
+    return;
+  // Falls found when time catches up at this write came before it, so the write clears them
+  case REG_ADMIT_LOST:
+    registers[REG_ADMIT_LOST] &= ~value;
     return;
   case REG_WATCHDOG:
     watchdog_writes++;
@@ -309,6 +464,58 @@ void bus_write(uint32_t address, uint32_t value)
   }
 }
 
+uint32_t bus_read(uint32_t address)
+{
+  uint32_t value;
+
+  admit_track();
+  dip_check(address == REG_ADMIT ? COUNT_ADMIT_READS : address == REG_TIME ? COUNT_TIME_READS : COUNT_KINDS);
+  if (admit_model && address == REG_TIME)
+    counters[COUNT_TIME_READS]++;
+  if (admit_model && address == REG_ADMIT) {
+    cycles += 4;
+    value = admit_value();
+    counters[COUNT_ADMIT_READS]++;
+  } else {
+    value = bus_read_register(address);
+  }
+  log_access(address, value, 0);
+  return value;
+}
+
+// With the admission model on, the admit shadows collect their writes and a commit empties them, as the
+// register block does
+void bus_write(uint32_t address, uint32_t value)
+{
+  admit_track();
+  if (address >= WEIGHT_BASE && address < WEIGHT_END)
+    dip_check(COUNT_WEIGHT_WRITES);
+  else
+    dip_check(address == REG_COMMIT ? COUNT_COMMITS : COUNT_KINDS);
+  log_access(address, value, 1);
+  if (admit_model && (address == REG_ADMIT_SET || address == REG_ADMIT_CLEAR)) {
+    cycles += 4;
+    registers[address] |= value & 0x3Fu;
+    return;
+  }
+  bus_write_register(address, value);
+  if (!admit_model)
+    return;
+  if (address >= WEIGHT_BASE && address < WEIGHT_END) {
+    counters[COUNT_WEIGHT_WRITES]++;
+  } else if (address == REG_COMMIT) {
+    if (queued < ADMIT_QUEUE) {
+      queue_frame[queued] = (epoch_sample / FRAME_SAMPLES + 1) % EPOCH_FRAMES;
+      queue_set[queued] = registers[REG_ADMIT_SET];
+      queue_clear[queued] = registers[REG_ADMIT_CLEAR];
+      queued++;
+    }
+    registers[REG_ADMIT_SET] = 0;
+    registers[REG_ADMIT_CLEAR] = 0;
+    counters[COUNT_COMMITS]++;
+  }
+}
+
 uint32_t timer_low(void)
 {
   return cycles++;
@@ -341,6 +548,7 @@ void fake_set_time(uint32_t frame, uint32_t position, uint32_t valid, uint32_t s
   epoch_sample = (frame * 192u + position) % SAMPLES_PER_EPOCH;
   time_valid = valid;
   time_step = step;
+  admit_frame = epoch_sample / FRAME_SAMPLES;
 }
 
 uint32_t fake_frame(void)
@@ -532,4 +740,96 @@ uint32_t fake_cpu_reset_writes(void)
 uint32_t fake_cpu_reset_after(void)
 {
   return cpu_reset_after;
+}
+
+void fake_admit_model(uint32_t mask, uint32_t valid)
+{
+  admit_model = 1;
+  admit_mask = mask & 0x3Fu;
+  admit_valid = admit_previous = valid & 0x3Fu;
+  admit_frame = epoch_sample / FRAME_SAMPLES;
+  window_count = queued = 0;
+  registers[REG_ADMIT_LOST] = 0;
+  dip.armed = dip.fired = 0;
+  memset(counters, 0, sizeof counters);
+  for (int n = 0; n < 8; n++)
+    admit_record[n] = admit_mask;
+  memset(member_frames, 0, sizeof member_frames);
+  memset(admitted_invalid_frames, 0, sizeof admitted_invalid_frames);
+  registers[REG_ADMIT_SET] = registers[REG_ADMIT_CLEAR] = 0;
+}
+
+int fake_valid_low(uint32_t mask, uint32_t start_kind, uint32_t start, uint32_t end_kind, uint32_t end)
+{
+  if (window_count == ADMIT_WINDOWS || start_kind >= COUNT_KINDS || end_kind >= COUNT_KINDS)
+    return 0;
+  windows[window_count].mask = mask;
+  windows[window_count].start_kind = start_kind;
+  windows[window_count].start = start;
+  windows[window_count].end_kind = end_kind;
+  windows[window_count].end = end;
+  window_count++;
+  return 1;
+}
+
+int fake_valid_dip(uint32_t mask, uint32_t kind, uint32_t count, uint32_t after, uint32_t low, uint32_t high)
+{
+  if (!admit_model || dip.armed || dip.fired || kind >= COUNT_KINDS)
+    return 0;
+  dip.mask = mask;
+  dip.kind = kind;
+  dip.count = count;
+  dip.after = after;
+  dip.low = low;
+  dip.high = high;
+  dip.armed = 1;
+  return 1;
+}
+
+uint32_t fake_dip_fired(void)
+{
+  return dip.fired;
+}
+
+uint32_t fake_admit_now(void)
+{
+  admit_track();
+  return admit_value();
+}
+
+void fake_pass_frames(uint32_t count)
+{
+  epoch_sample = (epoch_sample + count * FRAME_SAMPLES) % SAMPLES_PER_EPOCH;
+  admit_track();
+}
+
+uint32_t fake_member_frames(uint32_t antenna)
+{
+  return member_frames[antenna];
+}
+
+uint32_t fake_admitted_invalid_frames(uint32_t antenna)
+{
+  return admitted_invalid_frames[antenna];
+}
+
+uint32_t fake_admit_count(uint32_t kind)
+{
+  return kind < COUNT_KINDS ? counters[kind] : 0;
+}
+
+void fake_log_start(void)
+{
+  log_on = 1;
+  log_count = 0;
+}
+
+uint32_t fake_log_count(void)
+{
+  return log_count;
+}
+
+void fake_log_entry(uint32_t index, struct fake_access *out)
+{
+  *out = access_log[index];
 }
