@@ -460,8 +460,15 @@ integrations that no dump reads.
    * - schedule_change_in_reset
      -
      - a change of schedule during ``dp_rst``, the stream resuming five frames past the change's frame
-     - the change taken at the second frame start after the stream resumes, then the -1 integration and the
+     - the change taken at the first frame start after the stream resumes, then the -1 integration and the
        grid as above
+   * - schedule_change_across_restart
+     -
+     - a change of schedule at frame f with ``dp_rst`` 15 clocks later, before combined frame f, and the stream
+       resuming at f + 312,600 (just over half an epoch on), then a second change with the stream resuming at
+       f - 197
+     - each change taken at the first frame start after the stream resumes, a -1 integration of six frames from
+       there to the new anchor, then integration 0 whole from the anchor
    * - epoch_wrap
      -
      - the stream moved to frame 624,960 during ``dp_rst``, a schedule of 16 frames anchored at 624,970
@@ -491,3 +498,8 @@ decision on channel 1 of every frame (5,639 failed checks, the first "frame 1000
 outstanding") and a grid compare that misses odd frames ("frame 1006 decided as no boundary"). Removing the
 hold of the catch-up engine in the clock of an arriving frame start fails no case, so that hold is not covered
 by the testbench.
+
+At commit 82e0889 both seeds passed all 50,722 checks and the smoke run passed with 113 accesses. With the RTL of
+7191135, where a change that ``dp_rst`` met still waited for frame f after the restart, the same testbench failed
+241 of the 50,722 checks on both seeds. Before 898088a, schedule_change_in_reset expected the change at the
+second frame start after the stream resumes.

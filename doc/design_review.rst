@@ -155,8 +155,13 @@ that covers the row, with its commit and result, and says plainly what has not b
      - serious
      - The ``dp_clk`` edge detector and the captured copy are outside every reset, so the request is taken
        during the reset and applied at the first ``frame_stb`` after it.
-     - ``tb_combiner_path`` swap requested during ``dp_rst``, ``make channel-test`` at 02163ef, pass. Not run:
-       a ``COMMIT`` of the register block during ``dp_rst``
+     - ``tb_combiner_path`` swap requested during ``dp_rst``, ``make channel-test`` at 02163ef, pass, and at
+       82e0889 with ``dp_rst`` swept around ``weight_swap`` and a restart 312,600 frames past the swap frame,
+       pass. A ``COMMIT`` of the register block met by ``dp_rst``: testbench ``swap_reset`` (``dp_rst`` from three
+       clocks before to three after ``weight_swap``) and ``swap_hold`` (``dp_rst`` held over two PPS edges),
+       ``make test-top`` at 82e0889, pending falls after the restart and the next ``COMMIT`` is accepted, pass
+       (at 7191135 pending was still set 150 us after the restart). Not run: a ``COMMIT`` written while
+       ``dp_rst`` is held
    * - DR-16 Old bank rewritten while still read
      - The combiner finishes a frame up to 1,380 clocks (2.4 frame periods) after its last sample. After a swap
        at the boundary of frame f it still reads the old bank for frames f - 3 to f - 1, and firmware writing

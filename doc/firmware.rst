@@ -432,7 +432,10 @@ Faults were planted one at a time in the sources, run and removed.
    * - the kept reply's check word not verified at start
      - ``test_damaged_kept_reply_not_used`` fails
    * - ``ADMIT_LOST`` left out of the hold-back in the frame before the apply frame
-     - 20 of the 24 cases of ``test_admission.py`` fail, every loss and return before ``COMMIT`` among them
+     - 20 of the 25 cases of ``test_admission.py`` fail, every loss and return before ``COMMIT`` among them
+   * - no clear of ``ADMIT_LOST`` at the fit
+     - ``test_loss_before_the_fit_does_not_hold_back`` fails (a loss and return before the fit holds the
+       returning antenna back)
 
 The cases added with the fixes for the flash, host port and reset findings (``design_review.rst``) were run on
 the firmware before the fixes, and the eleven that existed then failed there. The UDP checksum case and the
@@ -465,8 +468,7 @@ integration branch before the fixes gives the same result, so the failure is not
 ``ADMIT_LOST`` itself is checked on the RTL by the ``admit_lost`` case of the top-level testbench.
 
 Not tested: the hold-back and the clearing commit on the RTL core (the system testbench loses no antenna
-between a fit and its commit), a bit of ``ADMIT_LOST`` left from before a fit (with the clear at the fit
-removed, ``make fw-test`` still passes), the image on the RTL core beyond the system testbench's smoke case,
+between a fit and its commit), the image on the RTL core beyond the system testbench's smoke case,
 the loop's cycle counts on it, the real MAC and flash
 controller (the fake answers every access at once), ``RX_STATUS`` bit 1 on the MAC's RTL, a ``cpu_rst`` in
 the middle of a dump, a ``cpu_rst`` in the middle of a request's execution, the restart from the beam-state

@@ -108,7 +108,7 @@ Top-level testbench
   uses 8 and 32 frames, and plays the firmware that readmits an antenna). The closed-loop model runs cover it.
 - Not exercised in the core testbench: the device shell's PLLs, I/O cells and host port (a model of its reset
   generators and status levels stands in; the system testbench runs them on behavioural models), weight or delay changes other than the one ``COMMIT`` of
-  ``commit_all``, a ``COMMIT`` of the register block during ``dp_rst``, the epoch wrap, a PPS edge on time at
+  ``commit_all`` and the swaps of ``swap_reset`` and ``swap_hold``, the epoch wrap, a PPS edge on time at
   the end of a second, and the receiver's retraining paths. Cross-spectrum reads are limited by time to a few
   hundred entries an integration. During a fault the beam is checked for presence, not against a five-antenna
   model.
@@ -133,8 +133,21 @@ Link receiver and output link
   the tap step is not measured. ``tb_link_eye`` places every lane within 86 ps of the eye centre with taps of
   25 ps, but 148 ps away with taps of 28 ps and 269 ps with taps of 22 ps. The step of the part is assumed, and
   the eye model has hard edges and no jitter.
-- After ``out_rst``, or when the PPS moves, one idle output superframe is cut short and the downstream receiver
-  relocks.
+- After ``out_rst`` the framers send up to one frame without a comma, then idle superframes, and the downstream
+  receiver relocks.
+- At a PPS move the framers move their schedule to the first superframe of the new counts. In second 0 that
+  start arrives while the cut superframe is still being sent and shifts the symbol boundary by up to four
+  ``out_clk`` cycles, so a downstream receiver that stays locked to the old boundary misses the first superframe
+  of the new counts and finds the next one. ``tb_output_link`` decodes with a receiver that realigns on every
+  K28.5, which does not show that loss.
+- At a PPS move ``cut_count`` can rise with nothing visibly cut, when the superframe in progress has already
+  sent its check byte. This was seen in 6 of 417 restarts of a sweep bench that is not in the repository. That
+  bench, 139 restart offsets with three restarts each in every second of the epoch, passed on the design, and
+  only a planted fault that takes any start made it fail. The committed test is the four restarts of
+  ``tb_output_link``.
+- A PPS that moves later by less than a second skips a second number, because the running counts fill in the
+  missing edge at the old place before the restarting edge advances the second again (``specification.rst``,
+  Timebase). A host that ties the frame grid to UTC writes ``EPOCH_SECOND`` again after a move.
 - The output link's data-valid bit follows the mark of the sample released before each superframe, so it rises
   one superframe after the first valid sample, and a superframe in which the beam becomes invalid is sent as
   valid with zero samples from that point. The bit stays set while any of the sixteen frames in the synthesis
@@ -160,8 +173,10 @@ Accumulators
   using it would move the swap edge and the read-to-write distance of ``accumulator_protocol.rst``.
 - Removing the catch-up engine's hold in the clock of an arriving frame start fails no test, so that hold is not
   covered.
-- A schedule change whose frame falls inside a ``dp_rst`` takes effect one frame late. An anchor more than half an
-  epoch behind is treated as ahead and waited for, up to about 1.5 s.
+- An anchor more than half an epoch behind the stream is treated as ahead and waited for, up to about 1.5 s. By
+  the same rule, after a ``dp_rst`` whose length modulo the three-second epoch lies between 1.5 and 3 s, the
+  grid's next boundary can appear ahead of the restarted frames and no integration starts for up to 1.5 s. This
+  follows from the catch-up engine's half-epoch test in ``accum_core.sv`` and was not simulated.
 - The Murphi models leave out the arithmetic, the schedule arithmetic and two of the three lanes. A handshake run
   with three resets took 186.5 s, so ``make model`` keeps two.
 - Overflow at the full integration length is shown by the model run, not in the RTL testbench, which uses
@@ -210,6 +225,14 @@ Firmware fit
 Firmware and host protocol
 --------------------------
 
+- Firmware holds an antenna lost between its fit and its commit out of the beam with ``ADMIT_LOST``
+  (``firmware.rst``). The hold-back and the clearing commit after the apply are tested on the fake bus
+  (``tests/fw/test_admission.py``) and the register in the top-level testbench, but no system testbench case
+  loses an antenna inside a commit lead, so they have not run on the RTL CPU. The closed-loop model holds no
+  antenna back, so the model and the firmware differ when an antenna is lost within a lead.
+- The clearing commit relies on ``valid_i`` staying low for 16 combined frames after a fall and on the
+  840-cycle pipeline from a timebase frame to its combined frame, which is the sum of the unit documents'
+  latencies and was not measured.
 - The firmware drops a frame copied across a receive reset by ``RX_STATUS`` bit 1. The MAC has the bit
   (``make mac-smoke`` and ``make mac-test``), but a request cut by ``eth_rx_rst`` has been shown dropped on the
   fake MAC only, not in the system testbench.

@@ -382,7 +382,7 @@ Verification
 ``make link-test`` runs the unit testbenches under Verilator with ``--timing``, and the 8b/10b check under Icarus
 as well. The receiver and output testbenches use a scaled second of 48,128 samples, a multiple of 256 as the
 read window needs, so that the second wraps every 1.2 ms of simulated time, and the timebase testbench one of
-9,600.
+9,664, which is 16 modulo 48 and 64 modulo 192 as the real second is.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +395,8 @@ read window needs, so that the second wraps every 1.2 ms of simulated time, and 
    * - ``tb_timebase``
      - lock, no strobe before it, sample phase, counts and frame strobes against a model, the seconds count, PPS
        jitter of one cycle, a missing and an early PPS, an epoch write, ``dp_rst`` mid-second (same epoch and
-       phase at the next PPS), a moved PPS, and ``link_due`` after every strobe whose count follows the last
+       phase at the next PPS), a moved PPS, ``link_due`` after every strobe whose count follows the last, and
+       ``superframe_stb`` high exactly with the ``sample_stb`` of every ``epoch_count`` that is a multiple of 48
    * - ``tb_link_rx``
      - lock from a random bit offset and lane skew (both ends of the range as well), training to tap 64 with every
        tap good and to tap 50 with taps 100 to 127 closed (and the taps reported), alignment time, line bit
@@ -412,18 +413,29 @@ read window needs, so that the second wraps every 1.2 ms of simulated time, and 
      - beam link and reserved link looped into two ``link_rx``, every valid sample against the beam sample
        released ``LINK_LATENCY`` slots earlier (so the time tags are exact), the reserved link locked with no
        sample and no check byte error, ``out_rst`` alone, ``dp_rst`` alone (one superframe cut) and both
-       together mid-traffic, and the release-to-framer delay, which must not change
+       together mid-traffic, and the release-to-framer delay, which must not change. Four PPS moves, three of
+       them restarting the counts in mid-superframe in seconds 0, 1 and 2 of the epoch and one three samples
+       into a superframe, with both links decoded by a receiver that realigns on every K28.5: every superframe
+       starts on a released slot whose ``epoch_count`` is a multiple of 48, a restart in mid-superframe cuts
+       exactly one superframe and nothing is sent between it and the first superframe of the new counts, which
+       starts at the first grid slot after the restart
 
 In every receiver test a valid sample must equal the digitizer's sample of ``sec_count - LINK_LATENCY`` and an
 invalid one must be zero. Planted faults were caught: a wrong flip flag in the 6b table (8 errors), a start delay
 of five cycles and a narrowed PPS window in the timebase, an alignment one slot off in ``link_align``, a time tag
-one slot off in ``output_link``, ``link_due`` one slot off in the timebase (137,659 errors) and a cut never
-detected in ``output_link``. ``tb_link_eye`` caught a scan without the join (49 lanes off, up to 550 ps), a slip
-one bit earlier instead of later (60 lanes, 943 ps), no second try of tap 0 (2 lanes, 132 ps) and a second try that
-settles for six columns (1 lane on seed 2, 114 ps), and the 8b/10b check under Verilator caught a wrong 6b table
-entry (9 errors). The published pointer check fails on the receiver of 4046166, whose published pointer ran on past
-the write position after a ``link_rst``. Its read side dropped the words so shown, because it is never locked that
-soon after a reset.
+one slot off in ``output_link``, ``link_due`` one slot off in the timebase (137,659 errors), a cut never
+detected in ``output_link`` and a wrong offset of ``superframe_stb`` in the timebase. ``tb_link_eye`` caught a
+scan without the join (49 lanes off, up to 550 ps), a slip one bit earlier instead of later (60 lanes, 943 ps), no
+second try of tap 0 (2 lanes, 132 ps) and a second try that settles for six columns (1 lane on seed 2, 114 ps),
+and the 8b/10b check under Verilator caught a wrong 6b table entry (9 errors). The published pointer check fails
+on the receiver of 4046166, whose published pointer ran on past the write position after a ``link_rst``. Its read
+side dropped the words so shown, because it is never locked that soon after a reset.
+
+At 82e0889 ``make link-test`` passes, and every PPS move of ``tb_output_link`` cuts one superframe on each link
+and starts none off the grid. With the output link of 7191135 every trial failed on both links. Trial 0 sent a
+superframe released at ``epoch_count`` 28 and cut two, trial 1 started five superframes off the grid, trial 2 did
+not cut a superframe that had 32 samples released before the restart, and trial 3 cut two and sent the count
+1,631 on a superframe released at ``sec_count`` 45.
 
 Three line bit errors gave no wrong valid sample in the runs, but 8b/10b can turn one valid symbol into another,
 and the format has no check on sample bytes, so a rare wrong sample can pass as valid.

@@ -943,9 +943,9 @@ allocations and estimates, not measurements. The figures that come from runs are
    * - Firmware on the RTL CPU over RGMII
      - ``make system-sim`` at 6baa51c (``runs/2026-12-21-system.md``)
      - 71 checks pass, every instruction and fit call equal to the simulator and the host build
-   * - Top-level testbench, 27 runs
-     - ``make test-top`` at a47bef9 and bc709fe (``verification.rst``)
-     - all 27 pass, 619,254 checks at bc709fe, latency 4,361.73 or 4,361.60 samples, constant within every run
+   * - Top-level testbench, 30 runs
+     - ``make test-top`` at 82e0889 (``verification.rst``)
+     - all 30 pass, 670,511 checks, latency 4,361.73, 4,361.60 or 4,361.59 samples, constant within every run
    * - Firmware in the loop at 8,192-frame integrations
      - ``make system-long`` at d046677 (``runs/2026-12-21-system-long.md``)
      - acquisition from a blank flash, every antenna admitted 35.553 integrations after the start, 0.0003 dB

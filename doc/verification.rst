@@ -213,6 +213,35 @@ frames).
      - ``COMMIT_STATUS`` gives frame 92, ``ADMIT`` the new mask, the beam and the cross-spectra equal to the
        model, which applies all three from frame 92, in every frame
      - DR-33
+   * - ``swap_reset``
+     - ``tb_smoke``
+     - seven swap ``COMMIT`` writes, each applied at a frame f and followed by ``dp_rst`` for 3 us (with
+       ``out_rst`` as in the shell) raised from three ``dp_clk`` cycles before to three after the clock in which
+       the register block drives ``weight_swap``, that clock last, and each followed by ``EPOCH_SECOND`` written
+       back and a new PPS, so the second is replayed
+     - ``COMMIT_STATUS.pending`` falls within 150 us of the restart with the other bank active, in the first
+       combined frame after the restart for a swap taken before the reset and in the first frame numbered f or
+       later for one that waited through it, the next swap ``COMMIT`` with weight writes accepted and applied,
+       beam as for ``reset_dp`` (both banks hold the same weights)
+     - DR-15
+   * - ``swap_hold``
+     - ``tb_swap``
+     - bank 0 loaded with new weights and the admit mask changed, a swap ``COMMIT`` applied at frame 60,
+       ``dp_rst`` raised 15 ``dp_clk`` cycles later and held for 30 us over two PPS edges, then the second
+       replayed from frame 0
+     - pending falls in the first combined frame after the restart with bank 0 active, ``ADMIT`` shows the new
+       mask, the replayed beam equal to the model's beam of the new weights and mask bit for bit from its first
+       frame, a later swap ``COMMIT`` accepted
+     - DR-15
+   * - ``admit_lost``
+     - ``short_integration``
+     - link 4 (fitted, not admitted) stopped, then link 1 (admitted), a clear of antenna 4 written with a fall
+       of antenna 4 forced in the same ``dp_clk`` cycle, clears of set and unset bits, and after the run every
+       link stopped and ``dp_rst`` for 3 us
+     - ``ADMIT_LOST`` reads zero after configuration, gains the bit of each lost antenna whether admitted or
+       not, keeps a bit whose fall comes in the clock of its clear, clears only the bits written as ones, keeps
+       its value through ``dp_rst`` and reads zero after 0x3F is written
+     -
    * - ``loss_all``
      - ``tb_rejoin``
      - every link clock stops for the rest of the run
@@ -346,13 +375,14 @@ count line.
 Results
 -------
 
-The figures below are from ``make test-top TB_JOBS=2`` at a47bef9, and again at fba3827 with the same counts.
-All 27 runs pass with 619,229 checks and no known miss. The output latency is 4,361.73 samples in 25 runs and
-4,361.60 in ``reset_dp`` and ``control_dp``, whose minimum includes the replayed second, and never moves by a
-sample within a run. At 85e9da3 the 23 runs then defined passed with 588,200 checks and a latency of 4,361.60 or
-4,361.59 samples. The counts per run are lower than there because the beam is compared only from its first
-data-valid superframe, about 2,000 tags later than before. The sub-sample change of the latency figure from
-4,361.60 to 4,361.73 was seen and not traced.
+The figures below are from ``make test-top TB_JOBS=5`` at 82e0889. All 30 runs pass with 670,511 checks and no
+known miss. The output latency is 4,361.73 samples in 27 runs, 4,361.60 in ``reset_dp`` and ``control_dp`` and
+4,361.59 in ``swap_reset``, whose minimum includes the replayed second, and never moves by a sample within a run.
+At a47bef9, and again at fba3827, the 27 runs then defined passed with 619,229 checks and a latency of 4,361.73
+or 4,361.60 samples, and every count was the one below except that of ``drift`` (17,730). At 85e9da3 the 23 runs
+then defined passed with 588,200 checks and a latency of 4,361.60 or 4,361.59 samples. The counts per run are
+lower than there because the beam is compared only from its first data-valid superframe, about 2,000 tags later
+than before. The sub-sample change of the latency figure from 4,361.60 to 4,361.73 was seen and not traced.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +400,7 @@ data-valid superframe, about 2,000 tags later than before. The sub-sample change
      - 17,650, 0
      - pass
    * - ``drift--tb_smoke``
-     - 17,730, 0
+     - 17,755, 0
      - pass
    * - ``hold--tb_smoke``
      - 17,680, 0
@@ -441,6 +471,30 @@ data-valid superframe, about 2,000 tags later than before. The sub-sample change
    * - ``commit_all--tb_commit``
      - 24,324, 0
      - pass
+   * - ``swap_reset--tb_smoke``
+     - 25,711, 0
+     - pass
+   * - ``swap_hold--tb_swap``
+     - 18,037, 0
+     - pass
+   * - ``admit_lost--short_integration``
+     - 7,509, 0
+     - pass
+
+The swap and ``ADMIT_LOST`` cases were run on the RTL of 7191135, and each failed as intended:
+
+- ``swap_reset``: 9 failures. With ``dp_rst`` one to three clocks after the clock of ``weight_swap``, pending fell
+  only when the restarted frame number came round to f. With ``dp_rst`` in that clock the commit hung. Pending
+  was still set 150 us after the restart, and ``ERROR`` read 0x6 (``weight_refused`` and ``commit_refused``) after
+  the next ``COMMIT`` and its weight writes.
+- ``swap_hold``: 4,978 failures. Pending was still set 150 us after the restart with bank 1 active, and 4,976 beam
+  samples from tag 5,897 to 11,369 differed from the model.
+- ``admit_lost``: 7191135 has no ``ADMIT_LOST``, so the case was run on faults planted in the register. It failed
+  6 checks with the set term removed, 1 with the set term removed from the clear branch only, 4 with a write that
+  clears every bit and 1 with the bits cleared by ``dp_rst``.
+
+The unit cases added with them fail on 7191135 as well, as ``link.rst``, ``accumulator_protocol.rst`` and
+``units/channel.rst`` give.
 
 The new cases and the beam-start check were first run on the RTL of aef75e2 with this testbench and model,
 each failing as intended:

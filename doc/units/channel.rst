@@ -233,7 +233,11 @@ same three in Icarus, and ``make channel-mutants`` runs the planted faults of ``
        that reach ``dp_clk`` one clock early, in that clock and one clock late. A ``dp_clk`` reset in mid-frame
        after an odd number of swaps, a ``cpu_clk`` reset with an access outstanding and an access in the first
        clock after it, a ``cpu_clk`` reset with a swap pending and a ``dp_clk`` reset with a swap requested.
-       Seeds 1 and 7.
+       A ``dp_clk`` reset swept from three clocks before to three after the clock in which the weight table
+       takes ``weight_swap``, that clock last, each swap taken exactly once, in the frame that the reference
+       takes it, with the expected bank active. A swap and an admit change applied at frame f with a ``dp_clk``
+       reset 15 clocks later and the timebase restarting 312,600 frames past f, the new weights and mask acting
+       together from the first frame after the restart. Seeds 1 and 7.
    * - ``tb_combiner_vectors``
      - The model's combiner vectors (``python3 -m model.unitvec combiner``), six frames across the epoch wrap,
        ``Y``, ``Z``, member and valid masks bit for bit, and the latencies above.
@@ -244,6 +248,11 @@ same three in Icarus, and ``make channel-mutants`` runs the planted faults of ``
        checked against the samples it must and must not reach. The same run is repeated on the model's vectors
        at ``beam_shift`` 0 (saturating), 5, 12, 20, 25, 29, 35, 38 and 40 (all zero from 35), written by
        ``tb/unit/channel/shift_vectors.py``.
+
+At 82e0889 ``make channel-test`` passes. ``tb_combiner_path`` checks 59,676 combined channels and 43 swaps on
+seed 1 and 59,932 and 43 on seed 7 with no error. With the RTL of 7191135, where a swap that a ``dp_clk`` reset
+met was either never armed or waited for frame f after the restart, it gave 18,127 errors on seed 1 and 18,137
+on seed 7.
 
 Results and figures are in ``runs/2026-12-20-ooc-channel.md`` and, for the synthesis bank's resources,
 ``runs/2026-12-20-ooc-synthesis-size.md``.
