@@ -120,9 +120,9 @@ $(ISA_RUNS)/%.log: $(ISA_TESTS_DIR)/%.sig $(ISA_SIM_DIR)/tb_cpu_isa
 	rm -rf $(ISA_RUNS)/$*
 	mkdir -p $(ISA_RUNS)/$*
 	cp $(ISA_TESTS_DIR)/$*.hex $(ISA_RUNS)/$*/image.hex
-	cd $(ISA_RUNS)/$* && timeout $(ISA_TIMEOUT) $(CURDIR)/$(ISA_SIM_DIR)/tb_cpu_isa +seed=$(ISA_SEED) \
-	  $$(sed 's/\([a-z_]*=\)/+\1/g' $(CURDIR)/$(ISA_TESTS_DIR)/$*.args) +signature=$(CURDIR)/$< \
-	  > $(CURDIR)/$@.new 2>&1 || true
+	cd $(ISA_RUNS)/$* && timeout $(ISA_TIMEOUT) $(abspath $(ISA_SIM_DIR))/tb_cpu_isa +seed=$(ISA_SEED) \
+	  $$(sed 's/\([a-z_]*=\)/+\1/g' $(abspath $(ISA_TESTS_DIR))/$*.args) +signature=$(abspath $<) \
+	  > $(abspath $@).new 2>&1 || true
 	mv $@.new $@
 
 # A random program again, with cpu_rst pulsed part way through its body, for odd seeds during a bus transfer
@@ -130,9 +130,9 @@ $(ISA_RUNS)/reset_random_%.log: $(ISA_TESTS_DIR)/random_%.sig $(ISA_SIM_DIR)/tb_
 	rm -rf $(ISA_RUNS)/reset_random_$*
 	mkdir -p $(ISA_RUNS)/reset_random_$*
 	cp $(ISA_TESTS_DIR)/random_$*.hex $(ISA_RUNS)/reset_random_$*/image.hex
-	cd $(ISA_RUNS)/reset_random_$* && timeout $(ISA_TIMEOUT) $(CURDIR)/$(ISA_SIM_DIR)/tb_cpu_isa +seed=$(ISA_SEED) \
-	  $$(sed 's/\([a-z_]*=\)/+\1/g' $(CURDIR)/$(ISA_TESTS_DIR)/random_$*.args) +signature=$(CURDIR)/$< \
-	  +reset_at=$$((1500 + $* * 731 % 3000)) +reset_on_bus=$$(($* % 2)) > $(CURDIR)/$@.new 2>&1 || true
+	cd $(ISA_RUNS)/reset_random_$* && timeout $(ISA_TIMEOUT) $(abspath $(ISA_SIM_DIR))/tb_cpu_isa +seed=$(ISA_SEED) \
+	  $$(sed 's/\([a-z_]*=\)/+\1/g' $(abspath $(ISA_TESTS_DIR))/random_$*.args) +signature=$(abspath $<) \
+	  +reset_at=$$((1500 + $* * 731 % 3000)) +reset_on_bus=$$(($* % 2)) > $(abspath $@).new 2>&1 || true
 	mv $@.new $@
 
 isa-runs: $(addprefix $(ISA_RUNS)/,$(addsuffix .log,$(ISA_RUN_NAMES)))
