@@ -21,7 +21,7 @@ pass is not packed.
 | SA placement, routing | 5.8 min, 24.8 min (320,603 iterations) | 7.9 min, 10.7 min | 4.2 min, 18.5 min | 7.7 min, 15.8 min |
 
 All four seeds meet every clock with no hold violation. The committed seed keeps 10.9% on dp_clk (0.2% in run
-14), and its smallest margin is eth_rx_clk's 8.3%. `out_clk_90` and `eth_tx_clk_90` drive only their ODDR cells
+14), and its smallest margin is link_clk[1]'s 5.2%. `out_clk_90` and `eth_tx_clk_90` drive only their ODDR cells
 and have no timed path. The crossing count rose from 843 to 844 with the output link's restart toggle.
 
 Use: 46,827 TRELLIS_COMB, 56,025 TRELLIS_FF, 151 DP16KD, 126 MULT18X18D.
