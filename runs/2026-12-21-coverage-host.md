@@ -151,3 +151,18 @@ were not measured.
   `units/cpu.rst`, which the interface leaves open.
 - The window read cut by `eth_rx_rst` returned zero. The documents do not say whether a read in flight returns
   the word or zero, so the test takes either.
+
+## Repeat at 2232965
+
+`make coverage-rtl` was run again at 2232965, whose RTL is that of 82e0889 (the swap and schedule change across a
+restart, `ADMIT_LOST`, the output link's move at a PPS restart), with the 30 runs of `make test-top`, and passed.
+
+| Part | Lines covered | Percent |
+|---|---|---|
+| core (`make coverage`, 30 runs) | 2,609 of 2,709 | 96.3% |
+| outside the core (`make coverage-host`, 101 runs passed, `tb_flash` the listed miss) | 789 of 791 | 99.7% |
+| whole RTL | 3,402 of 3,500 | 97.2% |
+
+The core's three least covered files are `combiner_multiplier.sv` (15 of 20), `synthesis_fir.sv` (136 of 153) and
+`accum_bridge.sv` (89 of 97). The first attempt at 82e0889 failed before its host part had coverage, as
+`runs/2026-12-21-release-checks.md` records.

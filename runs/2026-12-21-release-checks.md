@@ -40,3 +40,20 @@ runs. `make four-state` passed at 421f400 (the same RTL) with 54 signal groups, 
 value, as at 1e8687a, and `make netlist-smoke` passed at 421f400 with 15,318 checks on the netlist and on the
 RTL, reported line for line the same. `make io-check` passed at 0b18b46 with its six planted faults caught (`clock`, `bel`, `fabric`, `delay`,
 `zerohold`, `phase`).
+
+## Repeat on the RTL of 82e0889
+
+The release checks were run again on the RTL and firmware of 82e0889 (the seventeenth whole-device run), each in
+its own build folder beside the place and route, and all passed.
+
+| Check | Result |
+|---|---|
+| `make four-state` (core, at 82e0889) | pass: 54 signal groups, 5,400,361 samples, no unknown value, no rewrite |
+| `make four-state-top` (device, at 82e0889) | pass: 26 signal groups, 6,966,151 samples, no unknown value over 3.5 ms; 182,516 instructions retired, no halt, 17 frames sent by the MAC; 48 minutes under Icarus |
+| `make netlist-smoke` (at 82e0889) | pass: 15,318 checks on the netlist, the same as the RTL run line for line, latency 4,361.73 samples |
+| `make io-check` (at 82e0889) | pass, with its six planted faults caught (`clock`, `bel`, `fabric`, `delay`, `zerohold`, `phase`) |
+| `make coverage-rtl` (at 2232965, RTL of 82e0889) | pass: 97.2% of the whole RTL (`runs/2026-12-21-coverage-host.md`) |
+
+The first `make coverage-rtl` at 82e0889, with `BUILD` outside the checkout, failed 95 of its 102 host runs with no
+coverage, because the instruction tests named their simulator and logs as the checkout's path followed by the
+absolute build path. 2232965 names them by absolute path, and the repeat passed.

@@ -77,3 +77,13 @@ fault is above.
 A build with `--threads 4` reached 5 ms of device time in its first two minutes (about 42 us a second), while
 the single-threaded build ran at about 72 us a second over its first ten minutes, so the cases run
 single-threaded. The machine's other load varied through the runs.
+
+## Rejoin again on the firmware that holds back a lost antenna
+
+`make system-long-rejoin` was run at 4ef7001, whose RTL and firmware are those of 82e0889 (the firmware clears
+`ADMIT_LOST` at every fit and holds back an antenna lost between its fit and its commit), and passed with 77
+checks. Antenna 3 was admitted at frame 267,845, 1.582 integrations after its return as before, so the loss
+before the fit did not hold it back. After the rejoin the residuals were within 0.057 sample and 0.60 degrees and
+the combining loss 0.0002 dB from ideal over six members. The worst commit came 4.951 ms after its boundary, 98
+fit calls equalled the host build and 12,777,944 instructions retired in lock-step. The acquisition case was not
+run again on this firmware.
