@@ -49,7 +49,7 @@ its own build folder beside the place and route, and all passed.
 | Check | Result |
 |---|---|
 | `make four-state` (core, at 82e0889) | pass: 54 signal groups, 5,400,361 samples, no unknown value, no rewrite |
-| `make four-state-top` (device, at 82e0889) | pass: 26 signal groups, 6,966,151 samples, no unknown value over 3.5 ms; 182,516 instructions retired, no halt, 17 frames sent by the MAC; 48 minutes under Icarus |
+| `make four-state-top` (device, at 82e0889) | pass: 26 signal groups, 6,966,151 samples, no unknown value over 3.5 ms; 182,516 instructions retired, no halt, 17 frames sent by the MAC; 34 minutes under Icarus |
 | `make netlist-smoke` (at 82e0889) | pass: 15,318 checks on the netlist, the same as the RTL run line for line, latency 4,361.73 samples |
 | `make io-check` (at 82e0889) | pass, with its six planted faults caught (`clock`, `bel`, `fabric`, `delay`, `zerohold`, `phase`) |
 | `make coverage-rtl` (at 2232965, RTL of 82e0889) | pass: 97.2% of the whole RTL (`runs/2026-12-21-coverage-host.md`) |
