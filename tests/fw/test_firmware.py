@@ -446,6 +446,15 @@ def test_boot_primary_drain_is_bounded(device):
     assert device.fake.fake_boot_writes() == 1 and device.fake.fake_boot_room() == 0
 
 
+def test_boot_written_once(device):
+    # a BOOT write that left the device running (refused, ERROR.flash_refused) is not repeated by the next request
+    device.boot()
+    assert reply_fields(device.exchange(request(BOOT_PRIMARY, 1))[0])["status"] == 0
+    assert device.fake.fake_boot_writes() == 1
+    assert read(device, 2, 0)[0]["status"] == 0
+    assert device.fake.fake_boot_writes() == 1
+
+
 def test_boot_primary_marks_an_attempt(device):
     # two failed attempts keep the fallback, and the host's reload is counted as a third
     primary_record(device)
