@@ -431,6 +431,8 @@ Faults were planted one at a time in the sources, run and removed.
      - ``test_udp_checksum_checked_when_present`` fails
    * - the kept reply's check word not verified at start
      - ``test_damaged_kept_reply_not_used`` fails
+   * - ``boot_requested`` left set after the ``BOOT`` write (planted fault 9 of ``tests/mutations.tsv``)
+     - ``test_boot_written_once`` fails
    * - ``ADMIT_LOST`` left out of the hold-back in the frame before the apply frame
      - 20 of the 25 cases of ``test_admission.py`` fail, every loss and return before ``COMMIT`` among them
    * - no clear of ``ADMIT_LOST`` at the fit
