@@ -39,18 +39,18 @@ The requirements' unit table gives estimates. The device's resources and closure
 Whole device
 ------------
 
-- The fourteenth whole-device run (``runs/2026-12-21-full-device-14.md``, fad1596, RTL of a882127) meets every
-  clock with no hold violation on the committed seed 1 and on seed 3, which is the requirement. Seed 1 keeps
-  only 0.2% on dp_clk (120.28 MHz), so a small change to the design can lose it. Seed 2 misses link_clk[0] by
-  0.4% on the eye scan's ``run_addend`` enable, and seed 4 misses dp_clk by 0.4% on a receiver's FIFO head and
-  eth_tx_clk by 11% on the transmit buffer EBR placed across the die from the RGMII pins.
+- The seventeenth whole-device run (``runs/2026-12-21-full-device-17.md``, 82e0889) meets every clock with no
+  hold violation on all four seeds. The committed seed's smallest margin is 5.2% (link_clk[1], 157.85 MHz), and
+  dp_clk keeps 10.9%. The run before it, on the RTL of 535987d (``runs/2026-12-21-full-device-16.md``), met on
+  seeds 1 and 2 while seeds 3 and 4 missed link_clk[2] by 0.8% and 3.6% on a receiver's training decode into
+  the enable of ``columns_left``, a path that the image keeps.
 - Run 15 (``runs/2026-12-21-full-device-15.md``) tried a region for the MAC's transmit buffer EBRs and a
-  ``run_addend`` written from registered terms. eth_tx_clk closed on all four seeds and no seed failed on the
-  addend, but the committed seed missed dp_clk (109.06 MHz) on the corner turn's frame count, so neither change
-  is in the image. The transmit buffer of the image can again be placed across the die from its pins.
-- Every path that limited a seed in runs 13 and 14 has 4.5 to 8 ns of routing in a period of 6.7 to 8.3 ns, at
+  ``run_addend`` written from registered terms. Neither is in the image, and the transmit buffer can again be
+  placed across the die from its pins, as on run 14's seed 4.
+- Every path that limited a seed in runs 13 to 16 has 4.5 to 8 ns of routing in a period of 6.7 to 8.3 ns, at
   56% LUT use. Each round of fixes has removed the paths of the last run and exposed others of the same kind,
-  so closure on a given seed cannot be predicted from the previous run.
+  so closure on a given seed cannot be predicted from the previous run, and run 17's margins belong to its
+  netlist only.
 - The tenth run (``runs/2026-12-21-full-device-10.md``) found every sample-strobe copy merged into one register
   by yosys despite ``(* keep *)``. Every register copy of the design is now a ``timing_copy`` block, which the
   flow keeps, and run 12's netlist has each of its 84 copies as an instance of its own. A copy added later must
@@ -69,23 +69,25 @@ Whole device
 Release checks
 --------------
 
-- ``make four-state`` passes on the RTL of 1e8687a and of a882127 with 54 signals and 5,400,361 samples checked
-  and no unknown value, but it simulates ``combiner_core`` only, from a single reset, with no reset in mid-traffic
-  and the link clocks running steadily. ``make four-state-top`` runs ``combiner_top`` with the firmware for 3.5 ms
-  of device time under Icarus (about 90 minutes) and passes at f4f94f4 and at 3508156 (RTL of a882127), but from
-  one reset, with an ARP request every half millisecond as its only host traffic and no PHY on MDIO.
+- ``make four-state`` passes on the RTL of 82e0889 with 54 signals and 5,400,361 samples checked and no unknown
+  value, but it simulates ``combiner_core`` only, from a single reset, with no reset in mid-traffic and the link
+  clocks running steadily. ``make four-state-top`` runs ``combiner_top`` with the firmware for 3.5 ms of device
+  time under Icarus (34 to 90 minutes) and passes at 82e0889, but from one reset, with an ARP request every half
+  millisecond as its only host traffic and no PHY on MDIO.
 - The netlist smoke simulation has no timing and starts 346 set-type flops at one where the RTL simulation starts
   them at zero. yosys has no MULT18X18D model and its DP16KD model is a port list, so the check uses models
   written here (``tb/netlist``), each tested first.
 - ``make coverage`` gives 96.5% of the core's lines at 1e8687a and again at 3bf7b33 (2,540 of 2,633). It leaves
   uncovered the receiver's lane-slip, closed-eye and loss-of-lock retraining, the timebase's end of a second and
   an edge accepted at it (run only by ``make test-top-long``), a bridge or accumulator access in flight when
-  ``dp_rst`` rises, the bridge's time-out, a bank swap cut short by ``dp_rst`` and the bodies of two functions
+  ``dp_rst`` rises, the bridge's time-out, the accumulators' bank swap cut short by ``dp_rst`` and the bodies of two functions
   that Verilator inlines (``runs/2026-12-20-coverage.md``). ``make coverage-host`` gives 99.7% of the lines
   outside the core (782 of 784) and ``make coverage-rtl`` 97.3% of the whole RTL (3,326 of 3,417) at 3bf7b33
   and a28ad64. At 4b34d60 (RTL of bc905a3) the figures are 96.5% of the core (2,547 of 2,640), 99.7% outside it
-  (789 of 791) and 97.3% of the whole RTL (3,340 of 3,431) (``runs/2026-12-21-coverage-host.md``). The RTL
-  changes of 78ac229 and a882127 were not measured.
+  (789 of 791) and 97.3% of the whole RTL (3,340 of 3,431). At 2232965 (RTL of 82e0889, the image's) they are
+  96.3% of the core (2,609 of 2,709), 99.7% outside it and 97.2% of the whole RTL (3,402 of 3,500)
+  (``runs/2026-12-21-coverage-host.md``). The accumulators' swap cut short by ``dp_rst`` is still uncovered in
+  the core's runs and is run in ``tb_accumulators`` (``reset_dp_swap``).
 - ``coverage-host`` counts one failing run, ``tb_flash`` under Verilator, whose power-down check fails there
   because the MISO pull-up reads as 0. The same testbench passes under Icarus in ``make flash-test``, which has
   no coverage.
@@ -140,11 +142,17 @@ Link receiver and output link
   ``out_clk`` cycles, so a downstream receiver that stays locked to the old boundary misses the first superframe
   of the new counts and finds the next one. ``tb_output_link`` decodes with a receiver that realigns on every
   K28.5, which does not show that loss.
-- At a PPS move ``cut_count`` can rise with nothing visibly cut, when the superframe in progress has already
-  sent its check byte. This was seen in 6 of 417 restarts of a sweep bench that is not in the repository. That
-  bench, 139 restart offsets with three restarts each in every second of the epoch, passed on the design, and
-  only a planted fault that takes any start made it fail. The committed test is the four restarts of
-  ``tb_output_link``.
+- ``make link-relock`` (three PPS restarts at each of the 144 ``dp_clk`` positions of a superframe) fails 6 of
+  its 432 restarts at 1253ddb and is a listed miss outside CI. For a restart after the 47th sample of a
+  superframe in seconds 1 and 2 the beam link's superframe is cut but the reserved link's is sent whole, because
+  the reserved link is cut only once the restart's toggle has reached ``out_clk`` and the beam's last sample is
+  missed before that. The specification cuts the superframe in progress on both links. The reserved link carries
+  no samples, so its receiver sees one more whole idle superframe of the old counts. On the RTL of 7191135 the
+  target fails 431 of 432 restarts.
+- In second 0 the move can also cut a superframe whose 48 samples were all released, when it is still being sent
+  as the new start arrives, so one beam superframe more is lost than the samples require.
+- At a PPS move ``cut_count`` can rise with nothing visibly cut (1 of the 432 restarts of ``make link-relock``,
+  a second-0 restart with one sample released).
 - A PPS that moves later by less than a second skips a second number, because the running counts fill in the
   missing edge at the old place before the restarting edge advances the second again (``specification.rst``,
   Timebase). A host that ties the frame grid to UTC writes ``EPOCH_SECOND`` again after a move.
@@ -258,9 +266,10 @@ CPU and system testbench
 - The system testbench's CI case runs the firmware at the 512-frame integrations of its scenario. The
   firmware-in-the-loop runs at 8,192 frames (``make system-long``) take one core each at 70 to 96 us of device
   time a second. The rejoin case passed at d046677 in 56 minutes and the acquisition case in 4 hours 22 minutes,
-  each once, on one scenario and on the RTL of bc905a3 (``runs/2026-12-21-system-long.md``). The receiver and
-  status changes of 78ac229 and a882127 in the image have run in the CI cases and the core testbench but not in
-  the long runs. Only the rejoin case's checker was seen to fail on a planted fault. The long testbench repeats
+  each on one scenario and on the RTL of bc905a3 (``runs/2026-12-21-system-long.md``). The rejoin case passed
+  again at 4ef7001 on the RTL and firmware of 82e0889, the image's. The acquisition case was not run on them, so
+  the image's receiver and status changes since bc905a3 and its firmware's hold-back have not run through an
+  acquisition at 8,192 frames. Only the rejoin case's checker was seen to fail on a planted fault. The long testbench repeats
   about 110 lines of the system testbench's lock-step and fit-call checking and most of the PLL model, so a change
   to one must be made in the other.
 - The long runs' sky is a DPI generator of the model's downlink, not the model's samples, and their links take
@@ -352,8 +361,9 @@ Flash and multiboot
   image" in one run, so the flash image is spliced from two runs (``flash_layout.rst``). The fallback relies on
   the configuration engine reading the jump command after a bad primary, which has not been tried on hardware.
   A primary image that configures and then hangs needs a power cycle.
-- ``make flash-image`` builds and checks the factory image from the committed seed's bitstream of runs 10 and 11
-  (2,277,995 bytes uncompressed, 867,733 to spare in its 3 MB region), but that seed misses timing in both runs.
+- ``make flash-image`` builds and checks the factory image from the committed seed's bitstream of run 17
+  (2,277,995 bytes uncompressed, 867,733 to spare in its 3 MB region). It takes only a seed whose verdict
+  passes. The image has not been loaded into a part.
 - The block protection of the lower 8 MB assumes that the part's protect bits can cover the bottom half of the
   array. This has not been checked against a data sheet.
 - The flash model's timings and the cited sections of the W25Q128JV data sheet were written without the data

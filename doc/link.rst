@@ -193,12 +193,16 @@ that reaches ``out_clk`` through two flops, ahead of the marked word. While the 
 - time the marked start as it arrives, cut the superframe in progress if it is still being sent, move the
   schedule to the start unless it already falls there, and drop the words ahead of it one a clock.
 
-At most one superframe is disturbed, and the next one is the first of the new counts. A cut superframe keeps its
+At most one superframe is disturbed, and the next one is the first of the new counts. The reserved link is cut
+with the beam link only once the restart's toggle has reached ``out_clk``, so for a restart after the 47th
+sample of a superframe in seconds 1 and 2, whose last sample is missed before the toggle arrives, its
+superframe is sent whole. A cut superframe keeps its
 control columns and inverts its check byte, and only its remaining sample columns are invalid codes. Where the
 move cuts it short, its remaining columns are not sent at all. A hold that sees no start for a whole superframe
 is given up and idle superframes follow.
 
-In second 0 the new start arrives while the cut superframe is still being sent. The new counts are offset from
+In second 0 the new start arrives while the cut superframe is still being sent, and it also cuts a superframe
+whose 48 samples were all released if that one is still on the wire. The new counts are offset from
 the old ones by a whole number of ``dp_clk`` cycles, which is not a whole number of symbols, so the move shifts
 the symbol boundary by up to four clocks. A receiver that stays locked to the old boundary misses the first
 superframe of the new counts and finds the next one.
@@ -419,6 +423,15 @@ read window needs, so that the second wraps every 1.2 ms of simulated time, and 
        starts on a released slot whose ``epoch_count`` is a multiple of 48, a restart in mid-superframe cuts
        exactly one superframe and nothing is sent between it and the first superframe of the new counts, which
        starts at the first grid slot after the restart
+   * - ``tb_output_relock``
+     - ``make link-relock``, outside ``make link-test``. Three restarts at each of the 144 ``dp_clk`` positions
+       of a superframe (``+first=``, ``+positions=`` and ``+step=`` select them), checked at the framer inputs of
+       both links. Every superframe starts 48 released slots after the one before it, or at the first grid slot
+       of the new counts, with the count, flags and samples of its slot. A load that is not five clocks after the
+       last breaks the symbol before it. A superframe with 2 to 47 samples released is cut exactly once, one
+       released whole is sent whole except in second 0, nothing lies between the cut one and the first of the new
+       counts but invalid codes, and a cut one keeps its control columns. At 1253ddb the reserved link is not cut
+       for a restart after 47 samples in seconds 1 and 2 (6 of 432 restarts fail)
 
 In every receiver test a valid sample must equal the digitizer's sample of ``sec_count - LINK_LATENCY`` and an
 invalid one must be zero. Planted faults were caught: a wrong flip flag in the 6b table (8 errors), a start delay

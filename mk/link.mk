@@ -86,6 +86,21 @@ link-test: link-lint link-tables $(LINK_CODE_SIM)/tb $(LINK_CODE_SIM)/tb.vvp $(L
 	$(LINK_EYE_SIM)/tb +verilator+seed+2
 	$(LINK_OUT_SIM)/tb
 
+# PPS RESTART SWEEP
+# Three restarts at each of the 144 dp_clk positions of a superframe. Kept out of link-test while it fails on the
+# reserved link for a restart after 47 samples.
+LINK_RELOCK_SOURCES := $(LINK_PKG) $(LINK_TIMEBASE_RTL) rtl/link/link_pkg.sv rtl/link/code8b10b_pkg.sv $(LINK_OUT_RTL) \
+  tb/unit/link/tb_output_relock.sv
+LINK_RELOCK_SIM := $(LINK_BUILD)/sim-relock-$(call link_hash,$(LINK_RELOCK_SOURCES))
+
+$(LINK_RELOCK_SIM)/tb:
+	mkdir -p $(@D)
+	$(VERILATOR_LINK) --top-module tb_output_relock -Mdir $(@D) -o tb $(LINK_RELOCK_SOURCES)
+
+.PHONY: link-relock
+link-relock: $(LINK_RELOCK_SIM)/tb
+	$(LINK_RELOCK_SIM)/tb
+
 # VERILATOR FAULT
 # The loop case must pass at -O0 and fail at the default optimization. The target fails once a Verilator
 # release no longer shows the fault, so that the record of it is looked at again.
