@@ -99,9 +99,6 @@ Release checks
   taken one does not lower the figure (``cpu_core.sv`` line 193 in the system run). The comment of
   ``make coverage`` said until a28ad64 that every point on a line had to be hit.
 - None of the release checks runs in CI (10 to 100 minutes each).
-- CI took 35 minutes at a84d7f1, against its aim of twenty, because the system testbench's build took 17 minutes
-  with the ``resets`` and ``reload`` cases compiled in. They are now compiled only into the binary of ``make
-  system-cases``. A whole CI run has not been timed since (``runs/2026-12-21-ci.md``).
 
 Top-level testbench
 -------------------

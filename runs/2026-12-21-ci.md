@@ -25,3 +25,14 @@ Verilator build took 1,038 s, against 153 s at 4b34d60, because the `resets` and
 and then the 13-minute short case. The two cases now compile only into the binary of `make system-cases`
 (83efa37). The CI binary's build and short case were run again after that change
 (`make system-sim`: a 144-second build and 71 checks passed, 12 min 46 s in all), but a whole CI run was not.
+
+## Fresh clone at 7749bd5 and at 5dd3a2b
+
+`.ci/run` was run twice more from a fresh clone with an empty HOME. At 7749bd5 it failed after 623 s on one
+planted fault: row 9 (`boot_requested` left set in `fw/net.c`) was missed, with `fw-test` passing. The row had
+looked caught when it was put back, but only because the firmware then in the tree failed its tests for another
+reason. `test_boot_written_once` (3c0f751) now catches it.
+
+At 5dd3a2b CI passed in 695 s (11.6 minutes): lint, the unit, model, fit and firmware tests, the 30 core runs
+with 670,511 checks, the system testbench's short case with 71 checks, synthesis and packing of the whole
+device, and the planted faults with 9 caught, 5 equivalent, 0 missed and 0 not placed.
