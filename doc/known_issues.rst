@@ -146,6 +146,8 @@ Link receiver and output link
   missed before that. The specification cuts the superframe in progress on both links. The reserved link carries
   no samples, so its receiver sees one more whole idle superframe of the old counts. On the RTL of 7191135 the
   target fails 431 of 432 restarts.
+- ``tb_output_relock`` repeats about 40 lines of ``tb_output_link``'s clock, timebase and framer set-up and of
+  its superframe decode, so a change to one must be made in the other.
 - In second 0 the move can also cut a superframe whose 48 samples were all released, when it is still being sent
   as the new start arrives, so one beam superframe more is lost than the samples require.
 - At a PPS move ``cut_count`` can rise with nothing visibly cut (1 of the 432 restarts of ``make link-relock``,
