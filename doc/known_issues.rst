@@ -139,13 +139,6 @@ Link receiver and output link
   ``out_clk`` cycles, so a downstream receiver that stays locked to the old boundary misses the first superframe
   of the new counts and finds the next one. ``tb_output_link`` decodes with a receiver that realigns on every
   K28.5, which does not show that loss.
-- ``make link-relock`` (three PPS restarts at each of the 144 ``dp_clk`` positions of a superframe) fails 6 of
-  its 432 restarts at 1253ddb and is a listed miss outside CI. For a restart after the 47th sample of a
-  superframe in seconds 1 and 2 the beam link's superframe is cut but the reserved link's is sent whole, because
-  the reserved link is cut only once the restart's toggle has reached ``out_clk`` and the beam's last sample is
-  missed before that. The specification cuts the superframe in progress on both links. The reserved link carries
-  no samples, so its receiver sees one more whole idle superframe of the old counts. On the RTL of 7191135 the
-  target fails 431 of 432 restarts.
 - ``tb_output_relock`` repeats about 40 lines of ``tb_output_link``'s clock, timebase and framer set-up and of
   its superframe decode, so a change to one must be made in the other.
 - In second 0 the move can also cut a superframe whose 48 samples were all released, when it is still being sent

@@ -193,13 +193,15 @@ that reaches ``out_clk`` through two flops, ahead of the marked word. While the 
 - time the marked start as it arrives, cut the superframe in progress if it is still being sent, move the
   schedule to the start unless it already falls there, and drop the words ahead of it one a clock.
 
-At most one superframe is disturbed, and the next one is the first of the new counts. The reserved link is cut
-with the beam link only once the restart's toggle has reached ``out_clk``, so for a restart after the 47th
-sample of a superframe in seconds 1 and 2, whose last sample is missed before the toggle arrives, its
-superframe is sent whole. A cut superframe keeps its
-control columns and inverts its check byte, and only its remaining sample columns are invalid codes. Where the
-move cuts it short, its remaining columns are not sent at all. A hold that sees no start for a whole superframe
-is given up and idle superframes follow.
+At most one superframe is disturbed on each link, and the next one is the first of the new counts. While the
+restart is held, a failed pop cuts the reserved link in the same column as the beam link. The last pop of a
+sample column comes at the clock that prepares it, so a failure there is taken directly on both links and not
+from the registered cut flag, which is a clock late. The toggle is seen well
+before the first missing sample is due (at least 10 ``out_clk`` cycles over the 432 restarts of
+``tb_output_relock``), because the write pointer crosses through more flops than the toggle and the schedule
+holds four cycles of margin. A cut superframe keeps its control columns and inverts its check byte, and only its
+remaining sample columns are invalid codes. Where the move cuts it short, its remaining columns are not sent at
+all. A hold that sees no start for a whole superframe is given up and idle superframes follow.
 
 In second 0 the new start arrives while the cut superframe is still being sent, and it also cuts a superframe
 whose 48 samples were all released if that one is still on the wire. The new counts are offset from
@@ -424,14 +426,13 @@ read window needs, so that the second wraps every 1.2 ms of simulated time, and 
        exactly one superframe and nothing is sent between it and the first superframe of the new counts, which
        starts at the first grid slot after the restart
    * - ``tb_output_relock``
-     - ``make link-relock``, outside ``make link-test``. Three restarts at each of the 144 ``dp_clk`` positions
+     - in ``make link-test``, and alone by ``make link-relock``. Three restarts at each of the 144 ``dp_clk`` positions
        of a superframe (``+first=``, ``+positions=`` and ``+step=`` select them), checked at the framer inputs of
        both links. Every superframe starts 48 released slots after the one before it, or at the first grid slot
        of the new counts, with the count, flags and samples of its slot. A load that is not five clocks after the
        last breaks the symbol before it. A superframe with 2 to 47 samples released is cut exactly once, one
        released whole is sent whole except in second 0, nothing lies between the cut one and the first of the new
-       counts but invalid codes, and a cut one keeps its control columns. At 1253ddb the reserved link is not cut
-       for a restart after 47 samples in seconds 1 and 2 (6 of 432 restarts fail)
+       counts but invalid codes, and a cut one keeps its control columns
 
 In every receiver test a valid sample must equal the digitizer's sample of ``sec_count - LINK_LATENCY`` and an
 invalid one must be zero. Planted faults were caught: a wrong flip flag in the 6b table (8 errors), a start delay

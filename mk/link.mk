@@ -73,9 +73,15 @@ $(LINK_OUT_SIM)/tb:
 	mkdir -p $(@D)
 	$(VERILATOR_LINK) --top-module tb_output_link -Mdir $(@D) -o tb $(LINK_OUT_SOURCES)
 
+# PPS RESTART SWEEP
+# Three restarts at each of the 144 dp_clk positions of a superframe, also run alone by link-relock
+LINK_RELOCK_SOURCES := $(LINK_PKG) $(LINK_TIMEBASE_RTL) rtl/link/link_pkg.sv rtl/link/code8b10b_pkg.sv $(LINK_OUT_RTL) \
+  tb/unit/link/tb_output_relock.sv
+LINK_RELOCK_SIM := $(LINK_BUILD)/sim-relock-$(call link_hash,$(LINK_RELOCK_SOURCES))
+
 # Lane skews at both ends of the -5 to +4 bit range, then random ones
 link-test: link-lint link-tables $(LINK_CODE_SIM)/tb $(LINK_CODE_SIM)/tb.vvp $(LINK_TIMEBASE_SIM)/tb $(LINK_RX_SIM)/tb \
-  $(LINK_EYE_SIM)/tb $(LINK_OUT_SIM)/tb
+  $(LINK_EYE_SIM)/tb $(LINK_OUT_SIM)/tb $(LINK_RELOCK_SIM)/tb
 	$(LINK_CODE_SIM)/tb +reference=$(LINK_TABLES)/code8b10b_reference.hex
 	vvp -n $(LINK_CODE_SIM)/tb.vvp +reference=$(LINK_TABLES)/code8b10b_reference.hex
 	$(LINK_TIMEBASE_SIM)/tb
@@ -85,13 +91,7 @@ link-test: link-lint link-tables $(LINK_CODE_SIM)/tb $(LINK_CODE_SIM)/tb.vvp $(L
 	$(LINK_EYE_SIM)/tb +verilator+seed+1
 	$(LINK_EYE_SIM)/tb +verilator+seed+2
 	$(LINK_OUT_SIM)/tb
-
-# PPS RESTART SWEEP
-# Three restarts at each of the 144 dp_clk positions of a superframe. Kept out of link-test while it fails on the
-# reserved link for a restart after 47 samples.
-LINK_RELOCK_SOURCES := $(LINK_PKG) $(LINK_TIMEBASE_RTL) rtl/link/link_pkg.sv rtl/link/code8b10b_pkg.sv $(LINK_OUT_RTL) \
-  tb/unit/link/tb_output_relock.sv
-LINK_RELOCK_SIM := $(LINK_BUILD)/sim-relock-$(call link_hash,$(LINK_RELOCK_SOURCES))
+	$(LINK_RELOCK_SIM)/tb
 
 $(LINK_RELOCK_SIM)/tb:
 	mkdir -p $(@D)

@@ -284,6 +284,7 @@ module output_link
   logic        start_slot;                               // and it is the superframe's first
   logic        pop_ok;
   logic        pop_fail;
+  logic        aux_fail;                                 // a failed pop cuts the reserved link too
   logic [25:0] next_count;
   logic        next_valid;
   logic        next_time;
@@ -308,6 +309,7 @@ module output_link
   assign blank_next = next_control && upcoming_frame == 2'd0 ? moving && !begin_next && !blank : blank;
   assign pop_ok = available && !popped && head_meta[16] == start_slot;
   assign pop_fail = pop_slot && !pop_ok;
+  assign aux_fail = pop_fail && moving;
   // Prepared ahead, from values that hold for the last column of a superframe. in_phase is taken from the
   // previous position, which a rephase does not disturb because it is only read while data_ready is low.
   // The pop slots are decided a clock before the pops at clocks 1 and 3 of a symbol.
@@ -431,7 +433,9 @@ module output_link
       if (prepare) begin
         control <= next_control && !blank_next;
         corrupt <= blank_next || ((cut || pop_fail) && !next_control);
-        aux_corrupt <= blank_next || (aux_cut && !next_control);
+        // The last pop of a column fails at this clock, after aux_cut was sampled, so the reserved link takes
+        // aux_fail directly. Otherwise a restart that misses only the 48th sample cuts the beam link alone.
+        aux_corrupt <= blank_next || ((aux_cut || aux_fail) && !next_control);
         for (int l = 0; l < LANES; l++) begin
           beam_byte[l] <= beam_next[l];
           aux_byte[l] <= aux_next[l];
@@ -464,10 +468,10 @@ module output_link
       // the words of the old counts are still sent in order, so the superframe in progress is cut on both
       // links where its samples run out, or where the first start of the new counts arrives.
       if (move_event) moving <= 1'b1;
+      if (aux_fail) aux_cut <= 1'b1;
       if (pop_fail) begin
         cut <= 1'b1;
         data_ready <= 1'b0;
-        if (moving) aux_cut <= 1'b1;
       end
       if (flushing && read_pointer == flush_end) flushing <= 1'b0;
       if (take) begin
