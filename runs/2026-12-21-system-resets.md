@@ -44,3 +44,12 @@ at the commit given, started by hand as `system-runs` starts it, with `+resets_p
 - The check of `MAC_COUNTS` against the dropped requests compared an unsigned byte with a signed 8-bit cast of
   the count. It passed at 9,993 drops (9 modulo 256) and failed at 10,205 (221, which reads as -35). The count
   is now taken modulo 256 as an integer. This fix came after the run at 6a7f687 and passed in the run at 340ff69, the case as merged.
+
+## Again on the firmware that holds back a lost antenna
+
+`make system-cases SYSTEM_CASE_RUNS=resets--system SYSTEM_TIMEOUT=9000` was run at 4ef7001, whose RTL and
+firmware are those of 82e0889, and passed with 105 checks in 42 minutes of simulation after a 17-minute build.
+Under a flood of 10,322 `READ` requests the commit came 4.656 ms after its boundary (4.584 ms without host
+traffic), every one of the 10,170 unanswered requests was refused by the MAC with its buffer full, and no fit call
+differed from the host build. The output link's change of b77ac3f is not in this run; the system testbench loses
+no PPS edge, so it does not reach the changed path.
