@@ -51,5 +51,4 @@ at the commit given, started by hand as `system-runs` starts it, with `+resets_p
 firmware are those of 82e0889, and passed with 105 checks in 42 minutes of simulation after a 17-minute build.
 Under a flood of 10,322 `READ` requests the commit came 4.656 ms after its boundary (4.584 ms without host
 traffic), every one of the 10,170 unanswered requests was refused by the MAC with its buffer full, and no fit call
-differed from the host build. The output link's change of b77ac3f is not in this run; the system testbench loses
-no PPS edge, so it does not reach the changed path.
+differed from the host build. The output link's change of b77ac3f came after this run and is not in it.
