@@ -39,17 +39,17 @@ The requirements' unit table gives estimates. The device's resources and closure
 Whole device
 ------------
 
-- The seventeenth whole-device run (``runs/2026-12-21-full-device-17.md``, 82e0889) meets every clock with no
-  hold violation on all four seeds. The committed seed's smallest margin is 5.2% (link_clk[1], 157.85 MHz), and
-  dp_clk keeps 10.9%. The run before it, on the RTL of 535987d (``runs/2026-12-21-full-device-16.md``), met on
-  seeds 1 and 2 while seeds 3 and 4 missed link_clk[2] by 0.8% and 3.6% on a receiver's training decode into
-  the enable of ``columns_left``, a path that the image keeps.
+- The eighteenth whole-device run (``runs/2026-12-21-full-device-18.md``, b77ac3f) meets every clock with no
+  hold violation on all four seeds. The committed seed's smallest margin is dp_clk's 12.7%, but seed 4 keeps
+  only 0.5% on link_clk[5] and 1.3% on dp_clk, so another netlist can lose a seed. Run 17 (82e0889) also met on
+  all four seeds, and run 16 (535987d) met on seeds 1 and 2 while seeds 3 and 4 missed link_clk[2] by 0.8% and
+  3.6% on a receiver's training decode into the enable of ``columns_left``, a path that the image keeps.
 - Run 15 (``runs/2026-12-21-full-device-15.md``) tried a region for the MAC's transmit buffer EBRs and a
   ``run_addend`` written from registered terms. Neither is in the image, and the transmit buffer can again be
   placed across the die from its pins, as on run 14's seed 4.
 - Every path that limited a seed in runs 13 to 16 has 4.5 to 8 ns of routing in a period of 6.7 to 8.3 ns, at
   56% LUT use. Each round of fixes has removed the paths of the last run and exposed others of the same kind,
-  so closure on a given seed cannot be predicted from the previous run, and run 17's margins belong to its
+  so closure on a given seed cannot be predicted from the previous run, and run 18's margins belong to its
   netlist only.
 - The tenth run (``runs/2026-12-21-full-device-10.md``) found every sample-strobe copy merged into one register
   by yosys despite ``(* keep *)``. Every register copy of the design is now a ``timing_copy`` block, which the
@@ -69,10 +69,10 @@ Whole device
 Release checks
 --------------
 
-- ``make four-state`` passes on the RTL of 82e0889 with 54 signals and 5,400,361 samples checked and no unknown
+- ``make four-state`` passes on the RTL of b77ac3f with 54 signals and 5,400,361 samples checked and no unknown
   value, but it simulates ``combiner_core`` only, from a single reset, with no reset in mid-traffic and the link
   clocks running steadily. ``make four-state-top`` runs ``combiner_top`` with the firmware for 3.5 ms of device
-  time under Icarus (34 to 90 minutes) and passes at 82e0889, but from one reset, with an ARP request every half
+  time under Icarus (34 to 90 minutes) and passes at b77ac3f, but from one reset, with an ARP request every half
   millisecond as its only host traffic and no PHY on MDIO.
 - The netlist smoke simulation has no timing and starts 346 set-type flops at one where the RTL simulation starts
   them at zero. yosys has no MULT18X18D model and its DP16KD model is a port list, so the check uses models
@@ -84,8 +84,9 @@ Release checks
   that Verilator inlines (``runs/2026-12-20-coverage.md``). ``make coverage-host`` gives 99.7% of the lines
   outside the core (782 of 784) and ``make coverage-rtl`` 97.3% of the whole RTL (3,326 of 3,417) at 3bf7b33
   and a28ad64. At 4b34d60 (RTL of bc905a3) the figures are 96.5% of the core (2,547 of 2,640), 99.7% outside it
-  (789 of 791) and 97.3% of the whole RTL (3,340 of 3,431). At 2232965 (RTL of 82e0889, the image's) they are
-  96.3% of the core (2,609 of 2,709), 99.7% outside it and 97.2% of the whole RTL (3,402 of 3,500)
+  (789 of 791) and 97.3% of the whole RTL (3,340 of 3,431). At 2232965 (RTL of 82e0889) and at b77ac3f (the
+  image's) they are 96.3% of the core (2,609 of 2,709), 99.7% outside it and 97.2% of the whole RTL (3,402 of
+  3,500)
   (``runs/2026-12-21-coverage-host.md``). The accumulators' swap cut short by ``dp_rst`` is still uncovered in
   the core's runs and is run in ``tb_accumulators`` (``reset_dp_swap``).
 - ``coverage-host`` counts one failing run, ``tb_flash`` under Verilator, whose power-down check fails there
@@ -353,7 +354,7 @@ Flash and multiboot
   image" in one run, so the flash image is spliced from two runs (``flash_layout.rst``). The fallback relies on
   the configuration engine reading the jump command after a bad primary, which has not been tried on hardware.
   A primary image that configures and then hangs needs a power cycle.
-- ``make flash-image`` builds and checks the factory image from the committed seed's bitstream of run 17
+- ``make flash-image`` builds and checks the factory image from the committed seed's bitstream of run 18
   (2,277,995 bytes uncompressed, 867,733 to spare in its 3 MB region). It takes only a seed whose verdict
   passes. The image has not been loaded into a part.
 - The block protection of the lower 8 MB assumes that the part's protect bits can cover the bottom half of the

@@ -62,14 +62,14 @@ Build folders are named after a hash of their inputs' contents, so a stage is re
 ## Status
 
 Figures come from the runs named beside them, recorded in `runs/`, on the commits given there. The RTL and the
-firmware of the commit that carries this README are those of 82e0889, which the seventeenth whole-device run
+firmware of the commit that carries this README are those of b77ac3f, which the eighteenth whole-device run
 exported. The commits after it change tests, test flows, documents and records. Everything that is missed, failing, skipped or not built is in `doc/known_issues.rst`.
 
 ### Met
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Whole device closed at 120 MHz, every clock and hold met on the committed seed and one of three others | all four seeds meet every clock with no hold violation; committed seed 1: dp_clk 133.07 MHz, cpu_clk 66.30, out_clk 168.95, eth_rx_clk 135.43, eth_tx_clk 159.69, slowest link 157.85; 46,827 TRELLIS_COMB, 56,025 TRELLIS_FF, 151 DP16KD, 126 MULT18X18D | `make pnr-committed` at 82e0889, `runs/2026-12-21-full-device-17.md` |
+| Whole device closed at 120 MHz, every clock and hold met on the committed seed and one of three others | all four seeds meet every clock with no hold violation; committed seed 1: dp_clk 135.21 MHz, cpu_clk 69.08, out_clk 194.29, eth_rx_clk 175.69, eth_tx_clk 171.14, slowest link 176.58; the least margin of any seed 0.5% (seed 4, link_clk[5]); 46,841 TRELLIS_COMB, 56,025 TRELLIS_FF, 151 DP16KD, 126 MULT18X18D | `make pnr-committed` at b77ac3f, `runs/2026-12-21-full-device-18.md` |
 | Analysis followed by synthesis: ripple under 0.1 dB, images 60 dB down | 0.0088 dB, -66.2 dB at P = 12, 18-bit coefficients | `make proto-run`, `runs/2026-12-20-prototype.md` |
 | Accumulators never overflow the longest integration | 34,133,442,560 of 34,359,738,367 at 208,334 frames, full scale | `make overflow-run`, `runs/2026-12-20-overflow.md` |
 | Convergence from acquisition within 0.3 dB of ideal combining | -0.006 to +0.001 dB over eight seeds, delays across the whole line, QPSK at -16 dB SNR per antenna; +0.002 and -0.001 dB on a 27 MHz downlink | `make convergence-run`, `make wideband-run`, `runs/2026-12-20-convergence.md`, `runs/2026-12-20-wideband.md` (closed-loop model, the fit library that the firmware runs) |
@@ -80,28 +80,27 @@ exported. The commits after it change tests, test flows, documents and records. 
 | CPU out of context a third faster than its clock | 85.68 to 91.02 MHz at 80 on six seeds, 2,845 TRELLIS_COMB, 32 DP16KD, 4 MULT18X18D | `make cpu-ooc`, `runs/2026-12-21-cpu-ooc.md` |
 | Every RV32IM instruction, hazard and fault, in lock-step with the instruction-set simulator | 94 tests and 4 reset runs pass on three bus seeds; seven planted core faults caught | `make cpu-isa`, `doc/units/cpu_verification.rst` |
 | Firmware on the RTL CPU (system testbench) | boot, ARP, ICMP, UDP reads and writes with the kept reply, a stream packet equal to the model, a dump, fit and commit with every fit call equal to the host build bit for bit, a flash page over UDP on the W25Q128JV model, PROGRAMN after BOOT_PRIMARY; 71 checks pass | `make system-sim` in CI, `doc/system_verification.rst` |
-| Each reset alone in mid-traffic, and host frames back to back during a fit, in the system testbench | `eth_tx_rst`, `eth_rx_rst` and `cpu_rst` from `CPU_RESET` and from the watchdog (its count forced near expiry), each with the host port busy and a request in the first cycle after it, answered as the protocol says; under a flood of 10,358 requests at the minimum gap the commit came 4.679 ms after its boundary (4.583 ms without, 7.39 ms bound); 105 checks pass | `make system-cases SYSTEM_CASE_RUNS=resets--system` at 340ff69, `runs/2026-12-21-system-resets.md` |
+| Each reset alone in mid-traffic, and host frames back to back during a fit, in the system testbench | `eth_tx_rst`, `eth_rx_rst` and `cpu_rst` from `CPU_RESET` and from the watchdog (its count forced near expiry), each with the host port busy and a request in the first cycle after it, answered as the protocol says; under a flood of 10,358 requests at the minimum gap the commit came 4.679 ms after its boundary (4.583 ms without, 7.39 ms bound); 105 checks pass | `make system-cases SYSTEM_CASE_RUNS=resets--system` at 340ff69 and again at 4ef7001 (RTL and firmware of 82e0889), `runs/2026-12-21-system-resets.md` |
 | Gigabit MAC: runts, long frames, RX_ER, bad FCS, full buffer, each Ethernet reset alone in mid-frame | two runs of 4,887 and 5,071 checks pass in CI; out of context 184 MHz receive, 190 MHz transmit, 160 MHz cpu_clk | `make mac-test`, `make mac-ooc`, `runs/2026-12-21-mac-ooc.md` |
 | Accumulator handshake and pipeline model-checked | 9,147,165 and 202,538 states, no error; 14 planted faults caught | `make model`, `runs/2026-12-20-murphi.md` |
 | Bit-exact core against the model, with drifting clocks, errors, slips, stalls, lost links, each reset alone, the reset keys, PPS faults, one commit of weights, delays and admit mask, a read across each `dp_rst`, a weight swap met by `dp_rst` in every clock around it and held over two PPS edges, and `ADMIT_LOST` | 30 runs, 670,511 checks, no failure and no known miss | `make test-top` at 82e0889, and in CI, `doc/verification.rst` |
-| Output framing at a PPS restart: the superframe in progress cut, the next on the epoch grid | four restarts (seconds 0, 1 and 2, and three samples into a superframe), one cut superframe and none off the grid on both links; on the beam link every one of 432 restarts over all 144 positions of a superframe | `make link-test` at 82e0889, and in CI; `make link-relock` at 5dd3a2b (RTL of 82e0889); `doc/link.rst` |
+| Output framing at a PPS restart: the superframe in progress cut, the next on the epoch grid | 432 restarts over all 144 `dp_clk` positions of a superframe in every second of the epoch: one cut superframe on each link where samples were missing, in the same column on both, and none off the grid; four further restarts decoded from the link symbols | `make link-test` at b77ac3f, and in CI, `doc/link.rst` |
 | An antenna lost between its fit and its commit is kept out of the beam | 25 cases of the firmware on the fake bus, 22 of which fail on the firmware of 7191135 | `make fw-test` at 82e0889, and in CI, `doc/firmware.rst` |
 | The one-second case, and its checks seen to fail | passes at 1e8687a with 17,631 checks; with the watchdog planted 1,000 cycles long it fails on the watchdog check (at aef75e2) | `make test-top-long`, `runs/2026-12-21-second.md` |
-| Four-state run shows no unknown control output after reset | core: no unknown value in 5,400,361 samples of 54 signal groups; device with the firmware running: no unknown value in 6,966,151 samples of 26 signal groups over 3.5 ms, 182,516 instructions retired, 17 frames sent | `make four-state`, `make four-state-top` at 82e0889, `runs/2026-12-21-release-checks.md` |
-| Testbench line coverage of 90% of the RTL | 97.2% of the whole RTL (3,402 of 3,500 lines): 96.3% of the core, 99.7% outside it | `make coverage-rtl` at 2232965 (RTL of 82e0889), `runs/2026-12-21-coverage-host.md` |
-| Smoke test on the synthesized netlist | 15,318 checks, the same as the RTL run line for line | `make netlist-smoke` at 82e0889, `runs/2026-12-21-release-checks.md` |
-| Every clock crossing listed, synchronized and bounded | 844 crossing nets on the routed device, no failure on any seed of run 17, in each seed's verdict | `scripts/crossing_check.py` in `make pnr-committed` at 82e0889 |
+| Four-state run shows no unknown control output after reset | core: no unknown value in 5,400,361 samples of 54 signal groups; device with the firmware running: no unknown value in 6,966,151 samples of 26 signal groups over 3.5 ms, 182,516 instructions retired, 17 frames sent | `make four-state`, `make four-state-top` at b77ac3f, `runs/2026-12-21-release-checks.md` |
+| Testbench line coverage of 90% of the RTL | 97.2% of the whole RTL (3,402 of 3,500 lines): 96.3% of the core, 99.7% outside it | `make coverage-rtl` at b77ac3f, `runs/2026-12-21-coverage-host.md` |
+| Smoke test on the synthesized netlist | 15,318 checks, the same as the RTL run line for line | `make netlist-smoke` at b77ac3f, `runs/2026-12-21-release-checks.md` |
+| Every clock crossing listed, synchronized and bounded | 844 crossing nets on the routed device, no failure on any seed of runs 17 and 18, in each seed's verdict | `scripts/crossing_check.py` in `make pnr-committed` at b77ac3f |
 | Every port has its pin, bank and I/O standard | 52 ports, 25 LVDS pairs in, 8 out, checked against the Trellis database | `make pins-check`, `doc/pinout.rst` |
-| Each external interface has a timing budget | eleven budget tables, MDIO's included, every margin positive (RGMII receive hold 500 ps with the zero-hold delays); I/O cells of the routed shell checked, six planted faults caught | `make io-budget` at d00dcd6, `make io-check` at 82e0889, `doc/io_timing.rst` |
-| The image packs and the flash image builds | 2,277,995 bytes uncompressed in a 3 MB region, boot addresses and jump read back, from a seed whose verdict passes | `make flash-image` on seed 1 of run 17, `runs/2026-12-21-full-device-17.md` |
-| Floorplan | where each unit's block RAMs, multipliers and logic sit on the committed seed, generated from its routed netlist; no region is used | `scripts/floorplan_report.py` on run 17, `doc/floorplan.rst` |
+| Each external interface has a timing budget | eleven budget tables, MDIO's included, every margin positive (RGMII receive hold 500 ps with the zero-hold delays); I/O cells of the routed shell checked, six planted faults caught | `make io-budget` at d00dcd6, `make io-check` at b77ac3f, `doc/io_timing.rst` |
+| The image packs and the flash image builds | 2,277,995 bytes uncompressed in a 3 MB region, boot addresses and jump read back, from a seed whose verdict passes | `make flash-image` on seed 1 of run 18, `runs/2026-12-21-full-device-18.md` |
+| Floorplan | where each unit's block RAMs, multipliers and logic sit on the committed seed, generated from its routed netlist; no region is used | `scripts/floorplan_report.py` on run 18, `doc/floorplan.rst` |
 
 ### Open
 
 | Requirement | Best figure | Where |
 |---|---|---|
 | Latency and group delay kept over a reload from flash, in the testbench | the `reload` case is written and has not passed: in its one run to 170 ms it saved a beam-state record with every antenna, reloaded and admitted antennas 1 to 5 without antenna 6, but its single-carrier stimulus lets the fit's delays walk, no beam superframe was decoded for the latency, and its lock-step broke at the restart (fixes built, not run) | `make system-cases`, `runs/2026-12-21-system-reload.md`, `doc/known_issues.rst` |
-| The reserved link's superframe in progress cut at a PPS restart | sent whole for a restart after the 47th sample in seconds 1 and 2: 6 of 432 restarts of the sweep fail, all on the reserved link | `make link-relock` at 5dd3a2b, `doc/known_issues.rst` |
 | Second beam | sized for, not built (a later release) | `doc/specification.rst` |
 
 The requirements' per-unit LUT, RAM and multiplier figures are estimates; the design's sizes against them are a

@@ -166,3 +166,6 @@ restart, `ADMIT_LOST`, the output link's move at a PPS restart), with the 30 run
 The core's three least covered files are `combiner_multiplier.sv` (15 of 20), `synthesis_fir.sv` (136 of 153) and
 `accum_bridge.sv` (89 of 97). The first attempt at 82e0889 failed before its host part had coverage, as
 `runs/2026-12-21-release-checks.md` records.
+
+At b77ac3f (the reserved link's cut at a restart, the image's RTL) `make coverage-rtl` gave the same figures:
+2,609 of 2,709 lines of the core, 789 of 791 outside it, 3,402 of 3,500 of the whole RTL (97.2%).

@@ -57,3 +57,17 @@ its own build folder beside the place and route, and all passed.
 The first `make coverage-rtl` at 82e0889, with `BUILD` outside the checkout, failed 95 of its 102 host runs with no
 coverage, because the instruction tests named their simulator and logs as the checkout's path followed by the
 absolute build path. 2232965 names them by absolute path, and the repeat passed.
+
+## Repeat on the RTL of b77ac3f
+
+b77ac3f changes only `output_link` (the reserved link's cut at a PPS restart), and the eighteenth whole-device run
+was laid out on it. The release checks were run again at b77ac3f, each in its own build folder beside that run,
+and all passed with the figures of 82e0889.
+
+| Check | Result |
+|---|---|
+| `make four-state` | pass: 54 signal groups, 5,400,361 samples, no unknown value |
+| `make four-state-top` | pass: 26 signal groups, 6,966,151 samples, no unknown value over 3.5 ms; 182,516 instructions retired, no halt, 17 frames sent by the MAC; 47 minutes under Icarus |
+| `make netlist-smoke` | pass: 15,318 checks on the netlist, the same as the RTL run line for line, latency 4,361.73 samples |
+| `make io-check` | pass, with its six planted faults caught |
+| `make coverage-rtl` | pass: 96.3% of the core (2,609 of 2,709), 99.7% outside it (789 of 791), 97.2% of the whole RTL (3,402 of 3,500) |
