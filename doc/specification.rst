@@ -947,23 +947,21 @@ allocations and estimates, not measurements. The figures that come from runs are
      - ``make test-top`` at 82e0889 (``verification.rst``)
      - all 30 pass, 670,511 checks, latency 4,361.73, 4,361.60 or 4,361.59 samples, constant within every run
    * - Firmware in the loop at 8,192-frame integrations
-     - ``make system-long`` at d046677 (``runs/2026-12-21-system-long.md``)
+     - ``make system-long`` at d046677, rejoin again at 4ef7001 (``runs/2026-12-21-system-long.md``)
      - acquisition from a blank flash, every antenna admitted 35.553 integrations after the start, 0.0003 dB
-       from ideal; a lost antenna readmitted 1.582 integrations after its return; pass
+       from ideal; a lost antenna readmitted 1.582 integrations after its return, on both firmware builds; pass
    * - Whole device, routed
-     - ``make pnr-committed`` at fad1596 (``runs/2026-12-21-full-device-14.md``)
-     - every clock met with no hold violation on the committed seed 1 (``dp_clk`` 120.28 MHz) and seed 3
-       (132.14 MHz); seed 2 misses ``link_clk[0]`` at 149.45 MHz, seed 4 ``dp_clk`` at 119.49 and ``eth_tx_clk``
-       at 111.48 MHz; crossing check pass on all four
+     - ``make pnr-committed`` at b77ac3f (``runs/2026-12-21-full-device-18.md``)
+     - every clock met with no hold violation on all four seeds, the committed seed 1 at ``dp_clk`` 135.21 MHz;
+       the least margin of any seed 0.5% (seed 4, ``link_clk[5]`` 150.72 MHz); crossing check pass on all four
    * - Release checks
-     - ``make coverage-rtl`` at 4b34d60, ``make four-state``, ``make four-state-top`` and ``make netlist-smoke``
-       on the RTL of a882127 (``runs/2026-12-21-release-checks.md``,
-       ``runs/2026-12-21-coverage-host.md``)
-     - 97.3% of the whole RTL's lines (96.5% of the core's); four-state pass on the core with no unknown value;
+     - ``make coverage-rtl``, ``make four-state``, ``make four-state-top``, ``make netlist-smoke`` and ``make
+       io-check`` at b77ac3f (``runs/2026-12-21-release-checks.md``, ``runs/2026-12-21-coverage-host.md``)
+     - 97.2% of the whole RTL's lines (96.3% of the core's); four-state pass on the core with no unknown value;
        the device's four-state run with the firmware running has no unknown value (6,966,151 samples); the
-       netlist's smoke run equal to the RTL's line for line (15,318 checks)
+       netlist's smoke run equal to the RTL's line for line (15,318 checks); the routed shell's I/O cells pass
    * - Bitstream size and ``ecpmulti`` layout
-     - ``make flash-image`` on seed 1 of run 14 (``flash_layout.rst``)
+     - ``make flash-image`` on seed 1 of run 18 (``flash_layout.rst``)
      - 2,277,995 bytes uncompressed in a 3 MB region, boot addresses and jump target read back
 
 The other unit testbenches and the out-of-context runs of the link, analysis and channel units are given in
