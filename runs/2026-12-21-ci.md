@@ -36,3 +36,7 @@ reason. `test_boot_written_once` (3c0f751) now catches it.
 At 5dd3a2b CI passed in 695 s (11.6 minutes): lint, the unit, model, fit and firmware tests, the 30 core runs
 with 670,511 checks, the system testbench's short case with 71 checks, synthesis and packing of the whole
 device, and the planted faults with 9 caught, 5 equivalent, 0 missed and 0 not placed.
+
+At 32c1526, with the restart sweep `tb_output_relock` added to `make link-test` (432 restarts, 0 failed) and the
+RTL of b77ac3f, CI passed again from a fresh clone with an empty HOME in 694 s (11.6 minutes): 30 core runs with
+670,511 checks, and 9 planted faults caught, 5 equivalent, 0 missed.
