@@ -608,7 +608,7 @@ failed run fails the target unless it is listed as a known miss.
      - Runs
      - Files counted
    * - ``make coverage``
-     - the 27 runs of ``make test-top``
+     - the runs of ``make test-top`` (30 at b77ac3f)
      - the files of ``combiner_core``
    * - ``make coverage-host``
      - the 94 lock-step runs of ``make cpu-isa``, the two runs of ``make mac-test``, ``tb_flash`` under
@@ -707,7 +707,8 @@ Not covered yet
   an antenna right after it is aligned again.
 - Acquisition and tracking, which are firmware. The system testbench runs the firmware's restore and one
   tracking update on the RTL CPU.
-- A weight commit with new weights in mid-traffic, and delay or shift changes in mid-run.
+- Delay or shift changes in mid-run. The only mid-traffic commit of new weights is ``swap_hold``'s, which a
+  ``dp_rst`` then meets, and ``swap_reset``'s banks hold equal weights.
 - The epoch wrap, and the end of every second but the first. The end of the first second and the watchdog's
   expiry are run only by ``make test-top-long``, and a PPS edge on time at the end of a second is never sent.
 - The length and place of ``cpu_reset_request``. ``registers.rst`` resets the CPU for 16 cycles and
