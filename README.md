@@ -84,8 +84,8 @@ exported. The commits after it change tests, test flows, documents and records. 
 | Gigabit MAC: runts, long frames, RX_ER, bad FCS, full buffer, each Ethernet reset alone in mid-frame | two runs of 4,887 and 5,071 checks pass in CI; out of context 184 MHz receive, 190 MHz transmit, 160 MHz cpu_clk | `make mac-test`, `make mac-ooc`, `runs/2026-12-21-mac-ooc.md` |
 | Accumulator handshake and pipeline model-checked | 9,147,165 and 202,538 states, no error; 14 planted faults caught | `make model`, `runs/2026-12-20-murphi.md` |
 | Bit-exact core against the model, with drifting clocks, errors, slips, stalls, lost links, each reset alone, the reset keys, PPS faults, one commit of weights, delays and admit mask, a read across each `dp_rst`, a weight swap met by `dp_rst` in every clock around it and held over two PPS edges, and `ADMIT_LOST` | 30 runs, 670,511 checks, no failure and no known miss | `make test-top` at 82e0889 and in CI at 32c1526, `doc/verification.rst` |
-| Output framing at a PPS restart: the superframe in progress cut, the next on the epoch grid | 432 restarts over all 144 `dp_clk` positions of a superframe in every second of the epoch: one cut superframe on each link where samples were missing, in the same column on both, and none off the grid; four further restarts decoded from the link symbols | `make link-test` at b77ac3f, and in CI, `doc/link.rst` |
-| An antenna lost between its fit and its commit is kept out of the beam | 25 cases of the firmware on the fake bus, 22 of which fail on the firmware of 7191135 | `make fw-test` at 82e0889 and in CI at 32c1526, `doc/firmware.rst` |
+| Output framing at a PPS restart: the superframe in progress cut, the next on the epoch grid | 432 restarts over all 144 `dp_clk` positions of a superframe in every second of the epoch: one cut superframe on each link where samples were missing, in the same column on both, and none off the grid; four further restarts decoded from the link symbols | `make link-test` in CI at 32c1526 (RTL of b77ac3f), `doc/link.rst` |
+| An antenna lost between its fit and its commit is kept out of the beam | 25 cases of the firmware on the fake bus, 22 of which fail on the firmware of 7191135 | `make fw-test` in CI at 32c1526, `doc/firmware.rst` |
 | The one-second case, and its checks seen to fail | passes at 1e8687a with 17,631 checks; with the watchdog planted 1,000 cycles long it fails on the watchdog check (at aef75e2) | `make test-top-long`, `runs/2026-12-21-second.md` |
 | Four-state run shows no unknown control output after reset | core: no unknown value in 5,400,361 samples of 54 signal groups; device with the firmware running: no unknown value in 6,966,151 samples of 26 signal groups over 3.5 ms, 182,516 instructions retired, 17 frames sent | `make four-state`, `make four-state-top` at b77ac3f, `runs/2026-12-21-release-checks.md` |
 | Testbench line coverage of 90% of the RTL | 97.2% of the whole RTL (3,402 of 3,500 lines): 96.3% of the core, 99.7% outside it | `make coverage-rtl` at b77ac3f, `runs/2026-12-21-coverage-host.md` |
