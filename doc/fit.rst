@@ -165,7 +165,10 @@ Acquisition
 against it. They step their coarse delays over 0 to 1,920 in steps of 128 with the reference at 0, then stay at
 0 while the reference steps over 128 to 1,920, 31 positions in all. Each step's commit also moves the
 integration anchor to 16 frames after the step, so that no integration holds frames of two positions and none
-is lost to the prototype window. For each antenna the position with the highest coherence is kept with its
+is lost to the prototype window. An integration counts for a step only if it lies on the step's grid, that
+is, its number is not all ones and its first frame is the anchor plus its number times the integration length,
+modulo the epoch. This holds over a ``dp_clk`` reset, after which the frames resume anywhere in the epoch and the
+accumulators step the integration number over the grid points that passed. For each antenna the position with the highest coherence is kept with its
 residual delay and phase. At the end the delays are shifted so that the smallest total is zero and the
 reference's offsets are saved. The others are admitted by the returning-antenna rule at the next boundary,
 where they are fitted against the reference at their new delays.

@@ -735,12 +735,24 @@ static void finish_acquisition(struct fit_state *state, uint32_t apply_frame, st
   state->admitted = 1u << r;
 }
 
+// The stamp's number, not its distance from the step, tells the step's integrations from older ones, because
+// after a dp_clk reset the frames resume anywhere in the epoch.
+static int on_step_grid(const struct fit_state *state, const struct fit_stamp *stamp)
+{
+  uint32_t anchor = frame_add(state->step_frame, FIT_WINDOW_FRAMES);
+  uint64_t offset = (uint64_t)(stamp->integration % FIT_FRAMES_PER_EPOCH) * state->config.integration_length;
+
+  if (stamp->integration == UINT32_MAX)
+    return 0;
+  return stamp->first_frame == (anchor + (uint32_t)(offset % FIT_FRAMES_PER_EPOCH)) % FIT_FRAMES_PER_EPOCH;
+}
+
 static int update_acquisition(struct fit_state *state, const struct fit_stamp *stamp, uint32_t apply_frame,
                               struct fit_commit *commit)
 {
   int r = (int)state->reference;
 
-  if (frame_diff(stamp->first_frame, state->step_frame) < FIT_WINDOW_FRAMES)
+  if (!on_step_grid(state, stamp))
     return 0;
   for (int a = 0; a < FIT_ANTENNAS; a++) {
     struct fit_antenna *antenna = &state->antenna[a];

@@ -91,9 +91,13 @@ module accum_core
   logic [17:0]            length_seen = 18'(MAX_INTEGRATION_FRAMES);
   logic                   change_pending = 1'b0;
   logic                   change_late = 1'b0;
+  logic                   change_in_reset = 1'b0;           // pending change met by dp_rst
   logic [FRAME_WIDTH-1:0] change_frame = '0;
   logic [FRAME_WIDTH-1:0] last_frame = '0;
   logic                   frame_seen = 1'b0;
+  logic                   restart_open = 1'b0;              // dp_rst seen, its first boundary not yet
+  logic                   restart_decided = 1'b0;           // a frame decided since dp_rst
+  logic [FRAME_WIDTH-1:0] restart_from = '0;                // last frame decided before dp_rst
   logic [FRAME_WIDTH-1:0] boundary_after_next, anchor_after;
 
   always_ff @(posedge dp_clk or posedge dp_rst)
@@ -234,18 +238,21 @@ module accum_core
   // timebase frame f starts, ends the running integration before combined frame f. Grid frames missed while
   // the stream stops (dp_rst) are stepped over one at a time, in clocks without a frame start.
   logic [FRAME_WIDTH:0] boundary_sum, anchor_sum;
-  logic [FRAME_WIDTH:0] lag_grid, lag_change;
+  logic [FRAME_WIDTH:0] lag_grid, lag_change, target_ahead, stream_ahead;
+  logic [FRAME_WIDTH:0] epoch_less_length;
   logic [1:0]           engine_phase;
-  logic                 grid_behind, change_behind;
+  logic                 grid_running, grid_near, target_reached, grid_behind, change_behind;
 
   assign boundary_sum = {1'b0, next_boundary} + {3'b0, length_active};
   assign anchor_sum   = {1'b0, anchor_seen} + {3'b0, length_seen};
+  assign grid_behind  = restart_open ? target_reached && !grid_near : grid_running;
 
   always_ff @(posedge dp_clk) begin
     boundary_after_next <= boundary_sum >= (FRAME_WIDTH+1)'(EPOCH) ? FRAME_WIDTH'(boundary_sum - EPOCH)
                                                                     : boundary_sum[FRAME_WIDTH-1:0];
     anchor_after        <= anchor_sum >= (FRAME_WIDTH+1)'(EPOCH) ? FRAME_WIDTH'(anchor_sum - EPOCH)
                                                                   : anchor_sum[FRAME_WIDTH-1:0];
+    epoch_less_length   <= (FRAME_WIDTH+1)'(EPOCH) - {3'b0, length_active};
   end
 
   logic schedule_changed, schedule_changed_last;
@@ -256,21 +263,35 @@ module accum_core
   // number can lie anywhere in the epoch relative to change_frame.
   always_ff @(posedge dp_clk) begin
     if (schedule_changed) begin
-      anchor_seen    <= integration_anchor;
-      length_seen    <= integration_length;
-      change_pending <= 1'b1;
-      change_late    <= dp_rst;
-      change_frame   <= frame;
+      anchor_seen     <= integration_anchor;
+      length_seen     <= integration_length;
+      change_pending  <= 1'b1;
+      change_late     <= dp_rst;
+      change_in_reset <= dp_rst;
+      change_frame    <= frame;
     end else if (change_boundary) begin
-      change_pending <= 1'b0;
-      change_late    <= 1'b0;
+      change_pending  <= 1'b0;
+      change_late     <= 1'b0;
+      change_in_reset <= 1'b0;
     end else if (dp_rst && change_pending) begin
-      change_late    <= 1'b1;
+      change_late     <= 1'b1;
+      change_in_reset <= 1'b1;
     end
 
     if (decision) begin
       last_frame <= in_frame;
       frame_seen <= 1'b1;
+    end
+
+    // The restarted stream can lie anywhere in the epoch, so until its first boundary a target is judged
+    // from the last frame before the reset. A late change's own boundary leaves that rule open for its anchor.
+    if (dp_rst) begin
+      restart_open    <= frame_seen;
+      restart_decided <= 1'b0;
+      restart_from    <= last_frame;
+    end else begin
+      if (decision) restart_decided <= 1'b1;
+      if (boundary && !(change_boundary && change_in_reset)) restart_open <= 1'b0;
     end
 
     if (change_boundary) begin
@@ -282,10 +303,11 @@ module accum_core
       next_number   <= next_number + 1'b1;
     end
 
-    // Catch-up engine: lag = (last frame - target) mod EPOCH, behind when under half an epoch. Its four
-    // phases restart whenever a frame start is captured or decided or the schedule changes, so a step never
-    // acts on a lag computed from values that have moved since. The change restarts it a clock late, off the
-    // wide compare, and guards the one step that could fall in that clock.
+    // Catch-up engine: lag = (last frame - target) mod EPOCH, behind when under half an epoch, or after a
+    // reset when the target lies on the stream's path from the frame before it and is not within one length
+    // ahead. Its four phases restart whenever a frame start is captured or decided or the schedule changes, so
+    // a step never acts on a lag computed from values that have moved since. The change restarts it a clock
+    // late, off the wide compare, and guards the one step that could fall in that clock.
     schedule_changed_last <= schedule_changed;
     if (arrival_start || decision || schedule_changed_last || !frame_seen) begin
       engine_phase <= 2'd0;
@@ -293,23 +315,29 @@ module accum_core
       engine_phase <= engine_phase + 1'b1;
       case (engine_phase)
         2'd0: begin
-          lag_grid   <= {1'b0, last_frame} - {1'b0, next_boundary};
-          lag_change <= {1'b0, last_frame} - {1'b0, change_frame};
+          lag_grid     <= {1'b0, last_frame} - {1'b0, next_boundary};
+          lag_change   <= {1'b0, last_frame} - {1'b0, change_frame};
+          target_ahead <= {1'b0, next_boundary} - {1'b0, restart_from};
+          stream_ahead <= {1'b0, last_frame} - {1'b0, restart_from};
         end
         2'd1: begin
-          if (lag_grid[FRAME_WIDTH])   lag_grid   <= lag_grid + (FRAME_WIDTH+1)'(EPOCH);
-          if (lag_change[FRAME_WIDTH]) lag_change <= lag_change + (FRAME_WIDTH+1)'(EPOCH);
+          if (lag_grid[FRAME_WIDTH])     lag_grid     <= lag_grid + (FRAME_WIDTH+1)'(EPOCH);
+          if (lag_change[FRAME_WIDTH])   lag_change   <= lag_change + (FRAME_WIDTH+1)'(EPOCH);
+          if (target_ahead[FRAME_WIDTH]) target_ahead <= target_ahead + (FRAME_WIDTH+1)'(EPOCH);
+          if (stream_ahead[FRAME_WIDTH]) stream_ahead <= stream_ahead + (FRAME_WIDTH+1)'(EPOCH);
         end
         2'd2: begin
-          grid_behind   <= lag_grid < (FRAME_WIDTH+1)'(EPOCH / 2);
-          change_behind <= lag_change < (FRAME_WIDTH+1)'(EPOCH / 2);
+          grid_running   <= lag_grid < (FRAME_WIDTH+1)'(EPOCH / 2);
+          grid_near      <= lag_grid >= epoch_less_length;
+          target_reached <= target_ahead <= stream_ahead || target_ahead >= (FRAME_WIDTH+1)'(EPOCH / 2);
+          change_behind  <= lag_change < (FRAME_WIDTH+1)'(EPOCH / 2);
         end
         2'd3: begin
           if (grid_behind) begin
             next_boundary <= boundary_after_next;
             next_number   <= next_number + 1'b1;
           end
-          if (change_behind && change_pending && !schedule_changed) change_late <= 1'b1;
+          if (change_behind && change_pending && restart_decided && !schedule_changed) change_late <= 1'b1;
         end
       endcase
     end

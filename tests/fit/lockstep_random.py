@@ -84,7 +84,7 @@ def test_acquisition_agrees():
     for step in range(31):
         for a in range(A):
             fit.measure(a, np.asarray(next(generator), dtype=np.int64))
-        stamp = [step, commit["anchor"], 2048, ALL] + [2048] * A
+        stamp = [0, commit["anchor"], 2048, ALL] + [2048] * A
         commit = fit.update(stamp, 1, ALL, commit["anchor"] + 2400)
 
 

@@ -150,7 +150,7 @@ def test_acquisition_picks_the_right_step():
             residual = needed[a] - (commit["delays"][a] - commit["delays"][reference])
             gain = max(0.0, 1 - abs(residual) / 256)
             fit.measure(a, spectrum(residual, phases[a], amplitude=2e6 * gain, rng=rng))
-        stamp = [step, first, 2048, ALL] + [2048] * 6
+        stamp = [0, first, 2048, ALL] + [2048] * 6
         commit = fit.update(stamp, 1, ALL, first + 2048 + 300)
         assert commit is not None
     assert fit.mode == "track"

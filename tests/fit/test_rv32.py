@@ -105,7 +105,7 @@ def test_admission_and_acquisition_are_bit_exact(simulator):
         sums = np.stack([np.zeros((N, 2), dtype=np.int64)] +
                         [spectrum(rng.uniform(-100, 100), rng.uniform(-0.5, 0.5), amplitude=rng.uniform(0, 2e6),
                                   rng=rng) for _ in range(A - 1)])
-        stamp = [step, commit["anchor"], 2048, ALL] + [2048] * A
+        stamp = [0, commit["anchor"], 2048, ALL] + [2048] * A
         if step in (0, 16, 30):
             host, target, _ = run_both(simulator, fit, sums, stamp, 1, ALL, commit["anchor"] + 2400)
             assert host == target
