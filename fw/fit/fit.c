@@ -740,11 +740,16 @@ static void finish_acquisition(struct fit_state *state, uint32_t apply_frame, st
 static int on_step_grid(const struct fit_state *state, const struct fit_stamp *stamp)
 {
   uint32_t anchor = frame_add(state->step_frame, FIT_WINDOW_FRAMES);
-  uint64_t offset = (uint64_t)(stamp->integration % FIT_FRAMES_PER_EPOCH) * state->config.integration_length;
+  uint32_t count = stamp->integration % FIT_FRAMES_PER_EPOCH;
+  uint32_t length = state->config.integration_length % FIT_FRAMES_PER_EPOCH;
+
+  // count times length modulo the epoch in 32 bits, ten bits of count at a time
+  uint32_t high = (count >> 10) * length % FIT_FRAMES_PER_EPOCH;
+  uint32_t offset = (high * 1024u + (count & 1023u) * length) % FIT_FRAMES_PER_EPOCH;
 
   if (stamp->integration == UINT32_MAX)
     return 0;
-  return stamp->first_frame == (anchor + (uint32_t)(offset % FIT_FRAMES_PER_EPOCH)) % FIT_FRAMES_PER_EPOCH;
+  return stamp->first_frame == (anchor + offset) % FIT_FRAMES_PER_EPOCH;
 }
 
 static int update_acquisition(struct fit_state *state, const struct fit_stamp *stamp, uint32_t apply_frame,
