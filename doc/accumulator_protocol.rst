@@ -27,26 +27,26 @@ every reset, so a stamp number never repeats on one schedule. A grid frame that 
 one grid point every four clocks, and the first grid frame that arrives starts the next integration.
 
 Whether a grid point or an anchor has passed is judged against the last frame that the unit decided, and all
-frame arithmetic is modulo the epoch. While the stream runs, one up to half an epoch behind that frame has
+frame arithmetic is modulo the epoch. While the stream runs, one less than half an epoch behind that frame has
 passed, and one further behind is taken as ahead and waited for. A ``dp_clk`` reset can resume the stream
 anywhere in the epoch, so from the reset until the first boundary after it, other than the boundary of a change
 that the reset met, a grid point or anchor T has passed when both of these hold:
 
 - the last decided frame lies less than the epoch less one integration length past T, and
-- T lay up to half an epoch behind P, the last frame decided before the reset, or no further ahead of P than
-  the last decided frame.
+- T lay less than half an epoch behind P, the last frame decided before the reset, or no further ahead of P
+  than the furthest frame that the stream has reached from P since the reset.
 
-The unit sees the length of a reset only modulo the epoch. Grid points of whole epochs that pass during a reset
-are not counted, and a stream that resumes within one integration length before a grid point waits for that
-grid point, as if none had passed.
+A reset before the unit has decided any frame leaves the running rule. The unit sees the length of a reset only
+modulo the epoch. Grid points of whole epochs that pass during a reset are not counted, and a stream that resumes
+within one integration length before a grid point waits for that grid point, as if none had passed.
 
 A change of ``integration_anchor`` or ``integration_length`` is seen in the clock after the timebase frame f
 starts, and the unit latches f from its ``frame`` input. The running integration then ends before combined
 frame f. The integration that starts at f runs to the anchor and is numbered all ones (-1), unless f is the
 anchor itself. A change that a ``dp_clk`` reset meets, between the clock that applies it and combined frame f,
 takes effect at the first frame start after the stream resumes, wherever the restart falls in the epoch relative
-to f. Otherwise lateness is judged against the last frame that the unit decided, so a change whose frame is up
-to half an epoch behind that frame takes effect at the next frame start. A change applied after a reset and
+to f. Otherwise lateness is judged against the last frame that the unit decided, so a change whose frame is less
+than half an epoch behind that frame takes effect at the next frame start. A change applied after a reset and
 before the first frame that the unit decides after it is judged only once that frame is decided, because its
 frame belongs to the restarted counts and P does not. The new anchor is judged by the rules above.
 

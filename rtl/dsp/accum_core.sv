@@ -239,6 +239,7 @@ module accum_core
   // the stream stops (dp_rst) are stepped over one at a time, in clocks without a frame start.
   logic [FRAME_WIDTH:0] boundary_sum, anchor_sum;
   logic [FRAME_WIDTH:0] lag_grid, lag_change, target_ahead, stream_ahead;
+  logic [FRAME_WIDTH:0] stream_reach = '0;                 // furthest stream_ahead since dp_rst
   logic [FRAME_WIDTH:0] epoch_less_length;
   logic [1:0]           engine_phase;
   logic                 grid_running, grid_near, target_reached, grid_behind, change_behind;
@@ -284,7 +285,8 @@ module accum_core
     end
 
     // The restarted stream can lie anywhere in the epoch, so until its first boundary a target is judged
-    // from the last frame before the reset. A late change's own boundary leaves that rule open for its anchor.
+    // from the last frame before the reset, against the furthest that the stream has reached from it. A late
+    // change's own boundary leaves that rule open for its anchor.
     if (dp_rst) begin
       restart_open    <= frame_seen;
       restart_decided <= 1'b0;
@@ -329,7 +331,9 @@ module accum_core
         2'd2: begin
           grid_running   <= lag_grid < (FRAME_WIDTH+1)'(EPOCH / 2);
           grid_near      <= lag_grid >= epoch_less_length;
-          target_reached <= target_ahead <= stream_ahead || target_ahead >= (FRAME_WIDTH+1)'(EPOCH / 2);
+          target_reached <= target_ahead <= stream_ahead || target_ahead <= stream_reach ||
+                            target_ahead > (FRAME_WIDTH+1)'(EPOCH / 2);
+          if (stream_ahead > stream_reach) stream_reach <= stream_ahead;
           change_behind  <= lag_change < (FRAME_WIDTH+1)'(EPOCH / 2);
         end
         2'd3: begin
@@ -341,6 +345,8 @@ module accum_core
         end
       endcase
     end
+
+    if (dp_rst) stream_reach <= '0;
   end
 
   // LANES
