@@ -75,9 +75,17 @@ module tb_accumulators;
   int        schedule_length = MAX_INTEGRATION_FRAMES;
   bit        change_pending = 1'b0;
   bit        change_late = 1'b0;
+  bit        change_met = 1'b0;                   // a dp_rst met the pending change
   int        change_frame = 0;
   int        change_anchor = 0;
   int        change_length = 0;
+  bit        restart_rule = 1'b0;                 // from dp_rst to the first boundary after it
+  int        restart_from = 0;                    // last frame decided before dp_rst
+  int        restart_reach = 0;                   // furthest decided frame since dp_rst, ahead of restart_from
+  int        slow_next = 0;                       // grid stepped at the slowest catch-up rate
+  longint    slow_number = 0;
+  longint    dp_cycles = 0;
+  longint    last_start_cycle = 0;
 
   typedef struct {
     int frame;
@@ -87,7 +95,10 @@ module tb_accumulators;
   decision_t decisions_due [$];                   // frame starts sent and not yet decided
   int        decisions_checked = 0;
   bit        decided_any = 1'b0;
+  bit        decided_since_reset = 1'b0;
   int        last_decided = 0;
+
+  always @(posedge dp_clk) dp_cycles++;
 
   function automatic int wrap(input int value);
     return ((value % EPOCH) + EPOCH) % EPOCH;
@@ -103,20 +114,51 @@ module tb_accumulators;
     return -1;
   endfunction
 
+  // While the stream runs, a grid point or anchor less than half an epoch behind the last decided frame has
+  // passed. From a dp_rst to the first boundary after it, other than that of a change the reset met, it has
+  // passed when the stream lies less than the epoch less one length past it and it lay less than half an epoch
+  // behind the last frame decided before the reset, or no further ahead of that frame than the stream has
+  // reached since the reset.
+  function automatic bit passed(input int target, input int decided);
+    if (!restart_rule) return behind(target, decided);
+    return wrap(decided - target) < EPOCH - schedule_length &&
+           (behind(target, restart_from) || wrap(target - restart_from) <= restart_reach);
+  endfunction
+
+  task automatic catch_up(inout int next, inout longint number, input longint steps);
+    for (longint i = 0; i < steps && passed(next, last_decided); i++) begin
+      next = wrap(next + schedule_length);
+      number++;
+    end
+  endtask
+
   // Mirrors the boundary rule: a pending change at its frame, or at the frame start after one that found its
-  // frame passed; else the grid frame if it is the next one; then every grid frame at or behind this one is
-  // stepped over.
+  // frame passed or met a dp_rst; else the grid frame if it is the next one.
   task automatic reference_frame_start(input int f, input bit [ANTENNAS-1:0] valid_mask,
                                        input bit [ANTENNAS-1:0] member);
-    bit     boundary;
-    longint number;
+    bit     boundary, change_boundary;
+    longint number, clocks;
+
+    // CATCH-UP SINCE THE LAST FRAME START
+    // The unit steps one grid point every four clocks. A slow copy of the grid, held eight clocks around every
+    // frame start, bounds the rate from below, and a frame that only one copy would take is reported, because
+    // the case then depends on the exact clock of the catch-up.
+    clocks = dp_cycles - last_start_cycle;
+    last_start_cycle = dp_cycles;
+    if (decided_any) begin
+      catch_up(grid_next, grid_number, clocks / 4 + 1);
+      catch_up(slow_next, slow_number, clocks > 8 ? (clocks - 8) / 4 : 0);
+    end
+
+    // BOUNDARY
     boundary = 1'b0;
+    change_boundary = 1'b0;
     number = 0;
-    // The unit judges a change late against the last frame that it decided, also when the stream has since
-    // jumped during dp_rst.
-    if (change_pending && decided_any && behind(change_frame, last_decided)) change_late = 1'b1;
+    // A change applied after dp_rst and before the first decision is judged only against that decision.
+    if (change_pending && decided_since_reset && behind(change_frame, last_decided)) change_late = 1'b1;
     if (change_pending && (f == change_frame || change_late)) begin
       boundary = 1'b1;
+      change_boundary = 1'b1;
       change_pending = 1'b0;
       change_late = 1'b0;
       schedule_length = change_length;
@@ -129,16 +171,22 @@ module tb_accumulators;
         grid_next = change_anchor;
         grid_number = 0;
       end
-    end else if (f == grid_next) begin
-      boundary = 1'b1;
-      number = grid_number;
-      grid_next = wrap(grid_next + schedule_length);
-      grid_number++;
+    end else begin
+      if ((f == grid_next) != (f == slow_next))
+        check(1'b0, $sformatf("catch-up ends too close to frame %0d to tell whether it is a boundary", f));
+      if (f == grid_next) begin
+        boundary = 1'b1;
+        number = grid_number;
+        grid_next = wrap(grid_next + schedule_length);
+        grid_number++;
+      end
     end
-    while (behind(grid_next, f)) begin
-      grid_next = wrap(grid_next + schedule_length);
-      grid_number++;
+    if (boundary) begin
+      slow_next = grid_next;
+      slow_number = grid_number;
+      if (!(change_boundary && change_met)) restart_rule = 1'b0;
     end
+    if (change_boundary) change_met = 1'b0;
     if (change_pending && behind(change_frame, f)) change_late = 1'b1;
     decisions_due.push_back('{f, boundary});
 
@@ -251,7 +299,19 @@ module tb_accumulators;
   always @(posedge dp_rst) running = 1'b0;
 
   // A change that dp_rst meets acts at the first frame start after the restart.
-  always @(posedge dp_clk) if (dp_rst && change_pending) change_late = 1'b1;
+  always @(posedge dp_clk)
+    if (dp_rst && change_pending) begin
+      change_late = 1'b1;
+      change_met = 1'b1;
+    end
+
+  // A reset before the first decision leaves the running rule.
+  always @(posedge dp_rst) begin
+    restart_rule = decided_any;
+    restart_from = last_decided;
+    restart_reach = 0;
+    decided_since_reset = 1'b0;
+  end
 
   // BOUNDARY MONITOR
   // Every frame start sent is decided once and in order, and it is a boundary exactly when the reference
@@ -268,7 +328,9 @@ module tb_accumulators;
       end else begin
         due = decisions_due.pop_front();
         decided_any = 1'b1;
+        decided_since_reset = 1'b1;
         last_decided = due.frame;
+        if (wrap(due.frame - restart_from) > restart_reach) restart_reach = wrap(due.frame - restart_from);
         check(int'(dut.core.in_frame) == due.frame,
               $sformatf("frame %0d decided, frame %0d expected", dut.core.in_frame, due.frame));
         check(dut.core.boundary == due.boundary,
@@ -282,18 +344,23 @@ module tb_accumulators;
     while (frames_sent < target) @(posedge dp_clk);
   endtask
 
-  // Changed away from a frame start, so the timebase frame that the unit latches is the one recorded.
-  task automatic set_schedule(input int anchor, input int length);
-    wait (cb_valid && cb_channel == 8'd2);
-    @(posedge dp_clk);
-    #1;
+  task automatic apply_schedule(input int anchor, input int length);
     change_pending = 1'b1;
     change_late = 1'b0;
+    change_met = 1'b0;
     change_frame = int'(frame);
     change_anchor = anchor;
     change_length = length;
     integration_anchor <= FRAME_WIDTH'(anchor);
     integration_length <= 18'(length);
+  endtask
+
+  // Changed away from a frame start, so the timebase frame that the unit latches is the one recorded.
+  task automatic set_schedule(input int anchor, input int length);
+    wait (cb_valid && cb_channel == 8'd2);
+    @(posedge dp_clk);
+    #1;
+    apply_schedule(anchor, length);
   endtask
 
   // REGISTER BUS

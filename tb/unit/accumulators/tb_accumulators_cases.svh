@@ -358,7 +358,7 @@ task automatic case_schedule_change();
 endtask
 
 // A schedule change applied while dp_rst stops the stream, whose frame passes unseen: it takes effect at the
-// second frame start after the stream resumes.
+// first frame start after the stream resumes.
 task automatic case_schedule_change_in_reset();
   stamp_t stamp;
   int anchor;
@@ -369,13 +369,7 @@ task automatic case_schedule_change_in_reset();
   repeat (10) @(posedge dp_clk);
   #1;
   anchor = wrap(int'(frame) + 20);
-  change_pending = 1'b1;
-  change_late = 1'b0;
-  change_frame = int'(frame);
-  change_anchor = anchor;
-  change_length = 8;
-  integration_anchor <= FRAME_WIDTH'(anchor);
-  integration_length <= 18'd8;
+  apply_schedule(anchor, 8);
   repeat (10) @(posedge dp_clk);
   #1;
   dp_rst <= 1'b0;
@@ -408,13 +402,7 @@ task automatic case_schedule_change_across_restart();
     restart = wrap(change_at + jumps[i]);
     anchor = wrap(restart + 6);
     length = 8 + 4 * i;
-    change_pending = 1'b1;
-    change_late = 1'b0;
-    change_frame = change_at;
-    change_anchor = anchor;
-    change_length = length;
-    integration_anchor <= FRAME_WIDTH'(anchor);
-    integration_length <= 18'(length);
+    apply_schedule(anchor, length);
     repeat (14) @(posedge dp_clk);
     pulse_dp_reset(200, wrap(restart - next_frame));
     check(next_frame == restart, $sformatf("stream resumes at frame %0d, %0d intended", next_frame, restart));
@@ -450,13 +438,7 @@ task automatic case_epoch_wrap();
   repeat (2) @(posedge dp_clk);
   #1;
   anchor = EPOCH - 30;
-  change_pending = 1'b1;
-  change_late = 1'b0;
-  change_frame = EPOCH - 38;
-  change_anchor = anchor;
-  change_length = 16;
-  integration_anchor <= FRAME_WIDTH'(anchor);
-  integration_length <= 18'd16;
+  apply_schedule(anchor, 16);
   repeat (10) @(posedge dp_clk);
   #1;
   dp_rst <= 1'b0;
@@ -469,6 +451,322 @@ task automatic case_epoch_wrap();
   wait_frames(2 * 16 + 2);
   expect_accepted(1'b1, 8, stamp);
   check(stamp.number >= 2 && stamp.frames == 16, "grid continues after the wrap");
+endtask
+
+// RESTARTS
+// Waits for channel 8 of the frame, by when its frame start is decided, and gives up after limit frames.
+task automatic wait_for_frame(input int target, input int limit);
+  int start;
+  start = frames_sent;
+  while (!(cb_valid && int'(cb_frame) == target && cb_channel == 8'd8) && frames_sent - start <= limit)
+    @(posedge dp_clk);
+  check(frames_sent - start <= limit, $sformatf("stream did not reach frame %0d within %0d frames", target, limit));
+endtask
+
+// Places the stream and a new schedule at known frames with a change that dp_rst meets. The anchor lies
+// within one length after the restart, so every rule waits for it, and the case goes on after that boundary.
+task automatic move_stream(input int restart, input int anchor, input int length);
+  wait (cb_valid && cb_channel == 8'd8);
+  @(posedge dp_clk);
+  #1;
+  dp_rst <= 1'b1;
+  repeat (10) @(posedge dp_clk);
+  #1;
+  next_frame = restart;
+  frame <= FRAME_WIDTH'(wrap(restart + TIMEBASE_LEAD));
+  repeat (2) @(posedge dp_clk);
+  #1;
+  apply_schedule(anchor, length);
+  repeat (10) @(posedge dp_clk);
+  #1;
+  dp_rst <= 1'b0;
+  wait_for_frame(wrap(anchor + 1), wrap(anchor - restart) + 4);
+endtask
+
+task automatic set_schedule_from_frame(input int anchor_offset, input int length, output int change_at);
+  wait (cb_valid && cb_channel == 8'd2);
+  @(posedge dp_clk);
+  #1;
+  change_at = int'(frame);
+  apply_schedule(wrap(change_at + anchor_offset), length);
+endtask
+
+// A dump is large and the simulator build inlines it at every call, so the stamp checks below share one
+// caller.
+stamp_t served_stamp;
+bit     stamp_wanted = 1'b0;
+
+initial forever begin
+  wait (stamp_wanted);
+  expect_accepted(1'b1, 4, served_stamp);
+  stamp_wanted = 1'b0;
+end
+
+task automatic read_held_stamp(output stamp_t stamp);
+  stamp_wanted = 1'b1;
+  wait (!stamp_wanted);
+  stamp = served_stamp;
+endtask
+
+task automatic expect_integration(input longint number, input int first_frame, input int frames, input string label);
+  stamp_t stamp;
+  read_held_stamp(stamp);
+  check(stamp.number == number && stamp.first_frame == first_frame && stamp.frames == frames,
+        $sformatf("%s: integration %0d from frame %0d, %0d frames; expected %0d from frame %0d, %0d frames", label,
+                  stamp.number, stamp.first_frame, stamp.frames, number, first_frame, frames));
+endtask
+
+// Length 64 anchored at 0, dp_rst in frame 154 and the stream resuming at frame 416,667, 416,513 frames on.
+// Grid points 3 to 6,510 passed during the reset and 6,511 (frame 416,704) passes during the catch-up, so
+// integration 6,512 at frame 416,768 is the first. The hold is kept over the reset and released after it.
+task automatic case_restart_past_half_epoch();
+  bit refused;
+  test_name = "restart_past_half_epoch";
+  move_stream(EPOCH - 40, 0, 64);
+  wait_for_frame(150, 240);
+  bus_write32(18'h200, 32'd1, refused);
+  check(!refused, "hold before dp_rst refused");
+  wait_for_frame(154, 8);
+  pulse_dp_reset(40, wrap(416_667 - next_frame));
+  repeat (20) @(posedge cpu_clk);
+  bus_write32(18'h200, 32'd2, refused);
+  check(!refused, "release after dp_rst refused");
+  wait_for_frame(416_833, 300);
+  expect_integration(6_512, 416_768, 64, "restart 416,513 frames on");
+endtask
+
+// Length 64 anchored at A = 2,000 + 1,000 i for point i, so each point writes a new schedule. dp_rst falls in
+// frame A + 63, the next grid point being A + 64 (number 1), and the stream resumes at distances from small to
+// just short of a whole epoch. A backward restart is taken as one of nearly an epoch. Grid point 1 is waited for
+// when the stream resumes within one length before it. Three frames further back it has passed, so the catch-up
+// goes once round the epoch in about 68 frames and the first grid frame after it is A + 88 (number 9,767),
+// because the grid moves 24 frames at every wrap.
+task automatic case_restart_sweep();
+  string  labels   [6] = '{"small distance", "on a grid point", "just over half an epoch",
+                           "on a grid point over half an epoch", "within one length before grid point 1",
+                           "three frames before that band"};
+  int     restarts [6] = '{163, 704, 312_641, 313_024, 3, -3};      // from the anchor
+  int     firsts   [6] = '{192, 768, 312_704, 313_088, 64, 88};
+  longint numbers  [6] = '{3, 12, 4_886, 4_892, 1, 9_767};
+  test_name = "restart_sweep";
+  foreach (restarts[i]) begin
+    int anchor, restart, first;
+    anchor = 2_000 + 1_000 * i;
+    restart = wrap(anchor + restarts[i]);
+    first = wrap(anchor + firsts[i]);
+    move_stream(anchor - 10, anchor, 64);
+    wait_for_frame(anchor + 63, 70);
+    pulse_dp_reset(40, wrap(restart - next_frame));
+    wait_for_frame(wrap(first + 65), 200);
+    expect_integration(numbers[i], first, 64,
+                       $sformatf("restart at %0d, %0d frames after %0d (%s)", restart, wrap(restart - anchor - 63),
+                                 anchor + 63, labels[i]));
+  end
+endtask
+
+// A change to length 128 anchored at 10,070, 30 frames ahead of frame 10,040, in which dp_rst meets it, and
+// the stream resuming at 330,030, 319,960 frames past the anchor. The anchor has passed, so the new grid is
+// stepped from it and the -1 integration from the restart ends at grid point 2,500 (frame 330,070).
+task automatic case_restart_change_anchor_passed();
+  int change_at;
+  test_name = "restart_change_anchor_passed";
+  move_stream(9_990, 10_000, 32);
+  wait_for_frame(10_039, 60);
+  set_schedule_from_frame(10_070 - 10_042, 128, change_at);
+  check(change_at == 10_042, $sformatf("change at timebase frame %0d, 10042 intended", change_at));
+  repeat (14) @(posedge dp_clk);
+  pulse_dp_reset(200, wrap(330_030 - next_frame));
+  wait_for_frame(330_071, 60);
+  expect_integration(-1, 330_030, 40, "change met by dp_rst, anchor passed");
+  wait_for_frame(330_199, 140);
+  expect_integration(2_500, 330_070, 128, "change met by dp_rst, anchor passed");
+endtask
+
+// A change to length 16 anchored at 200,060, 150,040 frames ahead of frame 50,020, in which dp_rst meets it,
+// and the stream resuming at 200,020. The anchor lies further ahead than the stream moved, so it is waited for.
+task automatic case_restart_change_anchor_ahead();
+  int change_at;
+  test_name = "restart_change_anchor_ahead";
+  move_stream(49_990, 50_000, 16);
+  wait_for_frame(50_019, 40);
+  set_schedule_from_frame(200_060 - 50_022, 16, change_at);
+  repeat (14) @(posedge dp_clk);
+  pulse_dp_reset(200, wrap(200_020 - next_frame));
+  wait_for_frame(200_061, 60);
+  expect_integration(-1, 200_020, 40, "change met by dp_rst, anchor ahead");
+  wait_for_frame(200_077, 30);
+  expect_integration(0, 200_060, 16, "change met by dp_rst, anchor ahead");
+endtask
+
+// dp_rst in frame 80,020, then a change at timebase frame 480,022 applied after the release and before the
+// stream resumes at 480,020. Its frame belongs to the restarted counts, so it acts at combined frame 480,022
+// and not at the first frame, although it lies within half an epoch behind frame 80,020.
+task automatic case_change_before_first_frame();
+  int restart;
+  test_name = "change_before_first_frame";
+  move_stream(79_990, 80_000, 16);
+  wait_for_frame(80_020, 40);
+  restart = 480_020;
+  @(posedge dp_clk);
+  #1;
+  dp_rst <= 1'b1;
+  stream_on = 1'b0;
+  repeat (40) @(posedge dp_clk);
+  #1;
+  dp_rst <= 1'b0;
+  next_frame = restart;
+  repeat (8) @(posedge dp_clk);
+  #1;
+  frame <= FRAME_WIDTH'(restart + TIMEBASE_LEAD);
+  @(posedge dp_clk);
+  #1;
+  apply_schedule(restart + TIMEBASE_LEAD + 10, 16);
+  repeat (8) @(posedge dp_clk);
+  #1;
+  stream_on = 1'b1;
+  wait_for_frame(480_033, 20);
+  expect_integration(-1, 480_022, 10, "change applied before the first frame after dp_rst");
+  wait_for_frame(480_049, 30);
+  expect_integration(0, 480_032, 16, "change applied before the first frame after dp_rst");
+endtask
+
+// dp_rst in frame 20,030 with the stream resuming 399,970 frames on, at 420,000. After the first boundary the
+// running rule holds again: an anchor written 390,000 frames behind the stream is waited for, although it lies
+// between frame 20,030 and the stream, and one 294,350 frames behind is stepped.
+task automatic case_restart_rule_ends();
+  stamp_t ended, later;
+  int change_at, second_at;
+  test_name = "restart_rule_ends";
+  move_stream(19_990, 20_000, 16);
+  wait_for_frame(20_030, 40);
+  move_stream(420_000, 420_010, 16);
+  wait_for_frame(420_030, 30);
+
+  // anchor more than half an epoch behind
+  set_schedule_from_frame(-390_000, 64, change_at);
+  wait_for_frame(wrap(change_at + 1), 4);
+  read_held_stamp(ended);
+  wait_for_frame(wrap(change_at + 150), 160);
+  read_held_stamp(later);
+  check(later.number == ended.number && later.first_frame == ended.first_frame,
+        $sformatf("anchor 390,000 frames behind frame %0d taken as passed: integration %0d from frame %0d published",
+                  change_at, later.number, later.first_frame));
+
+  // anchor less than half an epoch behind
+  set_schedule_from_frame(50 - 4_600 * 64, 64, second_at);
+  wait_for_frame(wrap(second_at + 51), 60);
+  expect_integration(-1, second_at, 50, "anchor 294,350 frames behind the stream");
+  wait_for_frame(wrap(second_at + 115), 70);
+  expect_integration(4_600, wrap(second_at + 50), 64, "anchor 294,350 frames behind the stream");
+endtask
+
+// dp_rst in frame P, a grid point, with the stream resuming one frame behind P at length 64 and two frames
+// behind at length 1,024, both outside the one-length band. The stream's reach from P then covers every grid
+// point, so the grid is stepped once round the epoch to the first point after the stream. At each wrap the
+// grid moves 24 frames at length 64 and 664 frames at length 1,024.
+task automatic case_restart_behind_last_frame();
+  int     lengths [2] = '{64, 1_024};
+  int     lasts   [2] = '{2_576, 3_024};                           // grid points 9 and 1
+  int     behinds [2] = '{1, 2};
+  int     firsts  [2] = '{2_664, 3_688};
+  longint numbers [2] = '{9_776, 612};
+  test_name = "restart_behind_last_frame";
+  foreach (lengths[i]) begin
+    int restart;
+    restart = lasts[i] - behinds[i];
+    move_stream(1_990, 2_000, lengths[i]);
+    wait_for_frame(lasts[i], lasts[i] - 2_000 + 4);
+    pulse_dp_reset(40, wrap(restart - next_frame));
+    wait_for_frame(firsts[i] + lengths[i] + 1, firsts[i] - restart + lengths[i] + 40);
+    expect_integration(numbers[i], firsts[i], lengths[i],
+                       $sformatf("length %0d, restart at %0d, %0d behind frame %0d", lengths[i], restart,
+                                 behinds[i], lasts[i]));
+  end
+endtask
+
+// Running rule at half an epoch. An anchor exactly 312,500 frames behind the change frame is taken as ahead
+// and waited for, so the -1 integration runs until the next change. One 312,499 frames behind has passed and
+// the grid is stepped from it to frame f + 77 (grid point 4,884).
+task automatic case_half_epoch_running();
+  int first_at, second_at;
+  test_name = "half_epoch_running";
+  set_schedule_from_frame(-312_500, 64, first_at);
+  wait_for_frame(wrap(first_at + 150), 160);
+  set_schedule_from_frame(-312_499, 64, second_at);
+  wait_for_frame(wrap(second_at + 1), 4);
+  expect_integration(-1, first_at, wrap(second_at - first_at), "anchor 312,500 frames behind the change");
+  wait_for_frame(wrap(second_at + 77 + 65), 150);
+  expect_integration(4_884, wrap(second_at + 77), 64, "anchor 312,499 frames behind the change");
+endtask
+
+// Restart rule at half an epoch. A change met by dp_rst in frame P, the stream resuming at P + 10. An anchor
+// exactly 312,500 frames behind P lies as far ahead of P, beyond the stream's reach, so it is waited for until
+// a later change ends the -1 integration. One 312,499 frames behind P has passed and the grid is stepped from
+// it to frame P + 77 (grid point 4,884).
+task automatic case_half_epoch_after_restart();
+  int change_at, ending_at, last;
+  test_name = "half_epoch_after_restart";
+
+  // exactly half an epoch
+  set_schedule_from_frame(-TIMEBASE_LEAD - 312_500, 64, change_at);
+  last = wrap(change_at - TIMEBASE_LEAD);
+  repeat (14) @(posedge dp_clk);
+  pulse_dp_reset(200, 10);
+  wait_for_frame(wrap(last + 160), 160);
+  set_schedule_from_frame(20, 16, ending_at);
+  wait_for_frame(wrap(ending_at + 1), 4);
+  expect_integration(-1, wrap(last + 10), wrap(ending_at - last - 10), "anchor 312,500 frames behind P");
+
+  // a frame inside
+  wait_for_frame(wrap(ending_at + 40), 40);
+  set_schedule_from_frame(-TIMEBASE_LEAD - 312_499, 64, change_at);
+  last = wrap(change_at - TIMEBASE_LEAD);
+  repeat (14) @(posedge dp_clk);
+  pulse_dp_reset(200, 10);
+  wait_for_frame(wrap(last + 78), 80);
+  expect_integration(-1, wrap(last + 10), 67, "anchor 312,499 frames behind P");
+  wait_for_frame(wrap(last + 77 + 65), 70);
+  expect_integration(4_884, wrap(last + 77), 64, "anchor 312,499 frames behind P");
+endtask
+
+// Moves the timebase frame for the clock in which a change of length 16 is applied, in frame d of the stream.
+task automatic move_timebase_and_apply(input int behind_decided, input int anchor_offset, output int decided);
+  wait (cb_valid && cb_channel == 8'd2);
+  @(posedge dp_clk);
+  #1;
+  decided = int'(cb_frame);
+  frame <= FRAME_WIDTH'(wrap(decided - behind_decided));
+  @(posedge dp_clk);
+  #1;
+  apply_schedule(wrap(decided + anchor_offset), 16);
+  @(posedge dp_clk);
+  #1;
+  frame <= FRAME_WIDTH'(wrap(decided + TIMEBASE_LEAD));
+endtask
+
+// Lateness of a change at half an epoch. A change whose frame lies exactly 312,500 frames behind the decided
+// frame d is not late and waits for its frame while the grid runs on. One 312,499 frames behind takes effect
+// at the next frame start, d + 1, and its anchor is d + 20.
+task automatic case_half_epoch_change_late();
+  stamp_t earlier, later;
+  int     decided;
+  test_name = "half_epoch_change_late";
+
+  // exactly half an epoch
+  read_held_stamp(earlier);
+  move_timebase_and_apply(312_500, 20, decided);
+  wait_for_frame(wrap(decided + 30), 32);
+  read_held_stamp(later);
+  check(later.number == earlier.number && later.first_frame == earlier.first_frame,
+        $sformatf("change 312,500 frames behind frame %0d taken as late: integration %0d from frame %0d published",
+                  decided, later.number, later.first_frame));
+
+  // a frame inside
+  move_timebase_and_apply(312_499, 20, decided);
+  wait_for_frame(wrap(decided + 21), 24);
+  expect_integration(-1, wrap(decided + 1), 19, "change 312,499 frames behind the decided frame");
+  wait_for_frame(wrap(decided + 37), 20);
+  expect_integration(0, wrap(decided + 20), 16, "change 312,499 frames behind the decided frame");
 endtask
 
 task automatic run_cases();
@@ -487,4 +785,14 @@ task automatic run_cases();
   case_schedule_change_in_reset();
   case_schedule_change_across_restart();
   case_epoch_wrap();
+  case_restart_past_half_epoch();
+  case_restart_sweep();
+  case_restart_change_anchor_passed();
+  case_restart_change_anchor_ahead();
+  case_change_before_first_frame();
+  case_restart_rule_ends();
+  case_restart_behind_last_frame();
+  case_half_epoch_running();
+  case_half_epoch_after_restart();
+  case_half_epoch_change_late();
 endtask
