@@ -487,6 +487,68 @@ integrations that no dump reads.
      -
      - the stream moved to frame 624,960 during ``dp_rst``, a schedule of 16 frames anchored at 624,970
      - integration 1 runs from frame 624,986 across the wrap to frame 1, whole, and the grid continues
+   * - restart_past_half_epoch
+     -
+     - length 64 anchored at 0, ``dp_rst`` in frame 154 under hold, the stream resuming at frame 416,667
+       (416,513 frames on), the hold released after the reset
+     - the 6,508 grid points that passed in the reset and grid point 6,511 (frame 416,704, passed during the
+       catch-up) stepped over, integration 6,512 from frame 416,768 whole
+   * - restart_sweep
+     -
+     - length 64 anchored at A, ``dp_rst`` in frame A + 63, the stream resuming at A + 163, at A + 704 (a grid
+       point), at A + 312,641 and A + 313,024 (a grid point), both over half an epoch on, and at A + 3 and
+       A - 3, either side of the band one length before grid point 1
+     - first integrations 3 at A + 192, 12 at A + 768, 4,886 at A + 312,704, 4,892 at A + 313,088, 1 at A + 64
+       (waited for) and 9,767 at A + 88 after a catch-up once round the epoch, each whole
+   * - restart_behind_last_frame
+     -
+     - ``dp_rst`` in frame P on a grid point, the stream resuming just behind P and outside the one-length band:
+       length 64 anchored at 2,000 with P = 2,576 and the stream at 2,575, then length 1,024 anchored at 2,000
+       with P = 3,024 and the stream at 3,022
+     - every grid point lies within the stream's reach from P, so the grid is stepped once round the epoch:
+       integration 9,776 from frame 2,664 and integration 612 from frame 3,688, each whole
+   * - restart_change_anchor_passed
+     -
+     - a change to length 128 anchored 30 frames ahead of frame 10,040 and met by ``dp_rst`` in that frame, the
+       stream resuming at 330,030, 319,960 frames past the anchor
+     - the -1 integration from 330,030 for 40 frames, then integration 2,500 from 330,070 whole
+   * - restart_change_anchor_ahead
+     -
+     - a change to length 16 anchored 150,040 frames ahead of frame 50,020 and met by ``dp_rst``, the stream
+       resuming 150,000 frames on
+     - the anchor waited for: the -1 integration from 200,020 for 40 frames, then integration 0 from 200,060
+       whole
+   * - change_before_first_frame
+     -
+     - ``dp_rst`` in frame 80,020, a change at timebase frame 480,022 applied after the release and before the
+       stream resumes at 480,020
+     - the change taken at combined frame 480,022: the -1 integration of 10 frames, then integration 0 from
+       480,032 whole
+   * - restart_rule_ends
+     -
+     - ``dp_rst`` in frame 20,030 with the stream resuming at 420,000 and a new schedule, then after its first
+       boundary an anchor 390,000 frames behind the stream, then one 294,350 frames behind
+     - the first anchor waited for (no boundary in 150 frames), the second stepped: the -1 integration of 50
+       frames, then integration 4,600 whole
+   * - half_epoch_running
+     -
+     - while the stream runs, a change to length 64 at frame f1 anchored exactly 312,500 frames behind f1, then
+       a change at f1 + 153 anchored 312,499 frames behind its frame
+     - the first anchor waited for, so the -1 integration runs from f1 for 153 frames; the second stepped: the
+       -1 integration for 77 frames, then integration 4,884 whole
+   * - half_epoch_after_restart
+     -
+     - a change to length 64 met by ``dp_rst`` in frame P, anchored exactly 312,500 frames behind P, the stream
+       resuming at P + 10 and a change ahead 153 frames later, then the same with the anchor 312,499 frames
+       behind P
+     - the first anchor waited for, so the -1 integration runs from P + 10 for 153 frames; the second stepped:
+       the -1 integration from P + 10 for 67 frames, then integration 4,884 from P + 77 whole
+   * - half_epoch_change_late
+     -
+     - a change to length 16 applied in frame d whose change frame lies exactly 312,500 frames behind d, then
+       one in a later frame d' whose change frame lies 312,499 frames behind it, each anchored 20 frames ahead
+     - the first change not late, so no boundary and the published integration unchanged 30 frames later; the
+       second taken at d' + 1: the -1 integration of 19 frames, then integration 0 from d' + 20 whole
 
 ``make accum-test`` runs the cases with two seeds and a four-state smoke run under Icarus
 (``tb_accumulators_smoke.sv``), which fails on an unknown acknowledge, error flag or read data after either
@@ -517,3 +579,12 @@ At commit 82e0889 both seeds passed all 50,722 checks and the smoke run passed w
 7191135, where a change that ``dp_rst`` met still waited for frame f after the restart, the same testbench failed
 241 of the 50,722 checks on both seeds. Before 898088a, schedule_change_in_reset expected the change at the
 second frame start after the stream resumes.
+
+With the restart cases, both seeds pass all 72,082 checks at 6aee1d0, among them 8,152 decisions, and the smoke
+run passes with 113 accesses. On the core of 0e1767b, before the restart rule, the same testbench fails 129
+checks on each seed, in every restart case but restart_change_anchor_ahead, restart_rule_ends and the two
+half-epoch cases of running. Each of these planted faults in the rule is caught: the rule never ending, no
+one-length band, a change after the reset judged against P, a met change's boundary ending the rule, no term
+for a point behind P, the reach not kept, and half an epoch taken as inclusive in either rule or in the
+change's lateness. The expected first integration of restart_behind_last_frame at length 64 holds for catch-up
+rates from 110 to 195 grid points a frame (the unit steps about 143), so a much slower engine would fail it.

@@ -403,6 +403,13 @@ both ``.noinit`` blocks across.
        windows), a commit of a boundary, a poll and an acquisition step with an antenna lost between its fit
        and ``COMMIT``, in the wait, during the weight writes, in short dips between any two readings and after
        the last reading
+   * - ``test_acquisition_restart.py``
+     - acquisition steps fed stamps of the step's grid after a ``dp_clk`` reset that moved the frames more or
+       less than half an epoch from the step (at 1,024 and 8,192 frames, at the first and last step), which
+       must advance the step, and the integration numbered all ones and the previous grid's, which must not,
+       on the fit library and on the firmware through the fake bus, and an all-ones integration after a reset
+       that met the step's change. On the firmware of 0e1767b 14 of the 30 cases fail, the far ones and the
+       all-ones integration
 
 Faults were planted one at a time in the sources, run and removed.
 

@@ -303,7 +303,7 @@ every ``integration_length`` frames (1 to 208,334), across the epoch wrap. Both 
 The accumulators compare them with the timebase frame number. An integration's number is its grid index n from
 the anchor. A schedule change that does not fall on the new anchor starts a short integration up to the anchor,
 numbered all ones. The number is kept over every reset and advances over grid points that pass during a
-``dp_clk`` reset.
+``dp_clk`` reset, counted modulo the epoch (``accumulator_protocol.rst``).
 A weight commit takes effect at the first frame boundary after the commit reaches ``dp_clk`` and the new bank
 then serves whole frames only.
 

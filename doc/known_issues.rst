@@ -169,19 +169,25 @@ Link receiver and output link
 Accumulators
 ------------
 
-- Out of context the accumulators reach 171.47 and 178.51 MHz (177.81 and 180.28 before the arrival register),
-  set by the EBR's clock-to-output into its capture register. yosys cannot infer the EBR output register, and
+- Out of context the accumulators reach 168.92 and 180.08 MHz on two seeds (``make accum-ooc`` at c3b4ffd), set
+  by the EBR's clock-to-output into its capture register. yosys cannot infer the EBR output register, and
   using it would move the swap edge and the read-to-write distance of ``accumulator_protocol.rst``.
 - Removing the catch-up engine's hold in the clock of an arriving frame start fails no test, so that hold is not
   covered.
-- An anchor more than half an epoch behind the stream is treated as ahead and waited for, up to about 1.5 s. By
-  the same rule, after a ``dp_rst`` whose length modulo the three-second epoch lies between 1.5 and 3 s, the
-  grid's next boundary can appear ahead of the restarted frames and no integration starts for up to 1.5 s. This
-  follows from the catch-up engine's half-epoch test in ``accum_core.sv`` and was not simulated.
+- The testbench's reference takes a frame start that a ``dp_rst`` meets within about three clocks of it as
+  processed, while the unit loses it, so its cases assert ``dp_rst`` at a channel away from the frame start.
+- While the stream runs, an anchor written more than half an epoch behind it is treated as ahead and waited for,
+  up to about 1.5 s, as ``accumulator_protocol.rst`` specifies.
+- The unit sees the length of a ``dp_rst`` only modulo the three-second epoch, so the integration number does not
+  count the grid points of whole epochs that pass during a reset. A reset that ends within one integration length
+  before a whole number of epochs is taken as one in which no grid point passed.
 - The Murphi models leave out the arithmetic, the schedule arithmetic and two of the three lanes. A handshake run
   with three resets took 186.5 s, so ``make model`` keeps two.
 - Overflow at the full integration length is shown by the model run, not in the RTL testbench, which uses
-  integrations of at most 16 frames.
+  integrations of at most 1,024 frames.
+- A stream that resumes just behind P after a ``dp_rst`` is stepped once round the epoch at one grid point every
+  four clocks, about 625,000 / (143 L) frames. That is 68 frames at a length of 64 but about 4,400 frames (21 ms)
+  at a length of 1, so the first integration after such a reset comes late at short lengths.
 
 Register block and channel side
 -------------------------------
@@ -220,6 +226,10 @@ Firmware fit
   signal (QPSK at -16 dB SNR per antenna). The rejoin runs start from settled weights, not from acquisition. The
   common-mode run uses fringe rates ten times the physical ones. Two of the three rejoin cases were not run
   unscaled at 208,334 frames.
+- After a ``dp_rst`` the fit advances each antenna's model phase at its rate over the frame distance from its
+  reference frame, taken modulo the epoch between -1.5 and +1.5 s. For a reset longer than 1.5 s that is the wrong
+  time, so the predicted phase is off by the rate times the unseen time, and the following tracking fits correct it.
+  This follows from reading ``fit.c`` and was not simulated.
 - The fit's RV32IM build runs on the RTL core in ``make cpu-fit`` and in the system testbench, where every fit
   call is compared with the host build. It has not run on hardware.
 

@@ -914,8 +914,8 @@ allocations and estimates, not measurements. The figures that come from runs are
      - ``make model`` and ``make model-broken`` at b7855ec (``accumulator_protocol.rst``)
      - no error, 14 of 14 planted faults caught
    * - Accumulator unit
-     - ``make accum-test`` at 5fa619f (``accumulator_protocol.rst``)
-     - 45,279 checks on two seeds, pass
+     - ``make accum-test`` at 6aee1d0 (``accumulator_protocol.rst``)
+     - 72,082 checks on two seeds, pass
    * - Channel side, synthesis schedule
      - ``make channel-test`` at 02163ef (``units/channel.rst``)
      - three testbenches pass, history written from clock 1,813 to 2,068
