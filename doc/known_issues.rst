@@ -39,17 +39,19 @@ The requirements' unit table gives estimates. The device's resources and closure
 Whole device
 ------------
 
-- The eighteenth whole-device run (``runs/2026-12-21-full-device-18.md``, b77ac3f) meets every clock with no
-  hold violation on all four seeds. The committed seed's smallest margin is dp_clk's 12.7%, but seed 4 keeps
-  only 0.5% on link_clk[5] and 1.3% on dp_clk, so another netlist can lose a seed. Run 17 (82e0889) also met on
-  all four seeds, and run 16 (535987d) met on seeds 1 and 2 while seeds 3 and 4 missed link_clk[2] by 0.8% and
-  3.6% on a receiver's training decode into the enable of ``columns_left``, a path that the image keeps.
+- The nineteenth whole-device run (``runs/2026-12-22-full-device-19.md``, c3b4ffd) meets every clock with no
+  hold violation on the committed seed and seeds 2 and 3. The committed seed's smallest margin is dp_clk's 2.4%
+  (122.93 MHz, against 12.7% in run 18). Seed 4 misses dp_clk by 0.6% on the synthesis bank's burst start and
+  link_clk[5] by 11.7% on a receiver's column write enable routed across the die, so another netlist can lose
+  the committed seed. Run 18 (b77ac3f) and run 17 (82e0889) met on all four seeds, and run 16 (535987d) met on
+  seeds 1 and 2 while seeds 3 and 4 missed link_clk[2] on a receiver's training decode into the enable of
+  ``columns_left``, a path that the image keeps.
 - Run 15 (``runs/2026-12-21-full-device-15.md``) tried a region for the MAC's transmit buffer EBRs and a
   ``run_addend`` written from registered terms. Neither is in the image, and the transmit buffer can again be
   placed across the die from its pins, as on run 14's seed 4.
 - Every path that limited a seed in runs 13 to 16 has 4.5 to 8 ns of routing in a period of 6.7 to 8.3 ns, at
   56% LUT use. Each round of fixes has removed the paths of the last run and exposed others of the same kind,
-  so closure on a given seed cannot be predicted from the previous run, and run 18's margins belong to its
+  so closure on a given seed cannot be predicted from the previous run, and run 19's margins belong to its
   netlist only.
 - The tenth run (``runs/2026-12-21-full-device-10.md``) found every sample-strobe copy merged into one register
   by yosys despite ``(* keep *)``. Every register copy of the design is now a ``timing_copy`` block, which the
@@ -59,8 +61,8 @@ Whole device
   It closed at 64 to 70 MHz on all four seeds of run 13 but at 56.11 MHz on run 12's seed 4. No floorplan holds
   the RAM together. A region for the CPU's cells raised seed 4 of run 12 to 87.67 MHz but lowered its dp_clk
   from 120.80 to 110.22 MHz, so it was not adopted (``runs/2026-12-21-full-device-13.md``).
-- A whole-device run takes 30 to 55 minutes a seed on this machine, with 46,700 TRELLIS_COMB and 56,000 flops,
-  9 to 15 minutes of it placement. The router needs up to 390,000 iterations to clear congestion.
+- A whole-device run takes 30 to 57 minutes a seed on this machine, with 47,200 TRELLIS_COMB and 56,100 flops,
+  9 to 23 minutes of it placement (the longer figures beside other runs). The router needs up to 390,000 iterations to clear congestion.
 - Hold and crossing delays are from nextpnr's own timing model. nextpnr gives every I/O register a fixed
   placeholder timing and skips the pad side, so the I/O paths are budgeted by hand in ``io_timing.rst``.
 - Data crossing through the elastic FIFO's EBR and the output crossing's LUT RAM is not timed by nextpnr. Their
