@@ -71,10 +71,10 @@ Whole device
 Release checks
 --------------
 
-- ``make four-state`` passes on the RTL of b77ac3f with 54 signals and 5,400,361 samples checked and no unknown
+- ``make four-state`` passes on the RTL of c3b4ffd with 54 signals and 5,400,361 samples checked and no unknown
   value, but it simulates ``combiner_core`` only, from a single reset, with no reset in mid-traffic and the link
   clocks running steadily. ``make four-state-top`` runs ``combiner_top`` with the firmware for 3.5 ms of device
-  time under Icarus (34 to 90 minutes) and passes at b77ac3f, but from one reset, with an ARP request every half
+  time under Icarus (34 to 95 minutes) and passes at c3b4ffd, but from one reset, with an ARP request every half
   millisecond as its only host traffic and no PHY on MDIO.
 - The netlist smoke simulation has no timing and starts 346 set-type flops at one where the RTL simulation starts
   them at zero. yosys has no MULT18X18D model and its DP16KD model is a port list, so the check uses models

@@ -71,3 +71,17 @@ and all passed with the figures of 82e0889.
 | `make netlist-smoke` | pass: 15,318 checks on the netlist, the same as the RTL run line for line, latency 4,361.73 samples |
 | `make io-check` | pass, with its six planted faults caught |
 | `make coverage-rtl` | pass: 96.3% of the core (2,609 of 2,709), 99.7% outside it (789 of 791), 97.2% of the whole RTL (3,402 of 3,500) |
+
+## Repeat on the RTL of c3b4ffd
+
+c3b4ffd changes `accum_core` (the restart rule of the catch-up engine) and the firmware's acquisition, and the
+nineteenth whole-device run was laid out on it. The release checks were run in an export of c3b4ffd, each in its
+own build folder beside that run and the long system runs, and coverage in an export of 7773653, whose RTL is the
+same and whose accumulator testbench holds the restart cases.
+
+| Check | Result |
+|---|---|
+| `make four-state` | pass: 54 signal groups, 5,400,361 samples, no unknown value, no rewrite |
+| `make four-state-top` | pass: 26 signal groups, 6,966,151 samples, no unknown value over 3.5 ms; 182,516 instructions retired, no halt, 17 frames sent by the MAC; 95 minutes under Icarus |
+| `make netlist-smoke` | pass: 15,318 checks on the netlist, the same as the RTL run line for line, latency 4,361.73 samples |
+| `make io-check` | pass, with its six planted faults caught |

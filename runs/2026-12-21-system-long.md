@@ -87,3 +87,12 @@ before the fit did not hold it back. After the rejoin the residuals were within 
 the combining loss 0.0002 dB from ideal over six members. The worst commit came 4.951 ms after its boundary, 98
 fit calls equalled the host build and 12,777,944 instructions retired in lock-step. The acquisition case was not
 run again on this firmware.
+
+## Rejoin on the RTL and firmware of c3b4ffd
+
+`make system-long` was run in an export of c3b4ffd (the accumulators' restart rule and acquisition's grid test),
+beside place and route of run 19. The rejoin case passed with 77 checks in 68 minutes. Antenna 3 was admitted at
+frame 267,845, 1.582 integrations after its return, the residuals after the rejoin were within 0.057 sample and
+0.60 degrees, and the combining loss was 0.0002 dB from ideal over six members. The worst commit came 4.951 ms
+after its boundary, 98 fit calls equalled the host build and 12,777,944 instructions retired in lock-step. No
+`dp_rst` is asserted in this case, so it runs the running rule of the accumulators only.
