@@ -86,9 +86,10 @@ Release checks
   that Verilator inlines (``runs/2026-12-20-coverage.md``). ``make coverage-host`` gives 99.7% of the lines
   outside the core (782 of 784) and ``make coverage-rtl`` 97.3% of the whole RTL (3,326 of 3,417) at 3bf7b33
   and a28ad64. At 4b34d60 (RTL of bc905a3) the figures are 96.5% of the core (2,547 of 2,640), 99.7% outside it
-  (789 of 791) and 97.3% of the whole RTL (3,340 of 3,431). At 2232965 (RTL of 82e0889) and at b77ac3f (the
-  image's) they are 96.3% of the core (2,609 of 2,709), 99.7% outside it and 97.2% of the whole RTL (3,402 of
-  3,500)
+  (789 of 791) and 97.3% of the whole RTL (3,340 of 3,431). At 2232965 (RTL of 82e0889) and at b77ac3f they
+  are 96.3% of the core (2,609 of 2,709), 99.7% outside it and 97.2% of the whole RTL (3,402 of 3,500), and at
+  7773653 (the image's RTL, c3b4ffd) 96.4% of the core (2,635 of 2,734), 99.7% outside it and 97.2% of the whole
+  RTL (3,428 of 3,525)
   (``runs/2026-12-21-coverage-host.md``). The accumulators' swap cut short by ``dp_rst`` is still uncovered in
   the core's runs and is run in ``tb_accumulators`` (``reset_dp_swap``).
 - ``coverage-host`` counts one failing run, ``tb_flash`` under Verilator, whose power-down check fails there

@@ -89,7 +89,7 @@ exported. The commits after it change tests, test flows, documents and records. 
 | An antenna lost between its fit and its commit is kept out of the beam | 25 cases of the firmware on the fake bus, 22 of which fail on the firmware of 7191135 | `make fw-test` in CI at 32c1526, `doc/firmware.rst` |
 | The one-second case, and its checks seen to fail | passes at 1e8687a with 17,631 checks; with the watchdog planted 1,000 cycles long it fails on the watchdog check (at aef75e2) | `make test-top-long`, `runs/2026-12-21-second.md` |
 | Four-state run shows no unknown control output after reset | core: no unknown value in 5,400,361 samples of 54 signal groups; device with the firmware running: no unknown value in 6,966,151 samples of 26 signal groups over 3.5 ms, 182,516 instructions retired, 17 frames sent | `make four-state`, `make four-state-top` at c3b4ffd, `runs/2026-12-21-release-checks.md` |
-| Testbench line coverage of 90% of the RTL | 97.2% of the whole RTL (3,402 of 3,500 lines): 96.3% of the core, 99.7% outside it | `make coverage-rtl` at b77ac3f, `runs/2026-12-21-coverage-host.md` |
+| Testbench line coverage of 90% of the RTL | 97.2% of the whole RTL (3,428 of 3,525 lines): 96.4% of the core, 99.7% outside it | `make coverage-rtl` at 7773653 (RTL of c3b4ffd), `runs/2026-12-21-release-checks.md` |
 | Smoke test on the synthesized netlist | 15,318 checks, the same as the RTL run line for line | `make netlist-smoke` at c3b4ffd, `runs/2026-12-21-release-checks.md` |
 | Every clock crossing listed, synchronized and bounded | 844 crossing nets on the routed device, no failure on any seed of runs 18 and 19, in each seed's verdict | `scripts/crossing_check.py` in `make pnr-committed` at c3b4ffd |
 | Every port has its pin, bank and I/O standard | 52 ports, 25 LVDS pairs in, 8 out, checked against the Trellis database | `make pins-check`, `doc/pinout.rst` |

@@ -85,3 +85,4 @@ same and whose accumulator testbench holds the restart cases.
 | `make four-state-top` | pass: 26 signal groups, 6,966,151 samples, no unknown value over 3.5 ms; 182,516 instructions retired, no halt, 17 frames sent by the MAC; 95 minutes under Icarus |
 | `make netlist-smoke` | pass: 15,318 checks on the netlist, the same as the RTL run line for line, latency 4,361.73 samples |
 | `make io-check` | pass, with its six planted faults caught |
+| `make coverage-rtl` (at 7773653) | pass: 96.4% of the core (2,635 of 2,734), 99.7% outside it (789 of 791), 97.2% of the whole RTL (3,428 of 3,525); `accum_core.sv` 208 of 214 lines in the core's runs; 101 of 102 host runs passed, the known miss of `tb_flash` under Verilator |
