@@ -21,8 +21,8 @@ make ci
 tests, the CPU's instruction tests in lock-step with the instruction-set simulator, the MAC and flash tests, the
 top-level testbench of the core, the system testbench (the firmware on the RTL CPU, reached over RGMII), the pin
 plan check and the I/O budget sums, synthesizes the whole design with the firmware image and packs it for the
-device, and runs the planted faults of `tests/mutations.tsv`. It passed in 11.6 minutes from a fresh clone with an
-empty HOME at 32c1526, whose RTL and firmware are the image's (`runs/2026-12-21-ci.md`).
+device, and runs the planted faults of `tests/mutations.tsv`. It passed in 22.3 minutes from a fresh clone with an
+empty HOME at 350c8a8, whose RTL and firmware are the image's, beside a long simulation (`runs/2026-12-21-ci.md`).
 `build/` is expected to be a link to a folder under `/var/cache` on a development machine.
 Build folders are named after a hash of their inputs' contents, so a stage is redone whenever an input changes.
 
@@ -83,10 +83,10 @@ exported. The commits after it change tests, test flows, documents and records. 
 | Each reset alone in mid-traffic, and host frames back to back during a fit, in the system testbench | `eth_tx_rst`, `eth_rx_rst` and `cpu_rst` from `CPU_RESET` and from the watchdog (its count forced near expiry), each with the host port busy and a request in the first cycle after it, answered as the protocol says; under a flood of 10,358 requests at the minimum gap the commit came 4.679 ms after its boundary (4.583 ms without, 7.39 ms bound); 105 checks pass | `make system-cases SYSTEM_CASE_RUNS=resets--system` at 340ff69 and again at 4ef7001 (RTL and firmware of 82e0889), `runs/2026-12-21-system-resets.md` |
 | Gigabit MAC: runts, long frames, RX_ER, bad FCS, full buffer, each Ethernet reset alone in mid-frame | two runs of 4,887 and 5,071 checks pass in CI; out of context 184 MHz receive, 190 MHz transmit, 160 MHz cpu_clk | `make mac-test`, `make mac-ooc`, `runs/2026-12-21-mac-ooc.md` |
 | Accumulator handshake and pipeline model-checked | 9,147,165 and 202,538 states, no error; 14 planted faults caught | `make model`, `runs/2026-12-20-murphi.md` |
-| Bit-exact core against the model, with drifting clocks, errors, slips, stalls, lost links, each reset alone, the reset keys, PPS faults, one commit of weights, delays and admit mask, a read across each `dp_rst`, a weight swap met by `dp_rst` in every clock around it and held over two PPS edges, and `ADMIT_LOST` | 30 runs, 670,511 checks, no failure and no known miss | `make test-top` at 82e0889 and in CI at 32c1526, `doc/verification.rst` |
-| Output framing at a PPS restart: the superframe in progress cut, the next on the epoch grid | 432 restarts over all 144 `dp_clk` positions of a superframe in every second of the epoch: one cut superframe on each link where samples were missing, in the same column on both, and none off the grid; four further restarts decoded from the link symbols | `make link-test` in CI at 32c1526 (RTL of b77ac3f), `doc/link.rst` |
-| Integrations resume on the grid after a `dp_rst` that ends anywhere in the epoch | the accumulators' testbench passes 72,082 checks on two seeds with ten restart cases (the reported restart 416,513 frames on starts integration 6,512 at frame 416,768); 129 checks fail on the core of 0e1767b; the firmware's acquisition counts the step's integrations after such a reset (30 cases, 14 fail on the firmware of 0e1767b) | `make accum-test` at 6aee1d0, `make fw-test`, `doc/accumulator_protocol.rst` |
-| An antenna lost between its fit and its commit is kept out of the beam | 25 cases of the firmware on the fake bus, 22 of which fail on the firmware of 7191135 | `make fw-test` in CI at 32c1526, `doc/firmware.rst` |
+| Bit-exact core against the model, with drifting clocks, errors, slips, stalls, lost links, each reset alone, the reset keys, PPS faults, one commit of weights, delays and admit mask, a read across each `dp_rst`, a weight swap met by `dp_rst` in every clock around it and held over two PPS edges, and `ADMIT_LOST` | 30 runs, 670,511 checks, no failure and no known miss | `make test-top` at 82e0889 and in CI at 350c8a8 (RTL of c3b4ffd), `doc/verification.rst` |
+| Output framing at a PPS restart: the superframe in progress cut, the next on the epoch grid | 432 restarts over all 144 `dp_clk` positions of a superframe in every second of the epoch: one cut superframe on each link where samples were missing, in the same column on both, and none off the grid; four further restarts decoded from the link symbols | `make link-test` in CI at 350c8a8 (RTL of c3b4ffd), `doc/link.rst` |
+| Integrations resume on the grid after a `dp_rst` that ends anywhere in the epoch | the accumulators' testbench passes 72,082 checks on two seeds with ten restart cases (the reported restart 416,513 frames on starts integration 6,512 at frame 416,768); 129 checks fail on the core of 0e1767b; the firmware's acquisition counts the step's integrations after such a reset (30 cases, 14 fail on the firmware of 0e1767b) | `make accum-test` at 6aee1d0 and in CI at 350c8a8, `make fw-test`, `doc/accumulator_protocol.rst` |
+| An antenna lost between its fit and its commit is kept out of the beam | 25 cases of the firmware on the fake bus, 22 of which fail on the firmware of 7191135 | `make fw-test` in CI at 350c8a8, `doc/firmware.rst` |
 | The one-second case, and its checks seen to fail | passes at 1e8687a with 17,631 checks; with the watchdog planted 1,000 cycles long it fails on the watchdog check (at aef75e2) | `make test-top-long`, `runs/2026-12-21-second.md` |
 | Four-state run shows no unknown control output after reset | core: no unknown value in 5,400,361 samples of 54 signal groups; device with the firmware running: no unknown value in 6,966,151 samples of 26 signal groups over 3.5 ms, 182,516 instructions retired, 17 frames sent | `make four-state`, `make four-state-top` at c3b4ffd, `runs/2026-12-21-release-checks.md` |
 | Testbench line coverage of 90% of the RTL | 97.2% of the whole RTL (3,428 of 3,525 lines): 96.4% of the core, 99.7% outside it | `make coverage-rtl` at 7773653 (RTL of c3b4ffd), `runs/2026-12-21-release-checks.md` |

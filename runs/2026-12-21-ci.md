@@ -40,3 +40,13 @@ device, and the planted faults with 9 caught, 5 equivalent, 0 missed and 0 not p
 At 32c1526, with the restart sweep `tb_output_relock` added to `make link-test` (432 restarts, 0 failed) and the
 RTL of b77ac3f, CI passed again from a fresh clone with an empty HOME in 694 s (11.6 minutes): 30 core runs with
 670,511 checks, and 9 planted faults caught, 5 equivalent, 0 missed.
+
+## Fresh clone at 350c8a8
+
+At 350c8a8, the RTL and firmware of c3b4ffd (the accumulators' restart rule) with the restart cases of
+`tb_accumulators` and `tests/fw/test_acquisition_restart.py`, CI passed from a fresh clone with an empty HOME in
+1,336 s (22.3 minutes) beside the long acquisition case and a coverage build: both accumulator seeds with
+72,082 checks, the firmware's 100 tests, the 30 core runs with 670,511 checks, `tb_output_relock` with 432
+restarts, the system testbench's short case with 71 checks, synthesis and packing of the whole device, and 9
+planted faults caught, 5 equivalent, 0 missed and 0 not placed. The run is over the twenty minutes that CI aims
+at; the same tree took 11.6 minutes with the machine otherwise idle at 32c1526, and it was not repeated idle here.
