@@ -273,7 +273,7 @@ CPU and system testbench
   firmware-in-the-loop runs at 8,192 frames (``make system-long``) take one core each at 70 to 96 us of device
   time a second. The rejoin case passed at d046677 in 56 minutes and the acquisition case in 4 hours 22 minutes,
   each on one scenario and on the RTL of bc905a3 (``runs/2026-12-21-system-long.md``). The rejoin case passed
-  again at 4ef7001 on the RTL and firmware of 82e0889, the image's. The acquisition case was not run on them, so
+  again at 4ef7001 on the RTL and firmware of 82e0889, the image's. The acquisition case passed again at c3b4ffd (``runs/2026-12-21-system-long.md``); before that,
   the image's receiver and status changes since bc905a3 and its firmware's hold-back have not run through an
   acquisition at 8,192 frames. Only the rejoin case's checker was seen to fail on a planted fault. The long testbench repeats
   about 110 lines of the system testbench's lock-step and fit-call checking and most of the PLL model, so a change

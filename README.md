@@ -73,7 +73,7 @@ exported. The commits after it change tests, test flows, documents and records. 
 | Analysis followed by synthesis: ripple under 0.1 dB, images 60 dB down | 0.0088 dB, -66.2 dB at P = 12, 18-bit coefficients | `make proto-run`, `runs/2026-12-20-prototype.md` |
 | Accumulators never overflow the longest integration | 34,133,442,560 of 34,359,738,367 at 208,334 frames, full scale | `make overflow-run`, `runs/2026-12-20-overflow.md` |
 | Convergence from acquisition within 0.3 dB of ideal combining | -0.006 to +0.001 dB over eight seeds, delays across the whole line, QPSK at -16 dB SNR per antenna; +0.002 and -0.001 dB on a 27 MHz downlink | `make convergence-run`, `make wideband-run`, `runs/2026-12-20-convergence.md`, `runs/2026-12-20-wideband.md` (closed-loop model, the fit library that the firmware runs) |
-| Acquisition with the firmware on the RTL CPU at 8,192-frame integrations | from a blank flash, every antenna admitted 35.553 integrations after the start, residuals within 0.142 sample and 0.69 degrees, 0.0003 dB from ideal combining, 0.0001 dB one integration later; 693 fit calls equal to the host build, every commit within 4.95 ms of its boundary | `make system-long-acquire` at d046677 (RTL and firmware of bc905a3; not run on those of 82e0889), `runs/2026-12-21-system-long.md` |
+| Acquisition with the firmware on the RTL CPU at 8,192-frame integrations | from a blank flash, every antenna admitted 35.553 integrations after the start, residuals within 0.142 sample and 0.69 degrees, 0.0003 dB from ideal combining, 0.0001 dB one integration later; 693 fit calls equal to the host build, every commit within 4.95 ms of its boundary | `make system-long-acquire` at d046677 (RTL and firmware of bc905a3) and at c3b4ffd (35.558 integrations, 0.0002 dB, worst commit 4.937 ms), `runs/2026-12-21-system-long.md` |
 | Latency held across drops, rejoins and restarts (common mode) | group delay within -0.017 to +0.072 sample | `make common-mode-run`, `runs/2026-12-20-common-mode.md` (closed-loop model) |
 | A lost antenna rejoins within two integrations | at most 1.703 integrations at 8,192 frames, 1.508 at 208,334, in the closed-loop model; with the firmware on the RTL CPU at 8,192 frames, 1.582 integrations after a 50 ms outage, 0.0002 dB from ideal combining after it, every commit within 4.951 ms of its boundary | `make rejoin-run`, `make rejoin-longest-run`, `make system-long-rejoin` at d046677 (RTL of bc905a3), at 4ef7001 (RTL and firmware of 82e0889) and at c3b4ffd, `runs/2026-12-21-system-long.md` |
 | Fit within its 5.4 ms allowance on the 60 MHz CPU | 283,797 instructions in 307,132 clocks on the RTL core (1.082 clocks per instruction, 5.12 ms) in the slowest case found | `make cpu-fit`, `runs/2026-12-21-cpu-cpi.md` |

@@ -96,3 +96,11 @@ frame 267,845, 1.582 integrations after its return, the residuals after the rejo
 0.60 degrees, and the combining loss was 0.0002 dB from ideal over six members. The worst commit came 4.951 ms
 after its boundary, 98 fit calls equalled the host build and 12,777,944 instructions retired in lock-step. No
 `dp_rst` is asserted in this case, so it runs the running rule of the accumulators only.
+
+## Acquisition on the RTL and firmware of c3b4ffd
+
+The acquisition case of the same `make system-long` run passed with 44 checks in 1.491 s of device time (5 hours
+15 minutes of simulation beside other runs). Acquisition ended 282,150 frames after it started, antennas 1 to 5
+were admitted together at frame 500,500, 35.558 integrations after the start, and the combining loss was 0.0002
+dB from ideal at admission and 0.0001 dB one integration later. No commit came later than 4.937 ms after its
+boundary, 693 fit calls equalled the host build and 64,507,680 instructions retired in lock-step.
