@@ -352,11 +352,13 @@ to the first released superframe start unless it already falls there, and the su
 short in the same way. At the first PPS after a reset that superframe is idle. After ``out_rst`` both framers
 start their own schedule at frame 0, so they send up to one frame without a comma (a symbol of zeros, then eight
 of D0.0, about 300 ns) and then idle superframes. Their first comma is the K28.1 of frame 1 unless the move comes
-first. At a restart of the counts on a misplaced PPS the words released before it are still sent, the
-superframe in progress on both links is cut where its samples end or where the first superframe of the new counts
-starts, and every column between the two is an invalid code, control columns included, so no superframe lies
-between them. The reserved
-link carries the beam's counts with the data-valid bit clear.
+first. At a restart of the counts on a misplaced PPS the words released before it are still sent, and the
+superframe in progress on both links is cut where its samples end, like one cut by a missing sample. The two
+columns (ten ``out_clk`` cycles) before the first superframe of the new counts are invalid codes in any case,
+control columns included, even where they fall in a superframe still being sent, and none of that superframe's
+columns is sent after them. Every column between the end of the cut superframe and the first superframe of the
+new counts is an invalid code, control columns included, so no superframe lies between them. The reserved link
+carries the beam's counts with the data-valid bit clear.
 
 Register bus
 ------------
