@@ -147,6 +147,11 @@ Link receiver and output link
   its superframe decode, so a change to one must be made in the other.
 - In second 0 the move can also cut a superframe whose 48 samples were all released, when it is still being sent
   as the new start arrives, so one beam superframe more is lost than the samples require.
+- No testbench restarts the counts on a misplaced PPS while the framers still send the idle superframes that
+  follow ``out_rst``. By reading ``output_link.sv`` (not simulated), if the first start of the new counts arrives
+  before a superframe boundary has passed since the restart was seen, the idle superframe in progress is cut by
+  the move as at a start, and the two columns before the first superframe of the new counts are idle columns, not
+  the invalid codes that ``interface.rst`` describes for a restart. No sample is lost.
 - At a PPS move ``cut_count`` can rise with nothing visibly cut (1 of the 432 restarts of ``make link-relock``,
   a second-0 restart with one sample released).
 - A PPS that moves later by less than a second skips a second number, because the running counts fill in the
