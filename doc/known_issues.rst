@@ -151,7 +151,9 @@ Link receiver and output link
   follow ``out_rst``. By reading ``output_link.sv`` (not simulated), if the first start of the new counts arrives
   before a superframe boundary has passed since the restart was seen, the idle superframe in progress is cut by
   the move as at a start, and the two columns before the first superframe of the new counts are idle columns, not
-  the invalid codes that ``interface.rst`` describes for a restart. No sample is lost.
+  the invalid codes that ``interface.rst`` describes for a restart. No sample is lost. By the same reading, the
+  idle superframe that a start or ``out_rst`` move cuts has no invalid code: its remaining columns are not sent,
+  although ``interface.rst`` says it is cut short in the same way as one that misses a sample.
 - At a PPS move ``cut_count`` can rise with nothing visibly cut (1 of the 432 restarts of ``make link-relock``,
   a second-0 restart with one sample released).
 - A PPS that moves later by less than a second skips a second number, because the running counts fill in the
